@@ -1,0 +1,6 @@
+rtl/clock_buffer.v
+rtl/clock_gate.v
+rtl/clock_mux.v
+rtl/reset_mux.v
+rtl/reset_sync.v
+rtl/sync_2ff.v
