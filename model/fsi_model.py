@@ -105,8 +105,8 @@ def cordic_phase(i_sample, q_sample):
         x, y, z = -i_sample, -q_sample, 32768
     else:
         x, y, z = i_sample, q_sample, 0
-    x = check_range(x, 20, "cordic x") * 64
-    y = check_range(y, 20, "cordic y") * 64
+    x = check_range(x * 64, 20, "cordic x")
+    y = check_range(y * 64, 20, "cordic y")
 
     for i, angle in enumerate(ATAN_TABLE):
         if y >= 0:
