@@ -143,14 +143,17 @@ def check_cases(model):
         return False, "tests/cases is missing"
     import gen_cases
     gen_cases.model = model
+    names = [case.name for case in gen_cases.cases()]
     with tempfile.TemporaryDirectory() as scratch:
         for case in gen_cases.cases():
             gen_cases.write_case(case, Path(scratch) / case.name, 4)
-        names = sorted(p.name for p in cases.iterdir() if p.is_dir())
-        if not names:
-            return False, "tests/cases holds no case"
         for name in names:
-            files = sorted(p.name for p in (cases / name).iterdir())
+            if not (cases / name).is_dir():
+                return False, f"tests/cases/{name} is missing"
+            files = sorted(p.name for p in (Path(scratch) / name).iterdir())
+            committed = sorted(p.name for p in (cases / name).iterdir())
+            if files != committed:
+                return False, f"{name}: files {committed} differ from {files}"
             match, mismatch, errors = filecmp.cmpfiles(cases / name, Path(scratch) / name,
                                                        files, shallow=False)
             if mismatch or errors:
