@@ -69,7 +69,7 @@ word   content
 4-11   distances 0 to 3, each as bits 27:14 then bits 13:0
 ====== =============================================================================
 
-A short sweep's trailer has ``DIST_VALID`` 0, ``SHORT`` 1 and zero span and distances.
+A short sweep's trailer carries its own sweep number, ``SHORT`` 1 and every other bit 0, with zero span and distances. A short sweep leaves the ``SPAN`` and ``DIST`` registers and the spectrum buffers unchanged.
 
 SPI port
 --------

@@ -133,7 +133,7 @@ Unwrapped phase and grid
 
 ``phase_grid`` forms d[n] = p[n] - p[n-1] modulo 65536, read as a signed 16-bit value, for n >= 1. The accumulator acc is 32-bit signed, starts at 0 at frame 0 and adds d[n] in the cycle in which d[n] is formed. The next grid point G starts at ``GRID_STEP`` (register, 16 bits, nonzero). A crossing lies in the interval (n-1, n) when acc_old <= G < acc_new, where acc_old and acc_new are the accumulator before and after adding d[n]. On a crossing, G advances by ``GRID_STEP`` and the point index k advances by one. The accumulation, the comparison and the grid update close in one cycle, because the crossing decision selects the interpolation window for the channel slots that follow.
 
-The input is specified to give at most one crossing in two sample intervals. If G + ``GRID_STEP`` <= acc_new as well (a second grid point in the same interval), or a crossing follows one in the previous interval, one point is still made and the sticky error ``GRID_ERROR`` is set. If d[n] <= 0, no crossing is found in that interval.
+The input is specified to give at most one crossing in two sample intervals. If a crossing follows one in the previous interval, the point is still made and the sticky error ``GRID_ERROR`` is set. If G + ``GRID_STEP`` <= acc_new as well (a second grid point in the same interval), one point is made, ``GRID_ERROR`` is set and G becomes acc_new + ``GRID_STEP`` in place of G + ``GRID_STEP``, so that the grid restarts from the current phase and does not stall. If d[n] <= 0, no crossing is found in that interval. A tap whose sample lies before frame 0 reads 0, and crossings after point 1,023 make no point.
 
 The fractional position of a crossing in (n-1, n) is mu = floor(64 * (G - acc_old) / d[n]), a 6-bit unsigned value (0 to 63), computed by a restoring divider.
 

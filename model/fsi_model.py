@@ -176,7 +176,10 @@ def acquire(frames, registers, taps=4):
                     mu = (64 * (grid - acc_old)) // delta
                     result.crossings.append((n, mu))
                     pending.append((n, mu))
-                grid = check_range(grid + step, 32, "grid point")
+                if grid + step <= acc:
+                    grid = check_range(acc + step, 32, "grid point")
+                else:
+                    grid = check_range(grid + step, 32, "grid point")
         previous_crossing = crossing
         phase_previous = phase
 
