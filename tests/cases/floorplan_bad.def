@@ -6,7 +6,7 @@ UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 1500000 1958040 ) ;
 ROW ROW_0 CoreSite 0 0 N DO 3125 BY 1 STEP 480 0 ;
 ROW ROW_517 CoreSite 0 1954260 FS DO 3125 BY 1 STEP 480 0 ;
-COMPONENTS 14 ;
+COMPONENTS 12 ;
 - u_rec3 RM_IHPSG13_1P_512x32_c2_bm_bist + FIXED ( 280260 298620 ) FS ;
 - u_rec2 RM_IHPSG13_1P_512x32_c2_bm_bist + FIXED ( 280260 570780 ) N ;
 - u_rec1 RM_IHPSG13_1P_512x32_c2_bm_bist + FIXED ( 280260 801360 ) FS ;
@@ -19,8 +19,7 @@ COMPONENTS 14 ;
 - chain_first sg13g2_sdfrbp_1 + PLACED ( 100320 400680 ) N ;
 - chain_second sg13g2_sdfrbp_1 + PLACED ( 120480 400680 ) N ;
 - chain_lone sg13g2_sdfrbp_1 + PLACED ( 100320 600900 ) N ;
-- scan_out0_mux sg13g2_mux2_2 + PLACED ( 1480320 60480 ) N ;
-- scan_out1_mux sg13g2_mux2_2 + PLACED ( 1480320 98280 ) N ;
+
 END COMPONENTS
 PINS 42 ;
 - adc_clk + NET adc_clk + DIRECTION INPUT + USE SIGNAL
@@ -108,13 +107,11 @@ PINS 42 ;
 - scan_en + NET scan_en + DIRECTION INPUT + USE SIGNAL
   + PORT + LAYER Metal4 ( -150 -500 ) ( 150 500 ) + FIXED ( 860000 500 ) N ;
 END PINS
-NETS 7 ;
+NETS 5 ;
 - adc_data[0] ( PIN adc_data[0] ) ( chain_first SCD ) ;
 - chain_net0 ( chain_first Q ) ( chain_second SCD ) ;
-- chain_net1 ( chain_second Q ) ( scan_out0_mux A1 ) ;
-- east_data[0] ( PIN east_data[0] ) ( scan_out0_mux X ) ;
+- east_data[0] ( PIN east_data[0] ) ( chain_second Q ) ;
 - adc_data[1] ( PIN adc_data[1] ) ( chain_lone SCD ) ;
-- chain_net2 ( chain_lone Q ) ( scan_out1_mux A1 ) ;
-- east_data[1] ( PIN east_data[1] ) ( scan_out1_mux X ) ;
+- east_data[1] ( PIN east_data[1] ) ( chain_lone Q ) ;
 END NETS
 END DESIGN
