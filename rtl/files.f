@@ -6,4 +6,6 @@ rtl/fsi_core.v
 rtl/radome_fsi.v
 rtl/reset_mux.v
 rtl/reset_sync.v
+rtl/sram_sp_512x32.v
+rtl/sram_tp_512x32.v
 rtl/sync_2ff.v
