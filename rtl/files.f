@@ -3,6 +3,7 @@ rtl/clock_gate.v
 rtl/clock_mux.v
 rtl/east_port.v
 rtl/fsi_core.v
+rtl/mbist_ctrl.v
 rtl/radome_fsi.v
 rtl/reset_mux.v
 rtl/reset_sync.v
