@@ -1,0 +1,5 @@
+`verilator_config
+// the kit's models are not ours to lint
+lint_off -file "*/libs.ref/*"
+// register map fields stop at bit 25; the upper write bits have no register
+lint_off -rule UNUSEDSIGNAL -file "*/rtl/reg_file.v" -match "*'wr_data'[31:26]*"
