@@ -31,6 +31,7 @@ define equiv_job
 	    "coarse_cells: true" \
 	    "control_rule: off" \
 	    "clock: [$(subst $(space),$(comma) ,$(foreach clock,$(EQUIV_CLOCKS),'$(clock)'))]" \
+	    "reset: {$(EQUIV_RESET)}" \
 	    "constants: {$(EQUIV_CONSTANTS)}" \
 	    "hints: ['in/stages']" \
 	    "budget_wall_s: 1200" > $(EQUIV_DIR)/job.yml
