@@ -29,6 +29,7 @@ RTL_SOURCES = $(foreach source,$(shell sed -e "s@//.*@@" -e "s@#.*@@" $(RTL_LIST
 # equivalence: all clocks, functional mode
 EQUIV_CLOCKS := clk_core adc_clk spi_sclk
 EQUIV_CONSTANTS := scan_en: 0, test_mode: 0
+EQUIV_RESET ?= rst_n: 0
 
 STAGE = scripts/stage.sh $(BUILD_DIR)
 FLOW_COMMON = flow/settings.tcl flow/load.tcl $(FUNC_SDC)

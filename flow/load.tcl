@@ -34,6 +34,8 @@ proc report_stage {stage} {
     report_design_area > $report
     report_wns >> $report
     report_tns >> $report
+    report_worst_slack -max >> $report
+    report_worst_slack -min >> $report
     report_checks -path_delay max -group_path_count 5 -format full_clock_expanded >> $report
     report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 }

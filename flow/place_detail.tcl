@@ -15,5 +15,11 @@ optimize_mirroring
 check_placement -verbose
 
 report_stage 8_place_detail
+
+# static drop under the default activity; sign-off repeats it with the workload and the pads as sources
+set_pdnsim_net_voltage -net VDD -voltage $supply_voltage
+set_pdnsim_net_voltage -net VSS -voltage 0
+analyze_power_grid -net VDD
+analyze_power_grid -net VSS
 save_stage 8_place_detail
 write_verilog [file join $build_dir 8_place_detail.v]
