@@ -1,0 +1,84 @@
+{
+  "top": "radome_fsi",
+  "files": [
+    "rtl/clock_buffer.v",
+    "rtl/clock_gate.v",
+    "rtl/clock_mux.v",
+    "rtl/east_port.v",
+    "rtl/fsi_core.v",
+    "rtl/mbist_ctrl.v",
+    "rtl/radome_fsi.v",
+    "rtl/reset_mux.v",
+    "rtl/reset_sync.v",
+    "rtl/sram_sp_512x32.v",
+    "rtl/sram_tp_512x32.v",
+    "rtl/sync_2ff.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 8.68,
+      "target_ns": 8.68
+    },
+    {
+      "port": "adc_clk",
+      "period_ns": 17.36,
+      "target_ns": 17.36
+    },
+    {
+      "port": "spi_sclk",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "radome_fsi_tb",
+    "files": [
+      "tb/radome_fsi_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=bist",
+      "+test=bist_fault +fault=u_rec2:37:5:1",
+      "+test=ppm_fast",
+      "+test=ppm_slow",
+      "+test=resets",
+      "+test=spectrum",
+      "+test=events",
+      "+test=spi"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/fsi_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "fsi_core"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "sdc/radome_fsi_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "period_ns",
+    "claimed": 8.68
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,98 @@
+include = "signoff/radome_fsi.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/radome_fsi/1_synth.v"
+def = "build/radome_fsi/final.def"
+gds = "build/radome_fsi/final.gds"
+
+# the kit's corners with its pad views
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+[[mode]]
+name = "func"
+sdc = ["sdc/radome_fsi_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/radome_fsi_shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["sdc/radome_fsi_bist.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.sv"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.sv"]
+
+# the hardened partition, one view a corner
+[[macro]]
+name = "fsi_core"
+lef = "build/fsi_core/fsi_core.lef"
+gds = "build/fsi_core/final.gds"
+lib = { slow = "build/fsi_core/fsi_core_slow.lib", typical = "build/fsi_core/fsi_core_typ.lib", fast = "build/fsi_core/fsi_core_fast.lib" }
+
+# the north outputs drive the same board as the east port
+[[timing.port]]
+name = ["spi_miso", "irq", "bist_done", "bist_fail"]
+load_ff = 10000
+
+# tester budgets in shift, against scan_clk at its pad
+[[timing.port]]
+name = ["adc_data*", "adc_frame", "spi_mosi", "spi_cs_n"]
+modes = ["shift"]
+input_ns = [1.0, 12.0]
+
+[[timing.port]]
+name = ["east_data*", "east_valid", "east_clk", "spi_miso", "irq", "bist_done", "bist_fail"]
+modes = ["shift"]
+output_ns = [-1.0, 5.0]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+
+# the board's 10 pF is above the pads' own capacitance limit but inside their tables
+[[timing.macro_pin]]
+name = ["u_pad_east_*/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad", "u_pad_bist_*/pad"]
+reason = "the board load of 10 pF lies above the output pads' max_capacitance but inside their delay tables"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["sweep_start"]
+reason = "an outside pin, asynchronous to every clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "bist"]
+reason = "the chip reset pin, asserted at once and released through each domain's reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "scan_en"]
+modes = ["shift"]
+reason = "in test mode the reset bypasses its synchronizers, and the tester changes reset and scan enable only while the scan clock is low"
+
+[[inserted]]
+hold = { scan_en = 0 }
+reason = "the flow swaps every flop of the partition for a scan flop and stitches eight chains from adc_data[7:0] to east_data[7:0]; scan_en low gives the functional netlist"
+
+[power]
+workload = "test=workload"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
