@@ -15,7 +15,7 @@ localparam [2:0] LOAD = 3'd2;
 localparam [2:0] SPAN_STEP = 3'd3;
 localparam [2:0] FINISH = 3'd4;
 
-// shift-and-add multiplier: {high, low} shifts right one bit a step
+// shift-and-add multiplier, {high, low} shifts right one bit a step
 reg [2:0] state;
 reg [4:0] step;
 reg [32:0] multiplicand;

@@ -57,7 +57,7 @@ function [8:0] bit_reverse;
     end
 endfunction
 
-// lower address of butterfly n in stage s: a zero inserted at bit s-1
+// lower address of butterfly n in stage s, with a zero inserted at bit s-1
 function [8:0] pair_low;
     input [7:0] n;
     input [3:0] s;
@@ -454,7 +454,7 @@ always @(posedge gclk) begin
     mag_value <= (magnitude_sum > 21'd65535) ? 16'hFFFF : magnitude_sum[15:0];
 end
 
-// memory ports; a bank is never read and written in the same pass
+// memory ports, a bank is never read and written in the same pass
 wire write_wb0 = stage[0];
 wire write_wb1 = !stage[0] && !split_pass;
 wire read_wb0 = !stage[0];

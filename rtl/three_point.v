@@ -33,7 +33,7 @@ wire [20:0] denominator_magnitude = denominator[20] ? 21'd0 - denominator : deno
 wire [26:0] dividend = {numerator_magnitude, 8'd0};
 wire [27:0] trial = {1'b0, remainder} - divisor;
 
-// floor(|num| * 256 / den): a negative denominator rounds the quotient away from zero
+// a negative denominator rounds floor(|num| * 256 / den) away from zero
 wire [8:0] rounded = (denominator[20] && remainder != 27'd0) ? {1'b0, quotient} + 9'd1 : {1'b0, quotient};
 wire [7:0] clamped = (saturated || rounded > 9'd128) ? 8'd128 : rounded[7:0];
 wire negative = numerator[18] ^ denominator[20];
