@@ -32,6 +32,7 @@ define equiv_job
 	    "control_rule: off" \
 	    "clock: [$(subst $(space),$(comma) ,$(foreach clock,$(EQUIV_CLOCKS),'$(clock)'))]" \
 	    "reset: {$(EQUIV_RESET)}" \
+	    "reset_cycles: 2" \
 	    "constants: {$(EQUIV_CONSTANTS)}" \
 	    "hints: ['in/stages']" \
 	    "budget_wall_s: 1200" > $(EQUIV_DIR)/job.yml
