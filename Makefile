@@ -92,3 +92,5 @@ equiv: synth
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+include ci.mk
