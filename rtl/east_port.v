@@ -12,7 +12,7 @@ module east_port (
 
     input  wire        trailer_req,
     input  wire        trailer_short,
-    input  wire [9:0]  sweep_number,
+    input  wire [9:0]  trailer_number,
     input  wire [17:0] span,
     input  wire        span_bad,
     input  wire [27:0] dist0,
@@ -36,7 +36,7 @@ module east_port (
     reg        trailer_active;
     reg  [3:0] trailer_index;
     reg        trailer_short_reg;
-    reg  [9:0] trailer_number;
+    reg  [9:0] trailer_number_reg;
     reg [13:0] trailer_word;
 
     reg [13:0] slot_data;
@@ -81,12 +81,12 @@ module east_port (
             trailer_active <= 1'b0;
             trailer_index <= 4'd0;
             trailer_short_reg <= 1'b0;
-            trailer_number <= 10'd0;
+            trailer_number_reg <= 10'd0;
         end else if (trailer_req) begin
             trailer_active <= 1'b1;
             trailer_index <= 4'd0;
             trailer_short_reg <= trailer_short;
-            trailer_number <= sweep_number;
+            trailer_number_reg <= trailer_number;
         end else if (east_slot && trailer_active) begin
             trailer_active <= trailer_index != TRAILER_LAST;
             trailer_index <= trailer_index + 4'd1;
@@ -113,7 +113,7 @@ module east_port (
     always @(*) begin
         case (trailer_index)
             4'd0:    trailer_word = TRAILER_HEADER;
-            4'd1:    trailer_word = {trailer_number, 1'b0, word_span_bad, trailer_short_reg, word_dist_valid};
+            4'd1:    trailer_word = {trailer_number_reg, 1'b0, word_span_bad, trailer_short_reg, word_dist_valid};
             4'd2:    trailer_word = word_span[27:14];
             4'd3:    trailer_word = word_span[13:0];
             4'd4:    trailer_word = word_dist0[27:14];

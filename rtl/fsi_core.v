@@ -76,6 +76,7 @@ module fsi_core (
     wire        trailer_req;
     wire        trailer_short;
     wire        trailer_sent;
+    wire [15:0] trailer_number;
     wire [15:0] sweep_number;
     wire        evt_fifo_overflow;
     wire        evt_short_sweep;
@@ -328,8 +329,10 @@ module fsi_core (
         .sweep_abort       (sweep_abort),
         .stream_valid      (stream_valid),
         .stream_word       (stream_word),
+        .stream_idle       (),
         .trailer_req       (trailer_req),
         .trailer_short     (trailer_short),
+        .trailer_number    (trailer_number),
         .sweep_number      (sweep_number),
         .trailer_sent      (trailer_sent),
         .state             (state),
@@ -694,7 +697,7 @@ module fsi_core (
         .stream_word     (stream_word),
         .trailer_req     (trailer_req),
         .trailer_short   (trailer_short),
-        .sweep_number    (sweep_number[9:0]),
+        .trailer_number  (trailer_number[9:0]),
         .span            (span),
         .span_bad        (span_bad),
         .dist0           (dist0),

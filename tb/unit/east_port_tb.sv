@@ -10,7 +10,7 @@ module east_port_tb;
     reg  [13:0] stream_word = 14'd0;
     reg         trailer_req = 1'b0;
     reg         trailer_short = 1'b0;
-    reg  [9:0]  sweep_number = 10'd0;
+    reg  [9:0]  trailer_number = 10'd0;
     reg  [17:0] span = 18'd0;
     reg         span_bad = 1'b0;
     reg  [27:0] dist0 = 28'd0;
@@ -45,7 +45,7 @@ module east_port_tb;
         .stream_word     (stream_word),
         .trailer_req     (trailer_req),
         .trailer_short   (trailer_short),
-        .sweep_number    (sweep_number),
+        .trailer_number  (trailer_number),
         .span            (span),
         .span_bad        (span_bad),
         .dist0           (dist0),
@@ -180,7 +180,7 @@ module east_port_tb;
             fail("a word without stream_valid reached the pads");
 
         // trailer of a processed sweep
-        sweep_number = 10'h2a5;
+        trailer_number = 10'h2a5;
         span = 18'h2_b3c4;
         span_bad = 1'b1;
         dist0 = 28'h123_4567;
@@ -192,7 +192,7 @@ module east_port_tb;
         trailer_req = 1'b1;
         @(negedge clk);
         trailer_req = 1'b0;
-        sweep_number = 10'h3ff;
+        trailer_number = 10'h3ff;
         first = host_count;
         while (host_count < first + 20)
             @(posedge clk);
@@ -204,7 +204,7 @@ module east_port_tb;
             fail("trailer_sent did not pulse once");
 
         // trailer of a short sweep
-        sweep_number = 10'h013;
+        trailer_number = 10'h013;
         @(negedge clk);
         trailer_short = 1'b1;
         trailer_req = 1'b1;

@@ -138,7 +138,7 @@ module fsi_core_smoke_tb;
 
         // short trailer through the east port of the core
         @(negedge clk_core);
-        force dut.sweep_number = 16'h0135;
+        force dut.trailer_number = 16'h0135;
         force dut.trailer_short = 1'b1;
         force dut.trailer_req = 1'b1;
         @(negedge clk_core);
@@ -146,7 +146,7 @@ module fsi_core_smoke_tb;
         release dut.trailer_short;
         first = host_count;
         repeat (40) @(posedge clk_core);
-        release dut.sweep_number;
+        release dut.trailer_number;
         while (first < host_count && !host_valid[first])
             first = first + 1;
         if (host_words[first] !== 14'h2000)
