@@ -86,7 +86,8 @@ module spi_slave (
             fetch_wanted <= 1'b0;
         end else begin
             if (header_end & header_read) begin
-                fetch_wanted <= 1'b1;
+                fetch_req <= ~ack_seen;
+                fetch_wanted <= ack_seen;
             end else if (load_word) begin
                 fetch_req <= 1'b0;
                 fetch_wanted <= 1'b1;

@@ -6,7 +6,7 @@ module spi_tb;
 
     localparam real CORE_PERIOD = 8.68;
     localparam real SCLK_HALF = 25.0;
-    localparam integer READ_DELAY_MAX = 24;
+    localparam integer READ_DELAY_MAX = 28;
 
     reg clk = 1'b0;
     reg rst_n_pin = 1'b0;
