@@ -64,8 +64,8 @@ module east_port (
     assign east_q90_source = east_q90_reg;
 
     // slot marker
-    // east_phase_reg follows east_div_reg bit for bit. It is kept as its own
-    // register so that the clock source carries no data load.
+    // east_phase_reg follows east_div_reg bit for bit and stays a register of
+    // its own, so that the clock source drives no data loads
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             east_phase_reg <= 1'b0;

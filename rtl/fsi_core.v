@@ -240,8 +240,8 @@ module fsi_core (
     );
 
     // adc reset
-    // CTRL.ADC_RESET is a scan flop, so test_mode masks it to keep the
-    // synchronizer's own reset on the rst_n pin during shift.
+    // test_mode masks CTRL.ADC_RESET, a scan flop, so that the synchronizer's
+    // own reset stays on the rst_n pin during shift
     assign adc_reset_in_n = rst_n_core && (!adc_reset || test_mode);
 
     reset_sync u_adc_reset_sync (
@@ -258,10 +258,10 @@ module fsi_core (
     );
 
     // spi reset
-    // The SPI domain leaves reset when spi_cs_n falls, with no synchronizer,
-    // because SCLK is low then and a synchronizer on SCLK would eat the first
-    // bits. spi_ready keeps a frame that began during the core reset out
-    // until spi_cs_n has been seen high.
+    // the spi domain leaves reset as spi_cs_n falls, with no synchronizer,
+    // because spi_sclk is low then and a synchronizer on it would lose the
+    // first bits. spi_ready holds off a frame that began during the core
+    // reset until spi_cs_n has been seen high.
     sync_2ff u_spi_cs_sync (
         .clk   (clk_core),
         .rst_n (rst_n_core),

@@ -154,7 +154,7 @@ module east_port_tb;
     integer watchdog;
 
     initial begin
-        // reset: the forwarded clock stays low
+        // reset
         #1 rst_n = 1'b0;
         repeat (5) @(posedge clk);
         if (east_div_source !== 1'b0 || east_valid !== 1'b0 || east_data !== 14'd0)
