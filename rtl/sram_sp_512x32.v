@@ -1,4 +1,6 @@
-module sram_sp_512x32 (
+module sram_sp_512x32 #(
+    parameter MASKED_WRITES = 1
+) (
     input  wire        clk,
     input  wire        rst_n,
 
@@ -22,7 +24,6 @@ module sram_sp_512x32 (
     reg        ren_reg;
     reg [8:0]  addr_reg;
     reg [31:0] wdata_reg;
-    reg [31:0] wmask_reg;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -31,16 +32,36 @@ module sram_sp_512x32 (
             ren_reg <= 1'b0;
             addr_reg <= 9'd0;
             wdata_reg <= 32'd0;
-            wmask_reg <= 32'd0;
         end else begin
             men_reg <= req;
             wen_reg <= req & we;
             ren_reg <= req & ~we;
             addr_reg <= addr;
             wdata_reg <= wdata;
-            wmask_reg <= wmask;
         end
     end
+
+    // users that only write whole words tie the mask pins high instead,
+    // which saves the registers and their hold repair
+    wire [31:0] macro_mask;
+
+    generate
+        if (MASKED_WRITES != 0) begin : g_mask
+            reg [31:0] wmask_reg;
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    wmask_reg <= 32'd0;
+                end else begin
+                    wmask_reg <= wmask;
+                end
+            end
+
+            assign macro_mask = wmask_reg;
+        end else begin : g_no_mask
+            assign macro_mask = 32'hffff_ffff;
+        end
+    endgenerate
 
     // local bist stage
     reg       bist_men_reg;
@@ -77,7 +98,7 @@ module sram_sp_512x32 (
         .A_DIN       (wdata_reg),
         .A_DLY       (1'b1),
         .A_DOUT      (macro_dout),
-        .A_BM        (wmask_reg),
+        .A_BM        (macro_mask),
         .A_BIST_CLK  (clk),
         .A_BIST_EN   (bist_en),
         .A_BIST_MEN  (bist_men_reg),

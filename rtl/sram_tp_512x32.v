@@ -1,4 +1,6 @@
-module sram_tp_512x32 (
+module sram_tp_512x32 #(
+    parameter MASKED_WRITES = 1
+) (
     input  wire        clk,
     input  wire        rst_n,
 
@@ -30,7 +32,6 @@ module sram_tp_512x32 (
     reg        a_ren_reg;
     reg [8:0]  a_addr_reg;
     reg [31:0] a_wdata_reg;
-    reg [31:0] a_wmask_reg;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -39,14 +40,12 @@ module sram_tp_512x32 (
             a_ren_reg <= 1'b0;
             a_addr_reg <= 9'd0;
             a_wdata_reg <= 32'd0;
-            a_wmask_reg <= 32'd0;
         end else begin
             a_men_reg <= a_req;
             a_wen_reg <= a_req & a_we;
             a_ren_reg <= a_req & ~a_we;
             a_addr_reg <= a_addr;
             a_wdata_reg <= a_wdata;
-            a_wmask_reg <= a_wmask;
         end
     end
 
@@ -56,7 +55,6 @@ module sram_tp_512x32 (
     reg        b_ren_reg;
     reg [8:0]  b_addr_reg;
     reg [31:0] b_wdata_reg;
-    reg [31:0] b_wmask_reg;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -65,16 +63,42 @@ module sram_tp_512x32 (
             b_ren_reg <= 1'b0;
             b_addr_reg <= 9'd0;
             b_wdata_reg <= 32'd0;
-            b_wmask_reg <= 32'd0;
         end else begin
             b_men_reg <= b_req;
             b_wen_reg <= b_req & b_we;
             b_ren_reg <= b_req & ~b_we;
             b_addr_reg <= b_addr;
             b_wdata_reg <= b_wdata;
-            b_wmask_reg <= b_wmask;
         end
     end
+
+    // users that only write whole words tie the mask pins high instead,
+    // which saves the registers and their hold repair
+    wire [31:0] a_macro_mask;
+    wire [31:0] b_macro_mask;
+
+    generate
+        if (MASKED_WRITES != 0) begin : g_mask
+            reg [31:0] a_wmask_reg;
+            reg [31:0] b_wmask_reg;
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    a_wmask_reg <= 32'd0;
+                    b_wmask_reg <= 32'd0;
+                end else begin
+                    a_wmask_reg <= a_wmask;
+                    b_wmask_reg <= b_wmask;
+                end
+            end
+
+            assign a_macro_mask = a_wmask_reg;
+            assign b_macro_mask = b_wmask_reg;
+        end else begin : g_no_mask
+            assign a_macro_mask = 32'hffff_ffff;
+            assign b_macro_mask = 32'hffff_ffff;
+        end
+    endgenerate
 
     // local bist stage; both ports share its address and data, and only
     // the selected port gets the enables
@@ -125,7 +149,7 @@ module sram_tp_512x32 (
         .A_DIN       (a_wdata_reg),
         .A_DLY       (1'b1),
         .A_DOUT      (macro_a_dout),
-        .A_BM        (a_wmask_reg),
+        .A_BM        (a_macro_mask),
         .A_BIST_CLK  (clk),
         .A_BIST_EN   (bist_en),
         .A_BIST_MEN  (bist_a_men_reg),
@@ -142,7 +166,7 @@ module sram_tp_512x32 (
         .B_DIN       (b_wdata_reg),
         .B_DLY       (1'b1),
         .B_DOUT      (macro_b_dout),
-        .B_BM        (b_wmask_reg),
+        .B_BM        (b_macro_mask),
         .B_BIST_CLK  (clk),
         .B_BIST_EN   (bist_en),
         .B_BIST_MEN  (bist_b_men_reg),
