@@ -9,9 +9,11 @@ kit_models="$sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v $sram/RM_IHPSG13_2P_512x32_c
 mkdir -p "$build"
 
 for top in sram_sp_512x32 sram_tp_512x32; do
-    verilator --lint-only -Wall -Wno-TIMESCALEMOD -Wno-SPECIFYIGN -DFUNCTIONAL --top-module $top \
-        "$root/tb/unit/lint.vlt" "$root/rtl/$top.v" $kit_models > "$build/lint_$top.log" 2>&1 \
-        || { cat "$build/lint_$top.log"; exit 1; }
+    for masked in 0 1; do
+        verilator --lint-only -Wall -Wno-TIMESCALEMOD -Wno-SPECIFYIGN -DFUNCTIONAL -GMASKED_WRITES=$masked \
+            --top-module $top "$root/tb/unit/lint.vlt" "$root/rtl/$top.v" $kit_models \
+            > "$build/lint_$top.log" 2>&1 || { cat "$build/lint_$top.log"; exit 1; }
+    done
 done
 
 verilator --binary --timing -j 2 -Wno-fatal -DFUNCTIONAL --timescale 1ns/1ps --top-module sram_tb \

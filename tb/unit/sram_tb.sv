@@ -79,6 +79,27 @@ module sram_tb;
         .bist_port_b (bist_port_b)
     );
 
+    // the same single port with the mask pins tied high
+    wire [31:0] full_rdata;
+
+    sram_sp_512x32 #(
+        .MASKED_WRITES (0)
+    ) u_sp_full (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .req       (sp_req),
+        .we        (sp_we),
+        .addr      (sp_addr),
+        .wdata     (sp_wdata),
+        .wmask     (sp_wmask),
+        .rdata     (full_rdata),
+        .bist_en   (bist_en),
+        .bist_req  (bist_req),
+        .bist_we   (bist_we),
+        .bist_addr (bist_addr),
+        .bist_wbit (bist_wbit)
+    );
+
     // reference contents
     reg [31:0] sp_model [0:511];
     reg [31:0] tp_model [0:511];
@@ -190,6 +211,7 @@ module sram_tb;
         sp_write(9'd5, 32'hCCCC_DDDD, 32'hffff_0000);
         sp_read_timed(9'd5);
         check("mask high half", sp_rdata, 32'hCCCC_BBBB);
+        check("mask pins tied high", full_rdata, 32'hCCCC_DDDD);
         sp_write(9'd6, 32'h0000_0000, 32'hffff_ffff);
         sp_write(9'd6, 32'hffff_ffff, 32'h8421_1248);
         sp_read_timed(9'd6);
