@@ -188,6 +188,7 @@ module spi_tb;
 
     reg [31:0] data [0:15];
     reg [31:0] expected;
+    reg [14:0] word_address;
     integer i;
     integer n;
     integer writes_before;
@@ -203,9 +204,10 @@ module spi_tb;
     task automatic read_and_check(input [14:0] address, input integer words, input string what);
         frame(1'b1, address, words, data, -1, SCLK_HALF);
         for (i = 0; i < words; i = i + 1) begin
-            expected = registers[address + i];
+            word_address = address + i[14:0];
+            expected = registers[word_address];
             if (read_words[i] !== expected) begin
-                fail_check($sformatf("%s: word %0d at %h read %h, expected %h", what, i, address + i,
+                fail_check($sformatf("%s: word %0d at %h read %h, expected %h", what, i, word_address,
                                      read_words[i], expected));
             end
         end
