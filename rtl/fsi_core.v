@@ -429,7 +429,7 @@ module fsi_core (
     assign rec_addr2 = processing ? rec_rd_addr : rec_wr_addr2;
     assign rec_addr3 = processing ? rec_rd_addr : rec_wr_addr3;
 
-    sram_sp_512x32 u_rec0 (
+    sram_sp_512x32 #(.MASKED_WRITES(0)) u_rec0 (
         .clk       (clk_core),
         .rst_n     (rst_n_core),
         .req       (rec_req[0]),
@@ -445,7 +445,7 @@ module fsi_core (
         .bist_wbit (bist_wbit)
     );
 
-    sram_sp_512x32 u_rec1 (
+    sram_sp_512x32 #(.MASKED_WRITES(0)) u_rec1 (
         .clk       (clk_core),
         .rst_n     (rst_n_core),
         .req       (rec_req[1]),
@@ -461,7 +461,7 @@ module fsi_core (
         .bist_wbit (bist_wbit)
     );
 
-    sram_sp_512x32 u_rec2 (
+    sram_sp_512x32 #(.MASKED_WRITES(0)) u_rec2 (
         .clk       (clk_core),
         .rst_n     (rst_n_core),
         .req       (rec_req[2]),
@@ -477,7 +477,7 @@ module fsi_core (
         .bist_wbit (bist_wbit)
     );
 
-    sram_sp_512x32 u_rec3 (
+    sram_sp_512x32 #(.MASKED_WRITES(0)) u_rec3 (
         .clk       (clk_core),
         .rst_n     (rst_n_core),
         .req       (rec_req[3]),
@@ -494,7 +494,7 @@ module fsi_core (
     );
 
     // work banks
-    sram_tp_512x32 u_wb0 (
+    sram_tp_512x32 #(.MASKED_WRITES(0)) u_wb0 (
         .clk         (clk_core),
         .rst_n       (rst_n_core),
         .a_req       (wb0_a_req),
@@ -517,7 +517,7 @@ module fsi_core (
         .bist_port_b (bist_port_b)
     );
 
-    sram_tp_512x32 u_wb1 (
+    sram_tp_512x32 #(.MASKED_WRITES(0)) u_wb1 (
         .clk         (clk_core),
         .rst_n       (rst_n_core),
         .a_req       (wb1_a_req),
