@@ -19,6 +19,7 @@ module phase_grid #(
     localparam integer TAIL = TAPS - (TAPS - 1) / 2 - 2;
     localparam [1:0]   TAIL_FRAMES = TAIL[1:0];
 
+    reg         [15:0] step;
     reg  signed [31:0] acc;
     reg  signed [31:0] grid;
     reg         [10:0] index;
@@ -32,7 +33,7 @@ module phase_grid #(
     wire signed [33:0] acc_wide = {{2{acc[31]}}, acc};
     wire signed [33:0] grid_wide = {{2{grid[31]}}, grid};
     wire signed [33:0] delta_wide = {{18{delta[15]}}, delta};
-    wire signed [33:0] step_wide = {18'd0, grid_step};
+    wire signed [33:0] step_wide = {18'd0, step};
     // only the signs and, for the divider, the low bits of these sums are used
     /* verilator lint_off UNUSEDSIGNAL */
     wire signed [33:0] grid_above_old = grid_wide - acc_wide;
@@ -45,6 +46,14 @@ module phase_grid #(
     wire crossing = evaluate && !delta[15] && delta != 16'd0 && !grid_above_old[33] && !new_above_grid[33] && new_above_grid != 34'd0;
     wire second_point = !new_above_next[33];
     wire last_point = index == 11'd1023;
+
+    // local copy of the register, so that the one-cycle loop starts at a flop beside it
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            step <= 16'd0;
+        else
+            step <= grid_step;
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -59,7 +68,7 @@ module phase_grid #(
             grid_error <= crossing && (second_point || crossed_before);
             if (phase_valid && phase_first) begin
                 acc <= 32'd0;
-                grid <= {16'd0, grid_step};
+                grid <= {16'd0, step};
                 index <= 11'd0;
                 crossed_before <= 1'b0;
                 finished <= 1'b0;
@@ -67,9 +76,9 @@ module phase_grid #(
                 acc <= acc_new;
                 crossed_before <= crossing;
                 if (crossing && second_point)
-                    grid <= acc_new + {16'd0, grid_step};
+                    grid <= acc_new + {16'd0, step};
                 else if (crossing)
-                    grid <= grid + {16'd0, grid_step};
+                    grid <= grid + {16'd0, step};
                 if (crossing && !index[10])
                     index <= index + 11'd1;
                 if (crossing && last_point) begin
