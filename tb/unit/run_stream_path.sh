@@ -24,7 +24,8 @@ fi
 status=0
 run_case() {
     name=$1
-    shift
+    checks=$2
+    shift 2
     directory=$cases/$name
     frames=$(awk '$1 == "frames" {print $2}' "$directory/case.txt")
     awk '$1 == "sweep" {printf "%x\n", $4}' "$directory/case.txt" > "$build/$name.starts"
@@ -32,13 +33,26 @@ run_case() {
     grid=$(awk 'substr($1, 1, 4) == "0005" {print substr($1, 9)}' "$directory/settings.hex")
     "$build/obj/stream_path_tb" +adc="$directory/adc.hex" +starts="$build/$name.starts" +log="$build/$name.log" \
         +frames="$frames" +sweeps="$sweeps" +grid="${grid:-4000}" "$@" > "$build/$name.run" || status=1
-    python3 tb/unit/stream_path_check.py "$directory" "$build/$name.log" || status=1
+    python3 tb/unit/stream_path_check.py $checks "$directory" "$build/$name.log" || status=1
 }
 
-run_case smoke
-run_case short_sweep +ppm=100
+run_case smoke ""
+run_case short_sweep "" +ppm=100
 if [ "$taps" = 4 ]; then
-    run_case workload +ppm=-100
-    run_case long_sweep +ppm=100
+    run_case workload "" +ppm=-100
+    run_case long_sweep "" +ppm=100
+
+    # control cases on the smoke stimulus: acquisition disabled mid-sweep, then a memory
+    # test and a start during it that is ignored; the ADC reset mid-sweep; a start while
+    # processing; a memory test requested during acquisition
+    log=$build/smoke.log
+    run_case smoke "--prefix --no-records --events 08 --trailers 1:1 --bist 1" +acq_off=1000 +bist=1100 +refuse=1103
+    cp "$log" "$build/control_acq_off.log"
+    run_case smoke "--prefix --no-records --events 08 --trailers 1:1 --bist 0" +adc_reset=1200
+    cp "$log" "$build/control_adc_reset.log"
+    run_case smoke "--events 11" +refuse=2170
+    cp "$log" "$build/control_refuse.log"
+    run_case smoke "--events 21 --bist 0" +bist=500
+    cp "$log" "$build/control_bist.log"
 fi
 exit $status

@@ -5,7 +5,7 @@ import sys
 from pathlib import Path
 
 LATENCY = 32
-EVENT_BITS = {"sweep_done": 0, "fifo_overflow": 2, "short_sweep": 3, "sweep_refused": 4, "grid_error": 6}
+EVENT_BITS = {"sweep_done": 0, "fifo_overflow": 2, "short_sweep": 3, "sweep_refused": 4, "bist_refused": 5, "grid_error": 6}
 
 
 def read_hex(path):
@@ -36,6 +36,9 @@ def main():
     parser.add_argument("log", type=Path)
     parser.add_argument("--no-records", action="store_true")
     parser.add_argument("--events", type=lambda text: int(text, 16))
+    parser.add_argument("--prefix", action="store_true", help="the sweep ends early: the words are a prefix of the case's")
+    parser.add_argument("--trailers", help="short:number of each trailer, in place of trailer.hex")
+    parser.add_argument("--bist", type=int, help="runs of the memory test expected")
     args = parser.parse_args()
 
     case = read_case(args.case)
@@ -73,7 +76,9 @@ def main():
             failures.append(f"bench reported {fields[2]} errors")
 
     # words and latency
-    if len(words) != len(expected):
+    if args.prefix and not 0 < len(words) < len(expected):
+        failures.append(f"{len(words)} stream words, expected a part of {len(expected)}")
+    if not args.prefix and len(words) != len(expected):
         failures.append(f"{len(words)} stream words, expected {len(expected)}")
     latencies = set()
     for number, ((cycle, value), reference) in enumerate(zip(words, expected)):
@@ -127,6 +132,11 @@ def main():
             failures.append("gas points differ from the gas words of the processed sweeps")
 
     # trailers: number and short flag of each
+    if args.trailers is not None:
+        trailers = []
+        for item in args.trailers.split(","):
+            short, sweep = map(int, item.split(":"))
+            trailers += [0x2000, (short << 1) | (sweep << 4)] + [0] * 10
     for number, (cycle, short, sweep) in enumerate(trailer_requests):
         if 12 * number + 1 < len(trailers):
             flags = trailers[12 * number + 1]
@@ -142,6 +152,11 @@ def main():
     wanted = args.events if args.events is not None else case.get("events")
     if wanted is not None and seen != wanted:
         failures.append(f"events {seen:02x}, expected {wanted:02x}")
+
+    if args.bist is not None:
+        runs = sum(1 for _, name in events if name == "bist_go")
+        if runs != args.bist:
+            failures.append(f"{runs} memory test runs, expected {args.bist}")
 
     for failure in failures[:20]:
         print("FAIL", failure)

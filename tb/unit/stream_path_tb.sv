@@ -58,7 +58,7 @@ module stream_path_tb;
 
     stream_path #(.TAPS(TAPS)) dut (
         .adc_clk           (adc_clk),
-        .adc_rst_n         (adc_rst_n),
+        .adc_rst_n         (adc_domain_rst_n),
         .adc_data          (adc_data),
         .adc_frame         (adc_frame),
         .clk               (clk),
@@ -165,6 +165,17 @@ module stream_path_tb;
         acq_en = 1'b1;
     end
 
+    // the ADC domain reset follows ADC_RESET, released on the second ADC edge
+    reg  [1:0] adc_release = 2'b00;
+    wire       adc_domain_rst_n = adc_release[1];
+
+    always @(posedge adc_clk or negedge adc_rst_n or posedge adc_reset) begin
+        if (!adc_rst_n || adc_reset)
+            adc_release <= 2'b00;
+        else
+            adc_release <= {adc_release[0], 1'b1};
+    end
+
     always @(posedge clk) begin
         cycle <= cycle + 1;
         east_phase <= !east_phase;
@@ -190,6 +201,8 @@ module stream_path_tb;
 
     // host actions placed on the words being written
     integer sweep_next = 0;
+    reg     bist_pending = 1'b0;
+    reg     bist_taken = 1'b0;
     integer start_hold = 0;
 
     always @(posedge adc_clk) begin
@@ -218,9 +231,16 @@ module stream_path_tb;
             start_hold <= 40;
         end
         if (bist_frame >= 0 && drive_index == PAD_WORDS + 8 * bist_frame)
-            bist_start_req <= 1'b1;
-        else
-            bist_start_req <= 1'b0;
+            bist_pending <= 1'b1;
+    end
+
+    // the register file gives a one-cycle request; the ADC reset drops what the FIFO holds
+    always @(posedge clk) begin
+        bist_start_req <= bist_pending && !bist_start_req && !bist_taken;
+        if (bist_pending && !bist_start_req && !bist_taken)
+            bist_taken <= 1'b1;
+        if (adc_reset)
+            write_queue.delete();
     end
 
     // pops: every word is popped once, in write order
