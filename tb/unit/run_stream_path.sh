@@ -54,5 +54,10 @@ if [ "$taps" = 4 ]; then
     cp "$log" "$build/control_refuse.log"
     run_case smoke "--events 21 --bist 0" +bist=500
     cp "$log" "$build/control_bist.log"
+
+    # an ADC clock 2% fast overflows the FIFO during the sweep; what is popped must still
+    # be what was written, in order, and the lost words upset the grid
+    run_case smoke "--overflow --no-records --events 44" +ppm=-20000
+    cp "$log" "$build/control_overflow.log"
 fi
 exit $status

@@ -39,6 +39,7 @@ def main():
     parser.add_argument("--prefix", action="store_true", help="the sweep ends early: the words are a prefix of the case's")
     parser.add_argument("--trailers", help="short:number of each trailer, in place of trailer.hex")
     parser.add_argument("--bist", type=int, help="runs of the memory test expected")
+    parser.add_argument("--overflow", action="store_true", help="the ADC runs fast enough to overflow the FIFO")
     args = parser.parse_args()
 
     case = read_case(args.case)
@@ -70,10 +71,16 @@ def main():
             trailer_requests.append(tuple(map(int, fields[1:])))
         elif kind == "E":
             events.append((int(fields[1]), fields[2]))
-        elif kind == "O":
+        elif kind == "O" and not args.overflow:
             failures.append(f"FIFO write dropped at cycle {fields[1]}")
         elif kind == "X" and int(fields[2]) != 0:
             failures.append(f"bench reported {fields[2]} errors")
+
+    if args.overflow:
+        expected = []
+        complete = []
+        words = []
+        trailers = []
 
     # words and latency
     if args.prefix and not 0 < len(words) < len(expected):
