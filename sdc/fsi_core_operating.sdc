@@ -101,6 +101,12 @@ set_false_path -hold -from [get_clocks adc_clk] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks adc_clk]
 set_false_path -hold -from [get_clocks spi_sclk] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks spi_sclk]
+# The only path from adc_clk to spi_sclk is the scan input of the chain that
+# starts on the SPI output register, a falling-edge flop placed at its chain's
+# head. The kit's scan flops give the scan-data check no enable condition, so
+# the path shows although scan_en holds it idle; it is bounded like the others.
+set_max_delay 8.68 -ignore_clock_latency -from [get_clocks adc_clk] -to [get_clocks spi_sclk]
+set_false_path -hold -from [get_clocks adc_clk] -to [get_clocks spi_sclk]
 # spi_cs_n reaches the core only through its synchronizer, and its arrival
 # already holds the host's 10.2 ns, so its bound is one core period after that
 set_max_delay 18.88 -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_clocks clk_core]
