@@ -2,6 +2,8 @@ DESIGN_TOP := fsi_core
 BUILD_DIR := build/$(DESIGN_TOP)
 RTL_LIST ?= rtl/files.f
 FUNC_SDC ?= sdc/fsi_core_func.sdc
+BIST_SDC ?= sdc/fsi_core_bist.sdc
+SHIFT_SDC ?= sdc/fsi_core_shift.sdc
 
 include tools/tools.mk
 
@@ -21,8 +23,9 @@ STDCELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 SRAM_LEFS := $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
              $(KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 
-export DESIGN_TOP BUILD_DIR FUNC_SDC THREADS PLATFORM_DIR
+export DESIGN_TOP BUILD_DIR FUNC_SDC BIST_SDC SHIFT_SDC THREADS PLATFORM_DIR
 export STDCELL_SLOW_LIB SRAM_SLOW_LIBS TECH_LEF STDCELL_LEF SRAM_LEFS
+export STDCELL_FAST_LIB SRAM_FAST_LIBS STDCELL_TYP_LIB SRAM_TYP_LIBS
 
 # sources named by the file list, relative to it
 RTL_SOURCES = $(foreach source,$(shell sed -e "s@//.*@@" -e "s@#.*@@" $(RTL_LIST)),$(firstword $(wildcard $(dir $(RTL_LIST))$(source)) $(source)))
@@ -34,8 +37,11 @@ EQUIV_RESET ?= rst_n: 0
 
 STAGE = scripts/stage.sh $(BUILD_DIR)
 FLOW_COMMON = flow/settings.tcl flow/load.tcl $(FUNC_SDC)
+MODE_SDCS = $(FUNC_SDC) $(BIST_SDC) $(SHIFT_SDC) sdc/fsi_core_operating.sdc sdc/derate.sdc
+ROUTE_COMMON = flow/settings.tcl flow/load.tcl $(MODE_SDCS)
 
 .PHONY: all place gpl synth floorplan scan_swap pdn place_global scan_stitch repair place_detail \
+        cts repair_cts \
         check_floorplan check_floorplan_bad equiv clean
 
 all: place
@@ -76,6 +82,14 @@ place_detail: repair
 	@$(STAGE) place_detail $(BUILD_DIR)/8_place_detail.odb $(BUILD_DIR)/7_repair.odb flow/place_detail.tcl $(FLOW_COMMON) -- \
 	    $(PNR) flow/place_detail.tcl
 
+cts: place_detail
+	@$(STAGE) cts $(BUILD_DIR)/9_cts.odb $(BUILD_DIR)/8_place_detail.odb flow/cts.tcl $(ROUTE_COMMON) -- \
+	    $(PNR) flow/cts.tcl
+
+repair_cts: cts
+	@$(STAGE) repair_cts $(BUILD_DIR)/10_repair_cts.odb $(BUILD_DIR)/9_cts.odb flow/repair_cts.tcl $(ROUTE_COMMON) -- \
+	    $(PNR) flow/repair_cts.tcl
+
 check_floorplan: place_detail
 	CHECK_DEF=$(BUILD_DIR)/8_place_detail.def $(PNR) scripts/check_floorplan.tcl > $(BUILD_DIR)/logs/check_floorplan.log 2>&1; \
 	    status=$$?; grep -E '^(ok|info|FAIL|floorplan check)' $(BUILD_DIR)/logs/check_floorplan.log; exit $$status
@@ -95,3 +109,4 @@ clean:
 	rm -rf $(BUILD_DIR)
 
 include ci.mk
+include chip.mk

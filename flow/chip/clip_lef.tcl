@@ -1,0 +1,118 @@
+# usage: tclsh flow/chip/clip_lef.tcl IN.lef OUT.lef
+# The abstract's obstructions reach past the partition's outline and cover its edge pins,
+# which leaves the router no access to the pins on the north and south edges. Each
+# obstruction is cut back to the outline, and along an edge with pins on its layer it
+# stops short of the edge, with openings at the pins.
+lassign $argv in_file out_file
+set in [open $in_file]
+set text [read $in]
+close $in
+
+set reach 2.0
+set opening 0.5
+set epsilon 0.001
+regexp {SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} $text -> width height
+
+# edge pins by layer
+set pin_rects {}
+set pin_layer ""
+set in_pin 0
+foreach line [split $text \n] {
+    if {[regexp {^\s*PIN\s+(\S+)} $line]} {
+        set in_pin 1
+    } elseif {[regexp {^\s*USE\s+(POWER|GROUND)} $line]} {
+        set in_pin 0
+    } elseif {$in_pin && [regexp {^\s*LAYER\s+(\S+)} $line -> pin_layer]} {
+    } elseif {$in_pin && [regexp {^\s*RECT\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line -> x1 y1 x2 y2]} {
+        dict lappend pin_rects $pin_layer [list $x1 $y1 $x2 $y2]
+    } elseif {[regexp {^\s*END\s+\S+} $line]} {
+        set in_pin 0
+    }
+}
+
+# obstruction pieces between the pins of one edge, as {low high} along the edge
+proc edge_pieces {length pins} {
+    set pieces {}
+    set start 0.0
+    foreach pin [lsort -real -index 0 $pins] {
+        lassign $pin low high
+        if {$low - $::opening > $start} {
+            lappend pieces [list $start [expr {$low - $::opening}]]
+        }
+        set start [expr {max($start, $high + $::opening)}]
+    }
+    if {$start < $length} {
+        lappend pieces [list $start $length]
+    }
+    return $pieces
+}
+
+proc obstruction_rects {layer} {
+    global width height reach epsilon pin_rects
+    set south {}
+    set north {}
+    set west {}
+    set east {}
+    if {[dict exists $pin_rects $layer]} {
+        foreach rect [dict get $pin_rects $layer] {
+            lassign $rect x1 y1 x2 y2
+            if {$y1 <= $epsilon} {lappend south [list $x1 $x2]}
+            if {$y2 >= $height - $epsilon} {lappend north [list $x1 $x2]}
+            if {$x1 <= $epsilon} {lappend west [list $y1 $y2]}
+            if {$x2 >= $width - $epsilon} {lappend east [list $y1 $y2]}
+        }
+    }
+    set x1 [expr {[llength $west] ? $reach : 0.0}]
+    set y1 [expr {[llength $south] ? $reach : 0.0}]
+    set x2 [expr {[llength $east] ? $width - $reach : $width}]
+    set y2 [expr {[llength $north] ? $height - $reach : $height}]
+    set rects [list [list $x1 $y1 $x2 $y2]]
+    if {[llength $south]} {
+        foreach piece [edge_pieces $width $south] {
+            lappend rects [list [lindex $piece 0] 0.0 [lindex $piece 1] $reach]
+        }
+    }
+    if {[llength $north]} {
+        foreach piece [edge_pieces $width $north] {
+            lappend rects [list [lindex $piece 0] [expr {$height - $reach}] [lindex $piece 1] $height]
+        }
+    }
+    if {[llength $west]} {
+        foreach piece [edge_pieces $height $west] {
+            lappend rects [list 0.0 [lindex $piece 0] $reach [lindex $piece 1]]
+        }
+    }
+    if {[llength $east]} {
+        foreach piece [edge_pieces $height $east] {
+            lappend rects [list [expr {$width - $reach}] [lindex $piece 0] $width [lindex $piece 1]]
+        }
+    }
+    return $rects
+}
+
+# rewrite the obstructions, one set of rectangles a layer
+set lines {}
+set in_obstruction 0
+foreach line [split $text \n] {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+        set in_obstruction 1
+        lappend lines $line
+        continue
+    }
+    if {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
+        set in_obstruction 0
+    } elseif {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+        lappend lines $line
+        foreach rect [obstruction_rects $layer] {
+            lappend lines [format "     RECT  %.3f %.3f %.3f %.3f ;" {*}$rect]
+        }
+        continue
+    } elseif {$in_obstruction} {
+        continue
+    }
+    lappend lines $line
+}
+
+set out [open $out_file w]
+puts -nonewline $out [join $lines \n]
+close $out

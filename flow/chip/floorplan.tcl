@@ -1,0 +1,83 @@
+source flow/chip/settings.tcl
+source flow/chip/load.tcl
+
+read_chip_libraries
+read_verilog [file join $chip_dir 1_synth.v]
+link_design $chip_top
+
+# die from the partition and the ring; rows fill the space inside the pads
+set core_edge [expr {$ring_inner + $core_inset}]
+initialize_floorplan -site $site_name \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_edge $core_edge [expr {$die_width - $core_edge}] [expr {$die_height - $core_edge}]]
+
+make_tracks Metal1 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+make_tracks Metal2 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+make_tracks Metal3 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+make_tracks Metal4 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+make_tracks Metal5 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# pad ring rows
+make_io_sites -horizontal_site $io_site -vertical_site $io_site -corner_site $io_corner_site \
+    -offset $ring_offset
+
+# each pad is centred on its lead; leads are spaced evenly between the corners
+set block [ord::get_db_block]
+foreach {side first_lead pads} $pad_plan {
+    set row IO_[string toupper $side]
+    if {$side in {west east}} {
+        set side_length [expr {$die_height - 2 * $ring_inner}]
+    } else {
+        set side_length [expr {$die_width - 2 * $ring_inner}]
+    }
+    set lead_pitch [expr {$side_length / $leads_per_side}]
+    set lead $first_lead
+    foreach pad $pads {
+        set along [expr {($lead - 0.5) * $lead_pitch}]
+        # west and north count down from the far end of the row
+        if {$side in {west north}} {
+            set along [expr {$side_length - $along}]
+        }
+        set location [expr {round($ring_inner + $along - $pad_width / 2)}]
+        place_pad -row $row -location $location $pad
+        incr lead
+    }
+}
+
+# supplies: the pads' rails join by abutment, the top's cells by rails
+add_global_connection -net VDD -pin_pattern {^(vdd|VDD)$} -power
+add_global_connection -net VSS -pin_pattern {^(vss|VSS)$} -ground
+add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
+add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
+global_connect
+
+place_corners $io_corner
+foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
+    place_io_fill -row $row {*}$io_fillers
+}
+global_connect
+connect_by_abutment
+
+# bond pads sit on the outer edge of each pad, over its pad pin
+place_bondpad -bond $bondpad_master -offset [list 5.0 [expr {-$bondpad_size}]] u_pad_*
+place_io_terminals u_pad_*/pad
+foreach pins {u_pad_vdd_*/vdd u_pad_vss_*/vss u_pad_iovdd_*/iovdd u_pad_iovss_*/iovss} {
+    place_io_terminals $pins
+}
+remove_io_rows
+
+# partition in the middle of the ring
+# set directly, since place_macro would move it to put a few of its pins on the top's tracks
+set partition [$block findInst $partition_inst]
+set dbu_per_um [$block getDbUnitsPerMicron]
+$partition setOrient R0
+$partition setLocation [expr {round($partition_x * $dbu_per_um)}] [expr {round($partition_y * $dbu_per_um)}]
+$partition setPlacementStatus FIRM
+cut_rows -halo_width_x 2.0 -halo_width_y 2.0
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+report_design_area
+save_chip_stage 2_floorplan
