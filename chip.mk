@@ -28,7 +28,7 @@ PARTITION_GDS := $(wildcard $(PARTITION_DIR)/final.gds)
 
 export IO_LEF IO_SLOW_LIB BONDPAD_LEF PARTITION_LEF PARTITION_SLOW_LIB
 
-CHIP_TARGETS := chip_views chip_synth chip_floorplan chip_pdn chip_route chip_image chip_gds chip_drc
+CHIP_TARGETS := chip_views chip_synth chip_floorplan chip_route chip_image chip_doc_image chip_gds chip_drc
 .PHONY: $(CHIP_TARGETS)
 $(CHIP_TARGETS): THREADS = $(CHIP_THREADS)
 
@@ -53,6 +53,12 @@ chip_floorplan: chip_synth
 chip_route: chip_floorplan
 	@$(CHIP_STAGE) route $(CHIP_DIR)/4_route.odb $(CHIP_DIR)/3_pdn.odb flow/chip/route.tcl $(CHIP_FLOW) -- \
 	    $(PNR) flow/chip/route.tcl
+	@$(CHIP_STAGE) timing $(CHIP_DIR)/reports/timing.rpt $(CHIP_DIR)/4_route.odb flow/chip/timing.tcl $(CHIP_FLOW) sdc/radome_fsi_func.sdc -- \
+	    $(PNR) flow/chip/timing.tcl
+	@$(CHIP_STAGE) ir $(CHIP_DIR)/ir/VDD.voltage.csv $(CHIP_DIR)/4_route.odb flow/chip/ir.tcl $(CHIP_FLOW) -- \
+	    $(PNR) flow/chip/ir.tcl
+	@grep -E '^(wns|tns)' $(CHIP_DIR)/reports/timing.rpt
+	@grep -E 'Percentage drop' $(CHIP_DIR)/logs/ir.log
 	@$(MAKE) --no-print-directory chip_image
 
 # picture from the DEF, since the viewer cannot read the router's database
@@ -63,6 +69,11 @@ chip_image:
 # seal ring over the whole die, from the DEF's die area in microns. The seal ring script
 # draws its width along y and its height along x, so the two are passed swapped.
 CHIP_DIE_SIZE = $(shell awk '/^DIEAREA/ {printf "-rd width=%.3f -rd height=%.3f", $$8 / 1000, $$7 / 1000}' $(CHIP_DIR)/final.def)
+
+# the small copy in the documents
+chip_doc_image:
+	QT_QPA_PLATFORM=offscreen CHIP_IMAGE_DEF=$(CHIP_DIR)/final.def CHIP_IMAGE=doc/$(CHIP_TOP)_layout.png CHIP_IMAGE_PIXELS=700 \
+	    openroad -no_splash -exit flow/chip/image.tcl > $(CHIP_DIR)/logs/doc_image.log 2>&1
 
 chip_gds: chip_route
 	@$(CHIP_STAGE) merge $(CHIP_DIR)/merged.gds $(CHIP_DIR)/final.def flow/chip/merge.py $(PARTITION_GDS) -- \
@@ -81,4 +92,4 @@ chip_drc:
 	rm -rf $(CHIP_DIR)/drc && mkdir -p $(CHIP_DIR)/drc
 	cd $(CHIP_DIR)/drc && PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) $(PYTHON_EXE) $(KLAYOUT_TECH)/tech/drc/run_drc.py \
 	    --path=$(abspath $(CHIP_DIR)/final.gds) --topcell=$(CHIP_TOP) --run_dir=$(abspath $(CHIP_DIR)/drc) \
-	    --mp=$(CHIP_THREADS) --disable_extra_rules > drc.log 2>&1; status=$$?; tail -5 drc.log; exit $$status
+	    --mp=$(CHIP_THREADS) --density_thr=$(CHIP_THREADS) --disable_extra_rules > drc.log 2>&1; status=$$?; tail -5 drc.log; exit $$status

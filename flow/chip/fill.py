@@ -16,8 +16,15 @@ def layer(number, datatype=0):
     return layout.layer(number, datatype)
 
 
+# cells that take no fill are also skipped when the keep-outs are gathered
+skipped = set()
+
+
 def shapes(number, datatype=0):
-    return db.Region(top.begin_shapes_rec(layer(number, datatype)))
+    iterator = top.begin_shapes_rec(layer(number, datatype))
+    if skipped:
+        iterator.unselect_cells(list(skipped))
+    return db.Region(iterator)
 
 
 # fill only inside the seal ring, and never inside a pad, a bond pad or the partition:
@@ -30,6 +37,7 @@ for instance in top.each_inst():
     name = instance.cell.name
     if not name.startswith(("VIA_", "sg13g2_antenna", "sealring")):
         outlines.insert(instance.bbox())
+        skipped.add(instance.cell.cell_index())
 free = inside_seal - outlines.sized(um(2.0))
 print(f"free area {free.area() * dbu * dbu / 1e6:.3f} mm2")
 
@@ -56,6 +64,6 @@ for name, number, width, height, pitch_x, pitch_y, keep_outs in fills:
     cell.shapes(layer(number, 22)).insert(db.Box(um(margin_x), um(margin_y), um(margin_x + width), um(margin_y + height)))
     before = top.child_instances()
     top.fill_region(region, cell.cell_index(), db.Box(0, 0, um(pitch_x), um(pitch_y)), None)
-    print(f"{name}: {top.child_instances() - before} fill shapes")
+    print(f"{name}: {top.child_instances() - before} fill arrays")
 
 layout.write(os.environ["OUT"])

@@ -7,10 +7,7 @@ read_lef $::env(BONDPAD_LEF)
 read_lef $::env(PARTITION_LEF)
 read_def $::env(CHIP_IMAGE_DEF)
 
-# whole die, instance names off
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Misc/Instances/names" visible false
-gui::set_display_controls "Misc/Instances/*" visible false
+# whole die
 set die [[ord::get_db_block] getDieArea]
 set dbu_per_um [[ord::get_db_block] getDbUnitsPerMicron]
 set resolution [expr {double([$die dx]) / $dbu_per_um / $::env(CHIP_IMAGE_PIXELS)}]

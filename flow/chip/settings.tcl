@@ -34,7 +34,7 @@ set partition_x 420.0
 set partition_y 420.84
 
 # rows for the top's own cells start inside the core ring
-set core_inset 35.0
+set core_inset 65.0
 set site_name CoreSite
 set row_height 3.78
 
@@ -71,11 +71,11 @@ set max_routing_layer Metal5
 
 # power grid: ring inside the pads, TopMetal2 straps across the partition
 set ring_layers {TopMetal2 TopMetal1}
-set ring_width 10.0
+set ring_width 25.0
 set ring_spacing 5.0
 set ring_core_offset 5.0
 set strap_layer TopMetal2
-set strap_width 10.0
+set strap_width 20.0
 set strap_pitch 60.0
 set strap_offset 20.0
 set rail_width 0.44
@@ -88,3 +88,11 @@ set feed_edge_margin 10.0
 
 # antenna protection of the nets that cross the partition's edge
 set antenna_cell sg13g2_antennanp
+
+# static drop at the chip level; the partition's share is its own
+set supply_voltage 1.08
+# twice the partition's placed estimate of 74.5 mW, until its workload power is known
+set partition_power 0.15
+
+# timing of the pad paths, functional mode
+set chip_sdc sdc/radome_fsi_func.sdc
