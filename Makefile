@@ -110,3 +110,4 @@ clean:
 
 include ci.mk
 include chip.mk
+include checks.mk
