@@ -46,8 +46,42 @@ xcheck_bad:
 	    echo "xcheck passed a netlist whose BIST done flag has no reset"; exit 1; fi
 	@grep -q 'bist_done=x' $(CHECKS_DIR)/xcheck_bad.rpt
 
+# shift and capture through every chain of the latest netlist
+CHECKS_NETLIST ?= $(BUILD_DIR)/$(CHECKS_STAGE).v
+SCAN_MODELS := tb/checks/models/sg13g2_slgcp_1.v tb/checks/models/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+               tb/checks/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v
+SCAN_SIM_NAME ?= scan_sim
+SCAN_SIM_FAULT ?=
+SCAN_SIM_DIR = $(CHECKS_DIR)/$(SCAN_SIM_NAME)
+
+.PHONY: scan_sim scan_sim_bad
+
+scan_sim: THREADS = $(CHECKS_THREADS)
+scan_sim:
+	@rm -rf $(SCAN_SIM_DIR) $(SCAN_SIM_DIR).rpt && mkdir -p $(SCAN_SIM_DIR)
+	@test -f $(CHECKS_NETLIST) || { echo "scan_sim: $(CHECKS_NETLIST) is missing" | tee $(SCAN_SIM_DIR).rpt; exit 1; }
+	@$(if $(SCAN_SIM_FAULT),python3 scripts/tie_pin.py $(CHECKS_NETLIST) $(SCAN_SIM_FAULT) $(SCAN_SIM_DIR)/netlist.v >> $(SCAN_SIM_DIR).rpt,cp $(CHECKS_NETLIST) $(SCAN_SIM_DIR)/netlist.v)
+	@yosys -q -l $(SCAN_SIM_DIR)/cells.log -p "read_liberty -ignore_miss_func $(STDCELL_SLOW_LIB); write_verilog -noattr $(SCAN_SIM_DIR)/cells.v"
+	@python3 scripts/scan_chains.py $(SCAN_SIM_DIR)/netlist.v $(addprefix --liberty ,$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS)) \
+	    --report $(SCAN_SIM_DIR)/chains.rpt --plusargs $(SCAN_SIM_DIR)/chains.args; \
+	    status=$$?; cat $(SCAN_SIM_DIR)/chains.rpt >> $(SCAN_SIM_DIR).rpt; [ $$status -eq 0 ] || { cat $(SCAN_SIM_DIR).rpt; exit 1; }
+	@printf '%s\n' $(SCAN_SIM_DIR)/netlist.v $(SCAN_SIM_DIR)/cells.v $(SCAN_MODELS) tb/checks/scan_sim_tb.sv > $(SCAN_SIM_DIR)/files.f
+	@start=$$(date +%s); \
+	    timeout $(CHECKS_TIMEOUT) $(call sim_run,$(SCAN_SIM_DIR)/files.f $(SCAN_SIM_DIR)/chains.args,scan_sim_tb,,$(SCAN_SIM_DIR)/sim.log); \
+	    status=$$?; \
+	    printf '\nsimulation: %s s, exit status %s\n' $$(( $$(date +%s) - start )) $$status >> $(SCAN_SIM_DIR).rpt; \
+	    grep -E '^(scan_sim:|ERROR)' $(SCAN_SIM_DIR)/sim.log >> $(SCAN_SIM_DIR).rpt; \
+	    if [ $$status -ne 0 ] || ! grep -q '^scan_sim: PASS' $(SCAN_SIM_DIR)/sim.log; then echo "scan_sim: FAIL" >> $(SCAN_SIM_DIR).rpt; fi
+	@cat $(SCAN_SIM_DIR).rpt
+	@! grep -q 'FAIL' $(SCAN_SIM_DIR).rpt
+
+scan_sim_bad:
+	@if $(MAKE) --no-print-directory scan_sim SCAN_SIM_NAME=scan_sim_bad SCAN_SIM_FAULT=tests/cases/scan_sim_bad.tie; then \
+	    echo "scan_sim passed a chain whose output register does not shift"; exit 1; fi
+	@grep -q '^scan_sim: *3 .*FAIL$$' $(CHECKS_DIR)/scan_sim_bad.rpt
+
 .PHONY: checks checks_bad
 
-checks: xcheck
+checks: xcheck scan_sim
 
-checks_bad: xcheck_bad
+checks_bad: xcheck_bad scan_sim_bad
