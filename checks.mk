@@ -80,8 +80,46 @@ scan_sim_bad:
 	    echo "scan_sim passed a chain whose output register does not shift"; exit 1; fi
 	@grep -q '^scan_sim: *3 .*FAIL$$' $(CHECKS_DIR)/scan_sim_bad.rpt
 
+# functional SRAM paths: setup at the slow corner and hold at the fast one, each in a session of its own
+CHECKS_DB ?= $(BUILD_DIR)/$(CHECKS_STAGE).odb
+CHECKS_SPEF ?=
+SRAM_SETUP_MARGIN := 0.43
+# fast corner views, unless the flow already names them
+ifeq ($(strip $(STDCELL_FAST_LIB)),)
+STDCELL_FAST_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+endif
+ifeq ($(strip $(SRAM_FAST_LIBS)),)
+SRAM_FAST_LIBS := $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib \
+                  $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
+endif
+SRAM_PATHS_NAME ?= sram_paths
+SRAM_PATHS_SDC ?=
+SRAM_PATHS_DIR = $(CHECKS_DIR)/$(SRAM_PATHS_NAME)
+
+.PHONY: sram_paths sram_paths_bad
+
+sram_paths: THREADS = $(CHECKS_THREADS)
+sram_paths:
+	@rm -rf $(SRAM_PATHS_DIR) $(SRAM_PATHS_DIR).rpt && mkdir -p $(SRAM_PATHS_DIR)
+	@test -f $(CHECKS_DB) || { echo "sram_paths: $(CHECKS_DB) is missing" | tee $(SRAM_PATHS_DIR).rpt; exit 1; }
+	@cp $(CHECKS_DB) $(SRAM_PATHS_DIR)/design.odb
+	@for corner in slow fast; do \
+	    CHECK_CORNER=$$corner CHECK_ROWS=$(SRAM_PATHS_DIR)/$$corner.rows CHECK_DB=$(SRAM_PATHS_DIR)/design.odb \
+	    CHECK_SPEF="$(CHECKS_SPEF)" CHECK_SDC="$(SRAM_PATHS_SDC)" \
+	    timeout $(CHECKS_TIMEOUT) $(PNR) scripts/sram_paths.tcl > $(SRAM_PATHS_DIR)/$$corner.log 2>&1 \
+	        || { tail -5 $(SRAM_PATHS_DIR)/$$corner.log; echo "sram_paths: the $$corner session failed" | tee $(SRAM_PATHS_DIR).rpt; exit 1; }; \
+	done
+	@python3 scripts/sram_paths_table.py $(SRAM_PATHS_DIR)/slow.rows $(SRAM_PATHS_DIR)/fast.rows \
+	    --setup-margin $(SRAM_SETUP_MARGIN) > $(SRAM_PATHS_DIR).rpt; \
+	    status=$$?; cat $(SRAM_PATHS_DIR).rpt; exit $$status
+
+sram_paths_bad:
+	@if $(MAKE) --no-print-directory sram_paths SRAM_PATHS_NAME=sram_paths_bad SRAM_PATHS_SDC=tests/cases/sram_paths_bad.sdc; then \
+	    echo "sram_paths passed read paths short of their setup margin"; exit 1; fi
+	@grep -q '^FAIL .*_DOUT: setup' $(CHECKS_DIR)/sram_paths_bad.rpt
+
 .PHONY: checks checks_bad
 
-checks: xcheck scan_sim
+checks: xcheck scan_sim sram_paths
 
-checks_bad: xcheck_bad scan_sim_bad
+checks_bad: xcheck_bad scan_sim_bad sram_paths_bad
