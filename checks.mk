@@ -118,8 +118,29 @@ sram_paths_bad:
 	    echo "sram_paths passed read paths short of their setup margin"; exit 1; fi
 	@grep -q '^FAIL .*_DOUT: setup' $(CHECKS_DIR)/sram_paths_bad.rpt
 
+# chain balance and structure, as the floorplan check traces them
+CHECKS_DEF ?= $(BUILD_DIR)/$(CHECKS_STAGE).def
+CHAINS_NAME ?= chains
+
+.PHONY: chains chains_bad
+
+chains: THREADS = $(CHECKS_THREADS)
+chains:
+	@mkdir -p $(CHECKS_DIR) && rm -f $(CHECKS_DIR)/$(CHAINS_NAME).rpt
+	@test -f $(CHECKS_DEF) || { echo "chains: $(CHECKS_DEF) is missing" | tee $(CHECKS_DIR)/$(CHAINS_NAME).rpt; exit 1; }
+	@CHECK_DEF=$(CHECKS_DEF) timeout $(CHECKS_TIMEOUT) $(PNR) scripts/check_floorplan.tcl > $(CHECKS_DIR)/$(CHAINS_NAME).log 2>&1; \
+	    grep -E '^(ok|FAIL) .*(chain|scan)' $(CHECKS_DIR)/$(CHAINS_NAME).log > $(CHECKS_DIR)/$(CHAINS_NAME).rpt; \
+	    cat $(CHECKS_DIR)/$(CHAINS_NAME).rpt; \
+	    grep -q '^ok .*chains of' $(CHECKS_DIR)/$(CHAINS_NAME).rpt && ! grep -q '^FAIL' $(CHECKS_DIR)/$(CHAINS_NAME).rpt \
+	        || { echo "chains: failed, log in $(CHECKS_DIR)/$(CHAINS_NAME).log"; exit 1; }
+
+chains_bad:
+	@if $(MAKE) --no-print-directory chains CHAINS_NAME=chains_bad CHECKS_DEF=tests/cases/floorplan_bad.def; then \
+	    echo "chains passed short and unbalanced chains"; exit 1; fi
+	@grep -q '^FAIL .*chains of' $(CHECKS_DIR)/chains_bad.rpt
+
 .PHONY: checks checks_bad
 
-checks: xcheck scan_sim sram_paths
+checks: xcheck scan_sim sram_paths chains
 
-checks_bad: xcheck_bad scan_sim_bad sram_paths_bad
+checks_bad: xcheck_bad scan_sim_bad sram_paths_bad chains_bad

@@ -1,0 +1,74 @@
+radome-fsi project checks
+=========================
+
+Sign-off proves the partition's timing, layout and function against its limits, but it does not flush the scan chains, look for unknown outputs after reset or single out the SRAM paths that the memory plan depends on. Four checks of the project's own cover these. Each is a make target, writes its report under ``build/checks/``, and exits non-zero when it finds a fault or cannot run (a missing input, a crash, a time-out after 900 s or a line it cannot read). The checks read the flow's outputs and never start a flow stage themselves.
+
+=============== ============================= ================================= ====================
+target          input                         report                            faulty case
+=============== ============================= ================================= ====================
+``xcheck``      RTL and ``1_synth.v``         ``build/checks/xcheck.rpt``       ``xcheck_bad``
+``scan_sim``    netlist of the latest layout  ``build/checks/scan_sim.rpt``     ``scan_sim_bad``
+``sram_paths``  database of the latest layout ``build/checks/sram_paths.rpt``   ``sram_paths_bad``
+``chains``      DEF of the latest layout      ``build/checks/chains.rpt``       ``chains_bad``
+=============== ============================= ================================= ====================
+
+``make checks`` runs all four, and ``make checks_bad`` runs the four faulty cases. A faulty case passes only when its check fails for the planted reason. The layout is named by ``CHECKS_STAGE`` (``8_place_detail`` until the flow is routed), or file by file by ``CHECKS_NETLIST``, ``CHECKS_DB`` and ``CHECKS_DEF``. ``CHECKS_SPEF`` gives extracted parasitics to the timing check. The checks use three threads (``CHECKS_THREADS``). The tools that run each step are listed in *Tools*.
+
+Unknown outputs after reset
+---------------------------
+
+``xcheck`` simulates ``fsi_core`` in four states, once from the RTL and once from the synthesized netlist with the kit's cell and SRAM models. The testbench ``tb/checks/xcheck_tb.sv`` runs ``clk_core`` at 8.68 ns and ``adc_clk`` at 17.36 ns with a frame of ADC words, holds ``rst_n`` low for ten core cycles and then reads the ``ID`` register over SPI. From the second cycle of reset, for 500 core cycles, every falling edge of ``clk_core`` looks at the control outputs:
+
+* ``east_valid`` and ``east_clk``
+* ``irq``, ``bist_done`` and ``bist_fail``
+* ``spi_miso``
+
+The check fails on any X or Z among them, or when the ``ID`` read does not return 0x46534931. It shows that every register behind these outputs is reset or is loaded from reset values, and that synthesis dropped no reset. It does not cover ``east_data``, the X that a sweep or a BIST run could bring out of the memories, or a start from other than all X.
+
+The faulty case ``tests/cases/xcheck_bad.tie`` ties the reset pin of the BIST done flag high in a copy of the netlist. ``bist_done`` then stays X from the first cycle, and the check reports 500 of 500 cycles unknown.
+
+Scan shift and capture
+----------------------
+
+``scan_sim`` first traces the chains in the netlist with ``scripts/scan_chains.py``. From each scan input ``adc_data[i]`` it follows the scan data pins (``SCD``) through any buffers and inverters to the next scan cell, until no cell follows, and requires that the last one drives ``east_data[i]``. It follows each cell's clock back through buffers, inverters, clock gates and the test-mode side of the clock muxes to ``clk_core``, to find the falling-edge cells. The length of each chain, its shift latency and the cells that capture read data of a macro come from this trace and are never given by hand.
+
+The testbench ``tb/checks/scan_sim_tb.sv`` then runs the netlist in four states with ``test_mode`` at 1 and ``clk_core`` at 40 ns, the 25 MHz shift clock. It loads a random pattern into all eight chains with ``scan_en`` at 1, lowers ``scan_en`` for one capture edge, and unloads with a second pattern behind the captured state. The standard cells are modelled from the slow Liberty view (Yosys ``read_liberty``). The clock gate ``sg13g2_slgcp_1`` and the two SRAM macros have models of their own under ``tb/checks/models/``, because the Liberty view describes neither.
+
+A chain passes when:
+
+* every bit of the load pattern leaves ``east_data[i]`` exactly one shift latency after it entered, and likewise for the unload pattern
+* every captured bit is 0 or 1, except the read data of a macro
+
+The shift latency equals the chain length when every cell shifts on the rising edge. A chain with falling-edge cells at its head is one cycle shorter, because the scan input is taken half a cycle after it is driven. The read data of a macro is not known after a load, since shifting writes unknown words into the memories, so those bits are counted apart (column ``macro``). The column ``changed`` counts captured bits that differ from what further shifting would have shown, which shows that the capture edge took the functional inputs.
+
+The check proves the connection and order of every chain, the scan enable at every cell, and that capture leaves a known state. It does not prove that the captured values are right (that is the equivalence check's part in functional mode), and it runs without delays, so it says nothing of shift timing.
+
+The faulty case ``tests/cases/scan_sim_bad.tie`` ties the scan enable of the output register of chain 3 low, so that the register keeps capturing its functional input during shift. Chain 3 then fails its load and unload.
+
+Functional SRAM paths
+---------------------
+
+``sram_paths`` times every functional path of the eight macros with ``scripts/sram_paths.tcl``, in two sessions on a copy of the layout database. The slow session (1.08 V, 125 C) reports setup and the fast one (``sg13g2_stdcell_fast_1p32V_m40C`` with the macros' ``fast_1p32V_m55C`` views) reports hold, each with the functional constraints. Clocks are propagated once the clock port no longer drives flops directly, that is after the tree is built. Without ``CHECKS_SPEF`` the parasitics are estimated from placement.
+
+=================== ==================================================================
+path kind           paths
+=================== ==================================================================
+``A inputs``        wrapper registers to ``A_MEN``, ``A_WEN``, ``A_REN``, ``A_ADDR``,
+                    ``A_DIN`` and ``A_BM`` (setup and hold at the macro pins)
+``A_DOUT``          ``A_DOUT`` to the wrapper's capture registers
+``B inputs``        as ``A inputs``, on the second port of a work bank
+``B_DOUT``          as ``A_DOUT``, on the second port of a work bank
+=================== ==================================================================
+
+``scripts/sram_paths_table.py`` prints one row for each macro and path kind with its worst setup and hold slack. The check fails when a setup slack is below 0.43 ns, a hold slack is negative, a path kind has no timed path, or a path starts or ends outside the macro's own wrapper. The BIST pins are left out, because the BIST enable is held at 0 in functional mode.
+
+Before the clock tree is built the check fails on hold at the macro inputs, by about 0.25 ns at the fast corner. With ideal clocks nothing yet offsets the macros' input hold time, which the earlier macro clock and the hold repair after the tree are planned to cover (*radome-fsi specification*, *Memories*). The check is meant to pass from the clock tree on.
+
+The faulty case ``tests/cases/sram_paths_bad.sdc`` raises the setup uncertainty of ``clk_core`` by 1.1 ns, which leaves every read path below its 0.43 ns margin.
+
+Chain balance and structure
+---------------------------
+
+The floorplan check (``scripts/check_floorplan.tcl``) already traces the chains from the layout. It requires eight chains within 5% of each other, each from ``adc_data[i]`` to ``east_data[i]``, with its falling-edge flops ahead of the rising-edge ones, no chain ending on a synchronizer's first stage (``u_stage1``) and every scan cell stitched. ``chains`` runs that check on the DEF of the latest layout and keeps its lines on the chains, so that the rule follows the layout past placement. The faulty case is the floorplan check's own ``tests/cases/floorplan_bad.def``, whose three flops form chains of 2, 1 and 0.
+
+The floorplan check finds falling-edge flops through buffers and inverters only. The trace of ``scan_sim`` also passes clock gates and clock muxes, and its table gives the count for each chain.
