@@ -39,6 +39,7 @@ detailed_placement
 check_placement -verbose
 
 # routing
+file mkdir [file join $chip_dir reports]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 global_route -congestion_report_file [file join $chip_dir reports congestion.rpt]
 check_antennas -report_file [file join $chip_dir reports antenna_global.rpt]
