@@ -13,7 +13,7 @@ ring width, strap width (um)    VDD drop     VSS drop     limit
 25, 20                          1.62 %       1.56 %       1.5 %
 =============================== ============ ============ ============
 
-Doubling the straps gained little, so most of the drop lies in the ring between the four feeds and near the load, which the analysis takes at one node of the partition's supply pin. At the placed estimate of 74.5 mW the last row scales to about 0.8 %. The chip's share therefore misses its 1.5 % limit at the assumed 150 mW and meets it at the placed estimate. It is open until the partition's workload power is known and sign-off computes the drop with the pads as sources.
+Two more analyses located the drop. With sources all along the ring instead of at the four feeds, ``VDD`` still dropped 1.20 %, and straps of 10 um at half the pitch gave 1.63 %. So about 0.4 % lies between the pads and the ring, and the rest is where the analysis draws the whole partition's current from one node of its TopMetal1 pin, which the top's straps cannot change. At the placed estimate of 74.5 mW the last row scales to about 0.8 %. The chip's share is open until the partition's workload power is known and sign-off computes the drop with the pads as sources and the partition's current spread over its pins.
 
 The GDS of this run (merge, seal ring, fill) was checked with the kit's deck without its extra rules, in 418 s on 4 threads. The partition was an empty cell.
 
