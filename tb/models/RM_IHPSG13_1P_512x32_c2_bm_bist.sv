@@ -1,0 +1,102 @@
+`timescale 1ns/1ps
+
+module RM_IHPSG13_1P_512x32_c2_bm_bist (
+  input         A_CLK,
+  input         A_MEN,
+  input         A_WEN,
+  input         A_REN,
+  input  [8:0]  A_ADDR,
+  input  [31:0] A_DIN,
+  input         A_DLY,
+  output [31:0] A_DOUT,
+  input  [31:0] A_BM,
+  input         A_BIST_CLK,
+  input         A_BIST_EN,
+  input         A_BIST_MEN,
+  input         A_BIST_WEN,
+  input         A_BIST_REN,
+  input  [8:0]  A_BIST_ADDR,
+  input  [31:0] A_BIST_DIN,
+  input  [31:0] A_BIST_BM
+);
+
+  reg [31:0] memory [0:511];
+  reg [31:0] read_data;
+
+  // stuck-at cell from +fault=<instance>:<address>:<bit>:<value>[:A]
+  bit        fault_on;
+  int        fault_address;
+  int        fault_bit;
+  bit        fault_value;
+
+  function automatic int parse_number(string text);
+    if (text.len() > 2 && (text.substr(0, 1) == "0x" || text.substr(0, 1) == "0X"))
+      return text.substr(2, text.len() - 1).atohex();
+    return text.atoi();
+  endfunction
+
+  initial begin
+    string spec;
+    string path;
+    string fields[$];
+    int start;
+
+    for (int i = 0; i < 512; i++)
+      memory[i] = $urandom;
+    read_data = $urandom;
+
+    if ($value$plusargs("fault=%s", spec)) begin
+      start = 0;
+      for (int i = 0; i <= spec.len(); i++) begin
+        if (i == spec.len() || spec[i] == ":") begin
+          fields.push_back(spec.substr(start, i - 1));
+          start = i + 1;
+        end
+      end
+      path = $sformatf("%m");
+      if (fields.size() >= 4 && fields[0].len() > 0 && (fields.size() == 4 || fields[4] == "A")) begin
+        for (int i = 0; i + fields[0].len() <= path.len(); i++) begin
+          if (path.substr(i, i + fields[0].len() - 1) == fields[0])
+            fault_on = 1;
+        end
+      end
+      if (fault_on) begin
+        fault_address = parse_number(fields[1]);
+        fault_bit = parse_number(fields[2]);
+        fault_value = fields[3].atoi() != 0;
+        $display("fault: %m address %0d bit %0d stuck at %0d", fault_address, fault_bit, fault_value);
+      end
+    end
+  end
+
+  function automatic [31:0] with_fault(input [8:0] address, input [31:0] data);
+    with_fault = data;
+    if (fault_on && address == fault_address[8:0])
+      with_fault[fault_bit] = fault_value;
+  endfunction
+
+  // one clock net for both ports, selected as the macro does
+  wire        clock = A_BIST_EN ? A_BIST_CLK : A_CLK;
+  wire        enable = A_BIST_EN ? A_BIST_MEN : A_MEN;
+  wire        write = A_BIST_EN ? A_BIST_WEN : A_WEN;
+  wire        read = A_BIST_EN ? A_BIST_REN : A_REN;
+  wire [8:0]  address = A_BIST_EN ? A_BIST_ADDR : A_ADDR;
+  wire [31:0] data_in = A_BIST_EN ? A_BIST_DIN : A_DIN;
+  wire [31:0] mask = A_BIST_EN ? A_BIST_BM : A_BM;
+
+  always @(posedge clock) begin
+    logic [31:0] merged;
+    merged = with_fault(address, (memory[address] & ~mask) | (data_in & mask));
+    if (enable && write) begin
+      memory[address] <= merged;
+      if (read)
+        read_data <= merged;
+    end
+    else if (enable && read) begin
+      read_data <= with_fault(address, memory[address]);
+    end
+  end
+
+  assign A_DOUT = read_data;
+
+endmodule

@@ -1,0 +1,1599 @@
+`timescale 1ps/1ps
+
+module radome_fsi_tb;
+
+  localparam longint CORE_START_PS = 20_000;
+  localparam longint ADC_NOMINAL_PS = 17_360;
+  localparam longint ADC_LAUNCH_PS = 4_000;
+  localparam int     LATENCY = 32;
+  localparam int     POINTS = 1024;
+  localparam int     MAX_WORDS = 1 << 19;
+  localparam int     MAX_CASES = 6;
+  localparam int     MAX_SWEEPS = 12;
+  localparam int     MAX_RUN_SWEEPS = 16;
+  localparam int     MAX_SETTINGS = 8;
+  localparam logic [13:0] TRAILER_HEADER = 14'h2000;
+
+  // register map
+  localparam int REG_ID = 'h00;
+  localparam int REG_CTRL = 'h01;
+  localparam int REG_STATUS = 'h02;
+  localparam int REG_EVENTS = 'h03;
+  localparam int REG_IRQ_EN = 'h04;
+  localparam int REG_GRID_STEP = 'h05;
+  localparam int REG_GAS_WIN0 = 'h06;
+  localparam int REG_GAS_WIN1 = 'h07;
+  localparam int REG_PEAK_WIN = 'h08;
+  localparam int REG_SCALE = 'h09;
+  localparam int REG_SWEEP_COUNT = 'h0A;
+  localparam int REG_SPEC_SWEEP = 'h0B;
+  localparam int REG_SPAN = 'h0C;
+  localparam int REG_BIST_FAIL = 'h11;
+  localparam int SPEC0_BASE = 'h1000;
+  localparam int SPEC1_BASE = 'h1200;
+  localparam logic [31:0] CHIP_ID = 32'h4653_4931;
+
+  localparam logic [31:0] CTRL_ACQ_EN = 32'h001;
+  localparam logic [31:0] CTRL_FREEZE = 32'h002;
+  localparam logic [31:0] CTRL_ADC_RESET = 32'h004;
+  localparam logic [31:0] CTRL_BIST_START = 32'h100;
+
+  localparam logic [31:0] EVENT_SWEEP_DONE = 32'h01;
+  localparam logic [31:0] EVENT_BIST_END = 32'h02;
+  localparam logic [31:0] EVENT_FIFO_OVERFLOW = 32'h04;
+  localparam logic [31:0] EVENT_SHORT_SWEEP = 32'h08;
+  localparam logic [31:0] EVENT_SWEEP_REFUSED = 32'h10;
+  localparam logic [31:0] EVENT_BIST_REFUSED = 32'h20;
+  localparam logic [31:0] EVENT_GRID_ERROR = 32'h40;
+
+  localparam int STATE_IDLE = 0;
+  localparam int STATE_ACQUISITION = 1;
+  localparam int STATE_PROCESSING = 2;
+  localparam int STATE_BIST = 3;
+
+  localparam logic [31:0] STATUS_FROZEN = 32'h10;
+
+  // pins
+  logic        clk_core = 0;
+  logic        rst_n = 0;
+  logic        test_mode = 0;
+  logic        scan_en = 0;
+  logic        adc_clk = 0;
+  logic [11:0] adc_data = 0;
+  logic        adc_frame = 0;
+  logic        sweep_start = 0;
+  logic        spi_sclk = 0;
+  logic        spi_cs_n = 1;
+  logic        spi_mosi = 0;
+  wire         east_clk;
+  wire  [13:0] east_data;
+  wire         east_valid;
+  wire         spi_miso;
+  wire         irq;
+  wire         bist_done;
+  wire         bist_fail;
+
+  radome_fsi dut (
+    .adc_clk     (adc_clk),
+    .adc_data    (adc_data),
+    .adc_frame   (adc_frame),
+    .sweep_start (sweep_start),
+    .east_clk    (east_clk),
+    .east_data   (east_data),
+    .east_valid  (east_valid),
+    .spi_sclk    (spi_sclk),
+    .spi_cs_n    (spi_cs_n),
+    .spi_mosi    (spi_mosi),
+    .spi_miso    (spi_miso),
+    .irq         (irq),
+    .bist_done   (bist_done),
+    .bist_fail   (bist_fail),
+    .clk_core    (clk_core),
+    .rst_n       (rst_n),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en)
+  );
+
+  // errors and end of run
+  string  test_name = "workload";
+  int     error_count = 0;
+  longint watchdog_ns = 5_000_000;
+
+  task automatic report_error(input string message);
+    error_count++;
+    if (error_count <= 40)
+      $display("ERROR at %0d ns: %s", $time / 1000, message);
+    if (error_count == 200) begin
+      $display("too many errors, run stopped");
+      finish_run();
+    end
+  endtask
+
+  task automatic finish_run();
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", error_count);
+    $finish;
+  endtask
+
+  task automatic check_equal(input string what, input logic [31:0] seen, input logic [31:0] expected);
+    if (seen !== expected)
+      report_error($sformatf("%s is 0x%08x, expected 0x%08x", what, seen, expected));
+  endtask
+
+  // core clock, every edge on an even picosecond
+  longint core_half_ps = 4_340;
+  longint core_period_ps = 8_680;
+
+  initial begin
+    real period_ns;
+    period_ns = 8.68;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    core_half_ps = 2 * longint'($rtoi(period_ns * 250.0 + 0.5));
+    core_period_ps = 2 * core_half_ps;
+    #(CORE_START_PS);
+    forever begin
+      clk_core = 1;
+      #(core_half_ps);
+      clk_core = 0;
+      #(core_half_ps);
+    end
+  end
+
+  function automatic longint edge_at(input longint t);
+    return (t - CORE_START_PS) / core_period_ps;
+  endfunction
+
+  function automatic longint first_edge_after(input longint t);
+    if (t < CORE_START_PS)
+      return 0;
+    return (t - CORE_START_PS) / core_period_ps + 1;
+  endfunction
+
+  function automatic longint now_edge();
+    return edge_at($time);
+  endfunction
+
+  // ADC clock, every edge on an odd picosecond so that none meets a core edge
+  real    adc_ppm = 0.0;
+  longint adc_base_ps = 30_000;
+  longint adc_edge_count = 0;
+
+  function automatic longint adc_edge_time(input longint cycle);
+    real period;
+    period = ADC_NOMINAL_PS / (1.0 + adc_ppm * 1.0e-6);
+    return adc_base_ps + 2 * longint'($floor(cycle * period / 2.0)) + 1;
+  endfunction
+
+  initial begin
+    longint rise;
+    forever begin
+      rise = adc_edge_time(adc_edge_count);
+      #(rise - $time);
+      adc_clk = 1;
+      adc_edge_count++;
+      #(ADC_NOMINAL_PS / 2);
+      adc_clk = 0;
+    end
+  end
+
+  // case data, several cases of a run placed one after the other
+  int          case_total = 0;
+  int          case_frame_base [MAX_CASES];
+  int          case_sweep_first [MAX_CASES];
+  int          case_sweep_total [MAX_CASES];
+  int          case_settings_total [MAX_CASES];
+  int          case_settings_address [MAX_CASES][MAX_SETTINGS];
+  logic [31:0] case_settings_data [MAX_CASES][MAX_SETTINGS];
+
+  int          sweep_total = 0;
+  int          sweep_frame0 [MAX_SWEEPS];
+  int          sweep_points [MAX_SWEEPS];
+  bit          sweep_short [MAX_SWEEPS];
+  int          sweep_stream_base [MAX_SWEEPS];
+  int          sweep_point_base [MAX_SWEEPS];
+  int          sweep_processed [MAX_SWEEPS];
+
+  logic [11:0] adc_words [MAX_WORDS];
+  int          adc_word_total = 0;
+  logic [15:0] stream_words [MAX_SWEEPS * POINTS * 5];
+  int          complete_frames [MAX_SWEEPS * POINTS];
+  logic [15:0] trailer_words [MAX_SWEEPS * 12];
+  logic [31:0] result_words [MAX_SWEEPS * 5];
+  logic [31:0] spec0_words [MAX_SWEEPS * 512];
+  logic [31:0] spec1_words [MAX_SWEEPS * 512];
+
+  int          stream_total = 0;
+  int          point_total = 0;
+  int          processed_total = 0;
+
+  task automatic load_case(input string name);
+    string  directory;
+    string  line;
+    string  key;
+    int     file;
+    int     index;
+    int     sweeps;
+    int     processed;
+    int     frames;
+    int     number;
+    int     frame0;
+    int     used;
+    int     points;
+    int     short_flag;
+    int     first_sweep;
+    logic [47:0] settings [MAX_SETTINGS];
+
+    index = case_total;
+    directory = {"tests/cases/", name, "/"};
+    file = $fopen({directory, "case.txt"}, "r");
+    if (file == 0) begin
+      report_error({"cannot open ", directory, "case.txt"});
+      finish_run();
+    end
+
+    case_frame_base[index] = adc_word_total / 8;
+    first_sweep = sweep_total;
+    sweeps = 0;
+    processed = 0;
+    frames = 0;
+    while (!$feof(file)) begin
+      line = "";
+      void'($fgets(line, file));
+      key = "";
+      void'($sscanf(line, "%s", key));
+      if (key == "frames")
+        void'($sscanf(line, "%s %d", key, frames));
+      else if (key == "sweep") begin
+        void'($sscanf(line, "sweep %d frame0 %d frames %d points %d short %d",
+                      number, frame0, used, points, short_flag));
+        sweep_frame0[sweep_total] = case_frame_base[index] + frame0;
+        sweep_points[sweep_total] = points;
+        sweep_short[sweep_total] = short_flag != 0;
+        sweep_stream_base[sweep_total] = stream_total;
+        sweep_point_base[sweep_total] = point_total;
+        sweep_processed[sweep_total] = short_flag != 0 ? -1 : processed_total + processed;
+        if (short_flag == 0)
+          processed++;
+        stream_total += 5 * points;
+        point_total += points;
+        sweep_total++;
+        sweeps++;
+      end
+    end
+    $fclose(file);
+
+    if (frames == 0 || sweeps == 0) begin
+      report_error({"no frames or sweeps in ", directory, "case.txt"});
+      finish_run();
+    end
+
+    case_sweep_first[index] = first_sweep;
+    case_sweep_total[index] = sweeps;
+
+    $readmemh({directory, "adc.hex"}, adc_words, adc_word_total, adc_word_total + 8 * frames - 1);
+    $readmemh({directory, "stream.hex"}, stream_words, sweep_stream_base[first_sweep], stream_total - 1);
+    $readmemh({directory, "complete.hex"}, complete_frames, sweep_point_base[first_sweep], point_total - 1);
+    $readmemh({directory, "trailer.hex"}, trailer_words, 12 * first_sweep, 12 * sweep_total - 1);
+    if (processed > 0) begin
+      $readmemh({directory, "results.hex"}, result_words, 5 * processed_total, 5 * (processed_total + processed) - 1);
+      $readmemh({directory, "spec0.hex"}, spec0_words, 512 * processed_total, 512 * (processed_total + processed) - 1);
+      $readmemh({directory, "spec1.hex"}, spec1_words, 512 * processed_total, 512 * (processed_total + processed) - 1);
+    end
+
+    // completion frames are given within the case
+    for (int p = sweep_point_base[first_sweep]; p < point_total; p++)
+      complete_frames[p] += case_frame_base[index];
+
+    for (int s = 0; s < MAX_SETTINGS; s++)
+      settings[s] = '1;
+    $readmemh({directory, "settings.hex"}, settings);
+    case_settings_total[index] = 0;
+    for (int s = 0; s < MAX_SETTINGS; s++) begin
+      if (settings[s] != '1) begin
+        case_settings_address[index][case_settings_total[index]] = int'(settings[s][47:32]);
+        case_settings_data[index][case_settings_total[index]] = settings[s][31:0];
+        case_settings_total[index]++;
+      end
+    end
+
+    adc_word_total += 8 * frames;
+    processed_total += processed;
+    case_total++;
+    $display("case %s: %0d frames from frame %0d, %0d sweeps", name, frames, case_frame_base[index], sweeps);
+  endtask
+
+  // ADC driver: one word an ADC cycle, case words from the jump target on, filler frames otherwise
+  int  adc_position = 0;
+  int  presented_sample = -1;
+  int  captured_sample = -1;
+  bit  captured_valid = 0;
+  int  jump_target = -1;
+  int  jump_position = -1;
+  int  position_edge_offset = 0;
+  bit  adc_held = 1;
+  int  adc_release_edges = 0;
+
+  // pop prediction state
+  int     pop_edge [MAX_WORDS];
+  int     fifo_sample [$];
+  longint fifo_avail [$];
+  longint pop_enable_from = 0;
+  bit     predict_sweep = 0;
+  longint slot_rule_from = 0;
+  bit     start_armed = 0;
+  longint armed_from = 0;
+  int     sweep_end_sample = -1;
+  int     predicted_start [$];
+  int     start_delay = 1;
+  int     fifo_peak = 0;
+
+  initial begin
+    for (int i = 0; i < MAX_WORDS; i++)
+      pop_edge[i] = -1;
+  end
+
+  always @(posedge adc_clk) begin
+    // the word captured at the previous edge enters the FIFO now
+    if (captured_valid && !adc_held && adc_release_edges == 0) begin
+      fifo_sample.push_back(captured_sample);
+      fifo_avail.push_back(first_edge_after($time) + 2);
+      if (fifo_sample.size() > fifo_peak)
+        fifo_peak = fifo_sample.size();
+      if (fifo_sample.size() > 32)
+        report_error("the predicted FIFO level exceeds 32 entries");
+    end
+    captured_valid = !adc_held && adc_release_edges == 0;
+    captured_sample = presented_sample;
+    if (!adc_held && adc_release_edges > 0)
+      adc_release_edges--;
+
+    #(ADC_LAUNCH_PS);
+    adc_position++;
+    position_edge_offset = int'(adc_edge_count - 1) - adc_position;
+    if (jump_target >= 0 && (jump_position < 0 ? adc_position % 8 == 0 : adc_position == jump_position)) begin
+      presented_sample = jump_target;
+      jump_target = -1;
+      jump_position = -1;
+    end
+    else if (presented_sample >= 0 && presented_sample + 1 < adc_word_total)
+      presented_sample++;
+    else
+      presented_sample = -1;
+    adc_frame = adc_position % 8 == 0;
+    adc_data = presented_sample >= 0 ? adc_words[presented_sample] : 12'h000;
+  end
+
+  task automatic hold_adc_domain();
+    adc_held = 1;
+    fifo_sample.delete();
+    fifo_avail.delete();
+  endtask
+
+  // the release is taken two ADC edges late, as the synchronizer does
+  task automatic release_adc_domain(input int extra_edges);
+    adc_held = 0;
+    adc_release_edges = 2 + extra_edges;
+  endtask
+
+  // continue the ADC stream at a frame of a case, from the next frame boundary
+  task automatic play_from(input int frame);
+    jump_position = -1;
+    jump_target = 8 * frame;
+    wait (presented_sample == 8 * frame);
+  endtask
+
+  task automatic play_case(input int index);
+    play_from(case_frame_base[index]);
+  endtask
+
+  // time at which the word at an ADC stream position reaches the pins
+  function automatic longint presentation_time(input int position);
+    return adc_edge_time(longint'(position + position_edge_offset)) + ADC_LAUNCH_PS;
+  endfunction
+
+  // slot parity from the forwarded clock, measured after every reset
+  int slot_parity = 0;
+
+  task automatic measure_slot_parity();
+    @(posedge east_clk);
+    slot_parity = int'(now_edge() % 2);
+  endtask
+
+  // Stretch one ADC cycle so that every ADC edge falls half a core cycle before an east slot. Idle
+  // pops then land on slots, and the first pops of a sweep do not depend on the cycle in which the
+  // sweep controller leaves idle, which the interface leaves open.
+  task automatic align_adc_phase();
+    longint next_rise;
+    longint phase;
+    longint stretch;
+    @(posedge adc_clk);
+    #1;
+    next_rise = adc_edge_time(adc_edge_count);
+    phase = (next_rise - CORE_START_PS - slot_parity * core_period_ps + core_half_ps) % (2 * core_period_ps);
+    stretch = (2 * core_period_ps - phase + 1) % (2 * core_period_ps);
+    adc_base_ps += stretch;
+  endtask
+
+  // pop prediction, evaluated half a core cycle after each rising edge
+  always @(negedge clk_core) begin
+    longint cycle;
+    int     visible;
+    bit     slot_rule;
+    bit     pop;
+    int     sample;
+    cycle = edge_at($time - core_half_ps);
+    if (rst_n && cycle >= pop_enable_from) begin
+      visible = 0;
+      while (visible < fifo_avail.size() && fifo_avail[visible] <= cycle)
+        visible++;
+      slot_rule = predict_sweep && cycle >= slot_rule_from;
+      pop = slot_rule ? (east_clk && visible >= 1) : (visible >= 3);
+      if (pop) begin
+        sample = fifo_sample.pop_front();
+        void'(fifo_avail.pop_front());
+        if (sample >= 0)
+          pop_edge[sample] = int'(cycle);
+        if (start_armed && cycle >= armed_from && sample >= 0 && sample % 8 == 0) begin
+          start_armed = 0;
+          predicted_start.push_back(sample / 8);
+          if (!predict_sweep)
+            slot_rule_from = cycle + 1 + start_delay;
+          predict_sweep = 1;
+          if (!east_clk)
+            $display("note: sweep starting at frame %0d is popped off an east slot", sample / 8);
+        end
+        if (predict_sweep && sample == sweep_end_sample) begin
+          predict_sweep = 0;
+          sweep_end_sample = -1;
+        end
+      end
+    end
+  end
+
+  // sweeps as the bench starts them, in the order they leave the east port
+  int     run_total = 0;
+  int     run_sweep [MAX_RUN_SWEEPS];
+  int     run_number [MAX_RUN_SWEEPS];
+  bit     run_cut [MAX_RUN_SWEEPS];
+  bit     run_lost [MAX_RUN_SWEEPS];
+  bit     run_done [MAX_RUN_SWEEPS];
+  bit     run_frozen [MAX_RUN_SWEEPS];
+  int     run_words [MAX_RUN_SWEEPS];
+  longint run_first_point_edge [MAX_RUN_SWEEPS];
+  longint run_last_word_edge [MAX_RUN_SWEEPS];
+  int     sweeps_started = 0;
+  bit     freeze_effective = 0;
+  int     spec_sweep_expected = 0;
+  int     spec_source = -1;
+
+  // sweep start, raised while the frame's first word is on the pins
+  task automatic start_sweep(input int index);
+    int frame;
+    frame = sweep_frame0[index];
+    if (adc_ppm != 0.0)
+      align_adc_phase();
+    wait (presented_sample == 8 * frame);
+    #1_000;
+    sweep_start = 1;
+    sweeps_started++;
+    run_sweep[run_total] = index;
+    run_number[run_total] = sweeps_started;
+    run_cut[run_total] = 0;
+    run_lost[run_total] = 0;
+    run_done[run_total] = 0;
+    run_frozen[run_total] = freeze_effective;
+    run_words[run_total] = 0;
+    run_total++;
+    armed_from = first_edge_after($time) + 3;
+    start_armed = 1;
+    if (!sweep_short[index])
+      sweep_end_sample = 8 * complete_frames[sweep_point_base[index] + sweep_points[index] - 1] + 7;
+    #200_000;
+    sweep_start = 0;
+  endtask
+
+  // a sweep_start edge that the chip must ignore or refuse, away from any frame boundary
+  task automatic pulse_sweep_start();
+    @(posedge adc_clk);
+    #1_000;
+    sweep_start = 1;
+    #200_000;
+    sweep_start = 0;
+  endtask
+
+  // east port monitor
+  int          monitor_run = 0;
+  int          trailer_count = 0;
+  logic [13:0] trailer_seen [12];
+  longint      previous_east_edge = 0;
+  int          latency_min = 1 << 30;
+  int          latency_max = -1;
+  int          latency_words = 0;
+  bit          monitor_on = 0;
+  longint      frame_cycles_sum = 0;
+  longint      frame_span_sum = 0;
+  longint      distance_cycles_max = 0;
+
+  function automatic int completing_sample(input int index, input int word);
+    int frame;
+    frame = complete_frames[sweep_point_base[index] + word / 5];
+    return 8 * frame + (word % 5 == 0 ? 3 : 3 + word % 5);
+  endfunction
+
+  task automatic check_stream_word(input logic [13:0] value, input longint cycle);
+    int index;
+    int word;
+    int sample;
+    int latency;
+    logic [13:0] expected;
+    if (monitor_run >= run_total) begin
+      report_error($sformatf("stream word 0x%04x with no sweep started", value));
+      return;
+    end
+    index = run_sweep[monitor_run];
+    word = run_words[monitor_run];
+    if (word == 0 && predicted_start.size() > 0) begin
+      if (predicted_start[0] != sweep_frame0[index])
+        report_error($sformatf("the bench placed sweep_start for frame %0d, predicted start is frame %0d",
+                               sweep_frame0[index], predicted_start[0]));
+      void'(predicted_start.pop_front());
+    end
+    if (word >= 5 * sweep_points[index]) begin
+      report_error($sformatf("sweep %0d: stream word %0d (0x%04x) beyond the %0d expected",
+                             run_number[monitor_run], word, value, 5 * sweep_points[index]));
+      run_words[monitor_run]++;
+      return;
+    end
+    expected = stream_words[sweep_stream_base[index] + word][13:0];
+    if (value !== expected)
+      report_error($sformatf("sweep %0d point %0d word %0d is 0x%04x, expected 0x%04x",
+                             run_number[monitor_run], word / 5, word % 5, value, expected));
+
+    sample = completing_sample(index, word);
+    if (pop_edge[sample] < 0) begin
+      report_error($sformatf("sweep %0d point %0d word %0d: completing sample %0d was not popped in the prediction",
+                             run_number[monitor_run], word / 5, word % 5, sample));
+    end
+    else begin
+      latency = int'(cycle - 2 - pop_edge[sample]);
+      latency_words++;
+      if (latency < latency_min)
+        latency_min = latency;
+      if (latency > latency_max)
+        latency_max = latency;
+      if (latency != LATENCY) begin
+        report_error($sformatf("sweep %0d point %0d word %0d: latency %0d cycles, expected %0d",
+                               run_number[monitor_run], word / 5, word % 5, latency, LATENCY));
+      end
+    end
+
+    if (word == 4)
+      run_first_point_edge[monitor_run] = cycle;
+    run_last_word_edge[monitor_run] = cycle;
+    run_words[monitor_run]++;
+  endtask
+
+  task automatic check_trailer(input longint cycle);
+    int index;
+    int processed;
+    int points;
+    logic [13:0] expected [12];
+    if (monitor_run >= run_total) begin
+      report_error("trailer with no sweep started");
+      return;
+    end
+    index = run_sweep[monitor_run];
+    processed = sweep_processed[index];
+    points = run_words[monitor_run] / 5;
+
+    if (run_cut[monitor_run]) begin
+      foreach (expected[i])
+        expected[i] = 0;
+      expected[0] = TRAILER_HEADER;
+      expected[1] = 14'h0002;
+      if (run_words[monitor_run] % 5 != 0)
+        report_error($sformatf("sweep %0d ended short inside a point (%0d words)",
+                               run_number[monitor_run], run_words[monitor_run]));
+    end
+    else begin
+      foreach (expected[i])
+        expected[i] = trailer_words[12 * index + i][13:0];
+      if (run_words[monitor_run] != 5 * sweep_points[index])
+        report_error($sformatf("sweep %0d: %0d stream words before the trailer, expected %0d",
+                               run_number[monitor_run], run_words[monitor_run], 5 * sweep_points[index]));
+    end
+    expected[1][13:4] = 10'(run_number[monitor_run]);
+
+    for (int i = 0; i < 12; i++)
+      if (trailer_seen[i] !== expected[i])
+        report_error($sformatf("sweep %0d trailer word %0d is 0x%04x, expected 0x%04x",
+                               run_number[monitor_run], i, trailer_seen[i], expected[i]));
+
+    if (!run_cut[monitor_run] && !sweep_short[index]) begin
+      frame_cycles_sum += run_last_word_edge[monitor_run] - run_first_point_edge[monitor_run];
+      frame_span_sum += complete_frames[sweep_point_base[index] + POINTS - 1] - complete_frames[sweep_point_base[index]];
+      if (cycle - run_last_word_edge[monitor_run] > distance_cycles_max)
+        distance_cycles_max = cycle - run_last_word_edge[monitor_run];
+      if (!run_frozen[monitor_run]) begin
+        spec_sweep_expected = run_number[monitor_run];
+        spec_source = processed;
+      end
+    end
+    $display("sweep %0d: %0d points and trailer at %0d ns", run_number[monitor_run], points, $time / 1000);
+    run_done[monitor_run] = 1;
+    monitor_run++;
+  endtask
+
+  always @(posedge east_clk) begin
+    longint cycle;
+    cycle = now_edge();
+    if (monitor_on) begin
+      if (previous_east_edge != 0 && cycle != previous_east_edge + 2)
+        report_error($sformatf("east_clk period of %0d core cycles", cycle - previous_east_edge));
+      if (!east_valid) begin
+        if (east_data !== 14'h0000)
+          report_error($sformatf("east_data 0x%04x between words", east_data));
+        if (trailer_count > 0)
+          report_error($sformatf("gap after trailer word %0d", trailer_count - 1));
+        trailer_count = 0;
+      end
+      else if (trailer_count > 0 || east_data === TRAILER_HEADER) begin
+        trailer_seen[trailer_count] = east_data;
+        trailer_count++;
+        if (trailer_count == 12) begin
+          check_trailer(cycle);
+          trailer_count = 0;
+        end
+      end
+      else begin
+        check_stream_word(east_data, cycle);
+      end
+    end
+    previous_east_edge = cycle;
+  end
+
+  // the monitor drops a sweep that a chip reset cut off
+  task automatic abandon_running_sweeps();
+    while (monitor_run < run_total) begin
+      run_lost[monitor_run] = 1;
+      run_done[monitor_run] = 1;
+      $display("sweep %0d: %0d words before the reset", run_number[monitor_run], run_words[monitor_run]);
+      monitor_run++;
+    end
+    trailer_count = 0;
+    previous_east_edge = 0;
+    predicted_start.delete();
+  endtask
+
+  // SPI host, mode 0
+  longint spi_half_ps = 25_000;
+  longint spi_phase_ps = 1_001;
+  longint spi_gap_ps = 50_000;
+  longint spi_cs_rise_ps = 50_000;
+  longint spi_last_rise_ps = 0;
+  longint spi_frame_end_ps = 0;
+  bit     spi_busy = 0;
+
+  // One process drives every frame, so that the frame code is built once. A request gives the
+  // frame; stop_after cuts it after that many rising edges, and cs_rise_ps places the chip select
+  // rise after the last rising edge (even, so that it stays off the core edges).
+  bit          request_pending = 0;
+  bit          request_read;
+  int          request_address;
+  logic [31:0] request_words [$];
+  int          request_count;
+  int          request_stop;
+  longint      request_cs_rise;
+  logic [31:0] reply_words [$];
+
+  task automatic spi_frame(input bit read, input int address, input logic [31:0] write_words [$],
+                           input int read_count, output logic [31:0] read_words [$],
+                           input int stop_after, input longint cs_rise_ps);
+    while (spi_busy)
+      @(spi_busy);
+    spi_busy = 1;
+    request_read = read;
+    request_address = address;
+    request_words = write_words;
+    request_count = read_count;
+    request_stop = stop_after;
+    request_cs_rise = cs_rise_ps;
+    request_pending = 1;
+    wait (!request_pending);
+    read_words = reply_words;
+    spi_busy = 0;
+  endtask
+
+  initial begin
+    bit     bits [$];
+    int     total;
+    longint start;
+    longint offset;
+    logic [31:0] word;
+    forever begin
+      wait (request_pending);
+      bits.delete();
+      bits.push_back(request_read);
+      for (int i = 14; i >= 0; i--)
+        bits.push_back(request_address[i]);
+      if (request_read) begin
+        for (int i = 0; i < 8 + 32 * request_count; i++)
+          bits.push_back(0);
+      end
+      else begin
+        foreach (request_words[w])
+          for (int i = 31; i >= 0; i--)
+            bits.push_back(request_words[w][i]);
+      end
+      total = bits.size();
+      if (request_stop >= 0 && request_stop < total)
+        total = request_stop;
+
+      // chip select falls on the chosen phase of the core clock
+      start = $time;
+      if (start < spi_frame_end_ps + spi_gap_ps)
+        start = spi_frame_end_ps + spi_gap_ps;
+      offset = (start - CORE_START_PS) % core_period_ps;
+      start += (spi_phase_ps - offset + core_period_ps) % core_period_ps;
+      #(start - $time);
+
+      if (spi_miso !== 1'b0)
+        report_error("spi_miso not low before the frame");
+      reply_words.delete();
+      word = 0;
+      spi_cs_n = 0;
+      for (int i = 0; i < total; i++) begin
+        spi_mosi = bits[i];
+        #(spi_half_ps);
+        if (request_read && i >= 24) begin
+          word = {word[30:0], spi_miso};
+          if ((i - 24) % 32 == 31)
+            reply_words.push_back(word);
+        end
+        else if (spi_miso !== 1'b0)
+          report_error($sformatf("spi_miso high at bit %0d, outside the data field", i));
+        spi_sclk = 1;
+        spi_last_rise_ps = $time;
+        if (i + 1 < total) begin
+          #(spi_half_ps);
+          spi_sclk = 0;
+        end
+      end
+
+      if (total == 0) begin
+        #(request_cs_rise);
+        spi_cs_n = 1;
+      end
+      else if (request_cs_rise < spi_half_ps) begin
+        #(request_cs_rise);
+        spi_cs_n = 1;
+        #(spi_half_ps - request_cs_rise);
+        spi_sclk = 0;
+      end
+      else begin
+        #(spi_half_ps);
+        spi_sclk = 0;
+        #(request_cs_rise - spi_half_ps);
+        spi_cs_n = 1;
+      end
+      spi_mosi = 0;
+      spi_frame_end_ps = $time;
+      request_pending = 0;
+    end
+  end
+
+  task automatic reg_write(input int address, input logic [31:0] value);
+    logic [31:0] words [$];
+    logic [31:0] none [$];
+    words.push_back(value);
+    spi_frame(0, address, words, 0, none, -1, spi_cs_rise_ps);
+  endtask
+
+  task automatic reg_read(input int address, output logic [31:0] value);
+    logic [31:0] none [$];
+    logic [31:0] words [$];
+    spi_frame(1, address, none, 1, words, -1, spi_cs_rise_ps);
+    value = words[0];
+  endtask
+
+  task automatic burst_read(input int address, input int count, output logic [31:0] words [$]);
+    logic [31:0] none [$];
+    spi_frame(1, address, none, count, words, -1, spi_cs_rise_ps);
+  endtask
+
+  task automatic expect_reg(input int address, input logic [31:0] expected, input logic [31:0] mask);
+    logic [31:0] value;
+    reg_read(address, value);
+    if ((value & mask) !== (expected & mask))
+      report_error($sformatf("register 0x%02x is 0x%08x, expected 0x%08x under mask 0x%08x",
+                             address, value, expected, mask));
+  endtask
+
+  task automatic expect_state(input int state);
+    logic [31:0] value;
+    reg_read(REG_STATUS, value);
+    if (value[1:0] != 2'(state))
+      report_error($sformatf("STATUS state %0d, expected %0d", value[1:0], state));
+  endtask
+
+  task automatic wait_state(input int state, input int limit_cycles);
+    logic [31:0] value;
+    longint give_up;
+    give_up = $time + limit_cycles * core_period_ps;
+    do begin
+      reg_read(REG_STATUS, value);
+    end while (value[1:0] != 2'(state) && $time < give_up);
+    if (value[1:0] != 2'(state))
+      report_error($sformatf("STATUS state %0d, waited for %0d", value[1:0], state));
+  endtask
+
+  // reset and set-up
+  task automatic assert_reset();
+    monitor_on = 0;
+    #1;
+    if ($time % 2 == 0)
+      #1;
+    rst_n = 0;
+    hold_adc_domain();
+    predict_sweep = 0;
+    start_armed = 0;
+    sweep_end_sample = -1;
+    abandon_running_sweeps();
+    sweeps_started = 0;
+    freeze_effective = 0;
+    spec_sweep_expected = 0;
+    spec_source = -1;
+  endtask
+
+  // the core leaves reset two edges after the release, the ADC domain two ADC edges after it
+  task automatic release_reset();
+    #1;
+    if ($time % 2 == 0)
+      #1;
+    if (east_clk !== 1'b0 || east_valid !== 1'b0 || east_data !== 14'h0000)
+      report_error("east port not quiet in reset");
+    rst_n = 1;
+    pop_enable_from = first_edge_after($time) + 2;
+    release_adc_domain(0);
+    repeat (4) @(posedge clk_core);
+    #1;
+    monitor_on = 1;
+  endtask
+
+  task automatic chip_reset(input int low_cycles);
+    assert_reset();
+    repeat (low_cycles) @(posedge clk_core);
+    release_reset();
+  endtask
+
+  task automatic configure_case(input int index);
+    for (int s = 0; s < case_settings_total[index]; s++) begin
+      reg_write(case_settings_address[index][s], case_settings_data[index][s]);
+      if (case_settings_address[index][s] == REG_CTRL) begin
+        freeze_effective = case_settings_data[index][s][1];
+      end
+    end
+  endtask
+
+  task automatic check_results(input int run);
+    int index;
+    int processed;
+    logic [31:0] words [$];
+    logic [31:0] value;
+    index = run_sweep[run];
+    processed = sweep_processed[index];
+    if (processed < 0 || run_cut[run] || run_lost[run])
+      return;
+    burst_read(REG_SPAN, 5, words);
+    check_equal($sformatf("sweep %0d SPAN", run_number[run]), words[0], result_words[5 * processed]);
+    for (int c = 0; c < 4; c++)
+      check_equal($sformatf("sweep %0d DIST%0d", run_number[run], c), words[1 + c], result_words[5 * processed + 1 + c]);
+    reg_read(REG_STATUS, value);
+    if (value[7] !== result_words[5 * processed + 1][31])
+      report_error($sformatf("STATUS.DIST_VALID %0d after sweep %0d", value[7], run_number[run]));
+    if (value[4] !== freeze_effective)
+      report_error($sformatf("STATUS.FROZEN %0d after sweep %0d, expected %0d", value[4], run_number[run], freeze_effective));
+    expect_reg(REG_SWEEP_COUNT, sweeps_started, 32'hFFFF);
+    expect_reg(REG_SPEC_SWEEP, spec_sweep_expected, 32'hFFFF);
+    reg_read(REG_EVENTS, value);
+    if (!value[0])
+      report_error($sformatf("EVENTS.SWEEP_DONE clear after sweep %0d", run_number[run]));
+    if (value & (EVENT_FIFO_OVERFLOW | EVENT_GRID_ERROR))
+      report_error($sformatf("EVENTS 0x%02x after sweep %0d", value, run_number[run]));
+    reg_write(REG_EVENTS, EVENT_SWEEP_DONE);
+  endtask
+
+  task automatic wait_run(input int run);
+    wait (run < run_total && run_done[run]);
+  endtask
+
+  task automatic check_spectrum(input int processed, input int first, input int count, input logic [31:0] words [$],
+                                input int buffer, input string what);
+    logic [31:0] expected;
+    int mismatches;
+    mismatches = 0;
+    if (words.size() != count)
+      report_error($sformatf("%s: %0d words read, expected %0d", what, words.size(), count));
+    foreach (words[i]) begin
+      expected = buffer == 0 ? spec0_words[512 * processed + first + i] : spec1_words[512 * processed + first + i];
+      if (words[i] !== expected) begin
+        mismatches++;
+        if (mismatches <= 5)
+          report_error($sformatf("%s: u_spec%0d word %0d is 0x%08x, expected 0x%08x",
+                                 what, buffer, first + i, words[i], expected));
+      end
+    end
+    if (mismatches > 5)
+      report_error($sformatf("%s: %0d spectrum words differ", what, mismatches));
+  endtask
+
+  task automatic print_stream_figures();
+    if (latency_words > 0) begin
+      $display("latency over %0d words: %0d to %0d cycles, peak FIFO level %0d", latency_words,
+               latency_min, latency_max, fifo_peak);
+      if (latency_min == latency_max)
+        $display("FIGURE resample_latency_cycles %0d", latency_min);
+    end
+  endtask
+
+  // runs
+  task automatic begin_run();
+    chip_reset(10);
+    measure_slot_parity();
+    align_adc_phase();
+    expect_reg(REG_ID, CHIP_ID, '1);
+  endtask
+
+  task automatic start_case_sweeps(input int index);
+    fork
+      begin
+        for (int s = 0; s < case_sweep_total[index]; s++)
+          start_sweep(case_sweep_first[index] + s);
+      end
+    join_none
+  endtask
+
+  task automatic print_frame_figures();
+    if (frame_span_sum > 0) begin
+      $display("FIGURE frame_cycles %0.3f", real'(frame_cycles_sum) / real'(frame_span_sum));
+      $display("FIGURE distance_cycles %0d", distance_cycles_max);
+    end
+  endtask
+
+  // two sweeps back to back at the fastest rate, then the frozen spectrum
+  task automatic run_workload();
+    int first_run;
+    logic [31:0] words [$];
+    watchdog_ns = 2_000_000;
+    load_case("workload");
+    begin_run();
+    configure_case(0);
+    $display("FIGURE power_from_ns %0d", $time / 1000);
+    play_case(0);
+    first_run = run_total;
+    start_case_sweeps(0);
+    for (int r = 0; r < case_sweep_total[0]; r++) begin
+      wait_run(first_run + r);
+      check_results(first_run + r);
+    end
+    $display("FIGURE power_to_ns %0d", $time / 1000);
+    print_frame_figures();
+
+    // the lower bins of both buffers, which hold every peak of the case
+    reg_write(REG_CTRL, CTRL_ACQ_EN | CTRL_FREEZE);
+    freeze_effective = 1;
+    expect_reg(REG_STATUS, STATUS_FROZEN, STATUS_FROZEN | 32'h3);
+    burst_read(SPEC0_BASE, 160, words);
+    check_spectrum(spec_source, 0, 160, words, 0, "frozen spectrum");
+    burst_read(SPEC1_BASE, 160, words);
+    check_spectrum(spec_source, 0, 160, words, 1, "frozen spectrum");
+    expect_reg(REG_SPEC_SWEEP, spec_sweep_expected, 32'hFFFF);
+
+    // register and spectrum reads back to back, with the shortest chip select gap
+    spi_gap_ps = spi_half_ps;
+    for (int i = 0; i < 16; i++) begin
+      int bin;
+      logic [31:0] value;
+      bin = (i * 97 + 5) % 512;
+      reg_read(i % 2 == 0 ? SPEC0_BASE + bin : SPEC1_BASE + bin, value);
+      check_equal($sformatf("spectrum bin %0d of u_spec%0d", bin, i % 2), value,
+                  i % 2 == 0 ? spec0_words[512 * spec_source + bin] : spec1_words[512 * spec_source + bin]);
+      reg_read(REG_SPAN + i % 5, value);
+      check_equal("result register between spectrum reads", value, result_words[5 * spec_source + i % 5]);
+    end
+    burst_read(SPEC1_BASE + 500, 12, words);
+    check_spectrum(spec_source, 500, 12, words, 1, "burst to the end of u_spec1");
+    spi_gap_ps = 50_000;
+  endtask
+
+  // memory BIST
+  task automatic run_bist_once(output longint cycles);
+    longint start_ps;
+    longint give_up;
+    reg_write(REG_CTRL, CTRL_BIST_START);
+    start_ps = spi_last_rise_ps;
+    #100_000;
+    if (bist_done !== 1'b0)
+      report_error("bist_done still high after the start");
+    expect_state(STATE_BIST);
+    give_up = $time + 40_000 * core_period_ps;
+    while (bist_done !== 1'b1 && $time < give_up)
+      @(posedge clk_core);
+    if (bist_done !== 1'b1) begin
+      report_error("bist_done not raised within 40,000 cycles");
+      cycles = 0;
+    end
+    else
+      cycles = ($time - start_ps + core_half_ps) / core_period_ps;
+    $display("BIST run of %0d cycles, bist_fail %b", cycles, bist_fail);
+  endtask
+
+  task automatic check_bist_registers(input logic [7:0] failed, input logic [31:0] addresses [8]);
+    logic [31:0] words [$];
+    logic [31:0] value;
+    reg_read(REG_STATUS, value);
+    if (value[1:0] != STATE_IDLE || !value[5] || value[6] != (failed != 0))
+      report_error($sformatf("STATUS 0x%08x after BIST", value));
+    burst_read(REG_BIST_FAIL, 9, words);
+    check_equal("BIST_FAIL", words[0], {24'h0, failed});
+    for (int m = 0; m < 8; m++)
+      check_equal($sformatf("BIST_ADDR%0d", m), words[1 + m], addresses[m]);
+    if (bist_fail !== (failed != 0))
+      report_error($sformatf("bist_fail pin %b, expected %b", bist_fail, failed != 0));
+    if (bist_done !== 1'b1)
+      report_error("bist_done low after the run");
+  endtask
+
+  task automatic expect_spectrum_cleared();
+    logic [31:0] words [$];
+    int spots [4];
+    spots = '{SPEC0_BASE, SPEC0_BASE + 504, SPEC1_BASE, SPEC1_BASE + 504};
+    foreach (spots[i]) begin
+      burst_read(spots[i], 8, words);
+      foreach (words[w])
+        if (words[w] !== 32'h0)
+          report_error($sformatf("spectrum word 0x%04x is 0x%08x after BIST", spots[i] + w, words[w]));
+    end
+  endtask
+
+  task automatic run_bist();
+    longint cycles;
+    longint again;
+    logic [31:0] clean [8];
+    watchdog_ns = 1_000_000;
+    foreach (clean[m])
+      clean[m] = 0;
+    begin_run();
+    if (bist_done !== 1'b0 || bist_fail !== 1'b0)
+      report_error("BIST pins high after reset");
+    expect_reg(REG_STATUS, 0, '1);
+
+    run_bist_once(cycles);
+    check_bist_registers(8'h00, clean);
+    expect_reg(REG_EVENTS, EVENT_BIST_END, '1);
+    if (irq !== 1'b1)
+      report_error("irq low with BIST_END pending");
+    expect_reg(REG_CTRL, 0, '1);
+    expect_spectrum_cleared();
+    reg_write(REG_EVENTS, 32'h7F);
+    expect_reg(REG_EVENTS, 0, '1);
+    if (irq !== 1'b0)
+      report_error("irq high with no event pending");
+
+    // a second run lowers bist_done at its start
+    run_bist_once(again);
+    check_bist_registers(8'h00, clean);
+    if (again != cycles)
+      report_error($sformatf("second BIST run took %0d cycles, the first %0d", again, cycles));
+    $display("FIGURE bist_cycles %0d", cycles);
+    if (cycles > 20_000)
+      report_error($sformatf("BIST run of %0d cycles exceeds 20,000", cycles));
+  endtask
+
+  // BIST with a stuck cell from +fault=<instance>:<address>:<bit>:<value>[:A|:B]
+  task automatic run_bist_fault();
+    string spec;
+    string fields [$];
+    string names [8];
+    int start;
+    int macro;
+    int address;
+    int port;
+    longint cycles;
+    logic [31:0] expected [8];
+    watchdog_ns = 1_000_000;
+    names = '{"u_rec0", "u_rec1", "u_rec2", "u_rec3", "u_wb0", "u_wb1", "u_spec0", "u_spec1"};
+    if (!$value$plusargs("fault=%s", spec)) begin
+      report_error("bist_fault needs +fault=<instance>:<address>:<bit>:<value>");
+      return;
+    end
+    start = 0;
+    for (int i = 0; i <= spec.len(); i++) begin
+      if (i == spec.len() || spec[i] == ":") begin
+        fields.push_back(spec.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+    macro = -1;
+    foreach (names[m])
+      if (fields[0] == names[m])
+        macro = m;
+    if (macro < 0 || fields.size() < 4) begin
+      report_error({"cannot read +fault=", spec});
+      return;
+    end
+    address = fields[1].atoi();
+    port = fields.size() > 4 && fields[4] == "B" ? 1 : 0;
+    foreach (expected[m])
+      expected[m] = 0;
+    expected[macro] = 32'h8000_0000 | (port << 9) | address;
+
+    begin_run();
+    run_bist_once(cycles);
+    check_bist_registers(8'(1 << macro), expected);
+    expect_reg(REG_EVENTS, EVENT_BIST_END, '1);
+    $display("FIGURE bist_cycles %0d", cycles);
+  endtask
+
+  // ADC clock off by ppm over the 2 ms sweep, then two sweeps at the fastest rate
+  task automatic run_ppm(input real ppm);
+    watchdog_ns = 3_000_000;
+    adc_ppm = ppm;
+    load_case("long_sweep");
+    if (ppm > 0.0)
+      load_case("smoke");
+    begin_run();
+    for (int c = 0; c < case_total; c++) begin
+      int first_run;
+      configure_case(c);
+      play_case(c);
+      first_run = run_total;
+      start_case_sweeps(c);
+      for (int r = 0; r < case_sweep_total[c]; r++) begin
+        wait_run(first_run + r);
+        check_results(first_run + r);
+      end
+    end
+    expect_reg(REG_EVENTS, 0, EVENT_FIFO_OVERFLOW);
+    $display("peak predicted FIFO level %0d", fifo_peak);
+  endtask
+
+  // reset values seen at the register port
+  task automatic expect_reset_values();
+    logic [31:0] words [$];
+    logic [31:0] expected [32];
+    foreach (expected[i])
+      expected[i] = 0;
+    expected[REG_ID] = CHIP_ID;
+    expected[REG_IRQ_EN] = 32'h7F;
+    expected[REG_GRID_STEP] = 32'h4000;
+    expected[REG_GAS_WIN0] = 32'h00C8_0064;
+    expected[REG_GAS_WIN1] = 32'h00C8_0258;
+    expected[REG_PEAK_WIN] = 32'h01F4_0004;
+    expected[REG_SCALE] = 32'h1000;
+    burst_read(REG_ID, 32, words);
+    foreach (expected[i])
+      check_equal($sformatf("register 0x%02x after reset", i), words[i], expected[i]);
+    if (irq !== 1'b0)
+      report_error("irq high after reset");
+  endtask
+
+  // a write timed so that its last bit lands at a given time
+  task automatic timed_write(input int address, input logic [31:0] value, input longint last_rise);
+    longint start;
+    longint saved_phase;
+    start = last_rise - (2 * 48 - 1) * spi_half_ps;
+    if (start % 2 == 0)
+      start--;
+    saved_phase = spi_phase_ps;
+    spi_phase_ps = (start - CORE_START_PS) % core_period_ps;
+    if ($time >= start)
+      report_error("timed write placed in the past");
+    #(start - $time - 1);
+    reg_write(address, value);
+    spi_phase_ps = saved_phase;
+  endtask
+
+  task automatic run_resets();
+    logic [31:0] value;
+    logic [31:0] words [$];
+    logic [31:0] none [$];
+    logic [31:0] one [$];
+    int run;
+    int frame;
+    int position;
+    longint release_rise;
+    watchdog_ns = 3_000_000;
+    load_case("smoke");
+    load_case("smoke");
+    load_case("smoke");
+    begin_run();
+
+    // rst_n in the middle of a sweep, with a read in flight
+    configure_case(0);
+    play_case(0);
+    run = run_total;
+    start_sweep(case_sweep_first[0]);
+    wait (run_words[run] >= 2500);
+    fork
+      burst_read(SPEC0_BASE, 8, words);
+    join_none
+    #5_000_000;
+    assert_reset();
+    wait (!spi_busy);
+    repeat (3) @(posedge clk_core);
+    release_reset();
+
+    // first frame in the first cycles after the reset
+    expect_reg(REG_ID, CHIP_ID, '1);
+    expect_reset_values();
+    if (sweeps_started != 0 || monitor_run != run_total)
+      report_error("sweep bookkeeping not cleared by the reset");
+
+    // a frame that begins in reset is ignored, the next one works
+    assert_reset();
+    #100_000;
+    fork
+      begin
+        #400_000;
+        release_reset();
+      end
+    join_none
+    one.delete();
+    one.push_back(32'h15);
+    spi_frame(0, REG_IRQ_EN, one, 0, none, -1, spi_cs_rise_ps);
+    expect_reg(REG_IRQ_EN, 32'h7F, '1);
+    expect_reg(REG_ID, CHIP_ID, '1);
+    measure_slot_parity();
+    align_adc_phase();
+
+    // ADC_RESET during acquisition ends the sweep short and starts nothing
+    configure_case(1);
+    play_case(1);
+    run = run_total;
+    start_sweep(case_sweep_first[1]);
+    wait (run_words[run] >= 2000);
+    reg_write(REG_CTRL, CTRL_ACQ_EN | CTRL_ADC_RESET);
+    hold_adc_domain();
+    run_cut[run] = 1;
+    predict_sweep = 0;
+    sweep_end_sample = -1;
+    wait_run(run);
+    reg_read(REG_EVENTS, value);
+    if ((value & (EVENT_SHORT_SWEEP | EVENT_SWEEP_DONE)) != EVENT_SHORT_SWEEP)
+      report_error($sformatf("EVENTS 0x%02x after ADC_RESET, expected SHORT_SWEEP alone", value));
+    burst_read(REG_SPAN, 5, words);
+    foreach (words[i])
+      check_equal($sformatf("result register 0x%02x after a short sweep", REG_SPAN + i), words[i], 0);
+    reg_write(REG_EVENTS, 32'h7F);
+    expect_state(STATE_IDLE);
+    pulse_sweep_start();
+    #2_000_000;
+    expect_reg(REG_SWEEP_COUNT, sweeps_started, 32'hFFFF);
+    expect_state(STATE_IDLE);
+
+    // release ADC_RESET a frame before the next sweep's first frame, whose words are then
+    // the first to enter the FIFO
+    position = ((adc_position + 400) / 8) * 8;
+    frame = sweep_frame0[case_sweep_first[2]];
+    jump_position = position;
+    jump_target = 8 * case_frame_base[2];
+    release_rise = presentation_time(position + 8 * (frame - case_frame_base[2]) - 7);
+    timed_write(REG_CTRL, CTRL_ACQ_EN, release_rise);
+    release_adc_domain(2);
+    run = run_total;
+    start_sweep(case_sweep_first[2]);
+
+    // a frame cut by spi_cs_n mid-word is dropped, the frame right after it works
+    wait (run_words[run] >= 1000);
+    spi_gap_ps = spi_half_ps;
+    one.delete();
+    one.push_back(32'h0000_0055);
+    spi_frame(0, REG_IRQ_EN, one, 0, none, 16 + 13, spi_cs_rise_ps);
+    expect_reg(REG_IRQ_EN, 32'h7F, '1);
+    spi_frame(1, REG_ID, none, 1, words, 24 + 9, spi_cs_rise_ps);
+    expect_reg(REG_ID, CHIP_ID, '1);
+    reg_write(REG_IRQ_EN, 32'h55);
+    expect_reg(REG_IRQ_EN, 32'h55, '1);
+    spi_gap_ps = 50_000;
+    wait_run(run);
+    check_results(run);
+  endtask
+
+  // old or new in each half of a spectrum word read while the split pass writes it
+  task automatic check_split_reads(input int processed, input int first, input logic [31:0] words [$],
+                                   input int buffer);
+    logic [31:0] fresh;
+    foreach (words[i]) begin
+      fresh = buffer == 0 ? spec0_words[512 * processed + first + i] : spec1_words[512 * processed + first + i];
+      for (int h = 0; h < 2; h++)
+        if (words[i][16 * h +: 16] !== 16'h0 && words[i][16 * h +: 16] !== fresh[16 * h +: 16])
+          report_error($sformatf("u_spec%0d word %0d half %0d read as 0x%04x during processing, neither 0 nor 0x%04x",
+                                 buffer, first + i, h, words[i][16 * h +: 16], fresh[16 * h +: 16]));
+    end
+  endtask
+
+  task automatic run_spectrum();
+    longint cycles;
+    logic [31:0] clean [8];
+    logic [31:0] words [$];
+    logic [31:0] value;
+    int run;
+    int processed;
+    watchdog_ns = 2_000_000;
+    foreach (clean[m])
+      clean[m] = 0;
+    load_case("smoke");
+    load_case("workload");
+    begin_run();
+
+    // BIST leaves the buffers cleared, so the old contents are known
+    run_bist_once(cycles);
+    check_bist_registers(8'h00, clean);
+    reg_write(REG_EVENTS, 32'h7F);
+
+    configure_case(0);
+    play_case(0);
+    run = run_total;
+    start_sweep(case_sweep_first[0]);
+    processed = sweep_processed[case_sweep_first[0]];
+
+    // freeze requested during processing, host reads while the split passes write
+    wait (run_words[run] == 5 * sweep_points[case_sweep_first[0]]);
+    wait_state(STATE_PROCESSING, 200);
+    reg_write(REG_CTRL, CTRL_ACQ_EN | CTRL_FREEZE);
+    reg_read(REG_STATUS, value);
+    if (value[1:0] != STATE_PROCESSING || value[4])
+      report_error($sformatf("STATUS 0x%08x after a freeze during processing", value));
+    burst_read(SPEC0_BASE, 26, words);
+    check_split_reads(processed, 0, words, 0);
+    burst_read(SPEC1_BASE, 26, words);
+    check_split_reads(processed, 0, words, 1);
+    if (run_done[run])
+      report_error("processing ended before the split-pass reads");
+    wait_run(run);
+    freeze_effective = 1;
+    check_results(run);
+
+    // the frozen spectrum is read across a sweep of other data
+    configure_case(1);
+    reg_write(REG_CTRL, CTRL_ACQ_EN | CTRL_FREEZE);
+    freeze_effective = 1;
+    play_from(sweep_frame0[case_sweep_first[1] + 1] - 8);
+    fork
+      start_sweep(case_sweep_first[1] + 1);
+    join_none
+    burst_read(SPEC0_BASE, 300, words);
+    check_spectrum(processed, 0, 300, words, 0, "frozen spectrum across a sweep");
+    if (!run_done[run + 1])
+      report_error("bench: the sweep outlasted the frozen read");
+    wait_run(run + 1);
+    check_results(run + 1);
+    if (spec_sweep_expected != run_number[run])
+      report_error("bench: the frozen sweep replaced the held spectrum");
+    burst_read(SPEC1_BASE, 96, words);
+    check_spectrum(processed, 0, 96, words, 1, "frozen spectrum after a sweep");
+
+    // unfreezing while idle takes effect at once
+    reg_write(REG_CTRL, CTRL_ACQ_EN);
+    freeze_effective = 0;
+    expect_reg(REG_STATUS, 0, STATUS_FROZEN);
+  endtask
+
+  task automatic run_events();
+    longint cycles;
+    logic [31:0] clean [8];
+    logic [31:0] value;
+    int first_run;
+    watchdog_ns = 2_500_000;
+    foreach (clean[m])
+      clean[m] = 0;
+    load_case("short_sweep");
+    begin_run();
+
+    // sweep_start with acquisition disabled is ignored
+    pulse_sweep_start();
+    #1_000_000;
+    expect_reg(REG_SWEEP_COUNT, 0, '1);
+    expect_reg(REG_EVENTS, 0, '1);
+    expect_state(STATE_IDLE);
+
+    // BIST start with ACQ_EN set is refused
+    reg_write(REG_CTRL, CTRL_ACQ_EN | CTRL_BIST_START);
+    #200_000;
+    expect_state(STATE_IDLE);
+    expect_reg(REG_EVENTS, EVENT_BIST_REFUSED, '1);
+    if (bist_done !== 1'b0)
+      report_error("bist_done high after a refused start");
+
+    // sweep_start during BIST is refused, even with acquisition enabled again
+    reg_write(REG_EVENTS, 32'h7F);
+    reg_write(REG_CTRL, CTRL_BIST_START);
+    expect_state(STATE_BIST);
+    reg_write(REG_CTRL, CTRL_ACQ_EN);
+    pulse_sweep_start();
+    #500_000;
+    expect_state(STATE_BIST);
+    reg_read(REG_EVENTS, value);
+    if (value != EVENT_SWEEP_REFUSED)
+      report_error($sformatf("EVENTS 0x%02x after sweep_start during BIST", value));
+    wait (bist_done === 1'b1);
+    check_bist_registers(8'h00, clean);
+    expect_reg(REG_SWEEP_COUNT, 0, '1);
+
+    // irq follows EVENTS under IRQ_EN, clearing is per bit
+    reg_write(REG_IRQ_EN, EVENT_SWEEP_REFUSED);
+    #100_000;
+    if (irq !== 1'b1)
+      report_error("irq low with SWEEP_REFUSED pending and enabled");
+    reg_write(REG_IRQ_EN, EVENT_SHORT_SWEEP);
+    #100_000;
+    if (irq !== 1'b0)
+      report_error("irq high with no enabled event pending");
+    reg_write(REG_EVENTS, EVENT_BIST_END);
+    expect_reg(REG_EVENTS, EVENT_SWEEP_REFUSED, '1);
+    reg_write(REG_EVENTS, EVENT_SWEEP_REFUSED);
+    expect_reg(REG_EVENTS, 0, '1);
+
+    // a sweep cut short by the next sweep_start, then a full one
+    configure_case(0);
+    reg_write(REG_IRQ_EN, EVENT_SHORT_SWEEP);
+    play_case(0);
+    first_run = run_total;
+    start_case_sweeps(0);
+    wait (run_words[first_run] >= 5);
+    reg_write(REG_CTRL, CTRL_ACQ_EN | CTRL_BIST_START);
+    expect_state(STATE_ACQUISITION);
+    expect_reg(REG_EVENTS, EVENT_BIST_REFUSED, '1);
+    if (bist_done !== 1'b1)
+      report_error("a refused BIST start lowered bist_done");
+    reg_write(REG_EVENTS, EVENT_BIST_REFUSED);
+
+    wait_run(first_run);
+    #200_000;
+    reg_read(REG_EVENTS, value);
+    if (value != EVENT_SHORT_SWEEP)
+      report_error($sformatf("EVENTS 0x%02x after the short sweep's trailer", value));
+    if (irq !== 1'b1)
+      report_error("irq low with SHORT_SWEEP pending and enabled");
+    reg_write(REG_EVENTS, EVENT_SHORT_SWEEP);
+    expect_state(STATE_ACQUISITION);
+
+    // BIST start and sweep_start during processing are refused
+    wait (run_words[first_run + 1] == 5 * sweep_points[case_sweep_first[0] + 1]);
+    wait_state(STATE_PROCESSING, 200);
+    reg_write(REG_CTRL, CTRL_ACQ_EN | CTRL_BIST_START);
+    pulse_sweep_start();
+    #200_000;
+    expect_state(STATE_PROCESSING);
+    expect_reg(REG_EVENTS, EVENT_BIST_REFUSED | EVENT_SWEEP_REFUSED, '1);
+    reg_write(REG_EVENTS, EVENT_BIST_REFUSED | EVENT_SWEEP_REFUSED);
+    wait_run(first_run + 1);
+    check_results(first_run + 1);
+    expect_reg(REG_EVENTS, 0, '1);
+  endtask
+
+  task automatic run_spi();
+    logic [31:0] value;
+    logic [31:0] words [$];
+    logic [31:0] none [$];
+    logic [31:0] data [$];
+    int cuts [10];
+    longint gaps [6];
+    watchdog_ns = 1_000_000;
+
+    // the first frame after each reset, on several phases
+    for (int i = 0; i < 4; i++) begin
+      chip_reset(10 + 3 * i);
+      spi_phase_ps = 1 + 2_170 * i;
+      expect_reg(REG_ID, CHIP_ID, '1);
+    end
+    spi_phase_ps = 1_001;
+
+    // frames cut by spi_cs_n, each followed at once by a full one
+    cuts = '{1, 5, 8, 13, 16, 20, 24, 30, 41, 47};
+    spi_gap_ps = spi_half_ps;
+    foreach (cuts[i]) begin
+      data.delete();
+      data.push_back(32'h0000_0100 + i);
+      spi_frame(0, REG_SCALE, data, 0, none, cuts[i], spi_cs_rise_ps);
+      expect_reg(REG_SCALE, 32'h1000, '1);
+      spi_frame(1, REG_ID, none, 1, words, cuts[i], spi_cs_rise_ps);
+      expect_reg(REG_ID, CHIP_ID, '1);
+    end
+
+    // a burst write keeps its whole words and drops a partial one
+    data.delete();
+    data.push_back(32'h0000_0123);
+    data.push_back(32'h0000_0456);
+    spi_frame(0, REG_SCALE, data, 0, none, 16 + 32 + 20, spi_cs_rise_ps);
+    expect_reg(REG_SCALE, 32'h123, '1);
+    expect_reg(REG_GRID_STEP, 32'h4000, '1);
+
+    // unmapped and read-only addresses
+    reg_write(REG_ID, 32'h1234_5678);
+    reg_write(REG_SPAN, 32'h1234_5678);
+    reg_write(16'h0020, 32'h1234_5678);
+    reg_write(16'h1005, 32'h1234_5678);
+    expect_reg(REG_ID, CHIP_ID, '1);
+    expect_reg(REG_SPAN, 0, '1);
+    expect_reg(16'h0020, 0, '1);
+    expect_reg(16'h0FFF, 0, '1);
+    expect_reg(16'h1400, 0, '1);
+    expect_reg(16'h7FFF, 0, '1);
+    burst_read(16'h001E, 4, words);
+    foreach (words[i])
+      check_equal($sformatf("word 0x%04x", 16'h001E + i), words[i], 0);
+
+    // register reads back to back at 20 MHz
+    burst_read(REG_ID, 32, words);
+    check_equal("ID in a burst", words[REG_ID], CHIP_ID);
+    check_equal("SCALE in a burst", words[REG_SCALE], 32'h123);
+    for (int i = 0; i < 16; i++) begin
+      reg_read(REG_ID, value);
+      check_equal("ID read back to back", value, CHIP_ID);
+      reg_read(REG_IRQ_EN, value);
+      check_equal("IRQ_EN read back to back", value, 32'h7F);
+    end
+
+    // a write whose last bit is followed at once by spi_cs_n rising, over the core phases
+    gaps = '{2_000, 6_000, 12_000, 24_000, 26_000, 40_000};
+    for (int i = 0; i < 48; i++) begin
+      logic [31:0] scale;
+      scale = 32'((i * 16'h1357 + 16'h0101) & 16'hFFFF);
+      spi_phase_ps = 1 + (i * 182) % core_period_ps;
+      data.delete();
+      data.push_back(scale);
+      spi_frame(0, REG_SCALE, data, 0, none, -1, gaps[i % 6]);
+      expect_reg(REG_SCALE, scale, '1);
+    end
+    spi_phase_ps = 1_001;
+
+    // the last word of a burst write, cut right after its last bit
+    data.delete();
+    data.push_back(32'h0096_0050);
+    data.push_back(32'h0096_0190);
+    spi_frame(0, REG_GAS_WIN0, data, 0, none, -1, 2_000);
+    expect_reg(REG_GAS_WIN0, 32'h0096_0050, '1);
+    expect_reg(REG_GAS_WIN1, 32'h0096_0190, '1);
+    spi_gap_ps = 50_000;
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "workload": run_workload();
+      "bist": run_bist();
+      "bist_fault": run_bist_fault();
+      "ppm_fast": run_ppm(100.0);
+      "ppm_slow": run_ppm(-100.0);
+      "resets": run_resets();
+      "spectrum": run_spectrum();
+      "events": run_events();
+      "spi": run_spi();
+      default: report_error({"unknown test ", test_name});
+    endcase
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("start_delay=%d", start_delay));
+    $display("run %s", test_name);
+    run_test();
+    print_stream_figures();
+    finish_run();
+  end
+
+  // watchdog, in simulated time
+  initial begin
+    forever begin
+      #1_000_000;
+      if ($time / 1000 >= watchdog_ns) begin
+        report_error($sformatf("watchdog: run %s still going after %0d ns", test_name, watchdog_ns));
+        finish_run();
+      end
+    end
+  end
+
+endmodule
