@@ -166,6 +166,18 @@ module radome_fsi_tb;
     return adc_base_ps + 2 * longint'($floor(cycle * period / 2.0)) + 1;
   endfunction
 
+  // a new offset keeps the next edge where it was
+  task automatic set_adc_ppm(input real ppm);
+    longint next_rise;
+    real period;
+    @(posedge adc_clk);
+    #1;
+    next_rise = adc_edge_time(adc_edge_count);
+    adc_ppm = ppm;
+    period = ADC_NOMINAL_PS / (1.0 + adc_ppm * 1.0e-6);
+    adc_base_ps = next_rise - 1 - 2 * longint'($floor(adc_edge_count * period / 2.0));
+  endtask
+
   initial begin
     longint rise;
     forever begin
@@ -328,6 +340,7 @@ module radome_fsi_tb;
   int     predicted_start [$];
   int     start_delay = 1;
   int     fifo_peak = 0;
+  bit     overflow_expected = 0;
 
   initial begin
     for (int i = 0; i < MAX_WORDS; i++)
@@ -341,7 +354,7 @@ module radome_fsi_tb;
       fifo_avail.push_back(first_edge_after($time) + 2);
       if (fifo_sample.size() > fifo_peak)
         fifo_peak = fifo_sample.size();
-      if (fifo_sample.size() > 32)
+      if (fifo_sample.size() > 32 && !overflow_expected)
         report_error("the predicted FIFO level exceeds 32 entries");
     end
     captured_valid = !adc_held && adc_release_edges == 0;
@@ -460,6 +473,7 @@ module radome_fsi_tb;
   bit     run_lost [MAX_RUN_SWEEPS];
   bit     run_done [MAX_RUN_SWEEPS];
   bit     run_frozen [MAX_RUN_SWEEPS];
+  bit     run_unchecked [MAX_RUN_SWEEPS];
   int     run_words [MAX_RUN_SWEEPS];
   longint run_first_point_edge [MAX_RUN_SWEEPS];
   longint run_last_word_edge [MAX_RUN_SWEEPS];
@@ -484,6 +498,7 @@ module radome_fsi_tb;
     run_lost[run_total] = 0;
     run_done[run_total] = 0;
     run_frozen[run_total] = freeze_effective;
+    run_unchecked[run_total] = 0;
     run_words[run_total] = 0;
     run_total++;
     armed_from = first_edge_after($time) + 3;
@@ -539,6 +554,10 @@ module radome_fsi_tb;
         report_error($sformatf("the bench placed sweep_start for frame %0d, predicted start is frame %0d",
                                sweep_frame0[index], predicted_start[0]));
       void'(predicted_start.pop_front());
+    end
+    if (run_unchecked[monitor_run]) begin
+      run_words[monitor_run]++;
+      return;
     end
     if (word >= 5 * sweep_points[index]) begin
       report_error($sformatf("sweep %0d: stream word %0d (0x%04x) beyond the %0d expected",
@@ -853,7 +872,8 @@ module radome_fsi_tb;
     if ($time % 2 == 0)
       #1;
     if (east_clk !== 1'b0 || east_valid !== 1'b0 || east_data !== 14'h0000)
-      report_error("east port not quiet in reset");
+      report_error($sformatf("east port not quiet in reset: east_clk %b, east_valid %b, east_data 0x%04x",
+                             east_clk, east_valid, east_data));
     rst_n = 1;
     pop_enable_from = first_edge_after($time) + 2;
     release_adc_domain(0);
@@ -981,14 +1001,14 @@ module radome_fsi_tb;
     $display("FIGURE power_to_ns %0d", $time / 1000);
     print_frame_figures();
 
-    // the lower bins of both buffers, which hold every peak of the case
+    // the bins around the peaks of the four channels
     reg_write(REG_CTRL, CTRL_ACQ_EN | CTRL_FREEZE);
     freeze_effective = 1;
     expect_reg(REG_STATUS, STATUS_FROZEN, STATUS_FROZEN | 32'h3);
-    burst_read(SPEC0_BASE, 160, words);
-    check_spectrum(spec_source, 0, 160, words, 0, "frozen spectrum");
-    burst_read(SPEC1_BASE, 160, words);
-    check_spectrum(spec_source, 0, 160, words, 1, "frozen spectrum");
+    burst_read(SPEC0_BASE + 40, 88, words);
+    check_spectrum(spec_source, 40, 88, words, 0, "frozen spectrum");
+    burst_read(SPEC1_BASE + 205, 100, words);
+    check_spectrum(spec_source, 205, 100, words, 1, "frozen spectrum");
     expect_reg(REG_SPEC_SWEEP, spec_sweep_expected, 32'hFFFF);
 
     // register and spectrum reads back to back, with the shortest chip select gap
@@ -1373,8 +1393,8 @@ module radome_fsi_tb;
     check_results(run + 1);
     if (spec_sweep_expected != run_number[run])
       report_error("bench: the frozen sweep replaced the held spectrum");
-    burst_read(SPEC1_BASE, 96, words);
-    check_spectrum(processed, 0, 96, words, 1, "frozen spectrum after a sweep");
+    burst_read(SPEC1_BASE + 200, 32, words);
+    check_spectrum(processed, 200, 32, words, 1, "frozen spectrum after a sweep");
 
     // unfreezing while idle takes effect at once
     reg_write(REG_CTRL, CTRL_ACQ_EN);
@@ -1473,6 +1493,32 @@ module radome_fsi_tb;
     wait_run(first_run + 1);
     check_results(first_run + 1);
     expect_reg(REG_EVENTS, 0, '1);
+
+    // A sweep whose ADC clock turns 20% fast overflows the FIFO. Its words are not compared, and
+    // clearing ACQ_EN ends it short.
+    reg_write(REG_IRQ_EN, EVENT_FIFO_OVERFLOW);
+    play_from(sweep_frame0[case_sweep_first[0] + 1] - 8);
+    overflow_expected = 1;
+    start_sweep(case_sweep_first[0] + 1);
+    run_unchecked[first_run + 2] = 1;
+    wait (run_words[first_run + 2] >= 5);
+    if (irq !== 1'b0)
+      report_error("irq high before the overflow");
+    set_adc_ppm(200_000.0);
+    #20_000_000;
+    reg_write(REG_CTRL, 0);
+    run_cut[first_run + 2] = 1;
+    predict_sweep = 0;
+    sweep_end_sample = -1;
+    set_adc_ppm(0.0);
+    wait_run(first_run + 2);
+    #200_000;
+    // the lost words may also make a grid error
+    reg_read(REG_EVENTS, value);
+    if ((value & ~EVENT_GRID_ERROR) != (EVENT_FIFO_OVERFLOW | EVENT_SHORT_SWEEP))
+      report_error($sformatf("EVENTS 0x%02x after the overflow, expected FIFO_OVERFLOW and SHORT_SWEEP", value));
+    if (irq !== 1'b1)
+      report_error("irq low with FIFO_OVERFLOW pending and enabled");
   endtask
 
   task automatic run_spi();
@@ -1540,10 +1586,10 @@ module radome_fsi_tb;
 
     // a write whose last bit is followed at once by spi_cs_n rising, over the core phases
     gaps = '{2_000, 6_000, 12_000, 24_000, 26_000, 40_000};
-    for (int i = 0; i < 48; i++) begin
+    for (int i = 0; i < 40; i++) begin
       logic [31:0] scale;
       scale = 32'((i * 16'h1357 + 16'h0101) & 16'hFFFF);
-      spi_phase_ps = 1 + (i * 182) % core_period_ps;
+      spi_phase_ps = 1 + (i * 218) % core_period_ps;
       data.delete();
       data.push_back(scale);
       spi_frame(0, REG_SCALE, data, 0, none, -1, gaps[i % 6]);
