@@ -24,10 +24,10 @@ module RM_IHPSG13_1P_512x32_c2_bm_bist (
   reg [31:0] read_data;
 
   // stuck-at cell from +fault=<instance>:<address>:<bit>:<value>[:A]
-  bit        fault_on;
-  int        fault_address;
-  int        fault_bit;
-  bit        fault_value;
+  bit        fault_on = 0;
+  int        fault_address = 0;
+  int        fault_bit = 0;
+  bit        fault_value = 0;
 
   function automatic int parse_number(string text);
     if (text.len() > 2 && (text.substr(0, 1) == "0x" || text.substr(0, 1) == "0X"))

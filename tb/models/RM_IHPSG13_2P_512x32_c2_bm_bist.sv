@@ -43,11 +43,11 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
 
   // stuck-at fault from +fault=<instance>:<address>:<bit>:<value>[:A|:B]
   // without a port the cell is stuck, with one only that port's read path
-  bit        fault_on;
-  bit [1:0]  fault_ports;
-  int        fault_address;
-  int        fault_bit;
-  bit        fault_value;
+  bit        fault_on = 0;
+  bit [1:0]  fault_ports = 0;
+  int        fault_address = 0;
+  int        fault_bit = 0;
+  bit        fault_value = 0;
 
   function automatic int parse_number(string text);
     if (text.len() > 2 && (text.substr(0, 1) == "0x" || text.substr(0, 1) == "0X"))
