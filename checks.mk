@@ -144,3 +144,17 @@ chains_bad:
 checks: xcheck scan_sim sram_paths chains
 
 checks_bad: xcheck_bad scan_sim_bad sram_paths_bad chains_bad
+
+# placed timing of every mode at the slow corner, ideal clocks
+MODES_STAGE ?= 8_place_detail
+
+.PHONY: timing_modes
+
+timing_modes:
+	@mkdir -p $(CHECKS_DIR)
+	@for mode in func bist shift; do \
+	    MODES_DB=$(BUILD_DIR)/$(MODES_STAGE).odb MODE_SDC=sdc/fsi_core_$$mode.sdc timeout $(CHECKS_TIMEOUT) \
+	        $(PNR) scripts/report_modes.tcl > $(CHECKS_DIR)/timing_$$mode.log 2>&1 || { echo "timing_modes: $$mode failed"; exit 1; }; \
+	    grep -E '^(mode|wns|tns|worst slack)' $(CHECKS_DIR)/timing_$$mode.log; \
+	done | tee $(CHECKS_DIR)/timing_modes.rpt
+	@test $$(grep -c '^wns' $(CHECKS_DIR)/timing_modes.rpt) -eq 3 || { echo "timing_modes: a mode gave no report"; exit 1; }

@@ -23,8 +23,11 @@ ci-layout:
 	$(MAKE) gpl THREADS=$(CI_THREADS)
 	python3 scripts/check_cells.py $(BUILD_DIR)/1_synth.v --top $(DESIGN_TOP)
 
+# the last netlist of the layout above against the RTL
 ci-equiv: ci-layout
-	$(MAKE) equiv THREADS=$(CI_THREADS)
+	NETLIST_STAGE=5_place_global $(PNR) flow/netlist.tcl > $(BUILD_DIR)/logs/netlist.log 2>&1
+	$(MAKE) synth THREADS=$(CI_THREADS)
+	$(call equiv_job,$(BUILD_DIR)/5_place_global.v)
 
 # constraints of each level against its limits, before routing
 ci-early: ci-layout

@@ -1,3 +1,6 @@
 run,date,commit,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 radome_fsi_01,2026-12-21,0269eb0,detailed route,,,,0,0,6552000,early abstract of the placed partition; N and S pins reached after the obstructions were opened at the edge pins; router markers 263 then 0
 radome_fsi_02,2026-12-21,eea9fd0,gds and kit drc,-18.24,-274.94,1.06,0,785,6552000,early views; ring 25 um and straps 20 um; drop 1.62/1.56 % at 150 mW; drc 772 recommended Pad.fR + 12 offgrid in kit clamps + GFil.g; east_clk has no arc in the early view so the east port reads -18.24 ns
+fsi_core_01,2026-12-21,994537f,synthesis,,,,,,1315210,31981 cells with TAPS 4; 5891 flops
+fsi_core_02,2026-12-21,994537f,global placement,-1.82,-16.32,-0.64,,,,about 10100 repair buffers left by timing-driven placement; stitching stopped at east_data[0]
+fsi_core_03,2026-12-21,a0aeb86,detailed placement,0.00,0.00,-0.67,,,1421516,func/bist worst setup +0.49 ns and shift +5.82 ns at the slow corner with ideal clocks; utilization 48.4%
