@@ -2,6 +2,9 @@ set design_top $::env(DESIGN_TOP)
 set build_dir $::env(BUILD_DIR)
 set func_sdc $::env(FUNC_SDC)
 
+# clock gates come only from the wrappers, and the flop without a scan twin stays out
+set dont_use_cells {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
 # floorplan
 set site_name CoreSite
 set site_width 0.48
@@ -95,3 +98,53 @@ set scan_column_width 40.0
 set max_utilization 75
 set setup_margin 0.0
 set hold_margin 0.1
+
+# clock tree
+# the shift mode joins the test-mode branches behind the clock muxes to the core tree
+set cts_modes {func shift}
+# the kit's fanout limit of 8 holds on clock nets too
+set cts_cluster_size 8
+set cts_max_skew 0.15
+set sram_clock_pins {A_CLK A_BIST_CLK B_CLK B_BIST_CLK}
+# macro clock pins hang on an earlier point of the register tree, by this much at the slow corner
+set sram_clock_advance 0.8
+set sram_clock_buffer sg13g2_buf_16
+# the chain from the tree to a macro has a buffer every segment (um), and one
+# at each end unless the tap is near; the stage delay is for ranking only
+set sram_clock_segment 700
+set sram_clock_near 100
+set sram_clock_stage_delay 0.17
+set sram_clock_trials 16
+# hold slack that the chosen chain must leave into the macros at both corners
+# on estimated parasitics, which read about 0.03 ns better than extracted ones
+set sram_clock_hold_margin 0.15
+
+# repair after the tree
+set repair_modes {func bist shift}
+set repair_corners {slow fast}
+# Shift mode times the east_clk port as data against the scan clock at its
+# pin, which the divider's path misses at the fast corner. A delay cell ahead
+# of the port buffer covers it; in functional mode it only makes the
+# forwarded clock later, within the east port's budget.
+set east_clk_delay_cell sg13g2_dlygate4sd3_1
+# hold cells leave the pin channels by this much beyond the channel's end (um)
+set channel_exit_clearance 5.0
+
+# routing
+# Metal2 and Metal3 carry the pin access and most local wires, so the global
+# router leaves them the larger share of free tracks
+set layer_adjustments {
+    Metal2 0.65
+    Metal3 0.5
+    Metal4 0.15
+    Metal5 0.15
+}
+set antenna_diode sg13g2_antennanp
+# capacitance of each corner's parasitics against the extraction rules
+set rc_spread {slow 1.12 typ 1.0 fast 0.88}
+set antenna_ratio_margin 10
+
+# fill and views
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set view_corners {slow typ fast}
+

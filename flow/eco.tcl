@@ -1,0 +1,42 @@
+source flow/settings.tcl
+source flow/load.tcl
+
+set ::clock_tree_built 1
+load_scenes 12_route_detail $repair_modes $repair_corners
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+set report_dir [file join $build_dir reports]
+set report [file join $report_dir 13_eco.rpt]
+read_extracted_parasitics 13_eco_before $repair_corners
+set channel [open $report w]
+puts $channel "before the ECO, extracted"
+close $channel
+report_scenes $report
+
+# repairs on the extracted parasitics, then the changed nets are routed again
+global_route -start_incremental
+set before_eco [instance_names]
+repair_design -max_utilization $max_utilization
+repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
+set before_hold [instance_names]
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+set moved [clear_pin_channels [new_instances $before_hold]]
+legalize
+global_route -end_incremental
+set added [llength [new_instances $before_eco]]
+puts "eco: $added cells added, $moved hold cells taken out of the pin channels"
+
+detailed_route -output_drc [file join $report_dir 13_eco_drc.rpt] \
+    -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
+check_antennas -report_file [file join $report_dir 13_antenna.rpt]
+save_stage 13_eco
+
+read_extracted_parasitics 13_eco $repair_corners
+set channel [open $report a]
+puts $channel "\nafter the ECO: $added cells added, $moved hold cells taken out of the pin channels"
+close $channel
+report_scenes $report
+foreach scene {func_slow func_fast shift_fast} {
+    report_checks -path_delay max -group_path_count 3 -scenes $scene >> $report
+    report_checks -path_delay min -group_path_count 3 -scenes $scene >> $report
+}

@@ -1,0 +1,46 @@
+source flow/settings.tcl
+source flow/load.tcl
+
+set ::clock_tree_built 1
+load_scenes 9_cts $repair_modes $repair_corners
+
+set block [ord::get_db_block]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+estimate_parasitics -placement
+
+set report [file join $build_dir reports 10_repair_cts.rpt]
+file mkdir [file dirname $report]
+set channel [open $report w]
+puts $channel "before repair"
+close $channel
+report_scenes $report
+
+set before_repair [instance_names]
+insert_buffer -buffer_cell $east_clk_delay_cell \
+    -load_pins [get_pins u_east_clk_buf.u_cell/A] -buffer_name east_clk_delay -net_name east_clk_delayed
+repair_design -max_utilization $max_utilization
+repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
+set before_hold [instance_names]
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+
+set moved [clear_pin_channels [new_instances $before_hold]]
+set added [new_instances $before_repair]
+puts "repair: [llength $added] cells added, $moved hold cells taken out of the pin channels"
+
+legalize
+check_placement -verbose
+
+estimate_parasitics -placement
+set channel [open $report a]
+puts $channel "\nafter repair: [llength $added] cells added, $moved hold cells taken out of the pin channels"
+close $channel
+report_scenes $report
+report_design_area >> $report
+report_clock_latency >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+foreach scene {func_slow func_fast shift_fast} {
+    report_checks -path_delay max -group_path_count 3 -scenes $scene >> $report
+    report_checks -path_delay min -group_path_count 3 -scenes $scene >> $report
+}
+
+save_stage 10_repair_cts
