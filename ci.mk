@@ -3,7 +3,8 @@
 CI_THREADS ?= 4
 CI_DIR := build/ci
 CI_CHIP_NETLIST ?= rtl/radome_fsi.v
-CI_FUNCTION_CHECKS ?= lock,design,bench
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+CI_CHIP_FUNCTION_CHECKS ?= lock,design,bench
 
 .PHONY: ci ci-sources ci-function ci-layout ci-equiv ci-early ci-floorplan
 
@@ -14,9 +15,10 @@ ci-sources:
 	for config in signoff/*.toml; do signoff validate $$config || exit 1; done
 	signoff lock
 
+# the chip bench tests the partition where it stands, so coverage and mutants run once, at the partition
 ci-function:
 	signoff run signoff/fsi_core.toml --only $(CI_FUNCTION_CHECKS) -j $(CI_THREADS) --out $(CI_DIR)/function_core
-	signoff run signoff/radome_fsi.toml --only $(CI_FUNCTION_CHECKS) -j $(CI_THREADS) --out $(CI_DIR)/function_chip
+	signoff run signoff/radome_fsi.toml --only $(CI_CHIP_FUNCTION_CHECKS) -j $(CI_THREADS) --out $(CI_DIR)/function_chip
 
 # the partition through global placement
 ci-layout:
