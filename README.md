@@ -1,0 +1,54 @@
+# radome-fsi
+
+radome-fsi is the signal processor of a swept-laser absolute-distance sensor, built in IHP SG13G2. An external ADC delivers eight interleaved 12-bit streams at 7.2 MS/s. The chip unwraps the reference interferometer's phase with a pipelined CORDIC, resamples the gas-cell channel and four measurement channels at every crossing of a uniform phase grid, and streams the resampled words to the host FPGA with a fixed latency of 32 core cycles. During the laser flyback one FFT engine transforms each channel's 1,024 points, finds the spectral peak and turns it into a distance, scaled by the sweep's frequency span from two gas absorption lines. The core runs at 115.2 MHz at the slow corner. It holds about 32,000 cells and eight 512x32 SRAMs, with memory BIST and full scan, inside a 58-pad ring.
+
+![radome_fsi layout](doc/radome_fsi_layout.png)
+
+The picture shows the chip's pad ring, supply ring and straps around the partition's outline, from run radome_fsi_02 (commit eea9fd0), which used an early abstract of the placed partition.
+
+## Targets and results
+
+The design is **not signed off**. Open items stand in `signoff/pending`. Figures from placement rest on ideal clocks and placement parasitics, and are estimates.
+
+| target | specification | measured | run, commit |
+|---|---|---|---|
+| core clock, slow corner | 115.2 MHz (8.68 ns) | setup met at placement in func, bist and shift (worst +0.49 ns) | fsi_core_03, a0aeb86 |
+| size | about 32,000 cells | 31,981 cells after synthesis (`TAPS` = 4) | fsi_core_01, 994537f |
+| throughput | one sample per stream every 16 cycles | 16 cycles a frame (bench figure `frame_cycles`) | sign-off bench, a0aeb86 |
+| sweep end to fourth distance | at most 24,000 cycles | 12,766 cycles (`distance_cycles`) | sign-off bench, a0aeb86 |
+| resampled word latency | at most 40 cycles, identical for every word | 32 cycles for every word (`resample_latency_cycles`) | sign-off bench, a0aeb86 |
+| BIST run | at most 20,000 cycles | 10,253 cycles (`bist_cycles`) | sign-off bench, a0aeb86 |
+| functional SRAM path setup slack | at least 0.43 ns | 1.17 ns (two-port read), placement estimate | fsi_core_03, a0aeb86 |
+| core utilization at RTL freeze | 52% | 48.4% placed | fsi_core_03, a0aeb86 |
+| core aspect ratio | about 1.3 tall to 1 wide | 1.305 (1500 x 1958.04 um) | fsi_core_03, a0aeb86 |
+| scan chains | 8, within 5% | 737/737/737/736/736/736/736/736 (0.1%) | fsi_core_03, a0aeb86 |
+| static IR drop | 3% per rail (1.5% partition + 1.5% chip) | not measured at sign-off | |
+| setup and hold in every mode, both corners, routed | met | not yet routed | |
+| DRC, LVS, seal ring, fill | clean | not yet run on a complete chip | |
+
+## Building and testing
+
+The test command is
+
+    make ci
+
+which runs the sign-off command's lock, design, bench, coverage and mutation checks, the partition's flow through global placement, the equivalence check of that netlist against the RTL, the early constraint checks of both levels and the floorplan and scan check. `.ci/run` installs what it needs and calls it.
+
+Other targets: `make place` (partition from RTL to detailed placement), `make timing_modes` (placed timing of every mode), `make checks` (the project's own checks, described in *radome-fsi project checks*), `make chip_gds` (the chip assembly).
+
+The project needs the `signoff` command, which is its sign-off, and the tools listed with their versions and steps in `tools/README.rst`, together with Verilator, OpenROAD, KLayout, Yosys and Python 3 with NumPy, and the IHP SG13G2 PDK under `$PDK_ROOT`.
+
+## Contents
+
+| folder | contents |
+|---|---|
+| `rtl/` | Verilog RTL, one module per file; `rtl/files.f` lists it |
+| `tb/` | chip testbench, macro and pad models, unit benches, check benches |
+| `model/` | bit-exact reference model and the generators of the test cases and ROM tables |
+| `tests/cases/` | stimulus and expected results written by the model |
+| `sdc/` | constraints by level and mode |
+| `flow/`, `Makefile`, `*.mk` | the layout flow, one script a stage |
+| `tools/` | synthesis script, tool include, hooks and tool notes |
+| `signoff/` | sign-off configuration, locked limits and open items |
+| `doc/` | specification, interface, design review, pads, integration, checks |
+| `runs/` | run table and run records |
