@@ -18,10 +18,7 @@ global_route -start_incremental
 set before_eco [instance_names]
 repair_design -max_utilization $max_utilization
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
-set before_hold [instance_names]
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
-set moved [clear_pin_channels [new_instances $before_hold]]
-legalize
+set moved [repair_hold]
 global_route -end_incremental
 set added [llength [new_instances $before_eco]]
 puts "eco: $added cells added, $moved hold cells taken out of the pin channels"

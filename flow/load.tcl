@@ -218,6 +218,18 @@ proc run_hook {name} {
     return 0
 }
 
+# hold repair whose new cells keep out of the pin channels; the moved cells
+# can then drive long wires, so slew and load are repaired again after them
+proc repair_hold {} {
+    set before [instance_names]
+    repair_timing -hold -hold_margin $::hold_margin -max_utilization $::max_utilization
+    set moved [clear_pin_channels [new_instances $before]]
+    legalize
+    repair_design -max_utilization $::max_utilization
+    legalize
+    return $moved
+}
+
 proc legalize {} {
     if {![run_hook legalize]} {
         detailed_placement

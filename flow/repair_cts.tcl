@@ -18,16 +18,33 @@ report_scenes $report
 set before_repair [instance_names]
 insert_buffer -buffer_cell $east_clk_delay_cell \
     -load_pins [get_pins u_east_clk_buf.u_cell/A] -buffer_name east_clk_delay -net_name east_clk_delayed
+
+# a buffer at each input that meets logic directly
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+        continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+        if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+            set bare 1
+        }
+    }
+    if {$bare} {
+        set name [string map {[ _ ] {}} [$bterm getName]]
+        insert_buffer -buffer_cell $input_buffer -net [get_nets [$net getName]] \
+            -buffer_name ${name}_input -net_name ${name}_buffered
+        puts "repair: buffer at input [$bterm getName]"
+    }
+}
+
 repair_design -max_utilization $max_utilization
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
-set before_hold [instance_names]
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
-
-set moved [clear_pin_channels [new_instances $before_hold]]
+set moved [repair_hold]
 set added [new_instances $before_repair]
 puts "repair: [llength $added] cells added, $moved hold cells taken out of the pin channels"
-
-legalize
 check_placement -verbose
 
 estimate_parasitics -placement

@@ -17,7 +17,8 @@ foreach bterm [$block getBTerms] {
     set box [$bterm getBBox]
     set x [expr {min(max([$box xMin], [dbu 2.0]), [dbu [expr {$core_width - 4.0}]])}]
     set y [expr {min(max([$box yMin], [dbu 4.0]), [dbu [expr {$core_height - 8.0}]])}]
-    set diode [odb::dbInst_create $block $diode_master "[$bterm getName]_antenna"]
+    # no brackets in the name, which readers of the parasitics take for a bus
+    set diode [odb::dbInst_create $block $diode_master "[string map {[ _ ] {}} [$bterm getName]]_antenna"]
     $diode setLocation $x $y
     $diode setPlacementStatus PLACED
     [$diode findITerm A] connect [$bterm getNet]
@@ -44,16 +45,14 @@ report_scenes $report
 # hold and setup once more on the routes' parasitics; new hold cells keep out
 # of the pin channels as after the tree
 global_route -start_incremental
-set before_hold [instance_names]
+set before_repair [instance_names]
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
-set moved [clear_pin_channels [new_instances $before_hold]]
-legalize
+set moved [repair_hold]
 global_route -end_incremental
 
 estimate_parasitics -global_routing
 set channel [open $report a]
-puts $channel "\nafter repair: [llength [new_instances $before_hold]] cells added, $moved hold cells taken out of the pin channels"
+puts $channel "\nafter repair: [llength [new_instances $before_repair]] cells added, $moved hold cells taken out of the pin channels"
 close $channel
 report_scenes $report
 
