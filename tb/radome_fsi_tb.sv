@@ -55,8 +55,8 @@ module radome_fsi_tb;
 
   // pins
   logic        clk_core = 0;
-  logic        rst_n = 0;
-  logic        test_mode = 0;
+  logic        rst_n = 1;
+  logic        test_mode = 1;
   logic        scan_en = 0;
   logic        adc_clk = 0;
   logic [11:0] adc_data = 0;
@@ -1622,10 +1622,21 @@ module radome_fsi_tb;
     endcase
   endtask
 
+  // Pulse rst_n in test mode before the clocks start. The simulator resets a flop only on an
+  // edge of its reset net, which a random start can leave low from time zero, and in test mode
+  // every asynchronous reset follows rst_n.
+  task automatic power_up();
+    #1_000;
+    rst_n = 0;
+    #1_000;
+    test_mode = 0;
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("start_delay=%d", start_delay));
     $display("run %s", test_name);
+    power_up();
     run_test();
     print_stream_figures();
     finish_run();
