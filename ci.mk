@@ -20,20 +20,20 @@ ci-function:
 	signoff run signoff/fsi_core.toml --only $(CI_FUNCTION_CHECKS) -j $(CI_THREADS) --out $(CI_DIR)/function_core
 	signoff run signoff/radome_fsi.toml --only $(CI_CHIP_FUNCTION_CHECKS) -j $(CI_THREADS) --out $(CI_DIR)/function_chip
 
-# the partition through global placement
+# The partition through detailed placement: global placement, then the scan
+# chains, which the early checks need stitched, since otherwise the scan
+# inputs and the constraints on scan-data paths have nothing to judge.
 ci-layout:
-	$(MAKE) gpl THREADS=$(CI_THREADS)
+	$(MAKE) place_detail THREADS=$(CI_THREADS)
 	python3 scripts/check_cells.py $(BUILD_DIR)/1_synth.v --top $(DESIGN_TOP)
 
 # the last netlist of the layout above against the RTL
 ci-equiv: ci-layout
-	NETLIST_STAGE=5_place_global $(PNR) flow/netlist.tcl > $(BUILD_DIR)/logs/netlist.log 2>&1
-	$(MAKE) synth THREADS=$(CI_THREADS)
-	$(call equiv_job,$(BUILD_DIR)/5_place_global.v)
+	$(call equiv_job,$(BUILD_DIR)/8_place_detail.v)
 
 # constraints of each level against its limits, before routing
 ci-early: ci-layout
-	signoff run signoff/fsi_core.toml --early $(BUILD_DIR)/5_place_global.def -j $(CI_THREADS) --out $(CI_DIR)/early_core
+	signoff run signoff/fsi_core.toml --early $(BUILD_DIR)/8_place_detail.def -j $(CI_THREADS) --out $(CI_DIR)/early_core
 	signoff run signoff/radome_fsi.toml --early $(CI_CHIP_NETLIST) -j $(CI_THREADS) --out $(CI_DIR)/early_chip
 
 ci-floorplan: ci-layout
