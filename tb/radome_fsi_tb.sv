@@ -1171,6 +1171,16 @@ module radome_fsi_tb;
       play_case(c);
       first_run = run_total;
       start_case_sweeps(c);
+
+      // The ADC clock at 36% of its rate leaves the FIFO empty for one or two slots after
+      // each word, so a point's words are popped far apart and still leave 32 cycles later.
+      if (ppm < 0.0 && c == 0) begin
+        wait (run_words[first_run] >= 2000);
+        set_adc_ppm(-640_000.0);
+        repeat (400) @(posedge adc_clk);
+        set_adc_ppm(ppm);
+      end
+
       for (int r = 0; r < case_sweep_total[c]; r++) begin
         wait_run(first_run + r);
         check_results(first_run + r);
@@ -1214,6 +1224,37 @@ module radome_fsi_tb;
     #(start - $time - 1);
     reg_write(address, value);
     spi_phase_ps = saved_phase;
+  endtask
+
+  // In test mode the resets come straight from rst_n, so the divider runs from the first core
+  // edge after the release and stops as soon as rst_n falls.
+  task automatic check_test_mode_reset();
+    assert_reset();
+    repeat (2) @(posedge clk_core);
+    test_mode = 1;
+    @(negedge clk_core);
+    #1;
+    if (east_clk !== 1'b0)
+      report_error("east_clk high in test mode with rst_n low");
+    rst_n = 1;
+    for (int i = 0; i < 8; i++) begin
+      @(posedge clk_core);
+      #1;
+      if (east_clk !== 1'(i % 2 == 0))
+        report_error($sformatf("east_clk %b after core edge %0d of test mode, expected %b",
+                               east_clk, i + 1, i % 2 == 0));
+    end
+    #(core_half_ps);
+    assert_reset();
+    #1_000;
+    if (east_clk !== 1'b0 || east_valid !== 1'b0)
+      report_error("east port running in test mode with rst_n low");
+
+    // back to functional operation
+    test_mode = 0;
+    repeat (3) @(posedge clk_core);
+    release_reset();
+    expect_reg(REG_ID, CHIP_ID, '1);
   endtask
 
   task automatic run_resets();
@@ -1320,6 +1361,8 @@ module radome_fsi_tb;
     spi_gap_ps = 50_000;
     wait_run(run);
     check_results(run);
+
+    check_test_mode_reset();
   endtask
 
   // old or new in each half of a spectrum word read while the split pass writes it
