@@ -33,7 +33,8 @@ ci-equiv: ci-layout
 
 # constraints of each level against its limits, before routing
 ci-early: ci-layout
-	signoff run signoff/fsi_core.toml --early $(BUILD_DIR)/8_place_detail.def -j $(CI_THREADS) --out $(CI_DIR)/early_core
+	$(PNR) flow/early_def.tcl > $(BUILD_DIR)/logs/early_def.log 2>&1
+	signoff run signoff/fsi_core.toml --early $(BUILD_DIR)/8_place_detail_early.def -j $(CI_THREADS) --out $(CI_DIR)/early_core
 	signoff run signoff/radome_fsi.toml --early $(CI_CHIP_NETLIST) -j $(CI_THREADS) --out $(CI_DIR)/early_chip
 
 ci-floorplan: ci-layout
