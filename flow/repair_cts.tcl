@@ -16,8 +16,8 @@ close $channel
 report_scenes $report
 
 set before_repair [instance_names]
-insert_buffer -buffer_cell $east_clk_delay_cell \
-    -load_pins [get_pins u_east_clk_buf.u_cell/A] -buffer_name east_clk_delay -net_name east_clk_delayed
+set fixed_cells [insert_buffer -buffer_cell $east_clk_delay_cell \
+    -load_pins [get_pins u_east_clk_buf.u_cell/A] -buffer_name east_clk_delay -net_name east_clk_delayed]
 
 # a buffer at each input that meets logic directly
 set block [ord::get_db_block]
@@ -34,11 +34,13 @@ foreach bterm [$block getBTerms] {
     }
     if {$bare} {
         set name [string map {[ _ ] {}} [$bterm getName]]
-        insert_buffer -buffer_cell $input_buffer -net [get_nets [$net getName]] \
-            -buffer_name ${name}_input -net_name ${name}_buffered
+        lappend fixed_cells [insert_buffer -buffer_cell $input_buffer -net [get_nets [$net getName]] \
+            -buffer_name ${name}_input -net_name ${name}_buffered]
         puts "repair: buffer at input [$bterm getName]"
     }
 }
+# the repairs would take these out again
+set_dont_touch $fixed_cells
 
 repair_design -max_utilization $max_utilization
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization

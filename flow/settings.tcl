@@ -70,7 +70,10 @@ set sram_strap_pitch 20.0
 set sram_supply_pins {VDD! VDDARRAY!}
 set sram_ground_pins {VSS!}
 set supply_voltage 1.08
+set typical_supply_voltage 1.2
 set ir_drop_limit_pct 1.5
+# distance between the drop analysis' sources along each TopMetal1 pin (um)
+set ir_source_pitch 5.0
 
 # placement
 set place_density 0.62
