@@ -72,6 +72,7 @@
       "+test=workload",
       "+test=bist",
       "+test=bist_fault +fault=u_rec2:37:5:1",
+      "+test=bist_fault +fault=u_wb0:77:12:1:B",
       "+test=ppm_fast",
       "+test=ppm_slow",
       "+test=resets",
