@@ -8,7 +8,7 @@ The picture shows the chip's pad ring, supply ring and straps around the partiti
 
 ## Targets and results
 
-The design is **not signed off**. Open items stand in `signoff/pending`. Figures from placement rest on ideal clocks and placement parasitics, and are estimates.
+The RTL is frozen (*RTL freeze* in `runs/`). The design is **not signed off**. Open items stand in `signoff/pending`. Figures from placement rest on ideal clocks and placement parasitics, and are estimates.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -19,7 +19,7 @@ The design is **not signed off**. Open items stand in `signoff/pending`. Figures
 | resampled word latency | at most 40 cycles, identical for every word | 32 cycles for every word (`resample_latency_cycles`) | sign-off bench, a0aeb86 |
 | BIST run | at most 20,000 cycles | 10,253 cycles (`bist_cycles`) | sign-off bench, a0aeb86 |
 | functional SRAM path setup slack | at least 0.43 ns | 1.17 ns (two-port read), placement estimate | fsi_core_03, a0aeb86 |
-| core utilization at RTL freeze | 52% | 48.4% placed | fsi_core_03, a0aeb86 |
+| core utilization at RTL freeze | 52% | 48.4% placed in the plan's outline; the outline at 52% is 1450.56 x 1886.22 um | fsi_core_03, a0aeb86 |
 | core aspect ratio | about 1.3 tall to 1 wide | 1.305 (1500 x 1958.04 um) | fsi_core_03, a0aeb86 |
 | scan chains | 8, within 5% | 737/737/737/736/736/736/736/736 (0.1%) | fsi_core_03, a0aeb86 |
 | static IR drop | 3% per rail (1.5% partition + 1.5% chip) | not measured at sign-off | |
