@@ -4,12 +4,7 @@ source flow/load.tcl
 set ::clock_tree_built 1
 load_scenes 14_fill {func} $view_corners
 
-# Placement is done, and a soft blockage with a density limit is no legal DEF
-# for other readers, so the placement blockages go.
 set block [ord::get_db_block]
-foreach blockage [$block getBlockages] {
-    odb::dbBlockage_destroy $blockage
-}
 write_db [file join $build_dir final.odb]
 write_def [file join $build_dir final.def]
 write_verilog -remove_cells $filler_cells [file join $build_dir final.v]
