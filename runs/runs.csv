@@ -4,3 +4,6 @@ radome_fsi_02,2026-12-21,eea9fd0,gds and kit drc,-18.24,-274.94,1.06,0,785,65520
 fsi_core_01,2026-12-21,994537f,synthesis,,,,,,1315210,31981 cells with TAPS 4; 5891 flops
 fsi_core_02,2026-12-21,994537f,global placement,-1.82,-16.32,-0.64,,,,about 10100 repair buffers left by timing-driven placement; stitching stopped at east_data[0]
 fsi_core_03,2026-12-21,a0aeb86,detailed placement,0.00,0.00,-0.67,,,1421516,func/bist worst setup +0.49 ns and shift +5.82 ns at the slow corner with ideal clocks; utilization 48.4%
+fsi_core_04,2026-12-21,90d6806,clock tree repair,0.00,0.00,0.100,,,1442941,worst setup +0.44 ns (placement estimate); macro clocks on buffer chains 0.56 to 1.02 ns ahead of their registers; estimates from the extraction rules; hold cells kept out of the pin channels
+fsi_core_05,2026-12-21,9c260f3,gds and views,0.00,0.00,0.114,0,0,1449688,worst setup +0.35 ns; extracted flow figures after the ECO (888 hold cells on macro inputs); sign-off timing 0.389/0.144 with 12 unannotated input nets; 7 slew misses and sweep_start unbuffered
+fsi_core_06,2026-12-21,a2488ac,gds and views,0.00,0.00,0.143,0,0,1449629,worst setup +0.54 ns at sign-off; its timing and layout groups pass but for stale pending rows; drop 0.04% (sign-off) and 0.21% (flow); read paths 1.81 ns setup

@@ -1,0 +1,178 @@
+fsi_core layout
+===============
+
+The partition ``fsi_core`` is placed and routed from the synthesized netlist by the scripts in ``flow/``, one script a stage. Each stage saves its database and DEF under ``build/fsi_core`` and runs again only when the content of one of its inputs has changed. The floorplan, macro places, pins and scan chains are those of the floorplan stages (*radome-fsi specification*, *Memories* and *Test*). This document covers the stages from the clock tree to the hand-off views. The tools that run each step are named in the tool notes of the ``tools`` folder.
+
+.. image:: fsi_core_layout.png
+   :width: 60%
+
+The picture is drawn from ``build/fsi_core/final.def`` by ``make picture``.
+
+Stages
+------
+
+=============== ================ ======================= =======================================================
+make target     stage            database                work
+=============== ================ ======================= =======================================================
+``route``       ``cts``          ``9_cts``               clock trees, macro clock chains
+\               ``repair_cts``   ``10_repair_cts``       input buffers, setup and hold repair in every scene
+\               ``route_global`` ``11_route_global``     input diodes, global routing, repair, antenna repair
+\               ``route_detail`` ``12_route_detail``     detailed routing
+\               ``eco``          ``13_eco``              repair on extracted parasitics, incremental routing
+``gds``         ``fill``         ``14_fill``             filler cells
+\               ``final``        ``final``               database, DEF, netlist, SPEF, view constraints
+\               ``gds``          ``final.gds``           cell and macro layouts merged into the DEF
+``views``       ``views_CORNER`` ``views/``              timing view of each corner, abstract, netlist, SPEF
+``picture``                      ``fsi_core.png``        layout picture
+=============== ================ ======================= =======================================================
+
+A scene is one mode at one corner. The stages from ``repair_cts`` on load the ``func``, ``bist`` and ``shift`` constraints at the slow (1.08 V, 125 C) and fast (1.32 V, -40 C, memories -55 C) corners, six scenes in all, so that every repair sees every mode and corner at once.
+
+Clock tree
+----------
+
+The tree of ``clk_core`` is built with the functional and shift constraints loaded together. In shift mode the test clock multiplexers pass ``clk_core``, so the branches behind ``u_clk_adc_mux``, ``u_clk_spi_mux`` and ``u_clk_east_mux`` become part of the core tree and are balanced with it. In functional mode the same branches carry ``adc_clk``, ``spi_sclk`` and ``east_q90`` from the multiplexer on. The ``east_div`` and ``east_q90`` clocks are defined on the outputs of ``u_east_div_buf`` and ``u_east_q90_buf`` and need no tree of their own above the multiplexer.
+
+======================== =====================================================================
+setting                  value
+======================== =====================================================================
+sinks per leaf buffer    8 at most, the kit's fanout limit, which holds on clock nets too
+skew limit               0.15 ns
+non-default rule         on the root nets only
+======================== =====================================================================
+
+Every scan flop's ``SCE`` is driven by the buffer tree of ``scan_en`` that the placement repair builds.
+
+Macro clocks
+~~~~~~~~~~~~
+
+Each macro's clock pins (``A_CLK`` and ``A_BIST_CLK``, and ``B_CLK`` and ``B_BIST_CLK`` of the two-port macros) are moved onto one net of their own before the tree is built, so that the tree does not balance them with the registers. After the tree, each net is fed by a chain of ``sg13g2_buf_16`` from an earlier net of the tree. The first buffer of a chain stands at the tap, so that the tree net gains one load and no wire. The last stands at the macro's pins, for a sharp edge there, and the others are spread along the way at most 700 um apart.
+
+The advance that the macros need follows from their input hold times against the clock-to-output of the wrapper registers that drive them. With 0.05 ns of hold uncertainty and a margin of 0.1 ns:
+
+=============================== ========== ==========
+figure                          slow (ns)  fast (ns)
+=============================== ========== ==========
+macro hold, address and data    0.85       0.36
+register clock-to-output        0.35       0.13
+hold uncertainty                0.05       0.05
+margin                          0.10       0.10
+advance needed                  0.65       0.38
+=============================== ========== ==========
+
+The fast corner's clock tree runs at about half the slow corner's delay, so 0.38 ns at the fast corner asks for about 0.8 ns at the slow one. The chain of each macro is chosen among the nearest candidates, each timed in place. Of the chains that leave 0.15 ns of input hold slack at both corners on estimated parasitics, the one nearest to 0.8 ns ahead of the macro's own registers wins, and without one the chain with the most hold slack. The macros' negative input setup times absorb the advance on the write side, and the read path gains it.
+
+Repair
+------
+
+The tree is repaired in the six scenes with a setup margin of 0 and a hold margin of 0.1 ns. The shift constraints leave ``scan_en`` free, so shift and capture paths both get hold repair.
+
+Hold cells never stay in the pin channels between face-to-face macros (``u_rec3``/``u_rec2``, ``u_rec1``/``u_rec0``, ``u_wb1``/``u_wb0``), which the wrapper registers fill. A new hold cell that lands in a channel is moved 5 um past the nearer end of the channel, and slew and load are repaired again afterwards. The detour only adds delay to paths that have setup slack to spare.
+
+Two fixed cells are added ahead of the repair:
+
+* an ``sg13g2_buf_2`` on each input that meets logic directly (``sweep_start`` and others), so that every port has a buffer;
+* an ``sg13g2_dlygate4sd3_1`` ahead of ``u_east_clk_buf``. The shift constraints time ``east_clk`` as data against the scan clock at its pin, with a hold requirement of 1.05 ns that the divider's path misses by 0.15 ns at the fast corner. In functional mode the cell makes the forwarded clock later, which only adds setup slack to the east outputs.
+
+Routing
+-------
+
+Signals and clocks are routed on Metal2 to Metal5, with pin access on Metal1. Over the macros only Metal5 is free: the macros' own obstructions cover Metal1 to Metal3, and the floorplan closes the gaps between their Metal4 supply pins. The tracks follow the cells' grid, 0.48 um in x and 0.42 um in y on Metal1 to Metal5.
+
+The global router keeps back part of each layer's tracks, so that detailed routing finds room for pin access and vias:
+
+======== ===========
+layer    tracks kept
+======== ===========
+Metal2   65 %
+Metal3   50 %
+Metal4   15 %
+Metal5   15 %
+======== ===========
+
+The partition's abstract carries no antenna figures, so a chip wire to an input pin would meet the gates inside without protection. An ``sg13g2_antennanp`` therefore sits beside each of the 22 input pins. Antennas on the partition's own nets are repaired after global routing with a ratio margin of 10%, and the detailed router repairs what remains.
+
+The ``eco`` stage extracts the routed layout, repairs setup and hold on those parasitics under the same rules, and routes the changed nets again.
+
+Power grid
+----------
+
+The grid is that of the floorplan stages: Metal1 rails under the cells, vertical TopMetal1 straps of 2.2 um at a pitch of 37.8 um, which are the partition's supply pins, and Metal5 straps of 2 um at a pitch of 20 um across each macro, which join the macros' Metal4 supply pins to TopMetal1. The partition's share of the static drop is 1.5% of the supply on each rail, measured from its TopMetal1 pins.
+
+================================================ ============ ============
+analysis                                         VDD          VSS
+================================================ ============ ============
+sign-off, workload power (27.5 mW), fed over     0.042 %      0.043 %
+the TopMetal1 pin shapes
+flow (``final`` stage), typical corner, default  0.21 %       0.23 %
+activity (110 mW), fed every 5 um along the pins
+================================================ ============ ============
+
+The worst points are a cell at the south edge, where the straps end, and a macro clock buffer in the middle of the die. The grid meets its share with a wide margin, so it was left as the floorplan stages build it.
+
+Fill and hand-off
+-----------------
+
+The rows are filled with ``sg13g2_fill_1`` to ``sg13g2_fill_8`` only. Decap cells are left out, because they break the kit's rule M1.b once placed after routing and the static drop does not need them.
+
+The final stage removes the placement blockages, since a soft blockage with a density limit is not legal DEF for other readers, and writes:
+
+============================= ================================================================
+file                          contents
+============================= ================================================================
+``final.odb``, ``final.def``  the filled, routed layout
+``final.v``                   the netlist without filler cells
+``final.gds``                 the DEF with the kit's standard-cell and SRAM layouts
+``final_CORNER.spef``         extracted parasitics of each corner
+``final_views.sdc``           functional constraints for the timing views
+============================= ================================================================
+
+The GDS is streamed with the layer map of the OpenROAD platform for IHP SG13G2. Signal and supply pins are drawn on the pin datatype (2) as well as on the drawing datatype, with their names on datatype 25. Every cell that the DEF places must bring its own layout from the kit's GDS, else the merge fails.
+
+The parasitics are extracted with the kit's rules, which are nominal. The slow and fast corners scale the capacitance by 1.12 and 0.88, as the sign-off does.
+
+Timing views
+~~~~~~~~~~~~
+
+``make views`` writes one Liberty view for each corner, each in a session of its own, because with several corners loaded every view took the slow corner's clock-to-output. The views are written from ``final_views.sdc``, which is the functional mode as the flow reads it without the ``set_driving_cell`` lines, since those would put the slow library's driver into every arc of every corner.
+
+============================ ================================================
+file (``build/fsi_core``)    contents
+============================ ================================================
+``views/fsi_core.lef``       abstract, with the TopMetal1 supply pins
+``views/fsi_core.v``         netlist
+``views/fsi_core_slow.lib``  timing view, slow corner, with its SPEF beside it
+``views/fsi_core_typ.lib``   timing view, typical corner
+``views/fsi_core_fast.lib``  timing view, fast corner
+============================ ================================================
+
+Results
+-------
+
+The layout of commit a2488ac, as sign-off times it on its own extraction (slow corner with 1.12 times the extracted capacitance, fast corner with 0.88 times). BIST reads as the functional mode.
+
+=============== ============ ============ ============ ============
+mode            setup, slow  hold, slow   setup, fast  hold, fast
+=============== ============ ============ ============ ============
+``func``        0.541 ns     0.434 ns     1.167 ns     0.143 ns
+``bist``        0.541 ns     0.434 ns     1.167 ns     0.143 ns
+``shift``       4.562 ns     0.159 ns     5.792 ns     0.143 ns
+=============== ============ ============ ============ ============
+
+=========================================== =====================================
+figure                                      value
+=========================================== =====================================
+cells (fill excluded)                       37,899 on 670,007 um2
+utilization with the macros                 49.4 %
+clock buffers                               1,120
+hold cells                                  1,359
+clock slew at the registers, typical        91 ps
+worst SRAM read path setup, slow            1.81 ns (``u_spec1``)
+worst SRAM input hold, fast                 0.17 ns (``u_spec1``)
+router and antenna violations               0
+signal wire                                 2.11 m, Metal2 to Metal5
+run time from RTL, 8 threads                about 7 minutes
+=========================================== =====================================
+
+The hold cells exceed the 1,000 of the plan's area estimate. About 880 of them are added on the macros' data and address inputs by the ``eco`` stage, because the record macros cannot be fed earlier than a chain from the clock root reaches, and the spectrum macros lie 1.8 mm from the clock pin.
+
