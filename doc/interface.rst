@@ -85,7 +85,7 @@ dummy       8         reads only; ``spi_miso`` is 0, ``spi_mosi`` is ignored
 data        32 each   one or more words at the address and the addresses after it
 =========== ========= ==============================================================
 
-A write word takes effect once its 32nd bit has been sampled, even when ``spi_cs_n`` rises right after that bit. A partial word is dropped. A read word is fetched while the dummy field (for the first word) or the previous word (for the next ones) is shifted, and its first bit appears on ``spi_miso`` after the falling edge that follows the 24th rising edge of the frame. ``spi_miso`` is 0 outside the data field. A frame that begins while the core is in reset is ignored until ``spi_cs_n`` rises.
+A write word takes effect once its 32nd bit has been sampled, even when ``spi_cs_n`` rises right after that bit. A partial word is dropped. A read word is fetched while the dummy field (for the first word) or the previous word (for the next ones) is shifted, and its first bit appears on ``spi_miso`` after the falling edge that follows the 24th rising edge of the frame. ``spi_miso`` is 0 outside the data field. A frame that begins while the core is in reset is ignored until ``spi_cs_n`` rises. The port counts as out of reset once ``spi_cs_n`` has been seen high through its synchronizer after the core reset ends, about five core cycles after ``rst_n`` rises.
 
 Address map
 ~~~~~~~~~~~
@@ -98,7 +98,7 @@ word address        content
 0x1200 to 0x13FF    ``u_spec1`` words 0 to 511 (read only)
 =================== ===========================================================
 
-Other addresses read 0 and ignore writes. A host read of a spectrum word always goes first. A magnitude write that meets it waits in a four-entry buffer, so the read returns the word as it was before that write.
+Other addresses read 0 and ignore writes. A spectrum read while BIST runs returns 0 and does not reach the buffers. A host read of a spectrum word always goes first. A magnitude write that meets it waits in a four-entry buffer, so the read returns the word as it was before that write.
 
 Registers
 ~~~~~~~~~

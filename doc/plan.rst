@@ -164,16 +164,23 @@ Resampled latency
 
 Every resampled word is placed on the east pads exactly L = 32 core cycles after the pop of the sample that completes it. Precisely, if the completing sample is popped at core rising edge P, the east port's slot register takes the word at core rising edge P + 32 and the pads change at the following falling edge, when ``east_q90`` rises. Pops of a sweep fall on ``east_slot`` cycles and L is even, so each word meets an east slot. The five words of a point (gas, then channels 0 to 3) leave in five consecutive slots, unless the FIFO ran empty at one of their pops. All words pass through a pipeline of the same length, so no word waits for a free slot. The longest computation is the gas word, whose quotient needs the power sample of the same frame.
 
-===================================== =============
-step (gas word, four taps)            core cycles
-===================================== =============
-pop of the power sample               0
-gas normalizer divider (16 steps)     18
-interpolation sum and saturation      4
-alignment delay                       9
-east port slot register               1
-total L                               32
-===================================== =============
+The schedule below holds for every word, counted in core edges from the pop edge P of the completing sample. The gas quotient of the frame is ready at P + 14 (its divider starts at the power sample's pop and saturates early when the quotient cannot fit), and the coefficients of a crossing found from slot 1 are loaded 21 edges after that pop, so with four taps both are ready before the word's interpolation starts at P + 18. With two or three taps a point completes in its crossing's own frame, and the gas word then has one cycle of margin.
+
+================== ==================================================
+edge               step
+================== ==================================================
+P                  pop register
+P + 1 to P + 17    sample delay of nine stages, moving on every
+                   second edge
+P + 18             interpolator input
+P + 19             operand registers
+P + 20, P + 21     products, in two passes
+P + 22             sum with rounding
+P + 23             saturated word
+P + 24 to P + 30   word delay of four stages
+P + 31             stream word register
+P + 32             east port slot register
+================== ==================================================
 
 Record writer
 ~~~~~~~~~~~~~
@@ -237,6 +244,8 @@ freeze in effect                                 magnitudes are not written, dis
 FIFO full at a write                             the word is dropped, sticky ``FIFO_OVERFLOW``
 FIFO empty at a slot during a sweep              the slot is skipped
 ================================================ ====================================================================
+
+A sweep that ends short still sends every word whose completing sample was popped before the end, so its last point can be cut after any of its five words, while record writes and gas points stop at once. A ``sweep_start`` during processing or BIST sets ``SWEEP_REFUSED`` only when ``ACQ_EN`` is set, and is ignored otherwise. The gas windows are taken at the start of a sweep, and ``PEAK_WIN``, ``SCALE`` and the sweep number when processing starts. Span, distances, their validity and ``SPEC_SWEEP`` change together when processing ends.
 
 A freeze request is applied only while no sweep is processed, because a freeze in the middle of processing would hold channels of two sweeps, and during a split pass even bins of two sweeps. The trailer of a short sweep is sent once the stream pipeline has drained, before any word of the new sweep can reach the east port (the new sweep's first point needs at least three frames).
 
