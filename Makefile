@@ -177,3 +177,4 @@ clean:
 include ci.mk
 include chip.mk
 include checks.mk
+include signoff.mk
