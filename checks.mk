@@ -83,6 +83,9 @@ scan_sim_bad:
 # functional SRAM paths: setup at the slow corner and hold at the fast one, each in a session of its own
 CHECKS_DB ?= $(BUILD_DIR)/$(CHECKS_STAGE).odb
 CHECKS_SPEF ?=
+# each session reads its own corner's parasitics; a routed stage has them beside its database
+CHECKS_SPEF_SLOW ?= $(or $(CHECKS_SPEF),$(wildcard $(BUILD_DIR)/$(CHECKS_STAGE)_slow.spef))
+CHECKS_SPEF_FAST ?= $(or $(CHECKS_SPEF),$(wildcard $(BUILD_DIR)/$(CHECKS_STAGE)_fast.spef))
 SRAM_SETUP_MARGIN := 0.43
 # fast corner views, unless the flow already names them
 ifeq ($(strip $(STDCELL_FAST_LIB)),)
@@ -104,8 +107,9 @@ sram_paths:
 	@test -f $(CHECKS_DB) || { echo "sram_paths: $(CHECKS_DB) is missing" | tee $(SRAM_PATHS_DIR).rpt; exit 1; }
 	@cp $(CHECKS_DB) $(SRAM_PATHS_DIR)/design.odb
 	@for corner in slow fast; do \
+	    case $$corner in slow) spef="$(CHECKS_SPEF_SLOW)";; fast) spef="$(CHECKS_SPEF_FAST)";; esac; \
 	    CHECK_CORNER=$$corner CHECK_ROWS=$(SRAM_PATHS_DIR)/$$corner.rows CHECK_DB=$(SRAM_PATHS_DIR)/design.odb \
-	    CHECK_SPEF="$(CHECKS_SPEF)" CHECK_SDC="$(SRAM_PATHS_SDC)" \
+	    CHECK_SPEF="$$spef" CHECK_SDC="$(SRAM_PATHS_SDC)" \
 	    timeout $(CHECKS_TIMEOUT) $(PNR) scripts/sram_paths.tcl > $(SRAM_PATHS_DIR)/$$corner.log 2>&1 \
 	        || { tail -5 $(SRAM_PATHS_DIR)/$$corner.log; echo "sram_paths: the $$corner session failed" | tee $(SRAM_PATHS_DIR).rpt; exit 1; }; \
 	done

@@ -12,7 +12,7 @@ target          input                         report                            
 ``chains``      DEF of the latest layout      ``build/checks/chains.rpt``       ``chains_bad``
 =============== ============================= ================================= ====================
 
-``make checks`` runs all four, and ``make checks_bad`` runs the four faulty cases. A faulty case passes only when its check fails for the planted reason. The layout is named by ``CHECKS_STAGE`` (``8_place_detail`` until the flow is routed), or file by file by ``CHECKS_NETLIST``, ``CHECKS_DB`` and ``CHECKS_DEF``. ``CHECKS_SPEF`` gives extracted parasitics to the timing check. The checks use three threads (``CHECKS_THREADS``). The tools that run each step are listed in *Tools*.
+``make checks`` runs all four, and ``make checks_bad`` runs the four faulty cases. A faulty case passes only when its check fails for the planted reason. The layout is named by ``CHECKS_STAGE`` (``8_place_detail`` until the flow is routed), or file by file by ``CHECKS_NETLIST``, ``CHECKS_DB`` and ``CHECKS_DEF``. The timing check reads each corner's extracted parasitics, ``CHECKS_STAGE`` followed by ``_slow.spef`` and ``_fast.spef`` when the stage has them, or the files named by ``CHECKS_SPEF_SLOW`` and ``CHECKS_SPEF_FAST`` (``CHECKS_SPEF`` names one file for both). It fails when a SPEF leaves a driver unannotated. The checks use three threads (``CHECKS_THREADS``). The tools that run each step are listed in *Tools*.
 
 Unknown outputs after reset
 ---------------------------
@@ -64,7 +64,7 @@ path kind           paths
 
 Before the clock tree is built the check fails on hold at the macro inputs, by about 0.25 ns at the fast corner. With ideal clocks nothing yet offsets the macros' input hold time, which the earlier macro clock and the hold repair after the tree are planned to cover (*radome-fsi specification*, *Memories*). The check is meant to pass from the clock tree on.
 
-The faulty case ``tests/cases/sram_paths_bad.sdc`` raises the setup uncertainty of ``clk_core`` by 1.1 ns, which leaves every read path below its 0.43 ns margin.
+The faulty case ``tests/cases/sram_paths_bad.sdc`` raises the setup uncertainty of ``clk_core`` by 2.2 ns, which leaves every read path below its 0.43 ns margin. At 1.1 ns the routed layout, whose read paths keep 1.8 to 2.3 ns, still passed.
 
 Chain balance and structure
 ---------------------------

@@ -189,6 +189,8 @@ section "pin sides checked"
 # routing layers: signal wires up to the top layer, and nothing but it over a macro
 set top_level [[[ord::get_db_tech] findLayer $max_routing_layer] getRoutingLevel]
 set high_wires 0
+set shapes [odb::dbWireShapeItr]
+set shape [odb::dbShape]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
         continue
@@ -197,7 +199,11 @@ foreach net [$block getNets] {
     if {$wire eq "NULL"} {
         continue
     }
-    foreach shape [$wire getShapes] {
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            continue
+        }
         set layer [$shape getTechLayer]
         if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
             incr high_wires
@@ -279,10 +285,10 @@ proc falling_edge {inst} {
     return $inverted
 }
 
-# the next scan cell behind a net, through buffers and inverters that repair may have put in
+# the next scan cell behind a net, through buffers, inverters and hold delay cells that repair may have put in
 proc through_buffer {iterm} {
     set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+    if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
         return ""
     }
     foreach output [$inst getITerms] {

@@ -134,6 +134,23 @@ class Netlist:
                     pending.append((self.pin(name, "Y"), not inverted))
         return False, False
 
+    def source(self, net):
+        """The net that drives a net through buffers and inverters, with the inversion."""
+        inverted = False
+        for _ in range(1000):
+            driver = self.driver.get(net)
+            if driver is None:
+                return net, inverted
+            cell = self.cell(driver[0])
+            if re.match(r"sg13g2_(buf|dlygate)", cell):
+                net = self.pin(driver[0], "A")
+            elif cell.startswith("sg13g2_inv_"):
+                net = self.pin(driver[0], "A")
+                inverted = not inverted
+            else:
+                return net, inverted
+        raise ValueError(f"net {net}: a loop of buffers")
+
     def clock_edge(self, name, clock_port, test_port):
         """The test-mode clock edge of a scan cell, back through buffers, inverters, gates and muxes."""
         net = self.pin(name, CLOCK_PIN)
@@ -152,8 +169,8 @@ class Netlist:
                 inverted = not inverted
             elif cell.startswith("sg13g2_slgcp") or cell.startswith("sg13g2_lgcp"):
                 net = self.pin(driver, "CLK")
-            elif cell.startswith("sg13g2_mux2") and self.pin(driver, "S") == test_port:
-                net = self.pin(driver, "A1")
+            elif cell.startswith("sg13g2_mux2") and self.source(self.pin(driver, "S"))[0] == test_port:
+                net = self.pin(driver, "A0" if self.source(self.pin(driver, "S"))[1] else "A1")
             else:
                 raise ValueError(f"{name}: clock comes from {driver} ({cell}), which test mode does not pass")
         raise ValueError(f"{name}: clock trace does not end")

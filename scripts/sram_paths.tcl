@@ -41,7 +41,11 @@ if {[info exists ::env(CHECK_SDC)] && $::env(CHECK_SDC) ne ""} {
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
     read_spef $::env(CHECK_SPEF)
-    set parasitics spef
+    sta::with_output_to_variable annotation { report_parasitic_annotation }
+    if {![regexp {Found ([0-9]+) unannotated.*Found ([0-9]+) partially} $annotation -> unannotated partial] || $unannotated + $partial > 0} {
+        error "$::env(CHECK_SPEF) leaves drivers unannotated: $annotation"
+    }
+    set parasitics "extracted ([file tail $::env(CHECK_SPEF)])"
 } else {
     estimate_parasitics -placement
     set parasitics placement
