@@ -11,3 +11,9 @@ proc pnr_legalize {} {
 proc pnr_estimates {} {
     set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 }
+
+# laypnr refuses a whole extraction over one open; the chip's port nets join
+# the pad and the bond pad by touching pins alone, so their faults are allowed
+proc pnr_extract_chip {} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -allow_connection_faults
+}
