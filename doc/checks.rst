@@ -1,7 +1,7 @@
 radome-fsi project checks
 =========================
 
-Sign-off proves the partition's timing, layout and function against its limits, but it does not flush the scan chains, look for unknown outputs after reset or single out the SRAM paths that the memory plan depends on. Four checks of the project's own cover these. Each is a make target, writes its report under ``build/checks/``, and exits non-zero when it finds a fault or cannot run (a missing input, a crash, a time-out after 900 s or a line it cannot read). The checks read the flow's outputs and never start a flow stage themselves.
+Sign-off proves the partition's timing, layout and function against its limits, but it does not flush the scan chains, look for unknown outputs after reset or single out the SRAM paths that the memory plan depends on. Four checks of the project's own cover these, and a fifth times the whole chip flat across the partition's edge. Each is a make target, writes its report under ``build/checks/``, and exits non-zero when it finds a fault or cannot run (a missing input, a crash, a time-out after 900 s or a line it cannot read). The checks read the flow's outputs and never start a flow stage themselves.
 
 =============== ============================= ================================= ====================
 target          input                         report                            faulty case
@@ -10,6 +10,7 @@ target          input                         report                            
 ``scan_sim``    netlist of the latest layout  ``build/checks/scan_sim.rpt``     ``scan_sim_bad``
 ``sram_paths``  database of the latest layout ``build/checks/sram_paths.rpt``   ``sram_paths_bad``
 ``chains``      DEF of the latest layout      ``build/checks/chains.rpt``       ``chains_bad``
+``flat_timing`` routed chip and partition     ``build/checks/flat_timing.rpt``  ``flat_timing_bad``
 =============== ============================= ================================= ====================
 
 ``make checks`` runs all four, and ``make checks_bad`` runs the four faulty cases. A faulty case passes only when its check fails for the planted reason. The layout is named by ``CHECKS_STAGE`` (``8_place_detail`` until the flow is routed), or file by file by ``CHECKS_NETLIST``, ``CHECKS_DB`` and ``CHECKS_DEF``. The timing check reads each corner's extracted parasitics, ``CHECKS_STAGE`` followed by ``_slow.spef`` and ``_fast.spef`` when the stage has them, or the files named by ``CHECKS_SPEF_SLOW`` and ``CHECKS_SPEF_FAST`` (``CHECKS_SPEF`` names one file for both). It fails when a SPEF leaves a driver unannotated. The checks use three threads (``CHECKS_THREADS``). The tools that run each step are listed in *Tools*.
@@ -72,3 +73,28 @@ Chain balance and structure
 The floorplan check (``scripts/check_floorplan.tcl``) already traces the chains from the layout. It requires eight chains within 5% of each other, each from ``adc_data[i]`` to ``east_data[i]``, with its falling-edge flops ahead of the rising-edge ones, no chain ending on a synchronizer's first stage (``u_stage1``) and every scan cell stitched. ``chains`` runs that check on the DEF of the latest layout and keeps its lines on the chains, so that the rule follows the layout past placement. The faulty case is the floorplan check's own ``tests/cases/floorplan_bad.def``, whose three flops form chains of 2, 1 and 0.
 
 The floorplan check finds falling-edge flops through buffers and inverters only. The trace of ``scan_sim`` also passes clock gates and clock muxes, and its table gives the count for each chain.
+
+Flat chip timing
+----------------
+
+``flat_timing`` times ``radome_fsi`` with the partition as its routed netlist rather than its timing view, so that the pad paths, the top's wires and the paths inside ``u_core`` are timed together. Its inputs are the chip's routed database and netlist, the partition's final netlist and its slow and fast SPEF. They are copied to ``build/flat/flat_timing`` first, because the flows may rewrite them during the run. ``FLAT_CHIP_DB``, ``FLAT_CHIP_NETLIST``, ``FLAT_CORE_NETLIST``, ``FLAT_CORE_SPEF_SLOW`` and ``FLAT_CORE_SPEF_FAST`` name other files.
+
+The chip flow writes no SPEF, so ``scripts/chip_parasitics.tcl`` extracts the top from its routed database with the kit's extraction rules and scales the capacitance for each corner as the partition's flow does (1.12 slow, 0.88 fast). The 42 port nets join a pad pin to its bond pad pin by touching shapes alone, and extraction reports them as opens. They are accepted, and any other signal net without a wire stops the run. No Liberty view is read during extraction, because with the views loaded each port net was given 1.6 pF in place of 27 fF of metal.
+
+``scripts/flat_timing.tcl`` then runs one session for each mode (``func``, ``bist``, ``shift``) and corner. It links ``radome_fsi`` hierarchically over the partition's module, reads the chip's constraints for the mode, propagates all clocks, reads the top's SPEF and the partition's SPEF under ``u_core``, and writes rows that ``scripts/flat_timing_table.py`` turns into tables.
+
+=================== =====================================================================
+table               content
+=================== =====================================================================
+design slack        setup and hold WNS and TNS, drivers without parasitics
+port paths          worst setup and hold of the east outputs against ``east_clk``, of the
+                    ADC inputs, of ``spi_mosi`` and ``spi_cs_n`` and of ``spi_miso``
+SRAM paths          the path kinds of ``sram_paths`` for each macro, ``func`` mode, both
+                    checks at both corners
+=================== =====================================================================
+
+The check fails on any negative slack, on an SRAM setup slack below 0.43 ns at the slow corner, on a driver whose net is not or only partly annotated, on a port group without a timed path, and when a session cannot read its netlists, constraints or SPEF. The worst path of every group in every session follows the tables in the report.
+
+The slow corner uses the cells' and macros' 1.08 V, 125 C views with the pads' ``slow_1p08V_3p0V_125C`` view, and the fast corner the 1.32 V, -40 C views with ``fast_1p32V_3p6V_m40C``. Note that the chip's constraints name the partition's inner clock pins only when its netlist is linked, so the check stops when ``u_core/u_east_div_buf.u_cell/X`` is missing.
+
+The faulty case ``tests/cases/flat_timing_bad.sed`` deletes the first net from the chip's SPEF (the wire from the partition to the ``bist_done`` pad). Every session then reports one partly annotated driver.
