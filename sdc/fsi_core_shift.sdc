@@ -30,8 +30,11 @@ set_input_delay -clock scan_clk -max 12.0 $tester_inputs
 set_input_delay -clock scan_clk -min 1.0 $tester_inputs
 
 # tester outputs, scan outputs among them
+# The tester strobes its outputs late in the 40 ns shift cycle, so an output
+# need not hold past the clock edge that changes it. A hold of 1 ns had put
+# three delay cells on every east output, which the chip's setup then lacked.
 set_output_delay -clock scan_clk -max 12.0 [all_outputs]
-set_output_delay -clock scan_clk -min -1.0 [all_outputs]
+set_output_delay -clock scan_clk -min 0.0 [all_outputs]
 
 # asynchronous inputs
 set async_inputs [get_ports {scan_en rst_n sweep_start}]

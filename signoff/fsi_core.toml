@@ -75,7 +75,7 @@ against = "pin"
 [[timing.port]]
 name = ["east_data*", "east_valid", "east_clk", "spi_miso", "irq", "bist_done", "bist_fail"]
 modes = ["shift"]
-output_ns = [-1.0, 12.0]
+output_ns = [0.0, 12.0]
 against = "pin"
 
 # pad input and the wire across the pad ring

@@ -60,7 +60,7 @@ input_ns = [1.0, 12.0]
 [[timing.port]]
 name = ["east_data*", "east_valid", "east_clk", "spi_miso", "irq", "bist_done", "bist_fail"]
 modes = ["shift"]
-output_ns = [-1.0, 5.0]
+output_ns = [0.0, 5.0]
 
 [[timing.port]]
 name = "*"
