@@ -93,18 +93,21 @@ foreach inst [macro_instances] {
     }
 }
 
-# pins by side, evenly along the interface they serve, each 1 um deep inside the edge
+# pins in the order of the plan, evenly between its ends on the tracks of their layer, each 1 um deep inside the edge
 foreach {side start end patterns} $pin_plan {
     set names {}
     foreach pattern $patterns {
-        foreach port [lsort -dictionary [get_ports $pattern]] {
-            lappend names [get_full_name $port]
+        foreach name [lsort -dictionary [lmap port [get_ports $pattern] {get_full_name $port}]] {
+            if {$name ni $names} {
+                lappend names $name
+            }
         }
     }
-    set names [lsort -dictionary -unique $names]
     set step [expr {($end - $start) / max(1, [llength $names] - 1)}]
-    set position $start
+    set track_pitch [expr {$side in {left right} ? 0.42 : 0.48}]
+    set index 0
     foreach name $names {
+        set position [expr {round(($start + $index * $step) / $track_pitch) * $track_pitch}]
         switch $side {
             left {
                 place_pin -pin_name $name -layer $pin_layer_horizontal -location [list 0.5 $position] -pin_size {1.0 0.3}
@@ -119,7 +122,7 @@ foreach {side start end patterns} $pin_plan {
                 place_pin -pin_name $name -layer $pin_layer_vertical -location [list $position 0.5] -pin_size {0.3 1.0}
             }
         }
-        set position [expr {$position + $step}]
+        incr index
     }
 }
 

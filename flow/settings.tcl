@@ -9,27 +9,55 @@ set dont_use_cells {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set site_name CoreSite
 set site_width 0.48
 set row_height 3.78
-set core_width 1500.0
-# 518 rows of 3.78 um give 1958.04 um, the nearest row count to 1960 um
-set core_rows 518
+# 3,022 sites by 499 rows: 52% utilization of the placed area, 1.3 tall to 1 wide
+set core_width 1450.56
+set core_rows 499
 set core_height [expr {$core_rows * $row_height}]
 set utilization_target 52.0
 
 set sram_single RM_IHPSG13_1P_512x32_c2_bm_bist
 set sram_dual RM_IHPSG13_2P_512x32_c2_bm_bist
+set single_width 416.64
+set single_height 191.34
+set dual_width 685.49
+set dual_height 219.77
 
-# macro places: name, planned x and y of the lower left corner, orientation,
-# and halos west, south, east, north (um); the pin edge of R0 is the south edge
-set macro_plan {
-    u_rec3  280.0   300.0   MX  10 20 10 10
-    u_rec2  280.0   571.34  R0  10 10 10 20
-    u_rec1  280.0   802.68  MX  10 20 10 10
-    u_rec0  280.0  1074.02  R0  10 10 10 20
-    u_wb1   756.6   300.0   MX  10 20 10 10
-    u_wb0   756.6   799.77  R0  10 10 10 20
-    u_spec0 600.0   north   R0  20 10 20 0
-    u_spec1 1056.64 north   R0  20 10 20 0
-}
+# columns, west to east: front end, record column, corridor, FFT column, east strip
+set front_end_width 205.0
+set record_west_gap 40.0
+set corridor_width 60.0
+set record_x [expr {$front_end_width + $record_west_gap}]
+set fft_x [expr {$record_x + $single_width + $corridor_width}]
+
+# rows above the south band, with the pin channels between face-to-face macros
+set south_band 300.0
+set pin_channel 80.0
+set record_gap 40.0
+set butterfly_channel 280.0
+set rec3_y $south_band
+set rec2_y [expr {$rec3_y + $single_height + $pin_channel}]
+set rec1_y [expr {$rec2_y + $single_height + $record_gap}]
+set rec0_y [expr {$rec1_y + $single_height + $pin_channel}]
+set wb1_y $south_band
+set wb0_y [expr {$wb1_y + $dual_height + $butterfly_channel}]
+
+# the spectrum row ends over the FFT column's east edge, which keeps the east strip open to the north edge
+set spectrum_gap 40.0
+set spec1_x [expr {$fft_x + $dual_width - $single_width}]
+set spec0_x [expr {$spec1_x - $spectrum_gap - $single_width}]
+
+# macro places: name, x and y of the lower left corner, orientation, and
+# halos west, south, east, north (um); the pin edge of R0 is the south edge
+set macro_plan [list \
+    u_rec3  $record_x $rec3_y MX 10 20 10 10 \
+    u_rec2  $record_x $rec2_y R0 10 10 10 20 \
+    u_rec1  $record_x $rec1_y MX 10 20 10 10 \
+    u_rec0  $record_x $rec0_y R0 10 10 10 20 \
+    u_wb1   $fft_x    $wb1_y  MX 10 20 10 10 \
+    u_wb0   $fft_x    $wb0_y  R0 10 10 10 20 \
+    u_spec0 $spec0_x  north   R0 20 10 20 0 \
+    u_spec1 $spec1_x  north   R0 20 10 20 0 \
+]
 
 # pin channels between face-to-face macros: lower and upper macro
 set pin_channels {
@@ -47,13 +75,33 @@ set max_routing_layer Metal5
 set macro_obstruction_layers {Metal4}
 set macro_obstruction_clearance 0.5
 
-# pins: side, first and last coordinate along the edge (um), ports
-set pin_plan {
-    left   400 1500 {adc_clk adc_data[*] adc_frame sweep_start}
-    right   60  700 {east_data[*] east_valid east_clk}
-    top    260  580 {spi_sclk spi_cs_n spi_mosi spi_miso irq bist_done bist_fail}
-    bottom 620  880 {clk_core rst_n test_mode scan_en}
+# Pins face their pads. The chip spaces 20 leads evenly along each side of
+# the ring, whose inner edge lies 100 um outside the partition, and centres a
+# pad on each lead; leads here count from the south or west end of a side.
+set ring_margin 100.0
+set lead_pitch_x [expr {($core_width + 2 * $ring_margin) / 20}]
+set lead_pitch_y [expr {($core_height + 2 * $ring_margin) / 20}]
+proc lead_x {lead} {
+    expr {($lead - 0.5) * $::lead_pitch_x - $::ring_margin}
 }
+proc lead_y {lead} {
+    expr {($lead - 0.5) * $::lead_pitch_y - $::ring_margin}
+}
+
+# pins: side, first and last coordinate along the edge (um), ports in that
+# order. The spectrum row covers the north pads, so the north pins stand in
+# pad order west of it.
+set pin_plan [list \
+    left [lead_y 3] [lead_y 10] {sweep_start adc_frame adc_data[0] adc_data[1] adc_data[2] adc_data[3] adc_data[4] adc_data[5]} \
+    left [lead_y 12] [lead_y 12] {adc_clk} \
+    left [lead_y 14] [lead_y 19] {adc_data[6] adc_data[7] adc_data[8] adc_data[9] adc_data[10] adc_data[11]} \
+    bottom [lead_x 9] [lead_x 9] {clk_core} \
+    bottom [lead_x 11] [lead_x 13] {rst_n test_mode scan_en} \
+    right [lead_y 2] [lead_y 8] {east_data[0] east_data[1] east_data[2] east_data[3] east_data[4] east_data[5] east_data[6]} \
+    right [lead_y 10] [lead_y 10] {east_clk} \
+    right [lead_y 12] [lead_y 19] {east_data[7] east_data[8] east_data[9] east_data[10] east_data[11] east_data[12] east_data[13] east_valid} \
+    top [expr {$front_end_width + 20}] [expr {$spec0_x - 20}] {bist_fail bist_done irq spi_miso spi_mosi spi_cs_n spi_sclk} \
+]
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal4
 
@@ -63,7 +111,8 @@ set core_strap_layer TopMetal1
 set core_strap_width 2.2
 # a pitch of 75.6 um left a 21% drop in the densest logic, 37.8 um about 5%
 set core_strap_pitch 37.8
-set core_strap_offset 13.6
+# 76 straps, centred across the core
+set core_strap_offset 16.53
 set sram_strap_layer Metal5
 set sram_strap_width 2.0
 set sram_strap_pitch 20.0
