@@ -1,8 +1,8 @@
 # usage: tclsh flow/chip/clip_lef.tcl IN.lef OUT.lef
-# The abstract's obstructions reach past the partition's outline and cover its edge pins,
-# which leaves the router no access to the pins on the north and south edges. Each
-# obstruction is cut back to the outline, and along an edge with pins on its layer it
-# stops short of the edge, with openings at the pins.
+# The abstract blocks each layer with one rectangle that covers the edge pins, so the
+# router finds no access to them. Along an edge with pins on its layer the obstruction
+# is split round the pins. It keeps its reach past the outline (up to 0.63 um), since
+# the partition's grid and vias do stick out that far in its GDS.
 lassign $argv in_file out_file
 set in [open $in_file]
 set text [read $in]
@@ -47,8 +47,9 @@ proc edge_pieces {length pins} {
     return $pieces
 }
 
-proc obstruction_rects {layer} {
+proc obstruction_rects {layer bounds} {
     global width height reach epsilon pin_rects
+    lassign $bounds left bottom right top
     set south {}
     set north {}
     set west {}
@@ -62,32 +63,48 @@ proc obstruction_rects {layer} {
             if {$x2 >= $width - $epsilon} {lappend east [list $y1 $y2]}
         }
     }
-    set x1 [expr {[llength $west] ? $reach : 0.0}]
-    set y1 [expr {[llength $south] ? $reach : 0.0}]
-    set x2 [expr {[llength $east] ? $width - $reach : $width}]
-    set y2 [expr {[llength $north] ? $height - $reach : $height}]
+    set x1 [expr {[llength $west] ? $reach : $left}]
+    set y1 [expr {[llength $south] ? $reach : $bottom}]
+    set x2 [expr {[llength $east] ? $width - $reach : $right}]
+    set y2 [expr {[llength $north] ? $height - $reach : $top}]
     set rects [list [list $x1 $y1 $x2 $y2]]
     if {[llength $south]} {
         foreach piece [edge_pieces $width $south] {
-            lappend rects [list [lindex $piece 0] 0.0 [lindex $piece 1] $reach]
+            lappend rects [list [lindex $piece 0] $bottom [lindex $piece 1] $reach]
         }
     }
     if {[llength $north]} {
         foreach piece [edge_pieces $width $north] {
-            lappend rects [list [lindex $piece 0] [expr {$height - $reach}] [lindex $piece 1] $height]
+            lappend rects [list [lindex $piece 0] [expr {$height - $reach}] [lindex $piece 1] $top]
         }
     }
     if {[llength $west]} {
         foreach piece [edge_pieces $height $west] {
-            lappend rects [list 0.0 [lindex $piece 0] $reach [lindex $piece 1]]
+            lappend rects [list $left [lindex $piece 0] $reach [lindex $piece 1]]
         }
     }
     if {[llength $east]} {
         foreach piece [edge_pieces $height $east] {
-            lappend rects [list [expr {$width - $reach}] [lindex $piece 0] $width [lindex $piece 1]]
+            lappend rects [list [expr {$width - $reach}] [lindex $piece 0] $right [lindex $piece 1]]
         }
     }
     return $rects
+}
+
+# extent of each layer's obstruction as written
+set bounds {}
+set in_obstruction 0
+foreach line [split $text \n] {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+        set in_obstruction 1
+    } elseif {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
+        set in_obstruction 0
+    } elseif {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+        dict set bounds $layer [list 0.0 0.0 $width $height]
+    } elseif {$in_obstruction && [regexp {^\s*RECT\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line -> x1 y1 x2 y2]} {
+        lassign [dict get $bounds $layer] left bottom right top
+        dict set bounds $layer [list [expr {min($left, $x1)}] [expr {min($bottom, $y1)}] [expr {max($right, $x2)}] [expr {max($top, $y2)}]]
+    }
 }
 
 # rewrite the obstructions, one set of rectangles a layer
@@ -103,7 +120,7 @@ foreach line [split $text \n] {
         set in_obstruction 0
     } elseif {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
         lappend lines $line
-        foreach rect [obstruction_rects $layer] {
+        foreach rect [obstruction_rects $layer [dict get $bounds $layer]] {
             lappend lines [format "     RECT  %.3f %.3f %.3f %.3f ;" {*}$rect]
         }
         continue

@@ -25,6 +25,7 @@ make_io_sites -horizontal_site $io_site -vertical_site $io_site -corner_site $io
 
 # each pad is centred on its lead; leads are spaced evenly between the corners
 set block [ord::get_db_block]
+set dbu_per_um [$block getDbUnitsPerMicron]
 foreach {side first_lead pads} $pad_plan {
     set row IO_[string toupper $side]
     if {$side in {west east}} {
@@ -62,7 +63,49 @@ connect_by_abutment
 
 # bond pads sit on the outer edge of each pad, over its pad pin
 place_bondpad -bond $bondpad_master -offset [list 5.0 [expr {-$bondpad_size}]] u_pad_*
-place_io_terminals u_pad_*/pad
+
+# place_bondpad leaves a TopMetal2 pin on each bond pad. It is replaced by one Metal5 pin
+# from the pad's pin strip 3 um into the bond pad, because the router's checker refuses a
+# port with two pins and no signal may lie above Metal5.
+set tech [ord::get_db_tech]
+set port_layer [$tech findLayer $port_pin_layer]
+foreach pad [$block getInsts] {
+    set pad_pin [$pad findITerm pad]
+    if {![string match u_pad_* [$pad getName]] || $pad_pin eq "NULL" || [$pad_pin getNet] eq "NULL"} {
+        continue
+    }
+    set bterm [lindex [[$pad_pin getNet] getBTerms] 0]
+    set strip {}
+    foreach mpin [[$pad_pin getMTerm] getMPins] {
+        foreach geometry [$mpin getGeometry] {
+            if {[[$geometry getTechLayer] getName] eq $port_pin_layer} {
+                set strip [$geometry getBox]
+                [$pad getTransform] apply $strip
+            }
+        }
+    }
+    set bond_box [[$block findInst IO_BOND_[$pad getName]] getBBox]
+    set reach [expr {round($port_pin_reach * $dbu_per_um)}]
+    set x1 [$strip xMin]
+    set y1 [$strip yMin]
+    set x2 [$strip xMax]
+    set y2 [$strip yMax]
+    if {[$bond_box xMax] <= $x1} {
+        set x1 [expr {$x1 - $reach}]
+    } elseif {[$bond_box xMin] >= $x2} {
+        set x2 [expr {$x2 + $reach}]
+    } elseif {[$bond_box yMax] <= $y1} {
+        set y1 [expr {$y1 - $reach}]
+    } else {
+        set y2 [expr {$y2 + $reach}]
+    }
+    foreach old_pin [$bterm getBPins] {
+        odb::dbBPin_destroy $old_pin
+    }
+    set port_pin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $port_pin $port_layer $x1 $y1 $x2 $y2
+    $port_pin setPlacementStatus FIRM
+}
 foreach pins {u_pad_vdd_*/vdd u_pad_vss_*/vss u_pad_iovdd_*/iovdd u_pad_iovss_*/iovss} {
     place_io_terminals $pins
 }
@@ -71,7 +114,6 @@ remove_io_rows
 # partition in the middle of the ring
 # set directly, since place_macro would move it to put a few of its pins on the top's tracks
 set partition [$block findInst $partition_inst]
-set dbu_per_um [$block getDbUnitsPerMicron]
 $partition setOrient R0
 $partition setLocation [expr {round($partition_x * $dbu_per_um)}] [expr {round($partition_y * $dbu_per_um)}]
 $partition setPlacementStatus FIRM

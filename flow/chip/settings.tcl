@@ -1,13 +1,8 @@
 set chip_top radome_fsi
-set chip_dir build/radome_fsi
+set chip_dir $::env(CHIP_DIR)
 
-# partition views: the routed hand-off once it exists, else an early abstract
 set partition_inst u_core
 set partition_master fsi_core
-set partition_dir build/fsi_core
-set partition_sdc sdc/fsi_core_func.sdc
-set partition_early_db [file join $partition_dir 8_place_detail.odb]
-set early_dir [file join $chip_dir early]
 
 # kit views of the pad ring
 set io_site sg13g2_ioSite
@@ -15,6 +10,8 @@ set io_corner_site sg13g2_cornerSite
 set io_corner sg13g2_Corner
 set io_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
 set bondpad_master bondpad_70x70
+set port_pin_layer Metal5
+set port_pin_reach 3.0
 
 # ring depth from the die edge: seal ring margin, bond pad, pad cell
 set seal_margin 70.0
@@ -24,14 +21,24 @@ set pad_width 80.0
 set ring_offset [expr {$seal_margin + $bondpad_size}]
 set ring_inner [expr {$ring_offset + $pad_depth}]
 
-# die: the partition, a 100 um channel on each side, and the ring
-set partition_width 1500.0
-set partition_height 1958.04
-set die_width 2340.0
-set die_height 2800.0
-# origin on the partition's own track grid (0.48 um in x, 0.42 um in y)
-set partition_x 420.0
-set partition_y 420.84
+# partition size from its abstract
+set lef_file [open $::env(PARTITION_LEF)]
+set lef_text [read $lef_file]
+close $lef_file
+if {![regexp {SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} $lef_text -> partition_width partition_height]} {
+    error "no SIZE in $::env(PARTITION_LEF)"
+}
+unset lef_text
+
+# channels between the pads and the partition; the origin stays on the top's tracks
+# (0.48 um in x, 0.42 um in y)
+set channel_x 100.0
+set channel_south 100.84
+set channel_north 101.12
+set partition_x [expr {$ring_inner + $channel_x}]
+set partition_y [expr {$ring_inner + $channel_south}]
+set die_width [expr {$partition_width + 2 * ($ring_inner + $channel_x)}]
+set die_height [expr {$partition_height + 2 * $ring_inner + $channel_south + $channel_north}]
 
 # rows for the top's own cells start inside the core ring
 set core_inset 65.0
@@ -91,8 +98,8 @@ set antenna_cell sg13g2_antennanp
 
 # static drop at the chip level; the partition's share is its own
 set supply_voltage 1.08
-# twice the partition's placed estimate of 74.5 mW, until its workload power is known
-set partition_power 0.15
+# the partition's power at the workload from its sign-off run, in W
+set partition_power 0.0275
 
 # timing of the pad paths, functional mode
 set chip_sdc sdc/radome_fsi_func.sdc
