@@ -101,9 +101,68 @@ reason = "the chip reset pin, asserted at once and released through each domain'
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "scan_en"]
+from = ["rst_n"]
 modes = ["shift"]
-reason = "in test mode the reset bypasses its synchronizers, and the tester changes reset and scan enable only while the scan clock is low"
+reason = "in test mode the reset bypasses its synchronizers, and the tester changes it only while the scan clock is low"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_cs_n"]
+to = ["u_spi_cs_sync.u_stage1"]
+reason = "an outside pin; the core sees the chip select only through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_stream.u_capture.u_fifo.wr_gray", "u_stream.u_capture.u_fifo.rd_gray"]
+reason = "Gray-coded FIFO pointers, one bit changing at a time, each into a two-flop synchronizer of the other domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_stream.u_capture.overflow_toggle", "u_spi.hold_toggle", "u_spi.fetch_req", "u_spi.fetch_ack"]
+reason = "request and acknowledge toggles, each held until the other side has answered, into two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_stream.u_capture.u_fifo.g_entry[*].entry_data"]
+to = ["u_stream.u_reader.word_data", "u_stream.u_reader.word_frame", "u_stream.u_reader.word_slot"]
+reason = "FIFO words, written before the write pointer that covers them moves and read only when the synchronized pointer shows them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_spi.hold_data", "u_spi.hold_addr"]
+to = ["u_spi.wr_data", "u_spi.wr_addr"]
+reason = "a completed write word and its address, held still from its toggle until the core acknowledges it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_spi.word_addr"]
+to = ["u_spi.rd_addr"]
+reason = "the read address, held from the fetch request until the core has answered"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_spi.fetch_data"]
+to = ["u_spi.shift"]
+reason = "the fetched read word, held from the core's acknowledge until the shift register loads it at the next data field"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.u_stage2", "u_regs.ctrl[2]"]
+to = ["u_adc_reset_sync.u_stage1", "u_adc_reset_sync.u_stage2"]
+reason = "the core reset and CTRL.ADC_RESET assert the ADC domain's reset at once, and it is released through the ADC reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core_reset_sync.u_stage2"]
+to = ["u_spi.hold_data", "u_spi.hold_addr", "u_spi.hold_toggle"]
+modes = ["func", "bist"]
+reason = "the core reset clears the SPI write holding registers; while it is released the SPI domain is still held in reset by spi_ready, so no write reaches them and they keep their reset value whichever SPI clock edge the release meets"
+
+[[crossing]]
+scheme = "other"
+from = ["spi_ready"]
+modes = ["func", "bist"]
+reason = "spi_ready joins spi_cs_n in the SPI domain's asynchronous reset; it rises only after spi_cs_n has been seen high, while that reset is held and the SPI clock is idle, and falls only with the core reset"
 
 [[inserted]]
 hold = { scan_en = 0 }
