@@ -39,6 +39,23 @@ foreach bterm [$block getBTerms] {
         puts "repair: buffer at input [$bterm getName]"
     }
 }
+# and one at each output that a register or gate drives directly, since a
+# register at its own pin needs no repair buffer
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+        continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    set name [string map {[ _ ] {}} [$bterm getName]]
+    lappend fixed_cells [insert_buffer -buffer_cell $output_buffer -net [get_nets [$net getName]] \
+        -buffer_name ${name}_output -net_name ${name}_unbuffered]
+    puts "repair: buffer at output [$bterm getName]"
+}
+
 # the repairs would take these out again
 set_dont_touch $fixed_cells
 

@@ -180,6 +180,7 @@ set repair_corners {slow fast}
 # forwarded clock later, within the east port's budget.
 set east_clk_delay_cell sg13g2_dlygate4sd3_1
 set input_buffer sg13g2_buf_2
+set output_buffer sg13g2_buf_4
 # hold cells leave the pin channels by this much beyond the channel's end (um)
 set channel_exit_clearance 5.0
 
