@@ -1,7 +1,7 @@
 fsi_core layout
 ===============
 
-The partition ``fsi_core`` is placed and routed from the synthesized netlist by the scripts in ``flow/``, one script a stage. Each stage saves its database and DEF under ``build/fsi_core`` and runs again only when the content of one of its inputs has changed. The floorplan, macro places, pins and scan chains are those of the floorplan stages (*radome-fsi specification*, *Memories* and *Test*). This document covers the stages from the clock tree to the hand-off views. The tools that run each step are named in the tool notes of the ``tools`` folder.
+The partition ``fsi_core`` is placed and routed from the synthesized netlist by the scripts in ``flow/``, one script a stage. Each stage saves its database and DEF under ``build/fsi_core`` and runs again only when the content of one of its inputs has changed. The outline, macro places, pins and scan chains are those of the floorplan stages (*radome-fsi specification*, *Floorplan*, *Memories* and *Test*). This document covers the stages from the clock tree to the hand-off views. The tools that run each step are named in the tool notes of the ``tools`` folder.
 
 .. image:: fsi_core_layout.png
    :width: 60%
@@ -69,9 +69,10 @@ The tree is repaired in the six scenes with a setup margin of 0 and a hold margi
 
 Hold cells never stay in the pin channels between face-to-face macros (``u_rec3``/``u_rec2``, ``u_rec1``/``u_rec0``, ``u_wb1``/``u_wb0``), which the wrapper registers fill. A new hold cell that lands in a channel is moved 5 um past the nearer end of the channel, and slew and load are repaired again afterwards. The detour only adds delay to paths that have setup slack to spare.
 
-Two fixed cells are added ahead of the repair:
+Three kinds of fixed cell are added ahead of the repair:
 
 * an ``sg13g2_buf_2`` on each input that meets logic directly (``sweep_start`` and others), so that every port has a buffer;
+* an ``sg13g2_buf_4`` on each output that a register or gate drives directly. The east output registers stand at their own pins, where placement adds no buffer of its own;
 * an ``sg13g2_dlygate4sd3_1`` ahead of ``u_east_clk_buf``. The shift constraints time ``east_clk`` as data against the scan clock at its pin, with a hold requirement of 1.05 ns that the divider's path misses by 0.15 ns at the fast corner. In functional mode the cell makes the forwarded clock later, which only adds setup slack to the east outputs.
 
 Routing
@@ -97,18 +98,7 @@ The ``eco`` stage extracts the routed layout, repairs setup and hold on those pa
 Power grid
 ----------
 
-The grid is that of the floorplan stages: Metal1 rails under the cells, vertical TopMetal1 straps of 2.2 um at a pitch of 37.8 um, which are the partition's supply pins, and Metal5 straps of 2 um at a pitch of 20 um across each macro, which join the macros' Metal4 supply pins to TopMetal1. The partition's share of the static drop is 1.5% of the supply on each rail, measured from its TopMetal1 pins.
-
-================================================ ============ ============
-analysis                                         VDD          VSS
-================================================ ============ ============
-sign-off, workload power (27.5 mW), fed over     0.042 %      0.043 %
-the TopMetal1 pin shapes
-flow (``final`` stage), typical corner, default  0.21 %       0.23 %
-activity (110 mW), fed every 5 um along the pins
-================================================ ============ ============
-
-The worst points are a cell at the south edge, where the straps end, and a macro clock buffer in the middle of the die. The grid meets its share with a wide margin, so it was left as the floorplan stages build it.
+The ``pdn`` stage builds the grid of *radome-fsi specification*, *Power grid*, and the ``final`` stage computes its static drop at the typical corner with default activity, fed from a source every 5 um along each TopMetal1 pin. Sign-off computes the drop at the workload power, fed over the pin shapes. The flow finds its worst points at a clock buffer east of ``u_rec0`` (``VSS``) and a cell just north of it (``VDD``). The grid meets its share with a wide margin, so it is left as the floorplan stages build it.
 
 Fill and hand-off
 -----------------
@@ -149,30 +139,28 @@ file (``build/fsi_core``)    contents
 Results
 -------
 
-The layout of commit a2488ac, as sign-off times it on its own extraction (slow corner with 1.12 times the extracted capacitance, fast corner with 0.88 times). BIST reads as the functional mode.
+The layout of commit 0e32a3a in the outline at 52% utilization, as sign-off times it on its own extraction (slow corner with 1.12 times the extracted capacitance, fast corner with 0.88 times). BIST reads as the functional mode.
 
 =============== ============ ============ ============ ============
 mode            setup, slow  hold, slow   setup, fast  hold, fast
 =============== ============ ============ ============ ============
-``func``        0.541 ns     0.434 ns     1.167 ns     0.143 ns
-``bist``        0.541 ns     0.434 ns     1.167 ns     0.143 ns
-``shift``       4.562 ns     0.159 ns     5.792 ns     0.143 ns
+``func``        0.337 ns     0.431 ns     1.081 ns     0.124 ns
+``bist``        0.337 ns     0.431 ns     1.081 ns     0.124 ns
+``shift``       4.490 ns     0.267 ns     5.742 ns     0.124 ns
 =============== ============ ============ ============ ============
 
 =========================================== =====================================
 figure                                      value
 =========================================== =====================================
-cells (fill excluded)                       37,899 on 670,007 um2
-utilization with the macros                 49.4 %
-clock buffers                               1,120
-hold cells                                  1,359
-clock slew at the registers, typical        91 ps
-worst SRAM read path setup, slow            1.81 ns (``u_spec1``)
-worst SRAM input hold, fast                 0.17 ns (``u_spec1``)
+cells (fill excluded)                       37,822 on 669,129 um2
+utilization with the macros                 52.9 %
+hold cells                                  1,176
+clock slew at the registers, sign-off       84 ps
+worst SRAM read path setup, slow            1.87 ns (``u_spec1``)
+worst SRAM input hold, fast                 0.15 ns (``u_rec2``)
 router and antenna violations               0
-signal wire                                 2.11 m, Metal2 to Metal5
-run time from RTL, 8 threads                about 7 minutes
+signal wire                                 2.03 m, Metal2 to Metal5
+run time from RTL, 6 threads                about 6 minutes
 =========================================== =====================================
 
-The hold cells exceed the 1,000 of the plan's area estimate. About 880 of them are added on the macros' data and address inputs by the ``eco`` stage, because the record macros cannot be fed earlier than a chain from the clock root reaches, and the spectrum macros lie 1.8 mm from the clock pin.
-
+The hold cells exceed the 1,000 of the plan's area estimate. In the first outline nearly all of those that the ``eco`` stage adds were on the macros' data and address inputs, because the record macros cannot be fed earlier than a chain from the clock root reaches and the spectrum macros lie far from the clock pin.

@@ -283,6 +283,110 @@ Test
 
 Full scan: every flop is a scan flop (``sg13g2_sdfrbp_1`` and its relatives), in eight chains of equal length within 5%, stitched by placement from the scan inputs ``adc_data[7:0]`` to the scan outputs ``east_data[7:0]``. The last flop of chain i is the output register of ``east_data[i]``, so the scan output needs no multiplexer in the east output path. Negative-edge flops go at the head of their chain, and no chain ends on a synchronizer's first stage. Shift runs at 25 MHz from ``clk_core``.
 
+Floorplan
+---------
+
+``fsi_core`` is 1450.56 um wide and 1886.22 um tall, which is 3,022 placement sites of 0.48 um by 499 rows of 3.78 um. The core is the whole outline. Utilization counts standard cells (fill, decap and tap excluded) and macros over the core area, and the outline is set from the placed area of the full design at RTL freeze:
+
+=================================== =========================================
+figure                              value
+=================================== =========================================
+placed standard-cell area           641,897 um2
+macro area, eight SRAMs             779,620 um2
+core area at 52% utilization        2,733,687 um2
+core 1.3 tall to 1 wide             1450.1 x 1885.2 um
+on the site and row grid            1450.56 x 1886.22 um, 51.95% utilization
+=================================== =========================================
+
+The macros are horizontal strips with their pins on one long edge. Metal5 is the only signal layer allowed over them and runs horizontally, so a signal can cross a macro from west to east but never from north to south. The macros therefore stand in two columns of face-to-face pairs whose pin channels open west and east, and vertical traffic uses three corridors: the front end, a corridor between the columns and a strip along the east edge. Halos are 10 um on a macro's pin edge and on the sides that face a corridor, and 20 um elsewhere. The spectrum row has no halo on the north edge.
+
+The columns keep the macros' widths. West to east they are:
+
+================================== ==========
+column                             width (um)
+================================== ==========
+front end                          205.00
+opening of the record channels     40.00
+record column                      416.64
+corridor                           60.00
+FFT column                         685.49
+east strip                         43.43
+================================== ==========
+
+The south band is 300 um deep. The macros stand on it, and the spectrum row is flush with the north edge, so the north-west region and the centre above the FFT column take what height remains. Macro corners are rounded to the site and row grid, and the table gives the placed figures.
+
+================ ====================== ====================== ================================================
+region           x (um)                 y (um)                 contents
+================ ====================== ====================== ================================================
+front end        0 to 205               0 to 1,886.2           ADC capture at the west pins, FIFO, CORDIC,
+                                                               phase grid, normalizer, interpolator, gas lines
+record column    245.2 to 661.9         298.6 to 1,264.9       ``u_rec3`` (MX), 80 um channel, ``u_rec2`` (R0),
+                                                               40 um gap, ``u_rec1`` (MX), 80 um channel,
+                                                               ``u_rec0`` (R0)
+corridor         661.9 to 721.5         298.6 to 1,021.1       vertical wires between the columns
+FFT column       721.5 to 1,407.0       298.6 to 1,021.1       ``u_wb1`` (MX), 283 um butterfly channel,
+                                                               ``u_wb0`` (R0)
+east strip       1,407.0 to 1,450.6     300 to 1,886.2         vertical wires to the east pins, east output
+                                                               registers
+spectrum row     534.2 to 1,407.8       1,693.4 to 1,884.8     ``u_spec0``, ``u_spec1`` (R0) side by side,
+                                                               40 um apart, pins down
+south band       205 to 1,450.6         0 to 300               resampled stream, spectrum peak and distance,
+                                                               east port in the south-east, clock entry
+centre           661.9 to 1,450.6       1,021.1 to 1,693.4     FFT control and twiddle table above ``u_wb0``,
+                                                               BIST controller, spectrum write path
+north-west       205 to 534.2           1,264.9 to 1,886.2     SPI and registers at the north pins
+================ ====================== ====================== ================================================
+
+The record channels open west to ``record_writer`` and east to the corridor and the FFT column. The spectrum row ends over the FFT column's east edge, so the east strip runs the full height. The BIST controller broadcasts address, data and controls to all eight macros through a register stage beside each macro.
+
+Pins
+~~~~
+
+Each pin faces its pad. The chip spaces 20 lead slots evenly along each side between the inner corners of its pad ring, 100 um outside the partition, and centres each pad on its slot (*radome-fsi pads and bonding*). A pin on the west, south or east edge therefore stands opposite its pad, at the slot pitch of 104.3 um on the west and east edges and 82.5 um on the south edge, and the gaps in a row are those of the supply pads. The spectrum row covers the north edge opposite the north pads, so the seven north pins stand in pad order west of it. Pins on the west and east edges are on Metal3 and those on the north and south edges on Metal4, 0.3 by 1.0 um, on a routing track. Positions are pin centres from the partition's origin.
+
+====== ======================================================== ======================
+side   pins, in order of rising coordinate                      position (um)
+====== ======================================================== ======================
+west   ``sweep_start``, ``adc_frame``, ``adc_data[0]`` to       y 160.86 to 890.82
+       ``adc_data[5]``
+west   ``adc_clk``                                              y 1,099.56
+west   ``adc_data[6]`` to ``adc_data[11]``                      y 1,308.30 to 1,829.94
+south  ``clk_core``                                             x 601.44
+south  ``rst_n``, ``test_mode``, ``scan_en``                    x 766.56 to 931.68
+east   ``east_data[0]`` to ``east_data[6]``                     y 56.28 to 682.50
+east   ``east_clk``                                             y 890.82
+east   ``east_data[7]`` to ``east_data[13]``, ``east_valid``    y 1,099.56 to 1,829.94
+north  ``bist_fail``, ``bist_done``, ``irq``, ``spi_miso``,     x 225.12 to 514.08,
+       ``spi_mosi``, ``spi_cs_n``, ``spi_sclk``                 48 um apart
+====== ======================================================== ======================
+
+Power grid
+----------
+
+The core supply (``VDD``, ``VSS``, 1.2 V) reaches the cells and macros on three layers:
+
+============ ========== ============================================ ================================================
+straps       layer      shape                                        joins
+============ ========== ============================================ ================================================
+rails        Metal1     0.44 um along every row                      the standard cells
+core straps  TopMetal1  vertical, 2.2 um wide, 37.8 um pitch for     the rails, and the macro straps below them;
+                        each net, ``VDD`` and ``VSS`` 18.9 um        they are the partition's supply pins
+                        apart, 76 in all, the first at x = 16.53 um
+macro        Metal5     horizontal, 2 um wide, 20 um pitch, across   each SRAM's Metal4 supply pins (``VDD!``,
+straps                  each SRAM                                    ``VDDARRAY!``, ``VSS!``) to TopMetal1
+============ ========== ============================================ ================================================
+
+The chip joins the TopMetal1 pins from its horizontal TopMetal2 straps. Static IR drop is shared between the levels: 1.5% of the supply on each rail inside the partition, measured from its TopMetal1 pins, and 1.5% in the chip from the pads to those pins.
+
+================================================ ============ ============
+analysis                                         VDD          VSS
+================================================ ============ ============
+sign-off, workload power (27.3 mW), fed over     0.070 %      0.050 %
+the TopMetal1 pin shapes
+flow, typical corner, default activity, fed      0.18 %       0.32 %
+every 5 um along the pins
+================================================ ============ ============
+
 Budgets
 -------
 
