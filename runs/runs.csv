@@ -8,3 +8,4 @@ fsi_core_04,2026-12-21,90d6806,clock tree repair,0.00,0.00,0.100,,,1442941,worst
 fsi_core_05,2026-12-21,9c260f3,gds and views,0.00,0.00,0.114,0,0,1449688,worst setup +0.35 ns; extracted flow figures after the ECO (888 hold cells on macro inputs); sign-off timing 0.389/0.144 with 12 unannotated input nets; 7 slew misses and sweep_start unbuffered
 fsi_core_06,2026-12-21,a2488ac,gds and views,0.00,0.00,0.143,0,0,1449629,worst setup +0.54 ns at sign-off; its timing and layout groups pass but for stale pending rows; drop 0.04% (sign-off) and 0.21% (flow); read paths 1.81 ns setup
 fsi_core_07,2026-12-21,0e32a3a,gds and views,0.00,0.00,0.124,1,0,1448749,outline 1450.56 x 1886.22 um at 52.0% placed; pins opposite their pads; sign-off timing and layout pass 0.337/0.124 after buffers on 13 east outputs; drop 0.07/0.05% (sign-off)
+fsi_core_08,2026-12-21,a2488ac,whole sign-off,0.541,0.000,0.143,0,0,1449629,first whole sign-off: all design checks pass; crossings entries and stale rows fixed after it; power 27.5 mW
