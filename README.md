@@ -8,23 +8,24 @@ The picture shows the chip's pad ring, supply ring and straps around the partiti
 
 ## Targets and results
 
-The RTL is frozen (*RTL freeze* in `runs/`). The design is **not signed off**. Open items stand in `signoff/pending`. Figures from placement rest on ideal clocks and placement parasitics, and are estimates.
+The RTL is frozen (*RTL freeze* in `runs/`). The design is **not signed off**. Open items stand in `signoff/pending`. The partition's figures come from sign-off runs on the extracted layout unless a row says otherwise. The SRAM timing rests on the kit's Liberty views, whose fast corner is 1.32 V at -55 C.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, slow corner | 115.2 MHz (8.68 ns) | setup met at placement in func, bist and shift (worst +0.49 ns) | fsi_core_03, a0aeb86 |
+| core clock, slow corner | 115.2 MHz (8.68 ns) | routed partition: worst setup +0.337 ns in func and bist, +4.49 ns in shift | fsi_core_07, 0e32a3a |
+| hold, fast corner | met in every mode | routed partition: worst hold +0.124 ns | fsi_core_07, 0e32a3a |
 | size | about 32,000 cells | 31,981 cells after synthesis (`TAPS` = 4) | fsi_core_01, 994537f |
-| throughput | one sample per stream every 16 cycles | 16 cycles a frame (bench figure `frame_cycles`) | sign-off bench, a0aeb86 |
-| sweep end to fourth distance | at most 24,000 cycles | 12,766 cycles (`distance_cycles`) | sign-off bench, a0aeb86 |
-| resampled word latency | at most 40 cycles, identical for every word | 32 cycles for every word (`resample_latency_cycles`) | sign-off bench, a0aeb86 |
-| BIST run | at most 20,000 cycles | 10,253 cycles (`bist_cycles`) | sign-off bench, a0aeb86 |
-| functional SRAM path setup slack | at least 0.43 ns | 1.17 ns (two-port read), placement estimate | fsi_core_03, a0aeb86 |
-| core utilization at RTL freeze | 52% | 48.4% placed in the plan's outline; the outline at 52% is 1450.56 x 1886.22 um | fsi_core_03, a0aeb86 |
-| core aspect ratio | about 1.3 tall to 1 wide | 1.305 (1500 x 1958.04 um) | fsi_core_03, a0aeb86 |
-| scan chains | 8, within 5% | 737/737/737/736/736/736/736/736 (0.1%) | fsi_core_03, a0aeb86 |
-| static IR drop | 3% per rail (1.5% partition + 1.5% chip) | not measured at sign-off | |
-| setup and hold in every mode, both corners, routed | met | not yet routed | |
-| DRC, LVS, seal ring, fill | clean | not yet run on a complete chip | |
+| throughput | one sample per stream every 16 cycles | 16 cycles a frame (bench figure `frame_cycles`) | fsi_core_08, a2488ac |
+| sweep end to fourth distance | at most 24,000 cycles | 12,766 cycles (`distance_cycles`) | fsi_core_08, a2488ac |
+| resampled word latency | at most 40 cycles, identical for every word | 32 cycles for every word (`resample_latency_cycles`), also on the synthesized and routed netlists | fsi_core_08, a2488ac |
+| BIST run | at most 20,000 cycles | 10,253 cycles (`bist_cycles`) | fsi_core_08, a2488ac |
+| functional SRAM path setup slack | at least 0.43 ns | 1.87 ns (worst read, `u_spec1`), extracted | fsi_core_07, 0e32a3a |
+| core utilization at RTL freeze | 52% | 52.0% placed, 52.9% routed | fsi_core_07, 0e32a3a |
+| core aspect ratio | about 1.3 tall to 1 wide | 1.300 (1450.56 x 1886.22 um) | fsi_core_07, 0e32a3a |
+| scan chains | 8, within 5% | 736 to 737 flops (0.1%) | fsi_core_07, 0e32a3a |
+| static IR drop, partition | 1.5% per rail | 0.070% (VDD), 0.050% (VSS) at the workload's 27.5 mW | fsi_core_07, 0e32a3a |
+| DRC, LVS of the partition | clean, no waiver | clean | fsi_core_08, a2488ac |
+| chip: flat timing, IR, DRC, LVS, seal ring, fill | met, clean | see the chip's runs; not signed off | radome_fsi runs |
 
 ## Building and testing
 
