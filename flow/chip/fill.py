@@ -6,6 +6,8 @@ layout = db.Layout()
 layout.read(os.environ["IN"])
 top = layout.top_cell()
 dbu = layout.dbu
+partition_name = os.environ.get("PARTITION", "fsi_core")
+memory_prefix = os.environ.get("MEMORY_PREFIX", "RM_IHPSG13")
 
 
 def um(value):
@@ -16,30 +18,47 @@ def layer(number, datatype=0):
     return layout.layer(number, datatype)
 
 
-# cells that take no fill are also skipped when the keep-outs are gathered
-skipped = set()
-
-
-def shapes(number, datatype=0):
+def shapes(number, datatype, skipped):
     iterator = top.begin_shapes_rec(layer(number, datatype))
     if skipped:
         iterator.unselect_cells(list(skipped))
     return db.Region(iterator)
 
 
-# fill only inside the seal ring, and never inside a pad, a bond pad or the partition:
-# each of these carries its own fill or must stay as the kit drew it
-inside_seal = shapes(39).holes()
+inside_seal = shapes(39, 0, set()).holes()
 if inside_seal.is_empty():
     raise SystemExit("no seal ring in the layout")
-outlines = db.Region()
+
+# Pads, bond pads and the partition stay as drawn on the device layers. The metal layers
+# are filled over the partition too, since it carries no metal fill of its own, but never
+# over its memories.
+pad_outlines = db.Region()
+pad_cells = set()
+partition_outline = db.Region()
+partition_cells = set()
+memory_outlines = db.Region()
 for instance in top.each_inst():
     name = instance.cell.name
-    if not name.startswith(("VIA_", "sg13g2_antenna", "sealring")):
-        outlines.insert(instance.bbox())
-        skipped.add(instance.cell.cell_index())
-free = inside_seal - outlines.sized(um(2.0))
-print(f"free area {free.area() * dbu * dbu / 1e6:.3f} mm2")
+    if name.startswith(("VIA_", "sg13g2_antenna", "sealring")):
+        continue
+    if name == partition_name:
+        partition_outline.insert(instance.bbox())
+        partition_cells.add(instance.cell.cell_index())
+        inner = instance.cell.begin_instances_rec()
+        while not inner.at_end():
+            if inner.inst_cell().name.startswith(memory_prefix):
+                box = inner.inst_cell().bbox().transformed(inner.trans() * inner.inst_trans())
+                memory_outlines.insert(box.transformed(instance.trans))
+            inner.next()
+    else:
+        pad_outlines.insert(instance.bbox())
+        pad_cells.add(instance.cell.cell_index())
+
+device_free = inside_seal - (pad_outlines + partition_outline).sized(um(2.0))
+metal_free = inside_seal - (pad_outlines + memory_outlines).sized(um(2.0))
+print(f"free area {device_free.area() * dbu * dbu / 1e6:.3f} mm2 for Activ and GatPoly, "
+      f"{metal_free.area() * dbu * dbu / 1e6:.3f} mm2 for metal")
+print(f"{memory_outlines.merged().count()} memories kept clear")
 
 # the kit's filler shapes, spacings and keep-outs
 fills = [
@@ -55,13 +74,20 @@ fills = [
 ]
 
 for name, number, width, height, pitch_x, pitch_y, keep_outs in fills:
-    region = free.dup()
+    device = name == "Activ"
+    region = (device_free if device else metal_free).dup()
+    skipped = pad_cells | partition_cells if device else pad_cells
     for (keep_number, keep_datatype), distance in keep_outs:
-        region -= shapes(keep_number, keep_datatype).sized(um(distance))
+        region -= shapes(keep_number, keep_datatype, skipped).sized(um(distance))
     cell = layout.create_cell(f"fill_{name}")
     margin_x = (pitch_x - width) / 2
     margin_y = (pitch_y - height) / 2
     cell.shapes(layer(number, 22)).insert(db.Box(um(margin_x), um(margin_y), um(margin_x + width), um(margin_y + height)))
+    # GatPoly fill covers each Activ tile with 0.2 um to spare, to meet the global GatPoly
+    # density, which the top's few gates cannot.
+    if device:
+        cap = 0.2
+        cell.shapes(layer(5, 22)).insert(db.Box(um(margin_x - cap), um(margin_y - cap), um(margin_x + width + cap), um(margin_y + height + cap)))
     before = top.child_instances()
     top.fill_region(region, cell.cell_index(), db.Box(0, 0, um(pitch_x), um(pitch_y)), None)
     print(f"{name}: {top.child_instances() - before} fill arrays")
