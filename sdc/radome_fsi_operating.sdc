@@ -112,14 +112,12 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks spi_sclk]
 # spi_cs_n reaches the core only through its synchronizer, and its arrival
 # already holds the host's 10 ns, so its bound is one core period after that
 set_max_delay 18.68 -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_clocks clk_core]
-# With the partition's netlist read, the scan inputs among the ADC pins reach
-# the scan-data pins of chain heads in the core and SPI domains. The kit's scan
-# flops give that check no enable condition, so the paths show although
-# scan_en holds them idle. Like spi_cs_n, their arrival holds the ADC's 6.9 ns,
-# so they are bounded to one core period after it.
-if {$core_flat} {
-    set_max_delay 15.58 -ignore_clock_latency -from [get_ports {adc_data[*]}] -to [get_clocks {clk_core spi_sclk}]
-    set_false_path -hold -from [get_ports {adc_data[*]}] -to [get_clocks spi_sclk]
-}
+# The scan inputs among the ADC pins reach the scan-data pins of chain heads in
+# the core and SPI domains, through the partition's netlist and through its
+# timing view alike. The kit's scan flops give that check no enable condition,
+# so the paths show although scan_en holds them idle. Like spi_cs_n, their
+# arrival holds the ADC's 6.9 ns, so they are bounded to one core period after it.
+set_max_delay 15.58 -ignore_clock_latency -from [get_ports {adc_data[*]}] -to [get_clocks {clk_core spi_sclk}]
+set_false_path -hold -from [get_ports {adc_data[*]}] -to [get_clocks spi_sclk]
 
 source [file join [file dirname [info script]] derate.sdc]
