@@ -62,34 +62,42 @@ print(f"{memory_outlines.merged().count()} memories kept clear")
 
 # the kit's filler shapes, spacings and keep-outs
 fills = [
-    # name, layer, shape width, height, pitch x, y, keep-out layers with their distances
-    ("Activ", 1, 3.4, 3.4, 5.0, 5.0, [((1, 0), 0.42), ((5, 0), 1.1), ((6, 0), 1.1), ((31, 0), 1.0)]),
-    ("Metal1", 8, 5.0, 5.0, 7.0, 7.0, [((8, 0), 1.5)]),
-    ("Metal2", 10, 5.0, 5.0, 7.0, 7.0, [((10, 0), 1.5)]),
-    ("Metal3", 30, 5.0, 5.0, 7.0, 7.0, [((30, 0), 1.5)]),
-    ("Metal4", 50, 5.0, 5.0, 7.0, 7.0, [((50, 0), 1.5)]),
-    ("Metal5", 67, 5.0, 5.0, 7.0, 7.0, [((67, 0), 1.5)]),
-    ("TopMetal1", 126, 5.0, 10.0, 8.05, 13.05, [((126, 0), 3.0)]),
-    ("TopMetal2", 134, 5.0, 10.0, 8.05, 13.05, [((134, 0), 3.0)]),
+    # name, layers, shape width, height, pitch x, y, keep-out layers with their distances
+    ("ActivGatPoly", (1, 5), 3.4, 3.4, 5.0, 5.0,
+     [((1, 0), 1.1), ((5, 0), 1.1), ((6, 0), 1.1), ((7, 0), 1.1), ((14, 0), 1.1), ((28, 0), 1.1), ((31, 0), 1.1), ((32, 0), 1.1)]),
+    ("Activ", (1,), 3.4, 3.4, 5.0, 5.0, [((1, 0), 0.42), ((5, 0), 1.1), ((6, 0), 1.1), ((31, 0), 1.0)]),
+    ("Metal1", (8,), 5.0, 5.0, 7.0, 7.0, [((8, 0), 1.5)]),
+    ("Metal2", (10,), 5.0, 5.0, 7.0, 7.0, [((10, 0), 1.5)]),
+    ("Metal3", (30,), 5.0, 5.0, 7.0, 7.0, [((30, 0), 1.5)]),
+    ("Metal4", (50,), 5.0, 5.0, 7.0, 7.0, [((50, 0), 1.5)]),
+    ("Metal5", (67,), 5.0, 5.0, 7.0, 7.0, [((67, 0), 1.5)]),
+    ("TopMetal1", (126,), 5.0, 10.0, 8.05, 13.05, [((126, 0), 3.0)]),
+    ("TopMetal2", (134,), 5.0, 10.0, 8.05, 13.05, [((134, 0), 3.0)]),
 ]
 
-for name, number, width, height, pitch_x, pitch_y, keep_outs in fills:
-    device = name == "Activ"
+# GatPoly fill covers an Activ tile with 0.2 um to spare. It is needed for the global
+# GatPoly density, which the partition's gates alone do not reach, and it must stay
+# 1.1 um from every device shape, so those tiles are placed first with the wider keep-outs.
+cap = 0.2
+device_filled = db.Region()
+for name, numbers, width, height, pitch_x, pitch_y, keep_outs in fills:
+    device = numbers[0] == 1
     region = (device_free if device else metal_free).dup()
     skipped = pad_cells | partition_cells if device else pad_cells
     for (keep_number, keep_datatype), distance in keep_outs:
         region -= shapes(keep_number, keep_datatype, skipped).sized(um(distance))
+    if device:
+        region -= device_filled
     cell = layout.create_cell(f"fill_{name}")
     margin_x = (pitch_x - width) / 2
     margin_y = (pitch_y - height) / 2
-    cell.shapes(layer(number, 22)).insert(db.Box(um(margin_x), um(margin_y), um(margin_x + width), um(margin_y + height)))
-    # GatPoly fill covers each Activ tile with 0.2 um to spare, to meet the global GatPoly
-    # density, which the top's few gates cannot.
-    if device:
-        cap = 0.2
+    cell.shapes(layer(numbers[0], 22)).insert(db.Box(um(margin_x), um(margin_y), um(margin_x + width), um(margin_y + height)))
+    if 5 in numbers:
         cell.shapes(layer(5, 22)).insert(db.Box(um(margin_x - cap), um(margin_y - cap), um(margin_x + width + cap), um(margin_y + height + cap)))
     before = top.child_instances()
     top.fill_region(region, cell.cell_index(), db.Box(0, 0, um(pitch_x), um(pitch_y)), None)
     print(f"{name}: {top.child_instances() - before} fill arrays")
+    if device:
+        device_filled += shapes(1, 22, pad_cells | partition_cells)
 
 layout.write(os.environ["OUT"])
