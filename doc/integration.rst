@@ -6,32 +6,48 @@ The chip ``radome_fsi`` is one hardened partition ``u_core`` (``fsi_core``) in t
 .. image:: radome_fsi_layout.png
    :width: 60%
 
-The picture is drawn from the routed DEF by ``make chip_doc_image``.
+The picture is drawn from the sealed GDS before fill by ``make chip_doc_image``, so it shows the partition's own cells and wires.
 
 Outline
 -------
 
-The partition is placed in R0 at (420.00, 420.84) um, so that its origin lies on the top's routing grid (0.48 um in x, 0.42 um in y) and its pins keep the offsets that the partition's router saw. The die is derived from the partition and the depth of the ring on each side.
+The chip flow takes the partition's size from the ``SIZE`` of its hand-off LEF and derives the die and the partition's place from it. The partition is placed in R0 at (420.00, 420.84) um, so that its origin lies on the top's routing grid (0.48 um in x, 0.42 um in y) and its pins keep the offsets that the partition's router saw. On each side the die adds the depth of the ring and a channel between the pads and the partition.
 
 ========================================== ============ ============
 item                                       x (um)       y (um)
 ========================================== ============ ============
-partition                                  1500.00      1958.04
-channel between pads and partition, twice  200.00       201.96
-seal ring margin, twice                    140.00       140.00
-bond pad, twice                            140.00       140.00
-pad cell depth, twice                      360.00       360.00
-die                                        2340.00      2800.00
+seal ring margin                           70.00        70.00
+bond pad                                   70.00        70.00
+pad cell depth                             180.00       180.00
+channel, south or west                     100.00       100.84
+channel, north or east                     100.00       101.12
+ring and channels, both sides              840.00       841.96
 ========================================== ============ ============
+
+================================ ======================= =======================
+partition outline                partition (um)          die (um)
+================================ ======================= =======================
+plan's floorplan table           1500.00 x 1958.04       2340.00 x 2800.00
+52% utilization                  1450.56 x 1886.22       2290.56 x 2728.18
+================================ ======================= =======================
 
 The channel carries the core ring, a band of rows for the antenna diodes and the pad wires. The ring stands 5 um inside the pads, and the rows begin 65 um inside them.
 
 Pad ring
 --------
 
-The pads are ``sg13g2_IOPad*`` cells of 80 by 180 um with ``sg13g2_Corner`` cells of 180 by 180 um. The kit's pad cells carry no passivation opening, so each pad gets a separate 70 by 70 um bond pad (``bondpad_70x70`` of the OpenROAD platform, drawn from the kit's bond pad cell). It is placed on the pad's outer edge over its pad pin, and the top's port is placed on that pin.
+The pads are ``sg13g2_IOPad*`` cells of 80 by 180 um with ``sg13g2_Corner`` cells of 180 by 180 um. The kit's pad cells carry no passivation opening, so each pad gets a separate 70 by 70 um bond pad (``bondpad_70x70`` of the OpenROAD platform, drawn from the kit's bond pad cell). It is placed on the pad's outer edge, against the 3 um strip of the pad's ``pad`` pin. Each top port has one pin, on Metal5, that covers the strip and reaches 3 um into the bond pad, so the pad, the bond pad and the port overlap on one layer. The router's checker refuses a port with more than one pin, and no signal may lie above Metal5, so the TopMetal2 pin that ``place_bondpad`` leaves on the bond pad is removed.
 
-Each pad is centred on the package lead that the bond plan gives it. A side has 20 lead slots of equal pitch between its corners, which is 85 um on the north and south sides and 108 um on the west and east sides. The narrowest gap between two pads is therefore 5 um, so no two supply pads abut. The gaps are closed with ``sg13g2_Filler*`` cells, so the pad ring's own rails (``vdd``, ``vss``, ``iovdd``, ``iovss``) run round the whole ring by abutment.
+Each pad is centred on the package lead that the bond plan gives it, rounded to the 1 um pad site. A side has 20 lead slots of equal pitch between its corners, so the pitch follows the die.
+
+====================== ================ ================ ==================
+die (um)               north and south  west and east    narrowest gap
+====================== ================ ================ ==================
+2340.00 x 2800.00      85.00 um         108.00 um        5 um
+2290.56 x 2728.18      82.53 um         104.41 um        2 um
+====================== ================ ================ ==================
+
+The gaps are closed with ``sg13g2_Filler*`` cells (the narrowest is 1 um), so no two pads abut and the pad ring's own rails (``vdd``, ``vss``, ``iovdd``, ``iovss``) run round the whole ring by abutment.
 
 ====== ======= ================ =========================
 side   pads    lead slots used  order of placement
@@ -45,27 +61,27 @@ north  11      5 to 15          east to west
 Partition pins
 --------------
 
-The partition's signal pins are 0.3 by 1.0 um rectangles on its edges. Pins on the west and east edges are on Metal3, those on the north and south edges on Metal4. Positions are measured from the partition's origin.
+The partition's signal pins are 0.3 by 1.0 um rectangles on its edges, on the routing tracks. Pins on the west and east edges are on Metal3, those on the north and south edges on Metal4. Positions are measured from the partition's origin and are those of the outline at 52% utilization.
 
-====== ======= ======== =================================================================
-side   layer   range    pins
-====== ======= ======== =================================================================
-west   Metal3  y 400    ``adc_clk``, ``adc_data[11:0]``, ``adc_frame``, ``sweep_start``
-               to 1492
-east   Metal3  y 60     ``east_clk``, ``east_data[13:0]``, ``east_valid``
-               to 690
-north  Metal4  x 260    ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``, ``spi_miso``, ``irq``,
-               to 578   ``bist_done``, ``bist_fail``
-south  Metal4  x 620    ``clk_core``, ``rst_n``, ``test_mode``, ``scan_en``
-               to 878
-====== ======= ======== =================================================================
+====== ======= ========== =================================================================
+side   layer   range      pins
+====== ======= ========== =================================================================
+west   Metal3  y 160.86   ``adc_clk``, ``adc_data[11:0]``, ``adc_frame``, ``sweep_start``
+               to 1829.94
+east   Metal3  y 56.28    ``east_clk``, ``east_data[13:0]``, ``east_valid``
+               to 1829.94
+north  Metal4  x 225.12   ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``, ``spi_miso``, ``irq``,
+               to 514.08  ``bist_done``, ``bist_fail``
+south  Metal4  x 601.44   ``clk_core``, ``rst_n``, ``test_mode``, ``scan_en``
+               to 931.68
+====== ======= ========== =================================================================
 
-The top routes the 42 pad nets on Metal2 to Metal5 inside the channel and never over the partition. The east pins sit in the lowest third of the partition's east edge while the east pads span the whole side, so the longest east wire (``east_data[13]``) is about 1.3 mm.
+Each west, south and east pin stands opposite its pad, and the north pins are in pad order. The top routes the 42 pad nets on Metal2 to Metal5 inside the channel and never over the partition, 7.2 mm of wire in all.
 
 Clock entry
 -----------
 
-``clk_core`` enters at the third pad of the south side (``u_pad_clk_core``, lead 29), between the south core supply pads, and reaches the partition's south edge at x = 620 um. ``adc_clk`` enters between the west core supply pads and ``spi_sclk`` at the second north pad. The forwarded clock leaves the partition at its east edge and goes out through ``u_pad_east_clk`` between the east core supply pads. The top adds no buffer to any clock.
+``clk_core`` enters at the third pad of the south side (``u_pad_clk_core``, lead 29), between the south core supply pads, and reaches the partition's south edge at x = 601.44 um. ``adc_clk`` enters between the west core supply pads and ``spi_sclk`` at the second north pad. The forwarded clock leaves the partition at its east edge and goes out through ``u_pad_east_clk`` between the east core supply pads. The top adds no buffer to any clock.
 
 Power
 -----
@@ -102,12 +118,12 @@ south  VDD     TopMetal2     60
 south  VSS     TopMetal1     60
 ====== ======= ============= ================================
 
-Static IR drop is limited to 3% of the supply on each rail. It is shared as 1.5% in the partition, measured from its TopMetal1 pins, and 1.5% at the chip, from the four pads of the rail to those pins. The chip's share is computed with a source where each feed meets the ring and the partition's power as one load.
+Static IR drop is limited to 3% of the supply on each rail. It is shared as 1.5% in the partition, measured from its TopMetal1 pins, and 1.5% at the chip, from the four pads of the rail to those pins. The flow computes the chip's share with a source where each feed meets the ring and the partition's power as one load of 27.5 mW, its sign-off figure at the workload. Sign-off adds the same figure to the chip's own power (``macro_mw``) and feeds each rail at its pads.
 
 Antenna protection
 ------------------
 
-The partition's abstract carries no antenna areas, so the router can neither see the gates behind the partition's inputs nor count its drivers. The top therefore places an ``sg13g2_antennanp`` beside each of the partition's 22 inputs and beside each of the 20 output pad pins that the partition drives, 42 diodes in all, and connects them before global routing.
+The hand-off abstract carries the antenna areas and ratios of the partition's pins, so the router sees the gates behind its inputs and the drivers of its outputs. The top still places an ``sg13g2_antennanp`` beside each of the partition's 22 inputs and beside each of the 20 output pad pins that the partition drives, 42 diodes in all, and connects them before global routing. The output pads' ``c2p`` pins have no antenna area in the kit's LEF, and the kit's antenna deck counts a driver that only a higher metal joins.
 
 Views
 -----
@@ -116,21 +132,27 @@ Views
 item                views                                        from
 =================== ============================================ ==========================================
 standard cells      technology and cell LEF, slow Liberty, GDS   the PDK
-pad cells           LEF, slow Liberty, GDS                       the PDK
+pad cells           LEF, Liberty per corner, GDS                 the PDK
 bond pads           LEF, GDS                                     the OpenROAD platform
-partition           LEF, slow Liberty, GDS                       the partition's hand-off
-partition, early    LEF and Liberty of its placed database        ``make chip_views``
+partition           LEF, Liberty per corner, GDS, netlist        the partition's hand-off
 =================== ============================================ ==========================================
 
-The top reads a run-time copy of the partition's LEF (``build/radome_fsi/fsi_core.lef``). The abstract's obstructions reach 0.63 um past the outline and cover the edge pins, so the router found no access to the Metal4 pins. In the copy, each obstruction is cut back to the outline, and along an edge with pins on its layer it stops 2 um short of the edge, with openings of 0.5 um round the pins.
+The partition's views are read from one folder, ``PARTITION_DIR`` (default ``build/fsi_core``): the LEF, the Liberty views and the netlist from its ``views`` folder and the GDS from ``final.gds``. The chip's own results go to ``CHIP_DIR`` (default ``build/radome_fsi``).
 
-Until the partition is routed, ``make chip_views`` writes an early abstract and timing view from its placed database. The GDS then holds the partition as an empty cell, so figures from such a run (timing, drop, density, DRC) are estimates for the top alone.
+The top reads a run-time copy of the partition's LEF (``fsi_core.lef`` in ``CHIP_DIR``), and sign-off names that copy. The abstract blocks each layer with one rectangle over the whole partition, which covers the edge pins and left the router no access to the Metal4 pins. In the copy, along an edge with pins on its layer, the obstruction stops 2 um short of the edge and the strip between is split with openings of 0.5 um round the pins. Elsewhere the obstruction keeps its reach past the outline (0.63 um in y), since the partition's GDS has TopMetal1 to 0.63 um, Metal5 to 0.31 um and Metal2 to Metal4 vias to 0.15 um outside its outline.
+
+The partition's timing view is written with ``write_timing_model``, which cannot carry every path across the partition's edge:
+
+* ``east_clk`` is generated inside the partition, and the view has no arc from ``clk_core`` to it. The chip's ``east_clk`` then has no latency, and the east outputs miss by about 12 ns against it.
+* The view keeps the scan-data check from ``adc_data[6]`` to a chain head clocked on the falling edge of ``spi_sclk``, because the kit's scan flops give that check no enable condition. The chip's constraints bound the scan inputs only when the partition's netlist is read.
+
+Both are timed by ``make flat_timing``, which reads the partition's netlist and parasitics in place of its view.
 
 Flow
 ----
 
 =================== ================================================================
-target              result under ``build/radome_fsi``
+target              result under ``CHIP_DIR``
 =================== ================================================================
 ``chip_views``      the partition's LEF as the top reads it
 ``chip_synth``      ``1_synth.v``
@@ -139,6 +161,9 @@ target              result under ``build/radome_fsi``
                     ``radome_fsi.png``
 ``chip_gds``        ``merged.gds``, ``sealed.gds``, ``final.gds`` (filled)
 ``chip_drc``        the PDK's rule deck on ``final.gds`` in ``drc/``
+``chip_doc_image``  the picture above, from ``sealed.gds``
 =================== ================================================================
 
-The tools that run each step are listed in the tool notes of the ``tools`` folder. The fill is drawn by KLayout in a regular pattern with the kit's filler shapes and keep-out distances. It fills only inside the seal ring and outside the pads, the bond pads and the partition, which carries its own fill.
+A copy of the partition's outputs can be assembled without touching its build folder, for example ``make chip_gds PARTITION_DIR=build/chipdev/partition CHIP_DIR=build/chipdev/chip``.
+
+The tools that run each step are listed in the tool notes of the ``tools`` folder. The fill is drawn by KLayout in a regular pattern with the kit's filler shapes and keep-out distances, inside the seal ring and outside the pads and the bond pads. The partition carries filler cells but no metal fill, so its area gets the top's metal fill (Metal1 to TopMetal2) everywhere except over its memories. Activ fill stays outside the partition, since sign-off allows no device layer over a cell. Where an Activ tile lies at least 1.1 um from every device shape, it is covered by a GatPoly tile 0.2 um larger. The GatPoly fill is needed for the kit's global GatPoly density of 15%, which the partition's gates alone do not reach.
