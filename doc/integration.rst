@@ -141,12 +141,7 @@ The partition's views are read from one folder, ``PARTITION_DIR`` (default ``bui
 
 The top reads a run-time copy of the partition's LEF (``fsi_core.lef`` in ``CHIP_DIR``), and sign-off names that copy. The abstract blocks each layer with one rectangle over the whole partition, which covers the edge pins and left the router no access to the Metal4 pins. In the copy, along an edge with pins on its layer, the obstruction stops 2 um short of the edge and the strip between is split with openings of 0.5 um round the pins. Elsewhere the obstruction keeps its reach past the outline (0.63 um in y), since the partition's GDS has TopMetal1 to 0.63 um, Metal5 to 0.31 um and Metal2 to Metal4 vias to 0.15 um outside its outline.
 
-The partition's timing view is written with ``write_timing_model``, which cannot carry every path across the partition's edge:
-
-* ``east_clk`` is generated inside the partition, and the view has no arc from ``clk_core`` to it. The chip's ``east_clk`` then has no latency, and the east outputs miss by about 12 ns against it.
-* The view keeps the scan-data check from ``adc_data[6]`` to a chain head clocked on the falling edge of ``spi_sclk``, because the kit's scan flops give that check no enable condition. The chip's constraints bound the scan inputs only when the partition's netlist is read.
-
-Both are timed by ``make flat_timing``, which reads the partition's netlist and parasitics in place of its view.
+The partition's timing view is written with ``write_timing_model``. ``east_clk`` is generated inside the partition, and the view has no arc from ``clk_core`` to it. The chip's ``east_clk`` then has no latency, and the east outputs miss by about 8.7 ns against it. That port is timed by ``make flat_timing``, which reads the partition's netlist and parasitics in place of its view.
 
 Flow
 ----

@@ -20,7 +20,7 @@ The views now carry ``east_data`` and ``east_valid`` arcs, but from ``clk_core``
     [WARNING STA-9716] fsi_core_slow.lib line 839, pin east_clk of fsi_core has no timing group, so no path passes it.
     [WARNING STA-1062] generated clock east_clk has a pin with no way from its master clk_core
 
-The chip's ``east_clk`` therefore has no latency, and the east outputs miss by 8.65 ns at the slow corner in sign-off (12.35 ns at the larger outline, whose east pins stood in the lowest third of the edge). The views also keep the scan-data check from ``adc_data[6]`` to a chain head clocked on the falling edge of ``spi_sclk``, which misses by 8.47 ns. The chip's constraints bound that path only when the partition's netlist is read. Both stand as pending rows, the east port as a tool row, and ``make flat_timing`` times them through the netlist. In shift mode the view's clock pins ``adc_clk`` and ``spi_sclk`` have no input delay and ``east_clk`` is an unconstrained endpoint, and four clock-crossing bounds match no path, because they bound paths that lie inside the partition.
+The chip's ``east_clk`` therefore has no latency, and the east outputs miss by 8.65 ns at the slow corner in sign-off (12.35 ns at the larger outline, whose east pins stood in the lowest third of the edge). The views also keep the scan-data check from ``adc_data[6]`` to a chain head clocked on the falling edge of ``spi_sclk``, which missed by 8.47 ns while the chip's constraints bounded that path only for the partition's netlist. With the bound applied to the view as well, only the east port is left, as a tool row among the pending ones, and ``make flat_timing`` times it through the netlist. In shift mode the view's clock pins ``adc_clk`` and ``spi_sclk`` have no input delay and ``east_clk`` is an unconstrained endpoint, and four clock-crossing bounds match no path, because they bound paths that lie inside the partition.
 
 Fill and DRC
 ------------
@@ -84,7 +84,7 @@ drop, sign-off, VDD / VSS      not run                  0 % (partition left out)
 power, sign-off                not run                  16.7 mW (pads only)      44.2 mW
 ============================== ======================== ======================== ========================
 
-Sign-off's timing and layout groups (``--only timing,layout -j 3``, 2 minutes 40 s) on the outline at 52% passed 12 checks: placement, macros, grid, routing, antenna, power, ir, corners, parasitics, clocks, electrical and sdc. ``slack``, ``constrained`` and ``exceptions`` fail on the items above and are open under their pending rows. The drop figures are with the partition's 27.5 mW, fed at the eight core supply pads::
+Sign-off's timing and layout groups (``--only timing,layout -j 3``, 2 minutes 40 s) on the outline at 52% passed 12 checks: placement, macros, grid, routing, antenna, power, ir, corners, parasitics, clocks, electrical and sdc. ``slack``, ``constrained`` and ``exceptions`` fail on the items above and are open under their pending rows (checked again after the scan-input bound, with only the east port left in ``slack``). The drop figures are with the partition's 27.5 mW, fed at the eight core supply pads::
 
     drop/VDD 0.088417 % (at most 1.5), 1.06 mV at u_core (1145.95, 1365.71)
     drop/VSS 0.11292 % (at most 1.5), 1.35 mV at u_core (1148.5, 1362.69)
