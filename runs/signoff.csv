@@ -1,0 +1,20 @@
+name,figure,value
+fsi_core,bench_bist_cycles,10253
+fsi_core,bench_distance_cycles,12766
+fsi_core,bench_frame_cycles,16
+fsi_core,bench_power_from_ns,17879
+fsi_core,bench_power_to_ns,968122
+fsi_core,bench_resample_latency_cycles,32
+fsi_core,cell_area_um2,669129
+fsi_core,core_area_um2,2.73608e+06
+fsi_core,die_area_um2,2.73608e+06
+fsi_core,excepted_endpoints,20262
+fsi_core,exceptions,25
+fsi_core,hold_slack_ns,0.124428
+fsi_core,max_delays_ns,47.56
+fsi_core,period_ns,8.68
+fsi_core,power_mw,27.3337
+fsi_core,setup_slack_ns,0.336719
+fsi_core,synth_cells,31973
+fsi_core,timed_endpoints,54606
+fsi_core,wire_length_um,2.02658e+06
