@@ -4,28 +4,29 @@ radome-fsi is the signal processor of a swept-laser absolute-distance sensor, bu
 
 ![radome_fsi layout](doc/radome_fsi_layout.png)
 
-The picture shows the chip's pad ring, supply ring and straps around the partition's outline, from run radome_fsi_02 (commit eea9fd0), which used an early abstract of the placed partition.
+The picture shows the sealed chip with the routed partition at the 52% outline: the eight SRAMs in their columns and the spectrum row, the core ring and straps, and the 58 pads with their bond pads (chip run radome_fsi_03, commit 822db33).
 
 ## Targets and results
 
-The RTL is frozen (*RTL freeze* in `runs/`). The design is **not signed off**. Open items stand in `signoff/pending`. The partition's figures come from sign-off runs on the extracted layout unless a row says otherwise. The SRAM timing rests on the kit's Liberty views, whose fast corner is 1.32 V at -55 C.
+The RTL is frozen (*RTL freeze* in `runs/`). The partition `fsi_core` gives SIGNOFF PASS (run fsi_core_09). The chip `radome_fsi` is **not signed off**: its whole sign-off run has not completed, and its open items stand in `signoff/pending`. The partition's figures come from sign-off runs on the extracted layout unless a row says otherwise. The SRAM timing rests on the kit's Liberty views, whose fast corner is 1.32 V at -55 C.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | core clock, slow corner | 115.2 MHz (8.68 ns) | routed partition: worst setup +0.337 ns in func and bist, +4.49 ns in shift | fsi_core_07, 0e32a3a |
 | hold, fast corner | met in every mode | routed partition: worst hold +0.124 ns | fsi_core_07, 0e32a3a |
 | size | about 32,000 cells | 31,981 cells after synthesis (`TAPS` = 4) | fsi_core_01, 994537f |
-| throughput | one sample per stream every 16 cycles | 16 cycles a frame (bench figure `frame_cycles`) | fsi_core_08, a2488ac |
-| sweep end to fourth distance | at most 24,000 cycles | 12,766 cycles (`distance_cycles`) | fsi_core_08, a2488ac |
-| resampled word latency | at most 40 cycles, identical for every word | 32 cycles for every word (`resample_latency_cycles`), also on the synthesized and routed netlists | fsi_core_08, a2488ac |
-| BIST run | at most 20,000 cycles | 10,253 cycles (`bist_cycles`) | fsi_core_08, a2488ac |
+| throughput | one sample per stream every 16 cycles | 16 cycles a frame (bench figure `frame_cycles`) | fsi_core_09, a752fc4 |
+| sweep end to fourth distance | at most 24,000 cycles | 12,766 cycles (`distance_cycles`) | fsi_core_09, a752fc4 |
+| resampled word latency | at most 40 cycles, identical for every word | 32 cycles for every word (`resample_latency_cycles`), also on the synthesized and routed netlists | fsi_core_09, a752fc4 |
+| BIST run | at most 20,000 cycles | 10,253 cycles (`bist_cycles`) | fsi_core_09, a752fc4 |
 | functional SRAM path setup slack | at least 0.43 ns | 1.87 ns (worst read, `u_spec1`), extracted | fsi_core_07, 0e32a3a |
 | core utilization at RTL freeze | 52% | 52.0% placed, 52.9% routed | fsi_core_07, 0e32a3a |
 | core aspect ratio | about 1.3 tall to 1 wide | 1.300 (1450.56 x 1886.22 um) | fsi_core_07, 0e32a3a |
 | scan chains | 8, within 5% | 736 to 737 flops (0.1%) | fsi_core_07, 0e32a3a |
 | static IR drop, partition | 1.5% per rail | 0.070% (VDD), 0.050% (VSS) at the workload's 27.5 mW | fsi_core_07, 0e32a3a |
-| DRC, LVS of the partition | clean, no waiver | clean | fsi_core_08, a2488ac |
-| chip: flat timing, IR, DRC, LVS, seal ring, fill | met, clean | see the chip's runs; not signed off | radome_fsi runs |
+| DRC, LVS of the partition | clean, no waiver | clean, with the kit's extra rules | fsi_core_09, a752fc4 |
+| chip: flat timing, every mode, both corners | met | worst setup +0.477 ns, hold +0.132 ns; east port +2.13 ns setup, +2.89 ns hold | radome_fsi_04, c4539eb |
+| chip: IR, DRC, LVS, seal ring, fill | 1.5% per rail, clean | drop 0.088% (VDD), 0.113% (VSS); metal density over the partition below the kit's minimum; whole run not completed | radome_fsi_03 |
 
 ## Building and testing
 
