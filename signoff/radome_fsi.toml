@@ -1,4 +1,7 @@
 include = "signoff/radome_fsi.limits.toml"
+
+# the chip's logic is the partition's, which the specification plans at about 32,000 cells
+cells = 32000
 design = "design.json"
 
 [files]
@@ -179,22 +182,26 @@ driver = "sg13g2_buf_4"
 name = ["u_pad_east_*/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad", "u_pad_bist_*/pad"]
 reason = "the board load of 10 pF lies above the output pads' max_capacitance but inside their delay tables"
 
+# At the chip the partition is a hardened block, so every crossing ends on one
+# of its pins; the partition's own run judges the synchronizers behind them.
 [[crossing]]
-scheme = "synchroniser"
-from = ["sweep_start"]
-reason = "an outside pin, asynchronous to every clock"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-modes = ["func", "bist"]
-reason = "the chip reset pin, asserted at once and released through each domain's reset synchronizer"
+scheme = "other"
+from = ["sweep_start", "rst_n"]
+to = ["u_core.sweep_start", "u_core.rst_n"]
+reason = "outside pins through their pads to the partition, which ends sweep_start on a two-flop synchronizer and rst_n on each domain's reset synchronizer"
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "scan_en"]
+from = ["spi_cs_n", "adc_data"]
+to = ["u_core.spi_cs_n", "u_core.adc_data"]
+reason = "the chip select reaches the core only through the partition's synchronizer, and the scan inputs among the ADC pins reach scan-data pins in the core and SPI domains that scan_en holds idle in this mode"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.east_clk"]
+to = ["east_clk"]
 modes = ["shift"]
-reason = "in test mode the reset bypasses its synchronizers, and the tester changes reset and scan enable only while the scan clock is low"
+reason = "in shift mode the forwarded clock leaves through its pad as a plain output of the partition, whose divider the scan clock drives"
 
 [[inserted]]
 hold = { scan_en = 0 }
