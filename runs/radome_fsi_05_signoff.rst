@@ -25,7 +25,7 @@ figure                         chip
 ============================== ==================
 die                            2290.56 x 2728.18 um
 power at the workload          44.2 mW, 27.5 of it the partition
-static drop, VDD / VSS         0.127% / 0.131%
+static drop, VDD / VSS         0.088% / 0.113%
 bench figures                  as the partition's
 ============================== ==================
 
