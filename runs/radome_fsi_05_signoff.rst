@@ -30,4 +30,10 @@ static drop, VDD / VSS         0.088% / 0.113%
 bench figures                  as the partition's
 ============================== ==================
 
-Open: DRC on the final GDS (the kit's deck found the metal density over the partition below its minimum in chip run 03), coverage and mutants at the chip, and the record of its figures.
+DRC on the final GDS (31 minutes, the kit's extra rules included) found 61 markers in 10 rules, besides 772 recommended-rule markers where a bond pad meets its I/O cell, which sign-off does not count::
+
+    fail rule/M1Fil.h: 4    fail rule/M2Fil.h: 25   fail rule/M3Fil.h: 8
+    fail rule/M4Fil.h: 7    fail rule/M5Fil.h: 12   fail rule/M1.j: 1    fail rule/M2.j: 1
+    fail rule/Slt.c.TM1: 2  fail rule/Slt.c.TM2: 4  fail rule/NW.b1: 3
+
+The density rules fail over the partition, which carries no metal fill of its own. The slot rules fail on the wide TopMetal1 and TopMetal2 of the core ring and straps, which the grid draws without slots. The NW.b1 markers were not examined. These stand open, as do coverage and mutants at the chip and the record of its figures.

@@ -26,7 +26,7 @@ The RTL is frozen (*RTL freeze* in `runs/`). The partition `fsi_core` gives SIGN
 | static IR drop, partition | 1.5% per rail | 0.070% (VDD), 0.050% (VSS) at the workload's 27.5 mW | fsi_core_07, 0e32a3a |
 | DRC, LVS of the partition | clean, no waiver | clean, with the kit's extra rules | fsi_core_09, a752fc4 |
 | chip: flat timing, every mode, both corners | met | worst setup +0.477 ns, hold +0.132 ns; east port +2.13 ns setup, +2.89 ns hold | radome_fsi_04, c4539eb |
-| chip: IR, DRC, LVS, seal ring, fill | 1.5% per rail, clean | drop 0.088% (VDD), 0.113% (VSS), fed at the pads; LVS clean; metal density over the partition below the kit's minimum; whole run not completed | radome_fsi_05, 37cb90f |
+| chip: IR, DRC, LVS, seal ring, fill | 1.5% per rail, clean | drop 0.088% (VDD), 0.113% (VSS), fed at the pads; LVS clean; DRC 61 markers (metal density over the partition, slots in the wide top-metal ring, 3 NW.b1); whole run not completed | radome_fsi_05, 37cb90f |
 
 ## Building and testing
 
