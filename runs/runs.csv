@@ -12,4 +12,4 @@ fsi_core_08,2026-12-21,a2488ac,whole sign-off,0.541,0.000,0.143,0,0,1449629,firs
 radome_fsi_03,2026-12-21,a1b414b,gds and kit drc,-8.65,-127.9,0.178,0,58,6249100,routed partition views at the 52% outline; die 2290.56 x 2728.18 from the LEF; one Metal5 pin a port; sign-off timing and layout pass 12 checks with slack/constrained/exceptions open (east_clk and scan-data arcs of the view); drc at 52%: 56 metal windows + M1.j M2.j open; GFil.d 441 fixed by GatPoly tiles clear of devices; Pad.fR 772 at the larger outline (not counted by sign-off); drop 0.088/0.113 % at 44.2 mW
 radome_fsi_04,2026-12-21,c4539eb,flat timing,0.477,0.000,0.132,0,,6248996,flat chip timing with the 52% partition passes every mode at both corners; east port +2.13/+2.89 ns at slow
 fsi_core_09,2026-12-21,a752fc4,whole sign-off,0.337,0.000,0.124,1,0,1448749,SIGNOFF PASS at the 52% outline; power 27.3 mW; drc and lvs clean
-radome_fsi_05,2026-12-21,37cb90f,sign-off without decks,-8.650,,0.132,0,,6249000,chip checks pass but the east port through the partition's view (tool row; flat timing passes) and shift constraints; decks not finished
+radome_fsi_05,2026-12-21,37cb90f,sign-off in two runs,-8.650,,0.132,0,61,6249000,chip checks pass but the east port through the partition view (tool row; flat timing passes) and shift constraints; LVS clean; DRC 61 markers (density over the partition, ring slots, NW.b1)
