@@ -141,7 +141,7 @@ views: $(addprefix views_,$(VIEW_CORNERS))
 
 views_%: final
 	@VIEW_CORNER=$* $(STAGE) views_$* $(BUILD_DIR)/views/$(DESIGN_TOP)_$*.lib $(BUILD_DIR)/final.odb \
-	    $(BUILD_DIR)/final_views.sdc $(BUILD_DIR)/final_$*.spef flow/views.tcl flow/settings.tcl flow/load.tcl -- \
+	    $(BUILD_DIR)/final_views.sdc $(BUILD_DIR)/final_$*.spef flow/views.tcl flow/clock_arcs.tcl flow/settings.tcl flow/load.tcl -- \
 	    $(PNR) flow/views.tcl
 
 # the layout drawn by OpenROAD's own viewer from the DEF, since the router draws none

@@ -22,6 +22,14 @@ if {$core_flat} {
 } else {
     create_generated_clock -name east_clk -source [get_ports clk_core] -divide_by 2 \
         [get_ports east_clk]
+    # The view launches the east outputs on falling edges of clk_core, which
+    # stand for the partition's east_q90 clock. That clock rises on one falling
+    # edge in two, a quarter of the forwarded period after east_clk rises, so
+    # a word is captured by the east_clk edge three half periods after its
+    # launch, not by the next one. The hold check stays on the launch after the
+    # capturing edge, as in the partition's netlist.
+    set_multicycle_path -setup -start 2 -from [get_clocks clk_core] -to [get_clocks east_clk]
+    set_multicycle_path -hold -start 1 -from [get_clocks clk_core] -to [get_clocks east_clk]
 }
 set_clock_uncertainty -setup 0.5208 [get_clocks east_*]
 set_clock_uncertainty -hold 0.05 [get_clocks east_*]
@@ -102,13 +110,17 @@ set_false_path -hold -from $async_inputs
 # synchronized flag qualifies it, so the paths are bounded to one core period
 # to keep Gray bits in order and held data ahead of its flag.
 set_max_delay 8.68 -ignore_clock_latency -from [get_clocks adc_clk] -to [get_clocks clk_core]
-set_max_delay 8.68 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks adc_clk]
 set_max_delay 8.68 -ignore_clock_latency -from [get_clocks spi_sclk] -to [get_clocks clk_core]
-set_max_delay 8.68 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks spi_sclk]
 set_false_path -hold -from [get_clocks adc_clk] -to [get_clocks clk_core]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks adc_clk]
 set_false_path -hold -from [get_clocks spi_sclk] -to [get_clocks clk_core]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks spi_sclk]
+# The paths from clk_core into the ADC and SPI domains lie inside the
+# partition, so only its netlist has them.
+if {$core_flat} {
+    set_max_delay 8.68 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks adc_clk]
+    set_max_delay 8.68 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks spi_sclk]
+    set_false_path -hold -from [get_clocks clk_core] -to [get_clocks adc_clk]
+    set_false_path -hold -from [get_clocks clk_core] -to [get_clocks spi_sclk]
+}
 # spi_cs_n reaches the core only through its synchronizer, and its arrival
 # already holds the host's 10 ns, so its bound is one core period after that
 set_max_delay 18.68 -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_clocks clk_core]
