@@ -147,7 +147,24 @@ chains_bad:
 
 checks: xcheck scan_sim sram_paths chains
 
-checks_bad: xcheck_bad scan_sim_bad sram_paths_bad chains_bad
+checks_bad: xcheck_bad scan_sim_bad sram_paths_bad chains_bad east_phase_bad
+
+# The bench's east launch assertion, which the chip's east port multicycle rests
+# on, run on a copy of the design whose east registers take east_div, so that
+# words launch on the rising core edge.
+EAST_PHASE_DIR = $(CHECKS_DIR)/east_phase_bad
+
+.PHONY: east_phase_bad
+
+east_phase_bad:
+	rm -rf $(EAST_PHASE_DIR) && mkdir -p $(EAST_PHASE_DIR)
+	cp -r design.json designs rtl tb tests model signoff $(EAST_PHASE_DIR)/
+	sed -i 's/^\(        \.clk0    (\)east_q90),/\1east_div),/' $(EAST_PHASE_DIR)/rtl/fsi_core.v
+	@! cmp -s rtl/fsi_core.v $(EAST_PHASE_DIR)/rtl/fsi_core.v || { echo "east_phase_bad: the fault did not apply"; exit 1; }
+	@if (cd $(EAST_PHASE_DIR) && signoff run signoff/fsi_core.toml --only bench -j $(CHECKS_THREADS) --out $(abspath $(EAST_PHASE_DIR))/run > run.log 2>&1); then \
+	    echo "east_phase_bad: the bench passed east words launched on the rising core edge"; exit 1; fi
+	@grep -rq "east outputs changed with east_clk 1 and clk_core 1" $(EAST_PHASE_DIR)/run || { tail -5 $(EAST_PHASE_DIR)/run.log; echo "east_phase_bad: the bench failed, but not on the launch phase"; exit 1; }
+	@echo "east_phase_bad: the bench rejects a launch on the rising core edge"
 
 # placed timing of every mode at the slow corner, ideal clocks
 MODES_STAGE ?= 8_place_detail

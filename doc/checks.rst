@@ -13,7 +13,7 @@ target          input                         report                            
 ``flat_timing`` routed chip and partition     ``build/checks/flat_timing.rpt``  ``flat_timing_bad``
 =============== ============================= ================================= ====================
 
-``make checks`` runs all four, and ``make checks_bad`` runs the four faulty cases. A faulty case passes only when its check fails for the planted reason. The layout is named by ``CHECKS_STAGE`` (``8_place_detail`` until the flow is routed), or file by file by ``CHECKS_NETLIST``, ``CHECKS_DB`` and ``CHECKS_DEF``. The timing check reads each corner's extracted parasitics, ``CHECKS_STAGE`` followed by ``_slow.spef`` and ``_fast.spef`` when the stage has them, or the files named by ``CHECKS_SPEF_SLOW`` and ``CHECKS_SPEF_FAST`` (``CHECKS_SPEF`` names one file for both). It fails when a SPEF leaves a driver unannotated. The checks use three threads (``CHECKS_THREADS``). The tools that run each step are listed in *Tools*.
+``make checks`` runs all four, and ``make checks_bad`` runs their faulty cases and that of the east launch phase (below). A faulty case passes only when its check fails for the planted reason. The layout is named by ``CHECKS_STAGE`` (``8_place_detail`` until the flow is routed), or file by file by ``CHECKS_NETLIST``, ``CHECKS_DB`` and ``CHECKS_DEF``. The timing check reads each corner's extracted parasitics, ``CHECKS_STAGE`` followed by ``_slow.spef`` and ``_fast.spef`` when the stage has them, or the files named by ``CHECKS_SPEF_SLOW`` and ``CHECKS_SPEF_FAST`` (``CHECKS_SPEF`` names one file for both). It fails when a SPEF leaves a driver unannotated. The checks use three threads (``CHECKS_THREADS``). The tools that run each step are listed in *Tools*.
 
 Unknown outputs after reset
 ---------------------------
@@ -98,3 +98,10 @@ The check fails on any negative slack, on an SRAM setup slack below 0.43 ns at t
 The slow corner uses the cells' and macros' 1.08 V, 125 C views with the pads' ``slow_1p08V_3p0V_125C`` view, and the fast corner the 1.32 V, -40 C views with ``fast_1p32V_3p6V_m40C``. Note that the chip's constraints name the partition's inner clock pins only when its netlist is linked, so the check stops when ``u_core/u_east_div_buf.u_cell/X`` is missing.
 
 The faulty case ``tests/cases/flat_timing_bad.sed`` deletes the first net from the chip's SPEF (the wire from the partition to the ``bist_done`` pad). Every session then reports one partly annotated driver.
+
+East launch phase
+-----------------
+
+The chip is signed off with the partition's timing view, which launches the east outputs on the falling edges of ``clk_core`` but cannot show that only one falling edge in two starts a word. The chip's constraints add this by a multicycle path from ``clk_core`` to ``east_clk``, used only with the view. The testbench asserts what the exception rests on: after reset and outside test mode, ``east_data`` and ``east_valid`` change only while ``east_clk`` is high and ``clk_core`` is low, that is on the falling edge a quarter of the forwarded period after ``east_clk`` rises.
+
+The faulty case ``make east_phase_bad`` runs the bench through sign-off on a copy of the design whose east registers take ``east_div`` in place of ``east_q90``. Every run then fails with the outputs changing while both clocks are high. It takes about two minutes.

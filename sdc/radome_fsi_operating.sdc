@@ -27,7 +27,8 @@ if {$core_flat} {
     # edge in two, a quarter of the forwarded period after east_clk rises, so
     # a word is captured by the east_clk edge three half periods after its
     # launch, not by the next one. The hold check stays on the launch after the
-    # capturing edge, as in the partition's netlist.
+    # capturing edge, as in the partition's netlist. The testbench asserts that
+    # the east outputs change only while east_clk is high and clk_core low.
     set_multicycle_path -setup -start 2 -from [get_clocks clk_core] -to [get_clocks east_clk]
     set_multicycle_path -hold -start 1 -from [get_clocks clk_core] -to [get_clocks east_clk]
 }

@@ -673,6 +673,15 @@ module radome_fsi_tb;
     previous_east_edge = cycle;
   end
 
+  // The chip's constraints launch each east word on the falling core edge a
+  // quarter of the forwarded period after east_clk rises, never on the other
+  // falling edge, so the outputs may change only while east_clk is high and
+  // clk_core low.
+  always @(east_data or east_valid) begin
+    if (monitor_on && rst_n === 1'b1 && test_mode === 1'b0 && !(east_clk === 1'b1 && clk_core === 1'b0))
+      report_error($sformatf("east outputs changed with east_clk %b and clk_core %b", east_clk, clk_core));
+  end
+
   // the monitor drops a sweep that a chip reset cut off
   task automatic abandon_running_sweeps();
     while (monitor_run < run_total) begin
