@@ -864,6 +864,11 @@ module radome_fsi_tb;
     if ($time % 2 == 0)
       #1;
     rst_n = 0;
+    // every domain enters reset at once, ahead of its next clock edge
+    #2;
+    if (east_clk !== 1'b0 || east_valid !== 1'b0 || east_data !== 14'h0000 || irq !== 1'b0)
+      report_error($sformatf("core outputs not reset at once: east_clk %b, east_valid %b, east_data 0x%04x, irq %b",
+                             east_clk, east_valid, east_data, irq));
     hold_adc_domain();
     predict_sweep = 0;
     start_armed = 0;
