@@ -31,7 +31,7 @@ plan's floorplan table           1500.00 x 1958.04       2340.00 x 2800.00
 52% utilization                  1450.56 x 1886.22       2290.56 x 2728.18
 ================================ ======================= =======================
 
-The channel carries the core ring, a band of rows for the antenna diodes and the pad wires. The ring stands 5 um inside the pads, and the rows begin 65 um inside them.
+The channel carries the core ring, a band of rows for the antenna diodes and the pad wires. The ring stands 5 um inside the pads, and the rows begin 65 um inside them. The rows stop 4 um short of the partition. An antenna diode's well is on its signal net, and the kit requires 1.8 um of PWell between it and the wells of the partition's edge row (NW.b1), which a 2 um halo did not leave where the row next to the partition is flipped.
 
 Pad ring
 --------
@@ -105,17 +105,19 @@ The straps meet the partition's TopMetal1 supply pins in a macro grid that has o
 
 Each of the eight core supply pads has its own feed to the ring. A feed lands on the pad's inner supply pin and runs straight to its ring. The ``VDD`` feeds use the ``VDD`` pad's TopMetal2 pin. The ``VSS`` pad has its supply only on TopMetal1, which would cross the outer ``VDD`` ring on the west and east sides, so there the ``VSS`` feed is lifted to TopMetal2 on the pad and placed between two ``VDD`` straps.
 
+The kit requires slots in TopMetal1 and TopMetal2 wider than 30 um, which includes a wide feed where it meets the 25 um ring. Each feed is therefore drawn as fingers of at most 20 um, the strap width, with 6 um between them. The vias of a feed stand about 0.9 um out of the finger on TopMetal2, and the fingers keep the 2 um space rule with that.
+
 ====== ======= ============= ================================
-side   net     feed layer    width (um)
+side   net     feed layer    fingers (um)
 ====== ======= ============= ================================
-west   VDD     TopMetal2     60
-west   VSS     TopMetal2     30, between ``VDD`` straps
-east   VDD     TopMetal2     60
-east   VSS     TopMetal2     30, between ``VDD`` straps
-north  VDD     TopMetal2     60
-north  VSS     TopMetal1     60
-south  VDD     TopMetal2     60
-south  VSS     TopMetal1     60
+west   VDD     TopMetal2     3 x 16
+west   VSS     TopMetal2     2 x 9.8, between ``VDD`` straps
+east   VDD     TopMetal2     3 x 16
+east   VSS     TopMetal2     2 x 8.8, between ``VDD`` straps
+north  VDD     TopMetal2     3 x 16
+north  VSS     TopMetal1     3 x 16
+south  VDD     TopMetal2     3 x 16
+south  VSS     TopMetal1     3 x 16
 ====== ======= ============= ================================
 
 Static IR drop is limited to 3% of the supply on each rail. It is shared as 1.5% in the partition, measured from its TopMetal1 pins, and 1.5% at the chip, from the four pads of the rail to those pins. The flow computes the chip's share with a source where each feed meets the ring and the partition's power as one load of 27.5 mW, its sign-off figure at the workload. Sign-off adds the same figure to the chip's own power (``macro_mw``) and feeds each rail at its pads.

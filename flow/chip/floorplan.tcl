@@ -117,7 +117,10 @@ set partition [$block findInst $partition_inst]
 $partition setOrient R0
 $partition setLocation [expr {round($partition_x * $dbu_per_um)}] [expr {round($partition_y * $dbu_per_um)}]
 $partition setPlacementStatus FIRM
-cut_rows -halo_width_x 2.0 -halo_width_y 2.0
+# The antenna diodes beside the partition's pins have wells on their signal
+# nets, and the kit wants 1.8 um of PWell between those and the partition's
+# wells (NW.b1), which 2 um of halo did not leave on flipped rows.
+cut_rows -halo_width_x 4.0 -halo_width_y 4.0
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 

@@ -102,6 +102,9 @@ proc free_span {low high blocked} {
 set existing_vias [top_via_boxes [list [$block findNet VDD] [$block findNet VSS]]]
 set clearance [expr {round($feed_clearance * $dbu_per_um)}]
 set edge_margin [expr {round($feed_edge_margin * $dbu_per_um)}]
+set finger_width [expr {round($feed_finger_width * $dbu_per_um)}]
+set finger_gap [expr {round($feed_finger_gap * $dbu_per_um)}]
+set grid [expr {round(0.01 * $dbu_per_um)}]
 foreach {side first_lead pads} $pad_plan {
     set vertical_side [expr {$side in {west east}}]
     set ring_layer [expr {$vertical_side ? $partition_supply_layer : $strap_layer}]
@@ -184,22 +187,30 @@ foreach {side first_lead pads} $pad_plan {
         }
         lassign $span across_low across_high
 
+        # The top metals need slots above 30 um of width, also where a feed meets
+        # the ring, so a wide feed is drawn as fingers no wider than the straps.
+        set fingers [expr {int(ceil(double($across_high - $across_low + $finger_gap) / ($finger_width + $finger_gap)))}]
+        set finger_pitch [expr {($across_high - $across_low + $finger_gap) / $fingers / $grid * $grid}]
         set swire [odb::dbSWire_create $net ROUTED]
         set layer [$tech findLayer $feed_layer]
-        if {$vertical_side} {
-            set feed [odb::dbSBox_create $swire $layer $along_low $across_low $along_high $across_high STRIPE]
-        } else {
-            set feed [odb::dbSBox_create $swire $layer $across_low $along_low $across_high $along_high STRIPE]
-        }
         set cuts 0
-        foreach {target target_layer} [list $pin_box $pin_layer [$ring_box getBox] $ring_layer] {
-            if {$target_layer ne $feed_layer} {
-                set overlap [odb::Rect]
-                [$feed getBox] intersection $target $overlap
-                incr cuts [via_array $swire $top_via $overlap $existing_vias]
+        for {set finger 0} {$finger < $fingers} {incr finger} {
+            set finger_low [expr {$across_low + $finger * $finger_pitch}]
+            set finger_high [expr {$finger_low + $finger_pitch - $finger_gap}]
+            if {$vertical_side} {
+                set feed [odb::dbSBox_create $swire $layer $along_low $finger_low $along_high $finger_high STRIPE]
+            } else {
+                set feed [odb::dbSBox_create $swire $layer $finger_low $along_low $finger_high $along_high STRIPE]
+            }
+            foreach {target target_layer} [list $pin_box $pin_layer [$ring_box getBox] $ring_layer] {
+                if {$target_layer ne $feed_layer} {
+                    set overlap [odb::Rect]
+                    [$feed getBox] intersection $target $overlap
+                    incr cuts [via_array $swire $top_via $overlap $existing_vias]
+                }
             }
         }
-        puts "feed $pad_name: $feed_layer, [expr {($across_high - $across_low) / double($dbu_per_um)}] um wide, $cuts cuts"
+        puts "feed $pad_name: $feed_layer, $fingers fingers of [expr {($finger_pitch - $finger_gap) / double($dbu_per_um)}] um, $cuts cuts"
     }
 }
 

@@ -92,6 +92,9 @@ set feed_via_size 1.9
 set feed_via_pitch 1.96
 set feed_clearance 5.0
 set feed_edge_margin 10.0
+set feed_finger_width 20.0
+# the feed vias' TopMetal2 stands about 0.9 um out of a finger, and the space rule is 2 um
+set feed_finger_gap 6.0
 
 # antenna protection of the nets that cross the partition's edge
 set antenna_cell sg13g2_antennanp
