@@ -14,3 +14,4 @@ radome_fsi_04,2026-12-21,c4539eb,flat timing,0.477,0.000,0.132,0,,6248996,flat c
 fsi_core_09,2026-12-21,a752fc4,whole sign-off,0.337,0.000,0.124,1,0,1448749,SIGNOFF PASS at the 52% outline; power 27.3 mW; drc and lvs clean
 radome_fsi_05,2026-12-21,37cb90f,sign-off in two runs,-8.650,,0.132,0,61,6249000,chip checks pass but the east port through the partition view (tool row; flat timing passes) and shift constraints; LVS clean; DRC 61 markers (density over the partition, ring slots, NW.b1)
 radome_fsi_06,2026-12-21,ebe8524,sign-off in parts,2.018,0.000,0.178,0,58,6249000,views with the forwarded clock arc and falling-edge east launch: slack 54 of 54; feed fingers and a 4 um row halo clear Slt.c and NW.b1; only metal density left (58 markers); LVS clean; chip coverage passes and mutants 28/30 and 16/20 after three new bench checks
+fsi_core_10,2026-12-21,7ea92fd,whole sign-off,0.337,0.000,0.124,0,0,1448749,SIGNOFF PASS with the 12-run bench; a clean clone of 7aa71ad rebuilt the same DEF in about 5 minutes and passed its whole run too
