@@ -196,13 +196,6 @@ from = ["spi_cs_n", "adc_data"]
 to = ["u_core.spi_cs_n", "u_core.adc_data"]
 reason = "the chip select reaches the core only through the partition's synchronizer, and the scan inputs among the ADC pins reach scan-data pins in the core and SPI domains that scan_en holds idle in this mode"
 
-[[crossing]]
-scheme = "other"
-from = ["u_core.east_clk"]
-to = ["east_clk"]
-modes = ["shift"]
-reason = "in shift mode the forwarded clock leaves through its pad as a plain output of the partition, whose divider the scan clock drives"
-
 [[inserted]]
 hold = { scan_en = 0 }
 reason = "the flow swaps every flop of the partition for a scan flop and stitches eight chains from adc_data[7:0] to east_data[7:0]; scan_en low gives the functional netlist"
