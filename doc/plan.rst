@@ -74,7 +74,7 @@ mode      ``test_mode`` ``scan_en`` BIST enable   clocks
 ``bist``  0             0           1             as ``func``
 ========= ============= =========== ============= ==========================================
 
-The ``shift`` constraints leave ``scan_en`` free, so that capture as well as shift is timed at 25 MHz at both corners. In test mode every domain runs on ``clk_core``, so paths that are asynchronous in ``func`` (ADC to core, SPI to core, core to the east registers) become same-clock paths that need hold repair. The BIST enable is the register ``bist_en_reg`` in ``mbist_ctrl``. It drives every macro's ``A_BIST_EN`` and ``B_BIST_EN``, and each mode's constraints hold it by case analysis. In test mode the asynchronous resets come straight from ``rst_n`` and the clock gates are open while ``scan_en`` is high.
+The ``shift`` constraints leave ``scan_en`` free, so that capture as well as shift is timed at 25 MHz at both corners. In test mode every domain runs on ``clk_core``, so paths that are asynchronous in ``func`` (ADC to core, SPI to core, core to the east registers) become same-clock paths that need hold repair. ``adc_clk`` and ``spi_sclk`` clock nothing in test mode and the tester holds them low, which the chip's ``shift`` constraints state by case analysis. The BIST enable is the register ``bist_en_reg`` in ``mbist_ctrl``. It drives every macro's ``A_BIST_EN`` and ``B_BIST_EN``, and each mode's constraints hold it by case analysis. In test mode the asynchronous resets come straight from ``rst_n`` and the clock gates are open while ``scan_en`` is high.
 
 Resets
 ------

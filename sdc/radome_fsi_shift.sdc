@@ -17,6 +17,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # takes the resets straight from rst_n. scan_en stays free, so that shift and
 # capture are both timed.
 set_case_analysis 1 [get_ports test_mode]
+# The clock muxes take clk_core in test mode, so adc_clk and spi_sclk clock
+# nothing there, and the tester holds them low. The partition's timing view
+# still shows them as clock pins.
+set_case_analysis 0 [get_ports {adc_clk spi_sclk}]
 if {$core_flat} {
     # The timer does not prune a mux input by the constant on its select. The
     # functional inputs of the clock and reset muxes are cut here, so that
