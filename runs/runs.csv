@@ -16,3 +16,5 @@ radome_fsi_05,2026-12-21,37cb90f,sign-off in two runs,-8.650,,0.132,0,61,6249000
 radome_fsi_06,2026-12-21,ebe8524,sign-off in parts,2.018,0.000,0.178,0,58,6249000,views with the forwarded clock arc and falling-edge east launch: slack 54 of 54; feed fingers and a 4 um row halo clear Slt.c and NW.b1; only metal density left (58 markers); LVS clean; chip coverage passes and mutants 28/30 and 16/20 after three new bench checks
 fsi_core_10,2026-12-21,7ea92fd,whole sign-off,0.337,0.000,0.124,0,0,1448749,SIGNOFF PASS with the 12-run bench; a clean clone of 7aa71ad rebuilt the same DEF in about 5 minutes and passed its whole run too
 radome_fsi_07,2026-12-21,e8b0b72,whole sign-off,2.018,0.000,0.178,0,0,6249060,first whole chip run: every layout check passes (drc 0 markers with the extra rules, lvs, ir 0.120%); failed on a stale east_clk crossing entry, shift-mode clock pins of the view and two stale pending rows, all fixed in d7702b2 to 8337d0f
+fsi_core_11,2026-12-21,8337d0f,whole sign-off,0.337,0.000,0.124,0,0,1448749,make signoff from a clean checkout: SIGNOFF PASS; DEF identical to runs 09 and 10
+radome_fsi_08,2026-12-21,8337d0f,whole sign-off,2.018,0.000,0.178,0,0,6249060,make signoff from a clean checkout in 4200 s: SIGNOFF PASS at both levels in func shift and bist at three corners; drop 0.120%; 44.2 mW; own checks and faulty cases pass

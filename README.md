@@ -4,11 +4,11 @@ radome-fsi is the signal processor of a swept-laser absolute-distance sensor, bu
 
 ![radome_fsi layout](doc/radome_fsi_layout.png)
 
-The picture shows the sealed chip with the routed partition at the 52% outline: the eight SRAMs in their columns and the spectrum row, the core ring and straps, and the 58 pads with their bond pads (chip run radome_fsi_03, commit 822db33).
+The picture shows the sealed chip with the routed partition at the 52% outline: the eight SRAMs in their columns and the spectrum row, the core ring and straps, and the 58 pads with their bond pads (chip run radome_fsi_07, commit e8b0b72).
 
 ## Targets and results
 
-The RTL is frozen (*RTL freeze* in `runs/`). The partition `fsi_core` gives SIGNOFF PASS (run fsi_core_09). The chip `radome_fsi` is **not signed off**: its whole sign-off run has not completed, and its open items stand in `signoff/pending`. The partition's figures come from sign-off runs on the extracted layout unless a row says otherwise. The SRAM timing rests on the kit's Liberty views, whose fast corner is 1.32 V at -55 C.
+The RTL is frozen (*RTL freeze* in `runs/`). Both levels give SIGNOFF PASS in `func`, `shift` and `bist` at the slow, typical and fast corners, from one `make signoff` on a clean checkout of commit 8337d0f (runs fsi_core_11 and radome_fsi_08). The chip is timed through the partition's Liberty views, and its own flat timing check through the partition's netlist. The figures come from sign-off runs on the extracted layout unless a row says otherwise. The one row left in `signoff/pending` notes that a locked limit misstates the specification's cell count. The SRAM timing rests on the kit's Liberty views, whose fast corner is 1.32 V at -55 C.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -25,8 +25,10 @@ The RTL is frozen (*RTL freeze* in `runs/`). The partition `fsi_core` gives SIGN
 | scan chains | 8, within 5% | 736 to 737 flops (0.1%) | fsi_core_07, 0e32a3a |
 | static IR drop, partition | 1.5% per rail | 0.070% (VDD), 0.050% (VSS) at the workload's 27.5 mW | fsi_core_07, 0e32a3a |
 | DRC, LVS of the partition | clean, no waiver | clean, with the kit's extra rules | fsi_core_09, a752fc4 |
-| chip: flat timing, every mode, both corners | met | worst setup +0.477 ns, hold +0.132 ns; east port +2.13 ns setup, +2.89 ns hold | radome_fsi_04, c4539eb |
-| chip: IR, DRC, LVS, seal ring, fill | 1.5% per rail, clean | drop 0.088% (VDD), 0.113% (VSS), fed at the pads; LVS clean; DRC 61 markers (metal density over the partition, slots in the wide top-metal ring, 3 NW.b1); whole run not completed | radome_fsi_05, 37cb90f |
+| chip: sign-off timing through the partition's views, every mode, three corners | met | worst setup +2.018 ns, hold +0.178 ns | radome_fsi_08, 8337d0f |
+| chip: flat timing, every mode, both corners | met | worst setup +0.477 ns, hold +0.132 ns; east port +2.13 ns setup, +2.89 ns hold | radome_fsi_08, 8337d0f |
+| chip: IR, DRC, LVS, seal ring, fill | 1.5% per rail, clean | drop 0.067% (VDD), 0.120% (VSS), fed at the pads, at 44.2 mW; DRC clean with the kit's extra rules; LVS clean | radome_fsi_08, 8337d0f |
+| chip: sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks; `make signoff` from a clean checkout in 70 minutes | radome_fsi_08, 8337d0f |
 
 ## Building and testing
 
@@ -34,9 +36,11 @@ The test command is
 
     make ci
 
-which runs the sign-off command's lock, design, bench, coverage and mutation checks, the partition's flow through global placement, the equivalence check of that netlist against the RTL, the early constraint checks of both levels and the floorplan and scan check. `.ci/run` installs what it needs and calls it.
+which runs the sign-off command's lock, design, bench, coverage and mutation checks, the partition's flow through detailed placement, the equivalence check of that netlist against the RTL, the early constraint checks of both levels and the floorplan and scan check. `.ci/run` installs what it needs and calls it.
 
-Other targets: `make place` (partition from RTL to detailed placement), `make timing_modes` (placed timing of every mode), `make checks` (the project's own checks, described in *radome-fsi project checks*), `make chip_gds` (the chip assembly).
+`make signoff` builds both levels from the RTL to GDS and signs them off: the partition's flow and views, its whole sign-off run, the chip assembly, the chip's whole run (each with `--record`, so that `runs/signoff.csv` holds the figures of the build), then the project's own checks on the routed design and their faulty cases. From a clean checkout it took 70 minutes with 8 threads (`SIGNOFF_THREADS`, run radome_fsi_08).
+
+Other targets: `make place` (partition from RTL to detailed placement), `make gds views` (partition to GDS and its timing views), `make timing_modes` (placed timing of every mode), `make checks` and `make checks_bad` (the project's own checks and their faulty cases, described in *radome-fsi project checks*), `make flat_timing` (the chip timed flat through the partition's netlist), `make chip_gds` (the chip assembly).
 
 The project needs the `signoff` command, which is its sign-off, and the tools listed with their versions and steps in `tools/README.rst`, together with Verilator, OpenROAD, KLayout, Yosys and Python 3 with NumPy, and the IHP SG13G2 PDK under `$PDK_ROOT`.
 
