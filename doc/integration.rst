@@ -143,7 +143,9 @@ The partition's views are read from one folder, ``PARTITION_DIR`` (default ``bui
 
 The top reads a run-time copy of the partition's LEF (``fsi_core.lef`` in ``CHIP_DIR``), and sign-off names that copy. The abstract blocks each layer with one rectangle over the whole partition, which covers the edge pins and left the router no access to the Metal4 pins. In the copy, along an edge with pins on its layer, the obstruction stops 2 um short of the edge and the strip between is split with openings of 0.5 um round the pins. Elsewhere the obstruction keeps its reach past the outline (0.63 um in y), since the partition's GDS has TopMetal1 to 0.63 um, Metal5 to 0.31 um and Metal2 to Metal4 vias to 0.15 um outside its outline.
 
-The partition's timing view is written with ``write_timing_model``. ``east_clk`` is generated inside the partition, and the view has no arc from ``clk_core`` to it. The chip's ``east_clk`` then has no latency, and the east outputs miss by about 8.7 ns against it. That port is timed by ``make flat_timing``, which reads the partition's netlist and parasitics in place of its view.
+The partition's timing view is written with ``write_timing_model``, one corner a session. The model gives the forwarded clock ``east_clk``, which is generated inside the partition, no arc from ``clk_core``, and it launches the east outputs on rising edges of ``clk_core`` although their delays count from the falling edge that clocks ``east_q90``. The views stage therefore measures the clock's arrival at ``east_clk`` over a grid of input transitions and loads and adds it as a ``rising_edge`` arc, and retypes the arcs of the outputs that ``east_q90`` launches to ``falling_edge`` (``flow/clock_arcs.tcl``). Only one falling edge in two launches a word, so with the view the chip's constraints add a multicycle path from ``clk_core`` to ``east_clk`` (setup 2 and hold 1, from the launch clock), which the testbench's launch-phase assertion backs. Through the view the east port has +1.94 ns of setup and +2.74 ns of hold at the slow corner, against +2.13 ns and +2.89 ns in ``make flat_timing``, which reads the partition's netlist and parasitics in place of its view.
+
+The view is written in ``func`` mode and serves every mode. In ``shift`` mode it still shows ``adc_clk`` and ``spi_sclk`` as clock pins, so the chip's shift constraints hold both low, as the tester does. The flat timing check times shift mode through the partition's netlist.
 
 Flow
 ----
