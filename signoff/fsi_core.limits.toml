@@ -43,3 +43,8 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
+
+# outline at RTL freeze: 52% utilization, core 1.3 tall to 1 wide (1450.56 x 1886.22 um)
+[[goal]]
+figure = "die_area_um2"
+max = 2736100

@@ -107,3 +107,8 @@ max = 0
 [[goal]]
 figure = "bench_max_bist_cycles"
 max = 20000
+
+# die at RTL freeze: the partition's outline inside the core ring and the pad ring (2290.56 x 2728.18 um)
+[[goal]]
+figure = "die_area_um2"
+max = 6249100
