@@ -180,15 +180,18 @@ timing_modes:
 	done | tee $(CHECKS_DIR)/timing_modes.rpt
 	@test $$(grep -c '^wns' $(CHECKS_DIR)/timing_modes.rpt) -eq 3 || { echo "timing_modes: a mode gave no report"; exit 1; }
 
-# flat timing of the chip: the top's routed netlist and parasitics with the partition's, every mode at both corners
+# flat timing of the chip: the top's routed netlist and parasitics with the partition's, every mode at three corners
 FLAT_DIR ?= build/flat
 FLAT_CHIP_DB ?= $(CHIP_DIR)/4_route.odb
 FLAT_CHIP_NETLIST ?= $(CHIP_DIR)/final.v
 FLAT_CORE_NETLIST ?= $(BUILD_DIR)/final.v
 FLAT_CORE_SPEF_SLOW ?= $(BUILD_DIR)/final_slow.spef
+FLAT_CORE_SPEF_TYP ?= $(BUILD_DIR)/final_typ.spef
 FLAT_CORE_SPEF_FAST ?= $(BUILD_DIR)/final_fast.spef
+IO_TYP_LIB := $(KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
 IO_FAST_LIB := $(KIT)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
 FLAT_LIBS_slow = $(STDCELL_SLOW_LIB) $(IO_SLOW_LIB) $(SRAM_SLOW_LIBS)
+FLAT_LIBS_typ = $(STDCELL_TYP_LIB) $(IO_TYP_LIB) $(SRAM_TYP_LIBS)
 FLAT_LIBS_fast = $(STDCELL_FAST_LIB) $(IO_FAST_LIB) $(SRAM_FAST_LIBS)
 FLAT_TIMING_NAME ?= flat_timing
 FLAT_TIMING_FAULT ?=
@@ -200,20 +203,21 @@ FLAT_RUN_DIR = $(FLAT_DIR)/$(FLAT_TIMING_NAME)
 flat_timing: THREADS = $(CHECKS_THREADS)
 flat_timing:
 	@rm -rf $(FLAT_RUN_DIR) $(CHECKS_DIR)/$(FLAT_TIMING_NAME).rpt && mkdir -p $(FLAT_RUN_DIR) $(CHECKS_DIR)
-	@for input in $(FLAT_CHIP_DB) $(FLAT_CHIP_NETLIST) $(PARTITION_LEF) $(FLAT_CORE_NETLIST) $(FLAT_CORE_SPEF_SLOW) $(FLAT_CORE_SPEF_FAST); do \
+	@for input in $(FLAT_CHIP_DB) $(FLAT_CHIP_NETLIST) $(PARTITION_LEF) $(FLAT_CORE_NETLIST) $(FLAT_CORE_SPEF_SLOW) $(FLAT_CORE_SPEF_TYP) $(FLAT_CORE_SPEF_FAST); do \
 	    test -f $$input || { echo "flat_timing: $$input is missing" | tee $(CHECKS_DIR)/$(FLAT_TIMING_NAME).rpt; exit 1; }; done
 	@cp $(FLAT_CHIP_DB) $(FLAT_RUN_DIR)/radome_fsi.odb
 	@cp $(FLAT_CHIP_NETLIST) $(FLAT_RUN_DIR)/radome_fsi.v
 	@cp $(PARTITION_LEF) $(FLAT_RUN_DIR)/fsi_core.lef
 	@cp $(FLAT_CORE_NETLIST) $(FLAT_RUN_DIR)/fsi_core.v
 	@cp $(FLAT_CORE_SPEF_SLOW) $(FLAT_RUN_DIR)/fsi_core_slow.spef
+	@cp $(FLAT_CORE_SPEF_TYP) $(FLAT_RUN_DIR)/fsi_core_typ.spef
 	@cp $(FLAT_CORE_SPEF_FAST) $(FLAT_RUN_DIR)/fsi_core_fast.spef
 	@FLAT_DIR=$(FLAT_RUN_DIR) FLAT_CHIP_DB=$(FLAT_RUN_DIR)/radome_fsi.odb PARTITION_LEF=$(FLAT_RUN_DIR)/fsi_core.lef \
 	    timeout $(CHECKS_TIMEOUT) $(PNR) scripts/chip_parasitics.tcl > $(FLAT_RUN_DIR)/parasitics.log 2>&1 \
 	    || { tail -5 $(FLAT_RUN_DIR)/parasitics.log; echo "flat_timing: the chip's extraction failed" | tee $(CHECKS_DIR)/$(FLAT_TIMING_NAME).rpt; exit 1; }
-	@$(if $(FLAT_TIMING_FAULT),for corner in slow fast; do sed -i -f $(FLAT_TIMING_FAULT) $(FLAT_RUN_DIR)/radome_fsi_$$corner.spef; done)
-	@for corner in slow fast; do \
-	    case $$corner in slow) libs="$(FLAT_LIBS_slow)";; fast) libs="$(FLAT_LIBS_fast)";; esac; \
+	@$(if $(FLAT_TIMING_FAULT),for corner in slow typ fast; do sed -i -f $(FLAT_TIMING_FAULT) $(FLAT_RUN_DIR)/radome_fsi_$$corner.spef; done)
+	@for corner in slow typ fast; do \
+	    case $$corner in slow) libs="$(FLAT_LIBS_slow)";; typ) libs="$(FLAT_LIBS_typ)";; fast) libs="$(FLAT_LIBS_fast)";; esac; \
 	    for mode in func bist shift; do \
 	        FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_ROWS=$(FLAT_RUN_DIR)/$${mode}_$$corner.rows \
 	        FLAT_CHIP_NETLIST=$(FLAT_RUN_DIR)/radome_fsi.v FLAT_CORE_NETLIST=$(FLAT_RUN_DIR)/fsi_core.v \
@@ -226,7 +230,7 @@ flat_timing:
 	@python3 scripts/flat_timing_table.py $(FLAT_RUN_DIR)/*.rows --sram-setup-margin $(SRAM_SETUP_MARGIN) > $(FLAT_RUN_DIR)/table.txt; \
 	    status=$$?; \
 	    cp $(FLAT_RUN_DIR)/table.txt $(CHECKS_DIR)/$(FLAT_TIMING_NAME).rpt; \
-	    for session in func_slow bist_slow shift_slow func_fast bist_fast shift_fast; do \
+	    for session in func_slow bist_slow shift_slow func_typ bist_typ shift_typ func_fast bist_fast shift_fast; do \
 	        printf '\n\nWorst paths, %s\n\n' $$session >> $(CHECKS_DIR)/$(FLAT_TIMING_NAME).rpt; \
 	        sed -n '/^Startpoint/,$$p' $(FLAT_RUN_DIR)/$$session.log >> $(CHECKS_DIR)/$(FLAT_TIMING_NAME).rpt; \
 	    done; \

@@ -77,9 +77,9 @@ The floorplan check finds falling-edge flops through buffers and inverters only.
 Flat chip timing
 ----------------
 
-``flat_timing`` times ``radome_fsi`` with the partition as its routed netlist rather than its timing view, so that the pad paths, the top's wires and the paths inside ``u_core`` are timed together. Its inputs are the chip's routed database and netlist, the partition's final netlist and its slow and fast SPEF. They are copied to ``build/flat/flat_timing`` first, because the flows may rewrite them during the run. ``FLAT_CHIP_DB``, ``FLAT_CHIP_NETLIST``, ``FLAT_CORE_NETLIST``, ``FLAT_CORE_SPEF_SLOW`` and ``FLAT_CORE_SPEF_FAST`` name other files.
+``flat_timing`` times ``radome_fsi`` with the partition as its routed netlist rather than its timing view, so that the pad paths, the top's wires and the paths inside ``u_core`` are timed together. Its inputs are the chip's routed database and netlist, the partition's final netlist and its slow, typical and fast SPEF. They are copied to ``build/flat/flat_timing`` first, because the flows may rewrite them during the run. ``FLAT_CHIP_DB``, ``FLAT_CHIP_NETLIST``, ``FLAT_CORE_NETLIST``, ``FLAT_CORE_SPEF_SLOW``, ``FLAT_CORE_SPEF_TYP`` and ``FLAT_CORE_SPEF_FAST`` name other files.
 
-The chip flow writes no SPEF, so ``scripts/chip_parasitics.tcl`` extracts the top from its routed database with the kit's extraction rules and scales the capacitance for each corner as the partition's flow does (1.12 slow, 0.88 fast). The 42 port nets join a pad pin to its bond pad pin by touching shapes alone, and extraction reports them as opens. They are accepted, and any other signal net without a wire stops the run. No Liberty view is read during extraction, because with the views loaded each port net was given 1.6 pF in place of 27 fF of metal.
+The chip flow writes no SPEF, so ``scripts/chip_parasitics.tcl`` extracts the top from its routed database with the kit's extraction rules and scales the capacitance for each corner as the partition's flow does (1.12 slow, 1.0 typical, 0.88 fast). The 42 port nets join a pad pin to its bond pad pin by touching shapes alone, and extraction reports them as opens. They are accepted, and any other signal net without a wire stops the run. No Liberty view is read during extraction, because with the views loaded each port net was given 1.6 pF in place of 27 fF of metal.
 
 ``scripts/flat_timing.tcl`` then runs one session for each mode (``func``, ``bist``, ``shift``) and corner. It links ``radome_fsi`` hierarchically over the partition's module, reads the chip's constraints for the mode, propagates all clocks, reads the top's SPEF and the partition's SPEF under ``u_core``, and writes rows that ``scripts/flat_timing_table.py`` turns into tables.
 
@@ -90,12 +90,12 @@ design slack        setup and hold WNS and TNS, drivers without parasitics
 port paths          worst setup and hold of the east outputs against ``east_clk``, of the
                     ADC inputs, of ``spi_mosi`` and ``spi_cs_n`` and of ``spi_miso``
 SRAM paths          the path kinds of ``sram_paths`` for each macro, ``func`` mode, both
-                    checks at both corners
+                    checks at every corner
 =================== =====================================================================
 
 The check fails on any negative slack, on an SRAM setup slack below 0.43 ns at the slow corner, on a driver whose net is not or only partly annotated, on a port group without a timed path, and when a session cannot read its netlists, constraints or SPEF. The worst path of every group in every session follows the tables in the report.
 
-The slow corner uses the cells' and macros' 1.08 V, 125 C views with the pads' ``slow_1p08V_3p0V_125C`` view, and the fast corner the 1.32 V, -40 C views with ``fast_1p32V_3p6V_m40C``. Note that the chip's constraints name the partition's inner clock pins only when its netlist is linked, so the check stops when ``u_core/u_east_div_buf.u_cell/X`` is missing.
+The slow corner uses the cells' and macros' 1.08 V, 125 C views with the pads' ``slow_1p08V_3p0V_125C`` view, the typical corner the 1.2 V, 25 C views with ``typ_1p2V_3p3V_25C``, and the fast corner the 1.32 V, -40 C views with ``fast_1p32V_3p6V_m40C``. Note that the chip's constraints name the partition's inner clock pins only when its netlist is linked, so the check stops when ``u_core/u_east_div_buf.u_cell/X`` is missing.
 
 The faulty case ``tests/cases/flat_timing_bad.sed`` deletes the first net from the chip's SPEF (the wire from the partition to the ``bist_done`` pad). Every session then reports one partly annotated driver.
 

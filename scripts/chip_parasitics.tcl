@@ -48,7 +48,7 @@ set nominal [file join $out_dir radome_fsi.spef]
 write_spef $nominal
 
 # the corners scale the capacitance as the partition's SPEFs do
-foreach corner {slow fast} {
+foreach corner {slow typ fast} {
     set input [open $nominal]
     set output [open [file join $out_dir radome_fsi_$corner.spef] w]
     set scale [dict get $rc_spread $corner]

@@ -5,7 +5,7 @@ import argparse
 import sys
 
 MODES = ("func", "bist", "shift")
-CORNERS = ("slow", "fast")
+CORNERS = ("slow", "typ", "fast")
 PORT_ITEMS = ("east_port", "adc_inputs", "spi_inputs", "spi_miso")
 
 
@@ -83,7 +83,7 @@ def main():
     items = sorted({item for item, _check in sram})
     if not items:
         failures.append("no SRAM rows in func mode")
-    print(f"{'macro':<16} {'path kind':<10} {'slow setup':>10} {'slow hold':>10} {'fast setup':>10} {'fast hold':>10}")
+    print(f"{'macro':<16} {'path kind':<10}" + "".join(f" {corner + ' ' + check:>10}" for corner in CORNERS for check in ("setup", "hold")))
     for item in items:
         _sram, macro, kind = item.split(" ", 2)
         cells = []
@@ -97,7 +97,7 @@ def main():
                 margin = args.sram_setup_margin if (corner, check) == ("slow", "max") else 0.0
                 if value < margin:
                     failures.append(f"func {corner}: {macro} {kind} {'setup' if check == 'max' else 'hold'} {value:.3f} ns, {detail}")
-        print(f"{macro:<16} {kind:<10} {cells[0]:>10} {cells[1]:>10} {cells[2]:>10} {cells[3]:>10}")
+        print(f"{macro:<16} {kind:<10}" + "".join(f" {cell:>10}" for cell in cells))
 
     print()
     for failure in failures:
