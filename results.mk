@@ -56,3 +56,43 @@ bist_faults_bad:
 	@grep -q 'BIST_ADDR5 (u_wb1) read 800003fe, expected 800001fe' $(RESULTS_DIR)/bist_faults_bad.rpt
 	@grep -q 'bist_done not raised within 5000 cycles' $(RESULTS_DIR)/bist_faults_bad.rpt
 	@echo "bist_faults_bad: every wrong expectation failed"
+
+# the phase accumulator, grid point and index against a cycle-by-cycle reference, over a whole sweep
+GRID_CHECK_NAME ?= grid_check
+GRID_CHECK_FAULT ?=
+GRID_CHECK_VIEWS ?= $(if $(GRID_CHECK_FAULT),netlist,rtl netlist)
+GRID_CHECK_DIR = $(RESULTS_DIR)/$(GRID_CHECK_NAME)
+
+.PHONY: grid_check grid_check_bad
+
+grid_check: THREADS = $(RESULTS_THREADS)
+grid_check:
+	@rm -rf $(GRID_CHECK_DIR) $(GRID_CHECK_DIR).rpt && mkdir -p $(GRID_CHECK_DIR)
+	@for file in $(RESULTS_CORE_NETLIST) $(RESULTS_CHIP_NETLIST); do \
+	    test -f $$file || { echo "grid_check: $$file is missing" | tee $(GRID_CHECK_DIR).rpt; exit 1; }; done
+	@$(if $(GRID_CHECK_FAULT),python3 scripts/tie_pin.py $(RESULTS_CORE_NETLIST) $(GRID_CHECK_FAULT) $(GRID_CHECK_DIR)/core.v >> $(GRID_CHECK_DIR).rpt,cp $(RESULTS_CORE_NETLIST) $(GRID_CHECK_DIR)/core.v)
+	@cp $(RESULTS_CHIP_NETLIST) $(GRID_CHECK_DIR)/chip.v
+	@python3 scripts/grid_probes.py rtl > $(GRID_CHECK_DIR)/rtl_probes.sv
+	@python3 scripts/grid_probes.py netlist --netlist $(GRID_CHECK_DIR)/core.v > $(GRID_CHECK_DIR)/netlist_probes.sv \
+	    || { echo "grid_check: FAIL, netlist probes" >> $(GRID_CHECK_DIR).rpt; cat $(GRID_CHECK_DIR).rpt; exit 1; }
+	@printf '%s\n' $(RTL_SOURCES) $(KIT_CELL_MODELS) $(RESULTS_MODELS) $(GRID_CHECK_DIR)/rtl_probes.sv \
+	    tb/checks/grid_check_tb.sv > $(GRID_CHECK_DIR)/rtl.f
+	@printf '%s\n' $(GRID_CHECK_DIR)/chip.v $(GRID_CHECK_DIR)/core.v $(KIT_CELL_MODELS) $(RESULTS_MODELS) \
+	    $(GRID_CHECK_DIR)/netlist_probes.sv tb/checks/grid_check_tb.sv > $(GRID_CHECK_DIR)/netlist.f
+	@for view in $(GRID_CHECK_VIEWS); do \
+	    start=$$(date +%s); \
+	    if [ $$view = netlist ]; then options="$(SIM_KIT_DEFINES) $(SIM_NETLIST_OPTIONS)"; else options="$(SIM_KIT_DEFINES)"; fi; \
+	    timeout $(RESULTS_TIMEOUT) $(call sim_run,$(GRID_CHECK_DIR)/$$view.f,grid_check_tb,$$options,$(GRID_CHECK_DIR)/$$view.log); \
+	    status=$$?; \
+	    echo "$$view: $$(( $$(date +%s) - start )) s, exit status $$status" >> $(GRID_CHECK_DIR).rpt; \
+	    grep -E '^(grid_check:|ERROR|%Error)' $(GRID_CHECK_DIR)/$$view.log | sed 's/^/    /' >> $(GRID_CHECK_DIR).rpt; \
+	    if [ $$status -ne 0 ] || ! grep -q '^grid_check: PASS' $(GRID_CHECK_DIR)/$$view.log; then echo "$$view: FAIL" >> $(GRID_CHECK_DIR).rpt; fi; \
+	done
+	@cat $(GRID_CHECK_DIR).rpt
+	@! grep -q ': FAIL' $(GRID_CHECK_DIR).rpt
+
+grid_check_bad:
+	@if $(MAKE) --no-print-directory grid_check GRID_CHECK_NAME=grid_check_bad GRID_CHECK_FAULT=tests/cases/grid_check_bad.tie; then \
+	    echo "grid_check passed an accumulator with a stuck bit"; exit 1; fi
+	@grep -q 'grid_check: cycle [0-9]* acc .*, reference' $(RESULTS_DIR)/grid_check_bad.rpt
+	@echo "grid_check_bad: the stuck accumulator bit failed"
