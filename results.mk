@@ -96,3 +96,89 @@ grid_check_bad:
 	    echo "grid_check passed an accumulator with a stuck bit"; exit 1; fi
 	@grep -q 'grid_check: cycle [0-9]* acc .*, reference' $(RESULTS_DIR)/grid_check_bad.rpt
 	@echo "grid_check_bad: the stuck accumulator bit failed"
+
+# what clocks and resets every flop and macro in test mode, traced back from its pins
+TEST_CLOCKS_NAME ?= test_clocks
+TEST_CLOCKS_FAULT ?=
+TEST_CLOCKS_DIR = $(RESULTS_DIR)/$(TEST_CLOCKS_NAME)
+
+.PHONY: test_clocks test_clocks_bad
+
+test_clocks:
+	@rm -rf $(TEST_CLOCKS_DIR) $(TEST_CLOCKS_DIR).rpt && mkdir -p $(TEST_CLOCKS_DIR)
+	@test -f $(RESULTS_CORE_NETLIST) || { echo "test_clocks: $(RESULTS_CORE_NETLIST) is missing" | tee $(TEST_CLOCKS_DIR).rpt; exit 1; }
+	@$(if $(TEST_CLOCKS_FAULT),python3 scripts/tie_pin.py $(RESULTS_CORE_NETLIST) $(TEST_CLOCKS_FAULT) $(TEST_CLOCKS_DIR)/netlist.v,cp $(RESULTS_CORE_NETLIST) $(TEST_CLOCKS_DIR)/netlist.v)
+	@timeout $(RESULTS_TIMEOUT) python3 scripts/test_clocks.py $(TEST_CLOCKS_DIR)/netlist.v \
+	    $(addprefix --liberty ,$(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS)) --report $(TEST_CLOCKS_DIR).rpt > /dev/null; \
+	    status=$$?; cat $(TEST_CLOCKS_DIR).rpt 2>/dev/null || echo "test_clocks: FAIL, no report"; exit $$status
+
+test_clocks_bad:
+	@if $(MAKE) --no-print-directory test_clocks TEST_CLOCKS_NAME=test_clocks_bad TEST_CLOCKS_FAULT=tests/cases/test_clocks_bad.tie; then \
+	    echo "test_clocks passed an ADC clock and a core reset that test mode does not bypass"; exit 1; fi
+	@grep -q '^FAIL .* CLK: reaches adc_clk, not clk_core' $(RESULTS_DIR)/test_clocks_bad.rpt
+	@grep -q '^FAIL .* RESET_B: driven by u_core_reset_sync.u_stage2' $(RESULTS_DIR)/test_clocks_bad.rpt
+	@echo "test_clocks_bad: the unbypassed clock and reset failed"
+
+# the chip bench's own latency measurement, on the RTL and on the routed chip
+RESAMPLE_LATENCY ?= 32
+LATENCY_NAME ?= latency
+LATENCY_RUNS ?= workload ppm_fast ppm_slow
+LATENCY_DIR = $(RESULTS_DIR)/$(LATENCY_NAME)
+
+.PHONY: latency latency_bad
+
+latency: THREADS = $(RESULTS_THREADS)
+latency:
+	@rm -rf $(LATENCY_DIR) $(LATENCY_DIR).rpt && mkdir -p $(LATENCY_DIR)
+	@for file in $(RESULTS_CORE_NETLIST) $(RESULTS_CHIP_NETLIST); do \
+	    test -f $$file || { echo "latency: $$file is missing" | tee $(LATENCY_DIR).rpt; exit 1; }; done
+	@cp $(RESULTS_CORE_NETLIST) $(LATENCY_DIR)/core.v && cp $(RESULTS_CHIP_NETLIST) $(LATENCY_DIR)/chip.v
+	@printf '%s\n' $(RTL_SOURCES) $(KIT_CELL_MODELS) $(RESULTS_MODELS) tb/radome_fsi_tb.sv > $(LATENCY_DIR)/rtl.f
+	@printf '%s\n' $(LATENCY_DIR)/chip.v $(LATENCY_DIR)/core.v $(KIT_CELL_MODELS) $(RESULTS_MODELS) \
+	    tb/radome_fsi_tb.sv > $(LATENCY_DIR)/netlist.f
+	@printf '%-8s %-9s %-7s %-8s %-9s %s\n' view run words latency bench result > $(LATENCY_DIR).rpt
+	@for run in $(LATENCY_RUNS); do \
+	    for view in rtl netlist; do \
+	        log=$(LATENCY_DIR)/$$view.$$run.log; \
+	        echo "+test=$$run" > $(LATENCY_DIR)/$$view.$$run.args; \
+	        if [ $$view = netlist ]; then options="$(SIM_KIT_DEFINES) $(SIM_NETLIST_OPTIONS)"; else options="$(SIM_KIT_DEFINES)"; fi; \
+	        timeout $(RESULTS_TIMEOUT) $(call sim_run,$(LATENCY_DIR)/$$view.f $(LATENCY_DIR)/$$view.$$run.args,radome_fsi_tb,$$options,$$log); \
+	        status=$$?; \
+	        words=$$(sed -n 's/^latency over \([0-9]*\) words: .*/\1/p' $$log); \
+	        figure=$$(sed -n 's/^FIGURE resample_latency_cycles //p' $$log); \
+	        bench=$$(grep -o -E '^BENCH (PASS|FAIL)' $$log | tail -1 | cut -d' ' -f2); \
+	        if [ $$status -eq 0 ] && [ "$$bench" = PASS ] && [ "$$figure" = "$(RESAMPLE_LATENCY)" ] && [ -n "$$words" ]; then result=pass; else result=FAIL; fi; \
+	        printf '%-8s %-9s %-7s %-8s %-9s %s\n' $$view $$run "$${words:--}" "$${figure:--}" "$${bench:-none}" $$result >> $(LATENCY_DIR).rpt; \
+	        grep -E '^(latency over|ERROR)' $$log | head -5 | sed 's/^/    /' >> $(LATENCY_DIR).rpt; \
+	    done; \
+	done
+	@cat $(LATENCY_DIR).rpt
+	@! grep -q ' FAIL$$' $(LATENCY_DIR).rpt
+
+# the measured latency must be compared, so another expected value fails
+latency_bad:
+	@if $(MAKE) --no-print-directory latency LATENCY_NAME=latency_bad LATENCY_RUNS=workload RESAMPLE_LATENCY=33; then \
+	    echo "latency passed 32 cycles against an expected 33"; exit 1; fi
+	@grep -q '^netlist  *workload .* 32  *PASS  *FAIL$$' $(RESULTS_DIR)/latency_bad.rpt
+	@echo "latency_bad: the wrong expectation failed"
+
+# scan chains of the routed partition: balance from the DEF, shift and capture from the netlist
+RESULTS_CORE_DEF ?= $(BUILD_DIR)/final.def
+
+.PHONY: scan_results results results_bad
+
+scan_results:
+	@$(MAKE) --no-print-directory chains CHECKS_DIR=$(RESULTS_DIR) CHECKS_DEF=$(RESULTS_CORE_DEF) CHECKS_THREADS=$(RESULTS_THREADS)
+	@$(MAKE) --no-print-directory scan_sim CHECKS_DIR=$(RESULTS_DIR) CHECKS_NETLIST=$(RESULTS_CORE_NETLIST) CHECKS_THREADS=$(RESULTS_THREADS)
+
+# every result on the built design; each check runs even when one before it failed
+results:
+	@mkdir -p $(RESULTS_DIR) && rm -f $(RESULTS_DIR)/results.rpt
+	@for target in bist_faults scan_results test_clocks grid_check latency; do \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$target > $(RESULTS_DIR)/$$target.out 2>&1; then result=pass; else result=FAIL; fi; \
+	    printf '%-14s %5s s  %s\n' $$target $$(( $$(date +%s) - start )) $$result | tee -a $(RESULTS_DIR)/results.rpt; \
+	done
+	@! grep -q 'FAIL$$' $(RESULTS_DIR)/results.rpt
+
+results_bad: bist_faults_bad grid_check_bad test_clocks_bad latency_bad
