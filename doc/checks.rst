@@ -105,3 +105,65 @@ East launch phase
 The chip is signed off with the partition's timing view, which launches the east outputs on the falling edges of ``clk_core`` but cannot show that only one falling edge in two starts a word. The chip's constraints add this by a multicycle path from ``clk_core`` to ``east_clk``, used only with the view. The testbench asserts what the exception rests on: after reset and outside test mode, ``east_data`` and ``east_valid`` change only while ``east_clk`` is high and ``clk_core`` is low, that is on the falling edge a quarter of the forwarded period after ``east_clk`` rises.
 
 The faulty case ``make east_phase_bad`` runs the bench through sign-off on a copy of the design whose east registers take ``east_div`` in place of ``east_q90``. Every run then fails with the outputs changing while both clocks are high. It takes about two minutes.
+
+Test results on the built design
+--------------------------------
+
+The specification's exit asks for the BIST and scan results and for both fixed latencies in netlist simulation. ``results.mk`` holds five checks for these, which read the final layouts of both levels and never start a flow stage. ``make results`` runs them all, each even when one before it fails, and writes ``build/results/results.rpt`` with one line for each. ``make results_bad`` runs their faulty cases. The inputs are ``build/fsi_core/final.v`` and ``final.def`` and ``build/radome_fsi/final.v``, or the files named by ``RESULTS_CORE_NETLIST``, ``RESULTS_CORE_DEF`` and ``RESULTS_CHIP_NETLIST``, so that a release build can be checked in its own folder. The simulations use two threads (``RESULTS_THREADS``) and stop after 900 s.
+
+================ ===================================== ====================================== ======================
+target           input                                 report                                 faulty case
+================ ===================================== ====================================== ======================
+``bist_faults``  RTL and routed chip                   ``build/results/bist_faults.rpt``      ``bist_faults_bad``
+``scan_results`` routed partition, DEF and netlist     ``build/results/chains.rpt``,          ``chains_bad``,
+                                                       ``build/results/scan_sim.rpt``         ``scan_sim_bad``
+``test_clocks``  routed partition netlist              ``build/results/test_clocks.rpt``      ``test_clocks_bad``
+``grid_check``   RTL and routed chip                   ``build/results/grid_check.rpt``       ``grid_check_bad``
+``latency``      RTL and routed chip                   ``build/results/latency.rpt``          ``latency_bad``
+================ ===================================== ====================================== ======================
+
+In the netlist runs the chip is its routed netlist with the partition's routed netlist inside, simulated with the kit's cell models, the pad models of ``tb/models`` and the fault-injectable SRAM models described in *radome-fsi testbench*, *Models*.
+
+BIST faults
+~~~~~~~~~~~
+
+``tb/checks/bist_faults_tb.sv`` drives the chip at its pins. It resets the chip, writes ``CTRL.BIST_START`` over SPI and waits for ``bist_done``, then reads ``BIST_FAIL``, ``BIST_ADDR0`` to ``BIST_ADDR7``, ``STATUS`` and ``EVENTS``. The cases in ``tests/cases/bist_faults.txt`` are a run without a fault and one stuck cell in each of the eight macros on every port that BIST tests, which is port A of every macro and port B of ``u_wb0`` and ``u_wb1``. Each case gives the fault (``+fault``) and the expected result (``+expect``) separately.
+
+A run passes when:
+
+* ``bist_done`` rises within 20,000 core cycles of the write
+* ``BIST_FAIL`` has the faulty macro's bit alone, or no bit for the clean run
+* that macro's ``BIST_ADDR`` holds the stuck cell's address with its port and bit 31, and every other ``BIST_ADDR`` is 0
+* the ``bist_fail`` pin, ``STATUS.BIST_DONE``, ``STATUS.BIST_FAIL`` and ``EVENTS.BIST_END`` agree
+
+With one stuck cell only the reads of its own address can fail, so the expected first failing address is the cell's. A fault on a work bank is placed on the read path of one port alone (``:A`` or ``:B``), so a port-B fault passes phase A and is found only in phase B. The report gives the cycles from the SPI edge that samples the last bit of the write to ``bist_done``.
+
+The faulty case ``tests/cases/bist_faults_bad.txt`` expects a clean run for a stuck cell, a first address one higher, port A for a port-B fault, and a run limit of 5,000 cycles (``+bist_limit``). Each must fail for its own reason in both views.
+
+Scan chains on the final layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scan_results`` runs ``chains`` on ``final.def`` and ``scan_sim`` on ``final.v``, with their reports in ``build/results``. Both are described above. ``scan_sim`` shifts at least 64 bits through the whole of every chain in each direction, so the order and connection of every cell are exercised, and checks that the capture edge leaves every cell known.
+
+Test-mode clocks and resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/test_clocks.py`` traces the clock pin of every flop and every clock pin of the macros, and the reset pin of every flop, back through the netlist with ``test_mode`` at 1. A gate on the way is evaluated from its Liberty function with the constants that test mode sets, and the trace follows the one input that the gate then passes. A mux is followed on the input that its select takes in test mode, and a clock gate on its clock input, once its ``SCE`` has been traced to ``scan_en``. The check fails when a clock pin reaches anything but ``clk_core``, when a reset pin reaches anything but ``rst_n`` without inversion or a tie-high cell, and on a select that test mode does not fix. The report counts the pins by edge, clock gate, test-mode mux and reset source.
+
+The faulty case ``tests/cases/test_clocks_bad.tie`` ties the selects of ``u_clk_adc_mux`` and ``u_core_reset_mux`` to 0 in a copy of the netlist. The ADC domain then reaches ``adc_clk`` and the core's resets the reset synchronizer.
+
+Phase accumulation and grid update
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tb/checks/grid_check_tb.sv`` plays the ADC words of the ``smoke`` case into the chip and raises ``sweep_start`` in frame 8. On every falling edge of ``clk_core`` it samples ``phase_grid``'s inputs (``phase_valid``, ``phase_first``, ``phase_step`` and the local ``step`` register) and its state (``acc``, ``grid`` and ``index``), and predicts the state after the next rising edge from the rules of *radome-fsi specification*, *Unwrapped phase and grid*. The state read at each falling edge must equal the prediction made one cycle before, so an accumulation or grid update that took a second cycle would fail. ``scripts/grid_probes.py`` writes the module that reads these signals, by their RTL names or by the flop output nets of the netlist, and fails when the netlist lacks one of them.
+
+The comparison runs from reset to the sweep's 1,024th crossing. It fails on any mismatch or unknown value, or when fewer than 1,000 crossings were compared. It does not cover the frames after point 1,023, where the reference stops. The smoke case has no interval with a second grid point, so that rule is not exercised (the report counts grid restarts).
+
+The faulty case ``tests/cases/grid_check_bad.tie`` ties the D input of accumulator bit 12 low in a copy of the partition's netlist.
+
+Resampled latency
+~~~~~~~~~~~~~~~~~
+
+``latency`` runs the chip bench ``tb/radome_fsi_tb.sv`` as it is, with the runs ``workload``, ``ppm_fast`` and ``ppm_slow``, in the RTL and in the routed chip. The bench predicts the core edge of each word's completing pop from the pins (*radome-fsi testbench*, *Resampled latency*) and takes the edge at which the east slot register loaded the word from the host's sample. It prints ``FIGURE resample_latency_cycles`` only when every word shows the same count. The check requires ``BENCH PASS`` and that figure at 32 (``RESAMPLE_LATENCY``) in every run.
+
+The faulty case ``latency_bad`` expects 33 cycles and must fail. It shows only that the figure is compared, since no tie in the netlist moves the latency by a whole cycle.

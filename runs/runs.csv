@@ -18,3 +18,4 @@ fsi_core_10,2026-12-21,7ea92fd,whole sign-off,0.337,0.000,0.124,0,0,1448749,SIGN
 radome_fsi_07,2026-12-21,e8b0b72,whole sign-off,2.018,0.000,0.178,0,0,6249060,first whole chip run: every layout check passes (drc 0 markers with the extra rules, lvs, ir 0.120%); failed on a stale east_clk crossing entry, shift-mode clock pins of the view and two stale pending rows, all fixed in d7702b2 to 8337d0f
 fsi_core_11,2026-12-21,8337d0f,whole sign-off,0.337,0.000,0.124,0,0,1448749,make signoff from a clean checkout: SIGNOFF PASS; DEF identical to runs 09 and 10
 radome_fsi_08,2026-12-21,8337d0f,whole sign-off,2.018,0.000,0.178,0,0,6249060,make signoff from a clean checkout in 4200 s: SIGNOFF PASS at both levels in func shift and bist at three corners; drop 0.120%; 44.2 mW; own checks and faulty cases pass
+radome_fsi_13,2026-12-22,2c5657f,test results,,,,,,,make results on the final layouts in 107 s: BIST flags each stuck cell in its own macro with its address and port (10253 cycles); 8 chains of 736 to 737 shift and capture; every test-mode clock from clk_core and reset from rst_n; latency 32 for every word; phase grid matches its one-cycle reference over 1024 crossings
