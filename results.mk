@@ -1,4 +1,4 @@
-# test results of the built design: BIST faults, scan, fixed latencies
+# results on the built design
 
 RESULTS_DIR := build/results
 RESULTS_THREADS ?= 2
@@ -39,8 +39,12 @@ bist_faults:
 	        grep -E '^bist_faults: (RESULT|.*read|.*pin|FAIL)|^ERROR|%Error' $$run.log | grep -v PASS | sed 's/^/    /' >> $(BIST_FAULTS_DIR).rpt; \
 	    done; \
 	done
+	@cases=$$(sed -e 's/#.*//' -e '/^ *$$/d' $(BIST_FAULTS_CASES) | wc -l); \
+	    runs=$$(grep -c -E ' (pass|FAIL)$$' $(BIST_FAULTS_DIR).rpt); \
+	    [ $$cases -gt 0 ] && [ $$runs -eq $$(( cases * $(words $(BIST_FAULTS_VIEWS)) )) ] \
+	        || echo "bist_faults: FAIL, $$runs runs reported for $$cases cases" >> $(BIST_FAULTS_DIR).rpt
 	@cat $(BIST_FAULTS_DIR).rpt
-	@! grep -q ' FAIL$$' $(BIST_FAULTS_DIR).rpt
+	@! grep -q 'FAIL' $(BIST_FAULTS_DIR).rpt
 
 # a missed stuck cell, a wrong first address and port, and a run cut short must each fail
 bist_faults_bad:
