@@ -1,7 +1,7 @@
 radome_fsi 13: BIST, scan and fixed-latency results on the routed design
 ========================================================================
 
-``make results`` ran at commit 2c5657f on the final layouts of both levels, with two threads, and passed every check in 107 s. The layouts are those of the main build folder: the partition's ``final.v`` and ``final.def`` of 2026-12-21 14:37 and the chip's ``final.v`` of 17:49. The RTL, flow, constraints and tool scripts are unchanged from commit 8337d0f (runs fsi_core_11 and radome_fsi_08) to 2c5657f. ``make results_bad`` then ran the faulty cases, and each failed for its planted reason in 34 s.
+``make results`` ran at commit 2c5657f on the final layouts of both levels, with two threads, and passed every check in 107 s. It passed again in 109 s at 886b00d, which only adds a guard against an empty case list. The layouts are those of the main build folder: the partition's ``final.v`` and ``final.def`` of 2026-12-21 14:37 and the chip's ``final.v`` of 17:49. The RTL, flow, constraints and tool scripts are unchanged from commit 8337d0f (runs fsi_core_11 and radome_fsi_08) to 2c5657f. ``make results_bad`` then ran the faulty cases, and each failed for its planted reason in 34 s.
 
 ::
 
