@@ -39,7 +39,7 @@ define handoff_manifest
 	    for file in $(sort $(2)); do echo "$$file,$$(stat -c %s $$file),$$(sha256sum < $$file | cut -c1-64)"; done; } > manifest.csv
 endef
 
-.PHONY: handoff handoff_files handoff_open handoff_bad
+.PHONY: handoff handoff_files handoff_open handoff_bad pin_budgets
 
 handoff: gds views chip_gds
 	@$(MAKE) --no-print-directory handoff_files
@@ -164,3 +164,21 @@ handoff_bad:
 	@grep "the pins of $(DESIGN_TOP)_typ.lib differ from the abstract's" $(HANDOFF_BAD)/pin_view.log \
 	    || { tail -3 $(HANDOFF_BAD)/pin_view.log; echo "handoff_bad: the renamed pin failed otherwise"; exit 1; }
 	@echo "handoff_bad: every faulty hand-off failed as it should"
+
+# the delays that the top adds to each port budget before the partition's pins
+pin_budgets:
+	@test -s $(HANDOFF_CHIP)/manifest.csv || { echo "pin_budgets: $(HANDOFF_CHIP) is missing, run make handoff first"; exit 1; }
+	@rm -f $(HANDOFF_WORK)/pin_budgets*
+	@for mode in func shift; do for corner in $(VIEW_CORNERS); do \
+	    case $$corner in slow) libs="$(HANDOFF_CHIP_LIBS_slow)";; typ) libs="$(HANDOFF_CHIP_LIBS_typ)";; fast) libs="$(HANDOFF_CHIP_LIBS_fast)";; esac; \
+	    PIN_BUDGETS_CHIP=$(HANDOFF_CHIP) PIN_BUDGETS_PARTITION=$(HANDOFF_CORE) PIN_BUDGETS_MODE=$$mode PIN_BUDGETS_CORNER=$$corner \
+	    PIN_BUDGETS_LEFS="$(TECH_LEF) $(STDCELL_LEF) $(IO_LEF) $(BONDPAD_LEF) $(HANDOFF_CORE)/$(DESIGN_TOP).lef" PIN_BUDGETS_LIBS="$$libs" \
+	        $(PNR) flow/pin_budgets.tcl > $(HANDOFF_WORK)/pin_budgets_$${mode}_$$corner.log 2>&1 \
+	        || { tail -5 $(HANDOFF_WORK)/pin_budgets_$${mode}_$$corner.log; echo "pin_budgets: $$mode at the $$corner corner failed"; exit 1; }; \
+	done; done
+	@{ grep -h -m1 '^mode ' $(HANDOFF_WORK)/pin_budgets_func_slow.log; \
+	    for mode in func shift; do for corner in $(VIEW_CORNERS); do \
+	        grep -h "^$$mode " $(HANDOFF_WORK)/pin_budgets_$${mode}_$$corner.log; done; done; \
+	    grep -h '^untimed:' $(HANDOFF_WORK)/pin_budgets_*.log || true; } > $(HANDOFF_WORK)/pin_budgets.rpt
+	@test $$(grep -c '^\(func\|shift\) ' $(HANDOFF_WORK)/pin_budgets.rpt) -eq $$(( 6 * $(words $(VIEW_CORNERS)) )) || { echo "pin_budgets: rows are missing"; exit 1; }
+	@cat $(HANDOFF_WORK)/pin_budgets.rpt
