@@ -308,41 +308,41 @@ chip        ``[power]``, ``macro_mw``    ``fsi_core`` at 27.5 mW                
                                                                                           own sign-off run, is added to the chip's.
 =========== ============================ ================================================ ====================================================
 
-The partition's crossing entries each end on the synchronizer or the qualifying flag named in the reason.
+Each crossing entry of the partition names the synchronizer, the qualifying flag or the reset sequence that makes the crossing safe.
 
-=============== ========================================= ======================================== =========================================
-scheme          from                                      to, modes                                reason
-=============== ========================================= ======================================== =========================================
-synchronizer    ``sweep_start``                           every domain                             outside pin, asynchronous to every clock
-reset           ``rst_n``                                 every domain, ``func`` and ``bist``      asserted at once, released through each
-                                                                                                   domain's reset synchronizer
-other           ``rst_n``                                 every domain, ``shift``                  the reset bypasses its synchronizers in
-                                                                                                   test mode and the tester changes it only
-                                                                                                   while the scan clock is low
-synchronizer    ``spi_cs_n``                              ``u_spi_cs_sync.u_stage1``               reaches the core only through the
-                                                                                                   two-flop synchronizer
-synchronizer    FIFO ``wr_gray``, ``rd_gray``             the other domain                         Gray-coded, one bit changing at a time
-synchronizer    ``overflow_toggle``, ``hold_toggle``,     the other domain                         toggles held until the other side has
-                ``fetch_req``, ``fetch_ack``                                                       answered
-qualified       FIFO ``entry_data``                       reader's ``word_data``, ``word_frame``,  written before the pointer that covers
-                                                          ``word_slot``                            them moves, read when the synchronized
-                                                                                                   pointer shows them
-qualified       SPI ``hold_data``, ``hold_addr``          ``wr_data``, ``wr_addr``                 held from the toggle until the core
-                                                                                                   acknowledges
-qualified       SPI ``word_addr``                         ``rd_addr``                              held from the fetch request until the
-                                                                                                   core answers
-qualified       SPI ``fetch_data``                        the SPI shift register                   held from the acknowledge until the
-                                                                                                   next data field loads it
-reset           core reset, ``CTRL.ADC_RESET``            the ADC reset synchronizer               assert the ADC domain's reset at once,
-                                                                                                   released through its synchronizer
-other           core reset                                SPI ``hold_data``, ``hold_addr``,        the SPI domain is still held in reset by
-                                                          ``hold_toggle``, ``func`` and ``bist``   ``spi_ready`` when the core reset is
-                                                                                                   released, so they keep their reset value
-other           ``spi_ready``                             SPI reset, ``func`` and ``bist``         rises only after ``spi_cs_n`` was seen
-                                                                                                   high, while that reset is held and the
-                                                                                                   SPI clock idles, and falls only with the
-                                                                                                   core reset
-=============== ========================================= ======================================== =========================================
+================== ========================================= ======================================== =========================================
+scheme             from                                      to, modes                                reason
+================== ========================================= ======================================== =========================================
+``synchroniser``   ``sweep_start``                           every domain                             outside pin, asynchronous to every clock
+``reset``          ``rst_n``                                 every domain, ``func`` and ``bist``      asserted at once, released through each
+                                                                                                      domain's reset synchronizer
+``other``          ``rst_n``                                 every domain, ``shift``                  the reset bypasses its synchronizers in
+                                                                                                      test mode and the tester changes it only
+                                                                                                      while the scan clock is low
+``synchroniser``   ``spi_cs_n``                              ``u_spi_cs_sync.u_stage1``               reaches the core only through the
+                                                                                                      two-flop synchronizer
+``synchroniser``   FIFO ``wr_gray``, ``rd_gray``             the other domain                         Gray-coded, one bit changing at a time
+``synchroniser``   ``overflow_toggle``, ``hold_toggle``,     the other domain                         toggles held until the other side has
+                   ``fetch_req``, ``fetch_ack``                                                       answered
+``qualified``      FIFO ``entry_data``                       reader's ``word_data``, ``word_frame``,  written before the pointer that covers
+                                                             ``word_slot``                            them moves, read when the synchronized
+                                                                                                      pointer shows them
+``qualified``      SPI ``hold_data``, ``hold_addr``          ``wr_data``, ``wr_addr``                 held from the toggle until the core
+                                                                                                      acknowledges
+``qualified``      SPI ``word_addr``                         ``rd_addr``                              held from the fetch request until the
+                                                                                                      core answers
+``qualified``      SPI ``fetch_data``                        the SPI shift register                   held from the acknowledge until the
+                                                                                                      next data field loads it
+``reset``          core reset, ``CTRL.ADC_RESET``            the ADC reset synchronizer               assert the ADC domain's reset at once,
+                                                                                                      released through its synchronizer
+``other``          core reset                                SPI ``hold_data``, ``hold_addr``,        the SPI domain is still held in reset by
+                                                             ``hold_toggle``, ``func`` and ``bist``   ``spi_ready`` when the core reset is
+                                                                                                      released, so they keep their reset value
+``other``          ``spi_ready``                             SPI reset, ``func`` and ``bist``         rises only after ``spi_cs_n`` was seen
+                                                                                                      high, while that reset is held and the
+                                                                                                      SPI clock idles, and falls only with the
+                                                                                                      core reset
+================== ========================================= ======================================== =========================================
 
 Constraints
 ~~~~~~~~~~~
