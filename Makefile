@@ -179,3 +179,4 @@ include chip.mk
 include checks.mk
 include results.mk
 include signoff.mk
+include handoff.mk
