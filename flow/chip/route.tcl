@@ -3,9 +3,9 @@ source flow/chip/load.tcl
 
 load_chip_stage 3_pdn
 
-# The partition's abstract carries no antenna areas, so the router cannot see the gates
-# behind its inputs nor count its drivers. A diode goes beside each of its inputs and
-# beside each pad gate that it drives.
+# The kit's antenna deck counts a driver that only a higher metal joins, and the output
+# pads' c2p pins carry no antenna area. A diode goes beside each of the partition's
+# inputs and beside each pad gate that it drives.
 set block [ord::get_db_block]
 set diode_master [[ord::get_db] findMaster $antenna_cell]
 set partition [$block findInst $partition_inst]
