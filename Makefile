@@ -50,7 +50,7 @@ MODE_SDCS = $(FUNC_SDC) $(BIST_SDC) $(SHIFT_SDC) sdc/fsi_core_operating.sdc sdc/
 ROUTE_COMMON = flow/settings.tcl flow/load.tcl $(MODE_SDCS)
 
 .PHONY: all place gpl synth floorplan scan_swap pdn place_global scan_stitch repair place_detail \
-        cts repair_cts route_global route_detail eco route fill final gds views picture \
+        cts repair_cts route_global route_detail eco route fill final gds views $(VIEW_TARGETS) picture \
         check_floorplan check_floorplan_bad equiv clean
 
 all: place
@@ -135,13 +135,29 @@ gds: final
 	    $(addprefix --lef ,$(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEFS)) $(addprefix --gds ,$(GDS_LIBRARIES)) \
 	    -o $(BUILD_DIR)/final.gds
 
+VIEW_MODES := func shift bist
 VIEW_CORNERS := slow typ fast
+VIEW_TARGETS := $(foreach mode,$(VIEW_MODES),$(addprefix views_$(mode)_,$(VIEW_CORNERS)))
 
-views: $(addprefix views_,$(VIEW_CORNERS))
+views: $(VIEW_TARGETS)
 
-views_%: final
-	@VIEW_CORNER=$* $(STAGE) views_$* $(BUILD_DIR)/views/$(DESIGN_TOP)_$*.lib $(BUILD_DIR)/final.odb \
-	    $(BUILD_DIR)/final_views.sdc $(BUILD_DIR)/final_$*.spef flow/views.tcl flow/clock_arcs.tcl flow/settings.tcl flow/load.tcl -- \
+# each mode's constraints as the flow reads them, without the driving cells
+views_sdc_%: final
+	@VIEW_MODE=$* $(STAGE) views_sdc_$* $(BUILD_DIR)/final_views_$*.sdc $(BUILD_DIR)/final.odb \
+	    $(MODE_SDCS) flow/views_sdc.tcl flow/settings.tcl flow/load.tcl -- \
+	    $(PNR) flow/views_sdc.tcl
+
+$(foreach mode,$(VIEW_MODES),$(eval $(addprefix views_$(mode)_,$(VIEW_CORNERS)): views_sdc_$(mode)))
+
+# one session for each mode and corner, named views_MODE_CORNER
+view_mode = $(firstword $(subst _, ,$*))
+view_corner = $(lastword $(subst _, ,$*))
+
+$(VIEW_TARGETS): views_%:
+	@VIEW_MODE=$(view_mode) VIEW_CORNER=$(view_corner) \
+	    $(STAGE) views_$* $(BUILD_DIR)/views/$(DESIGN_TOP)_$*.lib $(BUILD_DIR)/final.odb \
+	    $(BUILD_DIR)/final_views_$(view_mode).sdc $(BUILD_DIR)/final_$(view_corner).spef \
+	    flow/views.tcl flow/clock_arcs.tcl flow/settings.tcl flow/load.tcl -- \
 	    $(PNR) flow/views.tcl
 
 # the layout drawn by OpenROAD's own viewer from the DEF, since the router draws none
