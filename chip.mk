@@ -18,9 +18,9 @@ KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 PARTITION_DIR ?= build/fsi_core
 PARTITION_VIEWS = $(PARTITION_DIR)/views
 PARTITION_SOURCE_LEF = $(PARTITION_VIEWS)/fsi_core.lef
-PARTITION_SLOW_LIB = $(PARTITION_VIEWS)/fsi_core_slow.lib
-PARTITION_TYP_LIB = $(PARTITION_VIEWS)/fsi_core_typ.lib
-PARTITION_FAST_LIB = $(PARTITION_VIEWS)/fsi_core_fast.lib
+PARTITION_SLOW_LIB = $(PARTITION_VIEWS)/fsi_core_func_slow.lib
+PARTITION_TYP_LIB = $(PARTITION_VIEWS)/fsi_core_func_typ.lib
+PARTITION_FAST_LIB = $(PARTITION_VIEWS)/fsi_core_func_fast.lib
 PARTITION_NETLIST = $(PARTITION_VIEWS)/fsi_core.v
 PARTITION_GDS = $(PARTITION_DIR)/final.gds
 PARTITION_LEF = $(CHIP_DIR)/fsi_core.lef
@@ -50,7 +50,7 @@ chip_floorplan: chip_synth
 chip_route: chip_floorplan
 	@$(CHIP_STAGE) route $(CHIP_DIR)/4_route.odb $(CHIP_DIR)/3_pdn.odb flow/chip/route.tcl $(CHIP_FLOW) -- \
 	    $(PNR) flow/chip/route.tcl
-	@$(CHIP_STAGE) timing $(CHIP_DIR)/reports/timing.rpt $(CHIP_DIR)/4_route.odb flow/chip/timing.tcl $(CHIP_FLOW) sdc/radome_fsi_func.sdc -- \
+	@$(CHIP_STAGE) timing $(CHIP_DIR)/reports/timing.rpt $(CHIP_DIR)/4_route.odb $(PARTITION_SLOW_LIB) flow/chip/timing.tcl $(CHIP_FLOW) sdc/radome_fsi_func.sdc -- \
 	    $(PNR) flow/chip/timing.tcl
 	@$(CHIP_STAGE) ir $(CHIP_DIR)/ir/VDD.voltage.csv $(CHIP_DIR)/4_route.odb flow/chip/ir.tcl $(CHIP_FLOW) -- \
 	    $(PNR) flow/chip/ir.tcl
