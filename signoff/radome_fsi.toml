@@ -9,7 +9,10 @@ synth = "build/radome_fsi/1_synth.v"
 def = "build/radome_fsi/final.def"
 gds = "build/radome_fsi/final.gds"
 
-# the kit's corners with its pad views
+# The kit's corners with its pad views serve the functional mode. Shift and
+# BIST have corners of their own, so that each mode reads the partition's view
+# written from its own constraints. Their cell library is the platform's copy,
+# which the kit's corners take by default.
 [[corner]]
 name = "slow_1p08V_125C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
@@ -22,17 +25,56 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
+[[corner]]
+name = "shift_slow_1p08V_125C"
+role = "slow"
+lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib"]
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "shift_typ_1p20V_25C"
+role = "typical"
+lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib"]
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "shift_fast_1p32V_m40C"
+role = "fast"
+lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"]
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+[[corner]]
+name = "bist_slow_1p08V_125C"
+role = "slow"
+lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib"]
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "bist_typ_1p20V_25C"
+role = "typical"
+lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib"]
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "bist_fast_1p32V_m40C"
+role = "fast"
+lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"]
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
 [[mode]]
 name = "func"
 sdc = ["sdc/radome_fsi_func.sdc"]
+corners = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
 
 [[mode]]
 name = "shift"
 sdc = ["sdc/radome_fsi_shift.sdc"]
+corners = ["shift_slow_1p08V_125C", "shift_typ_1p20V_25C", "shift_fast_1p32V_m40C"]
 
 [[mode]]
 name = "bist"
 sdc = ["sdc/radome_fsi_bist.sdc"]
+corners = ["bist_slow_1p08V_125C", "bist_typ_1p20V_25C", "bist_fast_1p32V_m40C"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
@@ -42,13 +84,23 @@ model = ["tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.sv"]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 model = ["tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.sv"]
 
-# the hardened partition, one view a corner; the chip is built with the copy of its
-# abstract that is split round the edge pins
+# the hardened partition, one view for each mode and corner; the chip is built
+# with the copy of its abstract that is split round the edge pins
 [[macro]]
 name = "fsi_core"
 lef = "build/radome_fsi/fsi_core.lef"
 gds = "build/fsi_core/final.gds"
-lib = { slow = "build/fsi_core/views/fsi_core_slow.lib", typical = "build/fsi_core/views/fsi_core_typ.lib", fast = "build/fsi_core/views/fsi_core_fast.lib" }
+
+[macro.lib]
+slow_1p08V_125C = "build/fsi_core/views/fsi_core_func_slow.lib"
+typ_1p20V_25C = "build/fsi_core/views/fsi_core_func_typ.lib"
+fast_1p32V_m40C = "build/fsi_core/views/fsi_core_func_fast.lib"
+shift_slow_1p08V_125C = "build/fsi_core/views/fsi_core_shift_slow.lib"
+shift_typ_1p20V_25C = "build/fsi_core/views/fsi_core_shift_typ.lib"
+shift_fast_1p32V_m40C = "build/fsi_core/views/fsi_core_shift_fast.lib"
+bist_slow_1p08V_125C = "build/fsi_core/views/fsi_core_bist_slow.lib"
+bist_typ_1p20V_25C = "build/fsi_core/views/fsi_core_bist_typ.lib"
+bist_fast_1p32V_m40C = "build/fsi_core/views/fsi_core_bist_fast.lib"
 
 # bond pads of the OpenROAD platform, metal only
 [[macro]]
