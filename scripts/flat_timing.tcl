@@ -89,11 +89,26 @@ proc add_worst {item check args} {
 set adc_ports [get_ports {adc_data[*] adc_frame}]
 set spi_inputs [get_ports {spi_mosi spi_cs_n}]
 set east_ports [get_ports {east_data[*] east_valid}]
+set status_ports [get_ports {irq bist_done bist_fail}]
+set async_ports [get_ports {rst_n sweep_start}]
+set test_ports [get_ports {scan_en test_mode}]
 foreach check {max min} {
     add_worst east_port $check -to $east_ports
     add_worst adc_inputs $check -from $adc_ports
     add_worst spi_inputs $check -from $spi_inputs
     add_worst spi_miso $check -to [get_ports spi_miso]
+    add_worst east_clk $check -to [get_ports east_clk]
+    add_worst status_outputs $check -to $status_ports
+    add_worst async_inputs $check -from $async_ports
+    add_worst test_inputs $check -from $test_ports
+}
+
+# scan chains run from adc_data[7:0] to east_data[7:0]
+if {$mode eq "shift"} {
+    foreach check {max min} {
+        add_worst scan_inputs $check -from [get_ports {adc_data[0] adc_data[1] adc_data[2] adc_data[3] adc_data[4] adc_data[5] adc_data[6] adc_data[7]}]
+        add_worst scan_outputs $check -to [get_ports {east_data[0] east_data[1] east_data[2] east_data[3] east_data[4] east_data[5] east_data[6] east_data[7]}]
+    }
 }
 
 # functional macro pins, as the partition's own SRAM check groups them
