@@ -143,11 +143,34 @@ chains_bad:
 	    echo "chains passed short and unbalanced chains"; exit 1; fi
 	@grep -q '^FAIL .*chains of' $(CHECKS_DIR)/chains_bad.rpt
 
+# worst slack of each group of the partition's pins at the chip, through its
+# views in the chip's sign-off run and flat in make flat_timing
+VIEW_FLAT_NAME ?= view_flat
+VIEW_FLAT_TIMING ?= build/signoff/radome_fsi/timing
+VIEW_FLAT_ROWS ?= $(FLAT_DIR)/flat_timing
+VIEW_FLAT_FAULT ?=
+VIEW_FLAT_DIR = $(CHECKS_DIR)/$(VIEW_FLAT_NAME)
+
+.PHONY: view_flat view_flat_bad
+
+view_flat:
+	@rm -rf $(VIEW_FLAT_DIR) $(VIEW_FLAT_DIR).rpt && mkdir -p $(VIEW_FLAT_DIR)
+	@cp $(VIEW_FLAT_ROWS)/*.rows $(VIEW_FLAT_DIR)/ || { echo "view_flat: no rows in $(VIEW_FLAT_ROWS)" | tee $(VIEW_FLAT_DIR).rpt; exit 1; }
+	@$(if $(VIEW_FLAT_FAULT),sed -i -f $(VIEW_FLAT_FAULT) $(VIEW_FLAT_DIR)/*.rows)
+	@python3 scripts/view_flat_table.py --views $(VIEW_FLAT_TIMING) --flat $(VIEW_FLAT_DIR) > $(VIEW_FLAT_DIR).rpt; \
+	    status=$$?; cat $(VIEW_FLAT_DIR).rpt; exit $$status
+
+# flat rows that lost the status outputs' setup paths in func mode
+view_flat_bad:
+	@if $(MAKE) --no-print-directory view_flat VIEW_FLAT_NAME=view_flat_bad VIEW_FLAT_FAULT=tests/cases/view_flat_bad.sed; then \
+	    echo "view_flat passed flat rows without the status outputs"; exit 1; fi
+	@grep -q '^FAIL func slow status max: paths in one run only' $(CHECKS_DIR)/view_flat_bad.rpt
+
 .PHONY: checks checks_bad
 
 checks: xcheck scan_sim sram_paths chains
 
-checks_bad: xcheck_bad scan_sim_bad sram_paths_bad chains_bad east_phase_bad
+checks_bad: xcheck_bad scan_sim_bad sram_paths_bad chains_bad east_phase_bad view_flat_bad
 
 # The bench's east launch assertion, which the chip's east port multicycle rests
 # on, run on a copy of the design whose east registers take east_div, so that
