@@ -19,6 +19,11 @@ read_spef [file join $build_dir final_$corner.spef]
 
 write_timing_model -library_name $view_name -cell_name $design_top $view_lib
 
+# The model's delays are nominal and the chip derates every arc of the view,
+# so the clock arcs below are measured without the partition's own derates.
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+
 # The forwarded clock's arcs, which the model leaves out: each output that
 # carries a generated clock, with the input of its master and the clock's name.
 # Shift mode has no forwarded clock, and its east outputs are scan data of scan_clk.
