@@ -136,16 +136,29 @@ item                views                                        from
 standard cells      technology and cell LEF, slow Liberty, GDS   the PDK
 pad cells           LEF, Liberty per corner, GDS                 the PDK
 bond pads           LEF, GDS                                     the OpenROAD platform
-partition           LEF, Liberty per corner, GDS, netlist        the partition's hand-off
+partition           LEF, Liberty per mode and corner, GDS,       the partition's hand-off
+                    netlist
 =================== ============================================ ==========================================
 
 The partition's views are read from one folder, ``PARTITION_DIR`` (default ``build/fsi_core``): the LEF, the Liberty views and the netlist from its ``views`` folder and the GDS from ``final.gds``. The chip's own results go to ``CHIP_DIR`` (default ``build/radome_fsi``).
 
 The top reads a run-time copy of the partition's LEF (``fsi_core.lef`` in ``CHIP_DIR``), and sign-off names that copy. The abstract blocks each layer with one rectangle over the whole partition, which covers the edge pins and left the router no access to the Metal4 pins. In the copy, along an edge with pins on its layer, the obstruction stops 2 um short of the edge and the strip between is split with openings of 0.5 um round the pins. Elsewhere the obstruction keeps its reach past the outline (0.63 um in y), since the partition's GDS has TopMetal1 to 0.63 um, Metal5 to 0.31 um and Metal2 to Metal4 vias to 0.15 um outside its outline.
 
-The partition's timing view is written with ``write_timing_model``, one corner a session. The model gives the forwarded clock ``east_clk``, which is generated inside the partition, no arc from ``clk_core``, and it launches the east outputs on rising edges of ``clk_core`` although their delays count from the falling edge that clocks ``east_q90``. The views stage therefore measures the clock's arrival at ``east_clk`` over a grid of input transitions and loads and adds it as a ``rising_edge`` arc, and retypes the arcs of the outputs that ``east_q90`` launches to ``falling_edge`` (``flow/clock_arcs.tcl``). Only one falling edge in two launches a word, so with the view the chip's constraints add a multicycle path from ``clk_core`` to ``east_clk`` (setup 2 and hold 1, from the launch clock), which the testbench's launch-phase assertion backs. Through the view the east port has +1.94 ns of setup and +2.74 ns of hold at the slow corner, against +2.13 ns and +2.89 ns in ``make flat_timing``, which reads the partition's netlist and parasitics in place of its view.
+The partition has a Liberty view for each mode and corner, nine in all, written with ``write_timing_model`` in a session of its own. A session with several corners loaded gives every view the slow corner's delays. Each mode's view is written from that mode's constraints as the flow reads them on the final layout, without the ``set_driving_cell`` lines, since these would put the slow library's driver into every arc of every corner. The LEF, the netlist and the parasitics are the same in every mode.
 
-The view is written in ``func`` mode and serves every mode. In ``shift`` mode it still shows ``adc_clk`` and ``spi_sclk`` as clock pins, so the chip's shift constraints hold both low, as the tester does. The flat timing check times shift mode through the partition's netlist.
+====== ========================================= ================================================= ===============
+mode   Liberty views in ``views``                sign-off corners at the chip                      east arcs added
+====== ========================================= ================================================= ===============
+func   ``fsi_core_func_slow.lib``, typ, fast     ``slow_1p08V_125C``, typ, fast (the kit's names)   yes
+shift  ``fsi_core_shift_slow.lib``, typ, fast    ``shift_slow_1p08V_125C``, typ, fast               no
+bist   ``fsi_core_bist_slow.lib``, typ, fast     ``bist_slow_1p08V_125C``, typ, fast                yes
+====== ========================================= ================================================= ===============
+
+The chip's sign-off gives each mode its own three corners, which differ only in name, and names the partition's view by corner. The chip's own flow (synthesis, floorplan, routing and its timing report) reads the functional slow view.
+
+The model gives the forwarded clock ``east_clk``, which is generated inside the partition, no arc from ``clk_core``, and it launches the east outputs on rising edges of ``clk_core`` although their delays count from the falling edge that clocks ``east_q90``. In ``func`` and ``bist`` the views stage therefore measures the clock's arrival at ``east_clk`` over a grid of input transitions and loads and adds it as a ``rising_edge`` arc, and retypes the arcs of the outputs that ``east_q90`` launches to ``falling_edge`` (``flow/clock_arcs.tcl``). The clock's arrival is measured without the partition's derates, because the model's arcs are nominal and the chip derates every arc of the view. Only one falling edge in two launches a word, so with the view the chip's constraints add a multicycle path from ``clk_core`` to ``east_clk`` (setup 2 and hold 1, from the launch clock), which the testbench's launch-phase assertion backs. In ``shift`` mode the east outputs and ``east_clk`` are scan data of ``scan_clk``, and the model's own arcs are kept. The shift views still show ``adc_clk`` and ``spi_sclk`` as clock pins, so the chip's shift constraints hold both low, as the tester does.
+
+``make view_flat`` compares the worst slack of each group of the partition's pins at the chip, through the views in the chip's sign-off run, with ``make flat_timing``, which reads the partition's netlist and parasitics in place of its views. At the east port the two agree within 28 ps (+2.157 ns against +2.129 ns of setup at the slow corner, run radome_fsi_09, commit c773837). Paths bounded by ``set_max_delay -ignore_clock_latency`` (crossings into ``clk_core``, ``spi_cs_n``, the asynchronous and test inputs, the status outputs) do not agree, because the view folds the partition's clock insertion delay into its arcs, where the bound cannot leave it out. Through the view such an input shows more slack than flat, by 1.2 to 1.5 ns at the slow corner, and an output less. Flat timing is the reference for these groups.
 
 Flow
 ----

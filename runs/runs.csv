@@ -18,3 +18,4 @@ fsi_core_10,2026-12-21,7ea92fd,whole sign-off,0.337,0.000,0.124,0,0,1448749,SIGN
 radome_fsi_07,2026-12-21,e8b0b72,whole sign-off,2.018,0.000,0.178,0,0,6249060,first whole chip run: every layout check passes (drc 0 markers with the extra rules, lvs, ir 0.120%); failed on a stale east_clk crossing entry, shift-mode clock pins of the view and two stale pending rows, all fixed in d7702b2 to 8337d0f
 fsi_core_11,2026-12-21,8337d0f,whole sign-off,0.337,0.000,0.124,0,0,1448749,make signoff from a clean checkout: SIGNOFF PASS; DEF identical to runs 09 and 10
 radome_fsi_08,2026-12-21,8337d0f,whole sign-off,2.018,0.000,0.178,0,0,6249060,make signoff from a clean checkout in 4200 s: SIGNOFF PASS at both levels in func shift and bist at three corners; drop 0.120%; 44.2 mW; own checks and faulty cases pass
+radome_fsi_09,2026-12-22,c773837,sign-off in parts,2.157,0.000,0.178,0,,6249060,views per mode and corner read by mode at the chip: timing layout power and ir groups pass (slack 54 of 54); shift now times spi_miso and eight inputs the functional view left untimed; forwarded clock arcs no longer derated twice; view_flat within 28 ps at the east port; DRC and LVS not run
