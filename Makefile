@@ -50,7 +50,7 @@ MODE_SDCS = $(FUNC_SDC) $(BIST_SDC) $(SHIFT_SDC) sdc/fsi_core_operating.sdc sdc/
 ROUTE_COMMON = flow/settings.tcl flow/load.tcl $(MODE_SDCS)
 
 .PHONY: all place gpl synth floorplan scan_swap pdn place_global scan_stitch repair place_detail \
-        cts repair_cts route_global route_detail eco route fill final gds views $(VIEW_TARGETS) picture \
+        cts repair_cts route_global route_detail eco route fill final gds views picture \
         check_floorplan check_floorplan_bad equiv clean
 
 all: place
@@ -150,6 +150,7 @@ views_sdc_%: final
 $(foreach mode,$(VIEW_MODES),$(eval $(addprefix views_$(mode)_,$(VIEW_CORNERS)): views_sdc_$(mode)))
 
 # one session for each mode and corner, named views_MODE_CORNER
+.PHONY: $(VIEW_TARGETS)
 view_mode = $(firstword $(subst _, ,$*))
 view_corner = $(lastword $(subst _, ,$*))
 
