@@ -143,6 +143,26 @@ chains_bad:
 	    echo "chains passed short and unbalanced chains"; exit 1; fi
 	@grep -q '^FAIL .*chains of' $(CHECKS_DIR)/chains_bad.rpt
 
+# every view of the partition slower at slow than at typ, and at typ than at fast
+VIEW_DELAYS_NAME ?= view_delays
+VIEW_DELAYS_FAULT ?=
+VIEW_DELAYS_DIR = $(CHECKS_DIR)/$(VIEW_DELAYS_NAME)
+
+.PHONY: view_delays view_delays_bad
+
+view_delays:
+	@rm -rf $(VIEW_DELAYS_DIR) $(VIEW_DELAYS_DIR).rpt && mkdir -p $(VIEW_DELAYS_DIR)
+	@cp $(BUILD_DIR)/views/*.lib $(VIEW_DELAYS_DIR)/ || { echo "view_delays: no views in $(BUILD_DIR)/views" | tee $(VIEW_DELAYS_DIR).rpt; exit 1; }
+	@$(if $(VIEW_DELAYS_FAULT),sed -f $(VIEW_DELAYS_FAULT) $(VIEW_DELAYS_DIR)/$(DESIGN_TOP)_shift_slow.lib > $(VIEW_DELAYS_DIR)/$(DESIGN_TOP)_shift_fast.lib)
+	@python3 scripts/view_delays.py --views $(VIEW_DELAYS_DIR) --design $(DESIGN_TOP) --modes $(VIEW_MODES) > $(VIEW_DELAYS_DIR).rpt; \
+	    status=$$?; cat $(VIEW_DELAYS_DIR).rpt; exit $$status
+
+# a fast shift view that carries the slow corner's delays, as a session with both corners loaded gives
+view_delays_bad:
+	@if $(MAKE) --no-print-directory view_delays VIEW_DELAYS_NAME=view_delays_bad VIEW_DELAYS_FAULT=tests/cases/view_delays_bad.sed; then \
+	    echo "view_delays passed a fast view with the slow delays"; exit 1; fi
+	@grep -q '^FAIL shift spi_miso from clk_core .* ns slow, .* ns typ, .* ns fast' $(CHECKS_DIR)/view_delays_bad.rpt
+
 # worst slack of each group of the partition's pins at the chip, through its
 # views in the chip's sign-off run and flat in make flat_timing
 VIEW_FLAT_NAME ?= view_flat
@@ -168,9 +188,9 @@ view_flat_bad:
 
 .PHONY: checks checks_bad
 
-checks: xcheck scan_sim sram_paths chains
+checks: xcheck scan_sim sram_paths chains view_delays
 
-checks_bad: xcheck_bad scan_sim_bad sram_paths_bad chains_bad east_phase_bad view_flat_bad
+checks_bad: xcheck_bad scan_sim_bad sram_paths_bad chains_bad east_phase_bad view_delays_bad view_flat_bad
 
 # The bench's east launch assertion, which the chip's east port multicycle rests
 # on, run on a copy of the design whose east registers take east_div, so that
