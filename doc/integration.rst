@@ -144,7 +144,7 @@ The partition's views are read from one folder, ``PARTITION_DIR`` (default ``bui
 
 The top reads a run-time copy of the partition's LEF (``fsi_core.lef`` in ``CHIP_DIR``), and sign-off names that copy. The abstract blocks each layer with one rectangle over the whole partition, which covers the edge pins and left the router no access to the Metal4 pins. In the copy, along an edge with pins on its layer, the obstruction stops 2 um short of the edge and the strip between is split with openings of 0.5 um round the pins. Elsewhere the obstruction keeps its reach past the outline (0.63 um in y), since the partition's GDS has TopMetal1 to 0.63 um, Metal5 to 0.31 um and Metal2 to Metal4 vias to 0.15 um outside its outline.
 
-The partition has a Liberty view for each mode and corner, nine in all, written with ``write_timing_model`` in a session of its own. A session with several corners loaded gives every view the slow corner's delays. Each mode's view is written from that mode's constraints as the flow reads them on the final layout, without the ``set_driving_cell`` lines, since these would put the slow library's driver into every arc of every corner. The LEF, the netlist and the parasitics are the same in every mode.
+The partition has a Liberty view for each mode and corner, nine in all, written with ``write_timing_model`` in a session of its own. A session with several corners loaded gives every view the slow corner's delays. Each mode's view is written from that mode's constraints as the flow reads them on the final layout, without the ``set_driving_cell`` lines, since these would put the slow library's driver into every arc of every corner. The LEF, the netlist and the parasitics are the same in every mode. ``make view_delays`` checks that every delay arc of a mode's views is present at all three corners and is slower at slow than at typ, and at typ than at fast.
 
 ====== ========================================= ================================================= ===============
 mode   Liberty views in ``views``                sign-off corners at the chip                      east arcs added

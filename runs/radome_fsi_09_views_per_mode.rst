@@ -1,14 +1,14 @@
 radome_fsi 09: the partition's views per mode, and the chip's sign-off reading them
 ===================================================================================
 
-Until this run the partition had one Liberty view a corner, written in ``func`` mode, and the chip's sign-off read it in every mode. ``make views`` now writes a view for each mode and corner (``fsi_core_MODE_CORNER.lib``), each in a session of its own and from that mode's constraints as the flow reads them, less the ``set_driving_cell`` lines. The chip's configuration gives ``shift`` and ``bist`` three corners of their own and names the partition's view by corner, so each mode is timed through its own view. The chip's flow reads the functional slow view. The runs below are of commit c773837 (views 5b790e6, chip 061c0d9 and ae80a54, comparison 83d0db0 and cda16b2, clock arcs c773837), on the partition's layout of run fsi_core_11, which was not rebuilt.
+Until this run the partition had one Liberty view a corner, written in ``func`` mode, and the chip's sign-off read it in every mode. ``make views`` now writes a view for each mode and corner (``fsi_core_MODE_CORNER.lib``), each in a session of its own and from that mode's constraints as the flow reads them, less the ``set_driving_cell`` lines. The chip's configuration gives ``shift`` and ``bist`` three corners of their own and names the partition's view by corner, so each mode is timed through its own view. The chip's flow reads the functional slow view. The runs below are of commit c773837 (views 5b790e6, chip 061c0d9 and ae80a54, comparison 83d0db0 and cda16b2, clock arcs c773837), the delay check of f3a5b20, on the partition's layout of run fsi_core_11, which was not rebuilt.
 
 Views
 -----
 
 The ``func`` and ``bist`` views carry the forwarded clock's arc and the 15 falling-edge east arcs. The shift views keep the model's own arcs, since in shift mode ``east_clk`` and the east outputs are scan data of ``scan_clk``. The ``bist`` views differ from the ``func`` views only in their library name, since the case on the BIST enable changes no boundary arc.
 
-Each view holds its own corner's delays. Late clock-to-output at the smallest input transition and load, from the views:
+Each view holds its own corner's delays. ``make view_delays`` (``scripts/view_delays.py``) finds every delay arc of a mode at all three corners and slower at slow than at typ, and at typ than at fast: 100 arcs in func and bist and 88 in shift, with the least ratio 1.55 from slow to typ and 1.46 from typ to fast. ``make view_delays_bad`` gives the fast shift view the slow view's delays and fails on all 88 arcs. Late clock-to-output at the smallest input transition and load, from the views:
 
 ====== ====== ================ ============ ============
 mode   corner ``east_data[0]`` ``east_clk`` ``spi_miso``
