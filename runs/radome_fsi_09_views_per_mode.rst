@@ -1,7 +1,7 @@
 radome_fsi 09: the partition's views per mode, and the chip's sign-off reading them
 ===================================================================================
 
-Until this run the partition had one Liberty view a corner, written in ``func`` mode, and the chip's sign-off read it in every mode. ``make views`` now writes a view for each mode and corner (``fsi_core_MODE_CORNER.lib``), each in a session of its own and from that mode's constraints as the flow reads them, less the ``set_driving_cell`` lines. The chip's configuration gives ``shift`` and ``bist`` three corners of their own and names the partition's view by corner, so each mode is timed through its own view. The chip's flow reads the functional slow view. The runs below are of commit c773837 (views 5b790e6, chip 061c0d9 and ae80a54, comparison 83d0db0 and cda16b2, clock arcs c773837), the delay check of f3a5b20, on the partition's layout of run fsi_core_11, which was not rebuilt.
+Until this run the partition had one Liberty view a corner, written in ``func`` mode, and the chip's sign-off read it in every mode. ``make views`` now writes a view for each mode and corner (``fsi_core_MODE_CORNER.lib``), each in a session of its own and from that mode's constraints as the flow reads them, less the ``set_driving_cell`` lines. The chip's configuration gives ``shift`` and ``bist`` three corners of their own and names the partition's view by corner, so each mode is timed through its own view. The chip's flow reads the functional slow view. The runs below are of commit c773837 (views 5b790e6, chip 061c0d9 and ae80a54, comparison 83d0db0 and cda16b2, clock arcs c773837) and the delay check at f3a5b20, on the partition's layout of run fsi_core_11, which was not rebuilt.
 
 Views
 -----
@@ -52,7 +52,7 @@ bist   +2.018 / +2.157 ns      +0.745 / +0.745 ns      as func
 shift  +5.021 / +5.883 ns      +0.178 / +0.178 ns      worst output was ``east_data[10]``, now ``spi_miso``
 ====== ======================= ======================= =============================================
 
-Through the functional view, shift mode left ``spi_miso`` and the inputs ``adc_data[1]``, ``adc_data[6]``, ``adc_data[8]`` to ``adc_data[11]``, ``adc_frame`` and ``spi_mosi`` untimed, because their arcs start at ``adc_clk`` or ``spi_sclk``, which are held low in that mode. It also launched the east outputs on falling edges of ``scan_clk``, half a period early: ``east_data[10]`` had +5.02 ns of setup and +27.45 ns of hold, against +26.63 ns and +5.90 ns through the shift view and +26.53 ns and +5.99 ns flat. The slack rows of the shift corner went from 61 to 79, and ``timed_endpoints`` from 115 to 124.
+Through the functional view, shift mode left ``spi_miso`` and the inputs ``adc_data[1]``, ``adc_data[6]``, ``adc_data[8]`` to ``adc_data[11]``, ``adc_frame`` and ``spi_mosi`` untimed, because their arcs start at ``adc_clk`` or ``spi_sclk``, which are held low in that mode. It also launched the east outputs on falling edges of ``scan_clk``, half a period early: the east outputs had at worst +5.02 ns of setup and +27.34 ns of hold, against +26.63 ns and +5.90 ns through the shift view and +26.53 ns and +5.99 ns flat. The slack rows of the shift corner went from 61 to 79, and ``timed_endpoints`` from 115 to 124.
 
 Forwarded clock arc
 -------------------
@@ -104,7 +104,7 @@ shift  fast   test       17.779   17.261   +0.518*  none     none
 
 Two causes account for the marked differences.
 
-Paths bounded by ``set_max_delay -ignore_clock_latency`` differ by the partition's clock insertion delay: the crossings from ``adc_clk`` and ``spi_sclk`` into ``clk_core`` (the worst ``adc`` and ``spi in`` setup rows in func), ``rst_n`` and ``sweep_start``, ``scan_en`` in shift, and the status outputs. The view folds the insertion delay from its clock pin to the registers into the setup arcs of the inputs and the clock-to-output arcs of the outputs, where the bound cannot leave it out. Inputs therefore show more slack through the view than flat, by 1.23 to 1.47 ns at the slow corner and 0.52 to 0.61 ns at the fast one, and the status outputs less. This is a limit of timing through a view, and for these groups flat timing, which passes, is the reference.
+Paths bounded by ``set_max_delay -ignore_clock_latency`` differ by the partition's clock insertion delay: the crossings from ``adc_clk`` and ``spi_sclk`` into ``clk_core`` (the worst ``adc`` and ``spi in`` setup rows in func), ``rst_n`` and ``sweep_start``, ``scan_en`` in shift, and the status outputs. The view folds the insertion delay from its clock pin to the registers into the setup arcs of the inputs and the clock-to-output arcs of the outputs, where the bound cannot leave it out. The views list this delay in their clock tree path arcs, for ``clk_core`` at the slow corner between 0.44 and 2.89 ns over the tables' range of transition and load. Inputs therefore show more slack through the view than flat, by 1.23 to 1.47 ns at the slow corner and 0.52 to 0.61 ns at the fast one, and the status outputs less. This is a limit of timing through a view, and for these groups flat timing, which passes, is the reference.
 
 Outputs captured by an ideal clock at the chip's port (``spi_miso`` in every mode, every output in shift) differ by the chip's own nets between the pads and the ports, which the two runs extract differently. For ``spi_miso`` at the slow corner the flat report has ``0.28 25.28 v spi_sclk (in)`` and ``0.09 32.33 ^ spi_miso (out)``, the sign-off report ``0.2463 25.2463 v spi_sclk (in)`` and ``0.0000 32.2074 ^ spi_miso (out)``, while the partition's arcs agree within 0.06 ns. The difference is 0.08 to 0.13 ns at the slow corner and 0.05 to 0.07 ns at the fast one, and it is not the view's. In func the east port is launched and captured through such nets alike, so there it cancels.
 
