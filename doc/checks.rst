@@ -1,7 +1,7 @@
 radome-fsi project checks
 =========================
 
-Sign-off proves the partition's timing, layout and function against its limits, but it does not flush the scan chains, look for unknown outputs after reset or single out the SRAM paths that the memory plan depends on. Four checks of the project's own cover these, and a fifth times the whole chip flat across the partition's edge. Each is a make target, writes its report under ``build/checks/``, and exits non-zero when it finds a fault or cannot run (a missing input, a crash, a time-out after 900 s or a line it cannot read). The checks read the flow's outputs and never start a flow stage themselves.
+Sign-off proves the partition's timing, layout and function against its limits, but it does not flush the scan chains, look for unknown outputs after reset or single out the SRAM paths that the memory plan depends on. Four checks of the project's own cover these, a fifth times the whole chip flat across the partition's edge, and two more hold the partition's timing views to their corners and to the flat timing. Each is a make target, writes its report under ``build/checks/``, and exits non-zero when it finds a fault or cannot run (a missing input, a crash, a time-out after 900 s or a line it cannot read). The checks read the flow's outputs and never start a flow stage themselves.
 
 =============== ============================= ================================= ====================
 target          input                         report                            faulty case
@@ -11,9 +11,11 @@ target          input                         report                            
 ``sram_paths``  database of the latest layout ``build/checks/sram_paths.rpt``   ``sram_paths_bad``
 ``chains``      DEF of the latest layout      ``build/checks/chains.rpt``       ``chains_bad``
 ``flat_timing`` routed chip and partition     ``build/checks/flat_timing.rpt``  ``flat_timing_bad``
+``view_delays`` the partition's timing views  ``build/checks/view_delays.rpt``  ``view_delays_bad``
+``view_flat``   chip sign-off and flat rows   ``build/checks/view_flat.rpt``    ``view_flat_bad``
 =============== ============================= ================================= ====================
 
-``make checks`` runs all four, and ``make checks_bad`` runs their faulty cases and that of the east launch phase (below). A faulty case passes only when its check fails for the planted reason. The layout is named by ``CHECKS_STAGE`` (``8_place_detail`` until the flow is routed), or file by file by ``CHECKS_NETLIST``, ``CHECKS_DB`` and ``CHECKS_DEF``. The timing check reads each corner's extracted parasitics, ``CHECKS_STAGE`` followed by ``_slow.spef`` and ``_fast.spef`` when the stage has them, or the files named by ``CHECKS_SPEF_SLOW`` and ``CHECKS_SPEF_FAST`` (``CHECKS_SPEF`` names one file for both). It fails when a SPEF leaves a driver unannotated. The checks use three threads (``CHECKS_THREADS``). The tools that run each step are listed in *Tools*.
+``make checks`` runs the first four and ``view_delays``, ``make signoff`` runs ``flat_timing`` and ``view_flat`` after the chip's sign-off run, and ``make checks_bad`` runs their faulty cases and that of the east launch phase (below). A faulty case passes only when its check fails for the planted reason. The layout is named by ``CHECKS_STAGE`` (``8_place_detail`` until the flow is routed), or file by file by ``CHECKS_NETLIST``, ``CHECKS_DB`` and ``CHECKS_DEF``. The timing check reads each corner's extracted parasitics, ``CHECKS_STAGE`` followed by ``_slow.spef`` and ``_fast.spef`` when the stage has them, or the files named by ``CHECKS_SPEF_SLOW`` and ``CHECKS_SPEF_FAST`` (``CHECKS_SPEF`` names one file for both). It fails when a SPEF leaves a driver unannotated. The checks use three threads (``CHECKS_THREADS``). The tools that run each step are listed in *Tools*.
 
 Unknown outputs after reset
 ---------------------------
@@ -98,6 +100,13 @@ The check fails on any negative slack, on an SRAM setup slack below 0.43 ns at t
 The slow corner uses the cells' and macros' 1.08 V, 125 C views with the pads' ``slow_1p08V_3p0V_125C`` view, the typical corner the 1.2 V, 25 C views with ``typ_1p2V_3p3V_25C``, and the fast corner the 1.32 V, -40 C views with ``fast_1p32V_3p6V_m40C``. Note that the chip's constraints name the partition's inner clock pins only when its netlist is linked, so the check stops when ``u_core/u_east_div_buf.u_cell/X`` is missing.
 
 The faulty case ``tests/cases/flat_timing_bad.sed`` deletes the first net from the chip's SPEF (the wire from the partition to the ``bist_done`` pad). Every session then reports one partly annotated driver.
+
+Timing views
+------------
+
+``view_delays`` reads every Liberty view of the partition (``build/fsi_core/views/fsi_core_MODE_CORNER.lib``) and takes the first table entry of each delay arc. Every arc of a mode must be present at all three corners and be slower at the slow corner than at the typical one, and slower there than at the fast one. A view written with several corners loaded gets the slow clock-to-output at every corner, and this is what the check finds. Its faulty case gives the fast ``shift`` view the slow view's delays.
+
+``view_flat`` compares, for each group of the partition's pins (ADC, east data and clock, SPI, ``spi_miso``, status outputs, asynchronous and test inputs, scan inputs and outputs), the worst setup and hold slack of the chip's sign-off run, which times the partition by its views, with that of ``flat_timing``, for every mode at the slow and fast corners. It fails when a group has paths in one run only, when a report or a row is missing, or when a line cannot be read, and it marks differences over 50 ps. Its faulty case removes the status outputs from the flat rows. The reasons for the marked differences are given in run radome_fsi_09.
 
 East launch phase
 -----------------

@@ -114,7 +114,6 @@ file                          contents
 ``final.v``                   the netlist without filler cells
 ``final.gds``                 the DEF with the kit's standard-cell and SRAM layouts
 ``final_CORNER.spef``         extracted parasitics of each corner
-``final_views.sdc``           functional constraints for the timing views
 ============================= ================================================================
 
 The GDS is streamed with the layer map of the OpenROAD platform for IHP SG13G2. Signal and supply pins are drawn on the pin datatype (2) as well as on the drawing datatype, with their names on datatype 25. Every cell that the DEF places must bring its own layout from the kit's GDS, else the merge fails.
@@ -124,17 +123,17 @@ The parasitics are extracted with the kit's rules, which are nominal. The slow a
 Timing views
 ~~~~~~~~~~~~
 
-``make views`` writes one Liberty view for each corner, each in a session of its own, because with several corners loaded every view took the slow corner's clock-to-output. The views are written from ``final_views.sdc``, which is the functional mode as the flow reads it without the ``set_driving_cell`` lines, since those would put the slow library's driver into every arc of every corner.
+``make views`` writes one Liberty view for each mode (``func``, ``shift``, ``bist``) and corner, each in a session of its own, because with several corners loaded every view took the slow corner's clock-to-output. Each mode's view is written from ``final_views_MODE.sdc``, the mode's constraints as the flow reads them on the final layout without the ``set_driving_cell`` lines, since those would put the slow library's driver into every arc of every corner (``flow/views_sdc.tcl``). The forwarded clock's arcs of ``flow/clock_arcs.tcl`` are added to the ``func`` and ``bist`` views. In ``shift`` the east outputs are scan data of ``scan_clk`` and get no such arc.
 
-============================ ================================================
-file (``build/fsi_core``)    contents
-============================ ================================================
-``views/fsi_core.lef``       abstract, with the TopMetal1 supply pins
-``views/fsi_core.v``         netlist
-``views/fsi_core_slow.lib``  timing view, slow corner, with its SPEF beside it
-``views/fsi_core_typ.lib``   timing view, typical corner
-``views/fsi_core_fast.lib``  timing view, fast corner
-============================ ================================================
+=================================== ================================================
+file (``build/fsi_core``)           contents
+=================================== ================================================
+``views/fsi_core.lef``              abstract, with the TopMetal1 supply pins
+``views/fsi_core.v``                netlist
+``views/fsi_core_MODE_CORNER.lib``  timing view of one mode at one corner
+``views/fsi_core_CORNER.spef``      parasitics of each corner
+``final_views_MODE.sdc``            constraints the views of a mode are written from
+=================================== ================================================
 
 Results
 -------

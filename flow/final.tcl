@@ -13,20 +13,6 @@ check_placement
 drt::check_drc -output_file [file join $build_dir reports final_drc.rpt]
 check_antennas -report_file [file join $build_dir reports final_antenna.rpt]
 
-# constraints of the timing views: the functional mode as read here, less
-# the driving cells, which would name this corner's library in every view
-set written [file join $build_dir final_func.sdc]
-write_sdc -mode func $written
-set input [open $written]
-set output [open [file join $build_dir final_views.sdc] w]
-while {[gets $input line] >= 0} {
-    if {![string match set_driving_cell* $line]} {
-        puts $output $line
-    }
-}
-close $input
-close $output
-
 read_extracted_parasitics final $view_corners
 set report [file join $build_dir reports final.rpt]
 set channel [open $report w]
