@@ -178,3 +178,4 @@ include ci.mk
 include chip.mk
 include checks.mk
 include signoff.mk
+include fill_timing.mk
