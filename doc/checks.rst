@@ -1,7 +1,7 @@
 radome-fsi project checks
 =========================
 
-Sign-off proves the partition's timing, layout and function against its limits, but it does not flush the scan chains, look for unknown outputs after reset or single out the SRAM paths that the memory plan depends on. Four checks of the project's own cover these, and a fifth times the whole chip flat across the partition's edge. Each is a make target, writes its report under ``build/checks/``, and exits non-zero when it finds a fault or cannot run (a missing input, a crash, a time-out after 900 s or a line it cannot read). The checks read the flow's outputs and never start a flow stage themselves.
+Sign-off proves the partition's timing, layout and function against its limits, but it does not flush the scan chains, look for unknown outputs after reset or single out the SRAM paths that the memory plan depends on. Four checks of the project's own cover these, a fifth times the whole chip flat across the partition's edge, and a sixth times the partition with the chip's metal fill in its parasitics. Each is a make target, writes its report under ``build/checks/``, and exits non-zero when it finds a fault or cannot run (a missing input, a crash, a time-out after 900 s or a line it cannot read). The checks read the flow's outputs and never start a flow stage themselves.
 
 =============== ============================= ================================= ====================
 target          input                         report                            faulty case
@@ -11,9 +11,10 @@ target          input                         report                            
 ``sram_paths``  database of the latest layout ``build/checks/sram_paths.rpt``   ``sram_paths_bad``
 ``chains``      DEF of the latest layout      ``build/checks/chains.rpt``       ``chains_bad``
 ``flat_timing`` routed chip and partition     ``build/checks/flat_timing.rpt``  ``flat_timing_bad``
+``fill_timing`` filled chip, routed partition ``build/checks/fill_timing.rpt``  ``fill_timing_bad``
 =============== ============================= ================================= ====================
 
-``make checks`` runs all four, and ``make checks_bad`` runs their faulty cases and that of the east launch phase (below). A faulty case passes only when its check fails for the planted reason. The layout is named by ``CHECKS_STAGE`` (``8_place_detail`` until the flow is routed), or file by file by ``CHECKS_NETLIST``, ``CHECKS_DB`` and ``CHECKS_DEF``. The timing check reads each corner's extracted parasitics, ``CHECKS_STAGE`` followed by ``_slow.spef`` and ``_fast.spef`` when the stage has them, or the files named by ``CHECKS_SPEF_SLOW`` and ``CHECKS_SPEF_FAST`` (``CHECKS_SPEF`` names one file for both). It fails when a SPEF leaves a driver unannotated. The checks use three threads (``CHECKS_THREADS``). The tools that run each step are listed in *Tools*.
+``make checks`` runs the first four, and ``make checks_bad`` runs their faulty cases and that of the east launch phase (below). The two timing checks of the chip run on their own once the chip is built. ``make signoff`` runs ``flat_timing`` and its faulty case, but not ``fill_timing``. A faulty case passes only when its check fails for the planted reason. The layout is named by ``CHECKS_STAGE`` (``8_place_detail`` until the flow is routed), or file by file by ``CHECKS_NETLIST``, ``CHECKS_DB`` and ``CHECKS_DEF``. The timing check reads each corner's extracted parasitics, ``CHECKS_STAGE`` followed by ``_slow.spef`` and ``_fast.spef`` when the stage has them, or the files named by ``CHECKS_SPEF_SLOW`` and ``CHECKS_SPEF_FAST`` (``CHECKS_SPEF`` names one file for both). It fails when a SPEF leaves a driver unannotated. The checks use three threads (``CHECKS_THREADS``). The tools that run each step are listed in *Tools*.
 
 Unknown outputs after reset
 ---------------------------
@@ -98,6 +99,15 @@ The check fails on any negative slack, on an SRAM setup slack below 0.43 ns at t
 The slow corner uses the cells' and macros' 1.08 V, 125 C views with the pads' ``slow_1p08V_3p0V_125C`` view, and the fast corner the 1.32 V, -40 C views with ``fast_1p32V_3p6V_m40C``. Note that the chip's constraints name the partition's inner clock pins only when its netlist is linked, so the check stops when ``u_core/u_east_div_buf.u_cell/X`` is missing.
 
 The faulty case ``tests/cases/flat_timing_bad.sed`` deletes the first net from the chip's SPEF (the wire from the partition to the ``bist_done`` pad). Every session then reports one partly annotated driver.
+
+Timing with the chip's fill
+---------------------------
+
+The partition's SPEF is extracted from its own database, which holds no metal fill, while the chip fills Metal1 to Metal5 and TopMetal1 over it. ``fill_timing`` shows what that fill costs. It reads the fill (datatype 22) that lies inside the partition's die area from the chip's filled GDS (``scripts/fill_shapes.py``), draws it into a copy of ``final.odb`` as one special net of use ``GROUND``, and extracts the copy with the kit's rules and the flow's corner spread of 1.12 and 0.88 (``scripts/fill_extract.tcl``). ``scripts/fill_timing.tcl`` then times ``func``, ``shift`` and ``bist`` at the slow and fast corners twice, with the flow's ``final_slow.spef`` and ``final_fast.spef`` and with the SPEF that includes the fill, and ``scripts/fill_timing_table.py`` writes both into ``build/checks/fill_timing.rpt``.
+
+Grounded fill gives the most capacitance that the fill can add. Floating fill lies between the two runs, so the lower slack of each pair is the one to meet. The inputs are ``FILL_CHIP_GDS`` (the chip's ``final.gds``), ``FILL_CORE_DB`` and ``FILL_CORE_DEF`` (the partition's ``final``), and ``FILL_SPEF_BEFORE`` with its ``_SLOW`` and ``_FAST`` forms. The fill follows the partition's wires, so the check must run again after each ``make chip_gds``.
+
+The check fails on a negative slack in either run, on a mode, corner or path group without a timed path, on a driver without parasitics, on a line of the rows it cannot read, and when the fill, the extraction or a timing session cannot run. The faulty case ``make fill_timing_bad`` reads ``tests/cases/fill_timing_bad.sdc``, which raises the setup uncertainty of ``clk_core`` by 0.6 ns, and must fail on the setup of ``func`` at the slow corner.
 
 East launch phase
 -----------------
