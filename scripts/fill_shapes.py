@@ -24,18 +24,20 @@ to_partition = placement.cplx_trans.inverted()
 
 # the die area of the DEF rather than the cell's extent, which the pins and straps overhang
 die = None
+dbu_per_micron = None
 with open(arguments.def_file) as def_file:
     for line in def_file:
-        if line.startswith("DIEAREA"):
+        if line.startswith("UNITS DISTANCE MICRONS"):
+            dbu_per_micron = int(line.split()[3])
+        elif line.startswith("DIEAREA") and dbu_per_micron:
             numbers = [int(word) for word in line.replace("(", " ").replace(")", " ").split()[1:5]]
-            die = db.DBox(*[number / 1000 for number in numbers])
+            die = db.DBox(*[number / dbu_per_micron for number in numbers])
             break
 if die is None or die.empty():
-    sys.exit(f"fill_shapes: no die area in {arguments.def_file}")
+    sys.exit(f"fill_shapes: no units or die area in {arguments.def_file}")
 outline = db.Region(die.to_itype(layout.dbu))
 
 # rows of LEF layer name and box in database units of the partition's DEF
-dbu_per_micron = 1000
 written = 0
 with open(arguments.output, "w") as output:
     output.write(f"# fill of {arguments.gds} over {arguments.partition}, die area {die}\n")
