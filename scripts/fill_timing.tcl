@@ -49,10 +49,14 @@ foreach mode $modes {
             sta::with_output_to_variable groups { report_checks -scenes $scene -path_delay $check -format slack_only -digits 3 }
             set group_count 0
             foreach line [split $groups \n] {
-                if {[regexp {^(\S.*\S)\s+(-?[0-9.]+)$} $line -> group group_slack] && $group ne "Group"} {
-                    puts $rows [join [list group $label $mode $corner $kind [string map {" " _} $group] $group_slack] \t]
-                    incr group_count
+                if {[string trim $line] eq "" || [regexp {^Group\s+Slack$} $line] || [regexp {^-+$} $line]} {
+                    continue
                 }
+                if {![regexp {^(\S.*\S)\s+(-?[0-9]+\.[0-9]+)$} $line -> group group_slack]} {
+                    error "unparsed path group line in $scene $kind: $line"
+                }
+                puts $rows [join [list group $label $mode $corner $kind [string map {" " _} $group] $group_slack] \t]
+                incr group_count
             }
             if {$group_count == 0} {
                 error "no path groups in $scene $kind: $groups"
