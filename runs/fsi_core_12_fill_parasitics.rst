@@ -1,7 +1,7 @@
 fsi_core 12: the chip's metal fill in the partition's parasitics
 ================================================================
 
-The chip fills Metal1 to Metal5 and TopMetal1 over the partition, but the partition's SPEF, from which its own timing, its views and the chip's flat timing come, is extracted from the partition's database alone. Every signal wire of the partition therefore sees less capacitance in timing than on silicon. This run measures the difference with ``make fill_timing`` on the layout of commit 8337d0f (partition run fsi_core_11 and chip run radome_fsi_08), with the scripts of commit 55054dc.
+The chip fills Metal1 to Metal5 and TopMetal1 over the partition, but the partition's SPEF, from which its own timing, its views and the chip's flat timing come, is extracted from the partition's database alone. Every signal wire of the partition therefore sees less capacitance in timing than on silicon. This run measures the difference with ``make fill_timing`` on the layout of commit 8337d0f (partition run fsi_core_11 and chip run radome_fsi_08), with the scripts of commit b95bb1c. The SRAM path and flat timing checks below ran at commit 55054dc, which holds the same checks.
 
 Method
 ------

@@ -18,5 +18,5 @@ fsi_core_10,2026-12-21,7ea92fd,whole sign-off,0.337,0.000,0.124,0,0,1448749,SIGN
 radome_fsi_07,2026-12-21,e8b0b72,whole sign-off,2.018,0.000,0.178,0,0,6249060,first whole chip run: every layout check passes (drc 0 markers with the extra rules, lvs, ir 0.120%); failed on a stale east_clk crossing entry, shift-mode clock pins of the view and two stale pending rows, all fixed in d7702b2 to 8337d0f
 fsi_core_11,2026-12-21,8337d0f,whole sign-off,0.337,0.000,0.124,0,0,1448749,make signoff from a clean checkout: SIGNOFF PASS; DEF identical to runs 09 and 10
 radome_fsi_08,2026-12-21,8337d0f,whole sign-off,2.018,0.000,0.178,0,0,6249060,make signoff from a clean checkout in 4200 s: SIGNOFF PASS at both levels in func shift and bist at three corners; drop 0.120%; 44.2 mW; own checks and faulty cases pass
-fsi_core_12,2026-12-22,55054dc,fill timing,0.249,0.000,0.132,,,1448749,layout of 8337d0f extracted with the chip's Metal1-5 and TopMetal1 fill as grounded wires: wire capacitance +15.3%; worst setup 0.331 to 0.249 ns; clk_core 0.477 to 0.299 ns (FFT twiddle decode); hold 0.132 ns unchanged; all modes pass
+fsi_core_12,2026-12-22,b95bb1c,fill timing,0.249,0.000,0.132,,,1448749,layout of 8337d0f extracted with the chip's Metal1-5 and TopMetal1 fill as grounded wires: wire capacitance +15.3%; worst setup 0.331 to 0.249 ns; clk_core 0.477 to 0.299 ns (FFT twiddle decode); hold 0.132 ns unchanged; all modes pass
 radome_fsi_10,2026-12-22,55054dc,worst paths,2.018,0.000,0.178,,,6249060,worst setup and hold path of every mode and corner at both levels from runs fsi_core_11 and radome_fsi_08; flat timing with the fill over the partition 0.299/0.103 ns
