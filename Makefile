@@ -197,3 +197,4 @@ include checks.mk
 include results.mk
 include signoff.mk
 include handoff.mk
+include fill_timing.mk

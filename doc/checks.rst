@@ -1,7 +1,7 @@
 radome-fsi project checks
 =========================
 
-Sign-off proves the partition's timing, layout and function against its limits, but it does not flush the scan chains, look for unknown outputs after reset or single out the SRAM paths that the memory plan depends on. Four checks of the project's own cover these, a fifth times the whole chip flat across the partition's edge, and two more hold the partition's timing views to their corners and to the flat timing. Each is a make target, writes its report under ``build/checks/``, and exits non-zero when it finds a fault or cannot run (a missing input, a crash, a time-out after 900 s or a line it cannot read). The checks read the flow's outputs and never start a flow stage themselves.
+Sign-off proves the partition's timing, layout and function against its limits, but it does not flush the scan chains, look for unknown outputs after reset or single out the SRAM paths that the memory plan depends on. Four checks of the project's own cover these, a fifth times the whole chip flat across the partition's edge, a sixth times the partition with the chip's metal fill in its parasitics, and two more hold the partition's timing views to their corners and to the flat timing. Each is a make target, writes its report under ``build/checks/``, and exits non-zero when it finds a fault or cannot run (a missing input, a crash, a time-out after 900 s or a line it cannot read). The checks read the flow's outputs and never start a flow stage themselves.
 
 =============== ============================= ================================= ====================
 target          input                         report                            faulty case
@@ -13,10 +13,8 @@ target          input                         report                            
 ``flat_timing`` routed chip and partition     ``build/checks/flat_timing.rpt``  ``flat_timing_bad``
 ``view_delays`` the partition's timing views  ``build/checks/view_delays.rpt``  ``view_delays_bad``
 ``view_flat``   chip sign-off and flat rows   ``build/checks/view_flat.rpt``    ``view_flat_bad``
-=============== ============================= ================================= ====================
-
-``make checks`` runs the first four and ``view_delays``, ``make signoff`` runs ``flat_timing`` and ``view_flat`` after the chip's sign-off run, and ``make checks_bad`` runs their faulty cases and that of the east launch phase (below). A faulty case passes only when its check fails for the planted reason. The layout is named by ``CHECKS_STAGE`` (``8_place_detail`` until the flow is routed), or file by file by ``CHECKS_NETLIST``, ``CHECKS_DB`` and ``CHECKS_DEF``. The timing check reads each corner's extracted parasitics, ``CHECKS_STAGE`` followed by ``_slow.spef`` and ``_fast.spef`` when the stage has them, or the files named by ``CHECKS_SPEF_SLOW`` and ``CHECKS_SPEF_FAST`` (``CHECKS_SPEF`` names one file for both). It fails when a SPEF leaves a driver unannotated. The checks use three threads (``CHECKS_THREADS``). The tools that run each step are listed in *Tools*.
-
+``fill_timing`` filled chip, routed partition ``build/checks/fill_timing.rpt``  ``fill_timing_bad``
+=============== ============================= ================================= =============
 Unknown outputs after reset
 ---------------------------
 
@@ -107,6 +105,15 @@ Timing views
 ``view_delays`` reads every Liberty view of the partition (``build/fsi_core/views/fsi_core_MODE_CORNER.lib``) and takes the first table entry of each delay arc. Every arc of a mode must be present at all three corners and be slower at the slow corner than at the typical one, and slower there than at the fast one. A view written with several corners loaded gets the slow clock-to-output at every corner, and this is what the check finds. Its faulty case gives the fast ``shift`` view the slow view's delays.
 
 ``view_flat`` compares, for each group of the partition's pins (ADC, east data and clock, SPI, ``spi_miso``, status outputs, asynchronous and test inputs, scan inputs and outputs), the worst setup and hold slack of the chip's sign-off run, which times the partition by its views, with that of ``flat_timing``, for every mode at the slow and fast corners. It fails when a group has paths in one run only, when a report or a row is missing, or when a line cannot be read, and it marks differences over 50 ps. Its faulty case removes the status outputs from the flat rows. The reasons for the marked differences are given in run radome_fsi_09.
+
+Timing with the chip's fill
+---------------------------
+
+The partition's SPEF is extracted from its own database, which holds no metal fill, while the chip fills Metal1 to Metal5 and TopMetal1 over it. ``fill_timing`` shows what that fill costs. It reads the fill (datatype 22) that lies inside the partition's die area from the chip's filled GDS (``scripts/fill_shapes.py``), draws it into a copy of ``final.odb`` as one special net of use ``GROUND``, and extracts the copy with the kit's rules and the flow's corner spread of 1.12 and 0.88 (``scripts/fill_extract.tcl``). ``scripts/fill_timing.tcl`` then times ``func``, ``shift`` and ``bist`` at the slow and fast corners twice, with the flow's ``final_slow.spef`` and ``final_fast.spef`` and with the SPEF that includes the fill, and ``scripts/fill_timing_table.py`` writes both into ``build/checks/fill_timing.rpt``.
+
+Grounded fill gives the most capacitance that the fill can add. Floating fill lies between the two runs, so the lower slack of each pair is the one to meet. The inputs are ``FILL_CHIP_GDS`` (the chip's ``final.gds``), ``FILL_CORE_DB`` and ``FILL_CORE_DEF`` (the partition's ``final``), and ``FILL_SPEF_BEFORE`` with its ``_SLOW`` and ``_FAST`` forms. The fill follows the partition's wires, so the check must run again after each ``make chip_gds``.
+
+The check fails on a negative slack in either run, on a mode, corner or path group without a timed path, on a driver without parasitics, on a line of the rows it cannot read, and when the fill, the extraction or a timing session cannot run. The faulty case ``make fill_timing_bad`` reads ``tests/cases/fill_timing_bad.sdc``, which raises the setup uncertainty of ``clk_core`` by 0.6 ns, and must fail on the setup of ``func`` at the slow corner.
 
 East launch phase
 -----------------

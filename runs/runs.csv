@@ -20,3 +20,5 @@ fsi_core_11,2026-12-21,8337d0f,whole sign-off,0.337,0.000,0.124,0,0,1448749,make
 radome_fsi_08,2026-12-21,8337d0f,whole sign-off,2.018,0.000,0.178,0,0,6249060,make signoff from a clean checkout in 4200 s: SIGNOFF PASS at both levels in func shift and bist at three corners; drop 0.120%; 44.2 mW; own checks and faulty cases pass
 radome_fsi_13,2026-12-22,2c5657f,test results,,,,,,,make results on the final layouts in 107 s: BIST flags each stuck cell in its own macro with its address and port (10253 cycles); 8 chains of 736 to 737 shift and capture; every test-mode clock from clk_core and reset from rst_n; latency 32 for every word; phase grid matches its one-cycle reference over 1024 crossings
 radome_fsi_09,2026-12-22,c773837,sign-off in parts,2.157,0.000,0.178,0,,6249060,views per mode and corner read by mode at the chip: timing layout power and ir groups pass (slack 54 of 54); shift now times spi_miso and eight inputs the functional view left untimed; forwarded clock arcs no longer derated twice; view_flat within 28 ps at the east port; DRC and LVS not run
+fsi_core_12,2026-12-22,b95bb1c,fill timing,0.249,0.000,0.132,,,1448749,layout of 8337d0f extracted with the chip's Metal1-5 and TopMetal1 fill as grounded wires: wire capacitance +15.3%; worst setup 0.331 to 0.249 ns; clk_core 0.477 to 0.299 ns (FFT twiddle decode); hold 0.132 ns unchanged; all modes pass
+radome_fsi_10,2026-12-22,55054dc,worst paths,2.018,0.000,0.178,,,6249060,worst setup and hold path of every mode and corner at both levels from runs fsi_core_11 and radome_fsi_08; flat timing with the fill over the partition 0.299/0.103 ns
