@@ -4,7 +4,7 @@ SIGNOFF_THREADS ?= 8
 # each whole run writes its figures to runs/signoff.csv; leave empty to compare with them
 SIGNOFF_RECORD ?= --record
 
-.PHONY: signoff signoff-core signoff-chip signoff-checks
+.PHONY: signoff signoff-core signoff-chip signoff-checks release release-runs release-results
 
 signoff: signoff-core signoff-chip signoff-checks
 
@@ -18,10 +18,28 @@ signoff-chip: signoff-core
 	$(MAKE) chip_gds
 	signoff run signoff/radome_fsi.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD)
 
-# scan, four-state, SRAM path, chain and flat timing checks on the routed design, and
-# each check's faulty case
+# scan, four-state, SRAM path, chain, view and flat timing checks on the routed
+# design, the partition timed under the chip's fill, and each check's faulty case
 signoff-checks: signoff-chip
 	$(MAKE) checks CHECKS_STAGE=final
 	$(MAKE) flat_timing
+	$(MAKE) view_flat
+	$(MAKE) fill_timing
 	$(MAKE) checks_bad CHECKS_STAGE=final
 	$(MAKE) flat_timing_bad
+	$(MAKE) fill_timing_bad
+
+# A release: the build and sign-off above, then each level under the release
+# bars in a run of its own, the results of each mode and the hand-off views.
+RELEASE_DIR := build/signoff
+
+release: release-results
+
+release-runs: signoff
+	signoff run signoff/fsi_core.toml --release -j $(SIGNOFF_THREADS) --out $(RELEASE_DIR)/release_fsi_core
+	signoff run signoff/radome_fsi.toml --release -j $(SIGNOFF_THREADS) --out $(RELEASE_DIR)/release_radome_fsi
+
+release-results: release-runs
+	$(MAKE) results
+	$(MAKE) results_bad
+	$(MAKE) handoff

@@ -14,7 +14,10 @@ target          input                         report                            
 ``view_delays`` the partition's timing views  ``build/checks/view_delays.rpt``  ``view_delays_bad``
 ``view_flat``   chip sign-off and flat rows   ``build/checks/view_flat.rpt``    ``view_flat_bad``
 ``fill_timing`` filled chip, routed partition ``build/checks/fill_timing.rpt``  ``fill_timing_bad``
-=============== ============================= ================================= =============
+=============== ============================= ================================= ====================
+
+``make checks`` runs the first four and ``view_delays``, ``make signoff`` runs ``flat_timing``, ``view_flat`` and ``fill_timing``, with the faulty cases of the first and the last, after the chip's sign-off run, and ``make checks_bad`` runs their faulty cases and that of the east launch phase (below). A faulty case passes only when its check fails for the planted reason. The layout is named by ``CHECKS_STAGE`` (``8_place_detail`` until the flow is routed), or file by file by ``CHECKS_NETLIST``, ``CHECKS_DB`` and ``CHECKS_DEF``. The timing check reads each corner's extracted parasitics, ``CHECKS_STAGE`` followed by ``_slow.spef`` and ``_fast.spef`` when the stage has them, or the files named by ``CHECKS_SPEF_SLOW`` and ``CHECKS_SPEF_FAST`` (``CHECKS_SPEF`` names one file for both). It fails when a SPEF leaves a driver unannotated. The checks use three threads (``CHECKS_THREADS``). The tools that run each step are listed in *Tools*.
+
 Unknown outputs after reset
 ---------------------------
 

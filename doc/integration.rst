@@ -213,4 +213,213 @@ Hand-off
 
 ``make handoff_bad`` shows the checks failing on an empty timing view, on a partition without timing views and on a view with a renamed pin. The partition's timing views are taken per mode and corner (``fsi_core_MODE_CORNER.lib``) where the views stage writes them, and per corner otherwise.
 
-=================================== ================================================== ================= ==============
+=================================== ================================================== ================= =====================
+file                                content                                            corner or mode    made by
+=================================== ================================================== ================= =====================
+``fsi_core.gds``                    partition layout with the cells' and memories'     all               ``make gds``
+                                    layouts merged, filler cells, no metal fill
+``fsi_core.lef``                    abstract: outline, pins, obstructions, antenna     all               ``make views``
+                                    areas
+``fsi_core_slow.lib``               timing view                                        slow, ``func``    ``make views``
+``fsi_core_typ.lib``                timing view                                        typical, ``func`` ``make views``
+``fsi_core_fast.lib``               timing view                                        fast, ``func``    ``make views``
+``fsi_core.v``                      netlist without physical cells                     all               ``make handoff``
+``fsi_core_physical.v``             netlist with filler cells and antenna diodes       all               ``make handoff``
+``fsi_core_slow.spef``              extracted parasitics, capacitance times 1.12       slow              ``make gds``
+``fsi_core_typ.spef``               extracted parasitics as extracted                  typical           ``make gds``
+``fsi_core_fast.spef``              extracted parasitics, capacitance times 0.88       fast              ``make gds``
+``fsi_core_func.sdc``               constraints                                        ``func``          committed
+``fsi_core_bist.sdc``               constraints                                        ``bist``          committed
+``fsi_core_shift.sdc``              constraints                                        ``shift``         committed
+``fsi_core_operating.sdc``          clocks, budgets and exceptions of ``func`` and     ``func``,         committed
+                                    ``bist``, read by both                             ``bist``
+``fsi_core_views.sdc``              functional constraints as the views stage read     ``func``          ``make gds``
+                                    them, without driving cells
+``derate.sdc``                      on-chip variation, read by every mode              all               committed
+``radome_fsi.gds``                  chip with seal ring and fill                       all               ``make chip_gds``
+``radome_fsi.v``                    chip netlist without physical cells                all               ``make handoff``
+``radome_fsi_physical.v``           chip netlist with pad fillers, corners, bond pads  all               ``make handoff``
+                                    and antenna diodes
+``radome_fsi_slow.spef``            top's parasitics, capacitance times 1.12           slow              ``make handoff``
+``radome_fsi_typ.spef``             top's parasitics as extracted                      typical           ``make handoff``
+``radome_fsi_fast.spef``            top's parasitics, capacitance times 0.88           fast              ``make handoff``
+``radome_fsi_func.sdc``             constraints                                        ``func``          committed
+``radome_fsi_bist.sdc``             constraints                                        ``bist``          committed
+``radome_fsi_shift.sdc``            constraints                                        ``shift``         committed
+``radome_fsi_operating.sdc``        clocks, budgets and exceptions of ``func`` and     ``func``,         committed
+                                    ``bist``, read by both                             ``bist``
+``derate.sdc``                      on-chip variation, read by every mode              all               committed
+=================================== ================================================== ================= =====================
+
+The corners are those of the kit's views: slow at 1.08 V and 125 C, typical at 1.20 V and 25 C, and fast at 1.32 V and -40 C (-55 C for the memories). The physical cells are those that carry no logic: filler, tap and end cells, antenna diodes, decaps, pad fillers and corners, and the bond pads. The hand-off at commit 8756b45 left out 103,259 of the partition's 141,067 instances and 283 of the chip's 342.
+
+The files are read as follows:
+
+- The committed constraints propagate the clocks only where ``clock_tree_built`` is set to 1 before they are read. Otherwise the clocks stay ideal.
+- Each mode's file reads ``*_operating.sdc`` and ``derate.sdc`` from its own folder, so the three files must stay together.
+- The chip's constraints find out whether the partition is read as its view or as its netlist (by the pin ``u_core/u_east_div_buf.u_cell/X``) and define the east clocks and exceptions to match.
+- The SPEF names the antenna diodes, and at the chip the bond pads, so it annotates the netlist with physical cells.
+- The chip's SPEF holds the top's nets only. Flat timing reads the partition's netlist as a module of its own and its SPEF under ``u_core``.
+- The netlists carry no supply connections, and the chip's supply pads appear in them without pins.
+- The bond pads, pad fillers and corners have no Liberty view.
+
+Port budgets
+------------
+
+The partition was closed against budgets at its own pins, which its constraints and the port entries of its sign-off configuration give against the clock at the partition's pin. The chip's budgets are given at its pads. ``make pin_budgets`` measures, through the partition's view and the chip's parasitics, what the pads and the top's wires add between the two at each corner. The table sets the chip's budget, moved to the partition's pins at the worst corner, against the partition's own. A negative margin means that the chip gives the partition less than it was closed for. The last column is the chip's worst slack over the corners on the same paths in its flat timing, where the partition is read as its netlist (run radome_fsi_08, commit 8337d0f). For the tester outputs it covers the east port and ``spi_miso``.
+
+==================================== ================ ================= ================ =================
+port group and reference clock       partition budget chip, at the      margin           chip slack,
+                                     min / max (ns)   partition's pins  min / max (ns)   setup / hold (ns)
+                                                      min / max (ns)
+==================================== ================ ================= ================ =================
+``adc_data``, ``adc_frame``,         0.8 / 7.1        0.856 / 7.617     +0.056 / -0.517  6.244 / 0.739
+input, ``adc_clk`` rising
+``spi_mosi``, ``spi_cs_n``,          -0.2 / 10.2      -0.842 / 10.165   -0.642 / +0.035  5.799 / 0.774
+input, ``spi_sclk`` falling
+``spi_miso``, output,                -0.2 / 10.2      1.664 / 15.187    +1.864 / -4.987  6.167 / 27.406
+``spi_sclk`` rising
+``east_data``, ``east_valid``,       -1.5 / 9.2       -1.614 / 9.196    -0.114 / +0.004  2.129 / 2.818
+output, ``east_clk`` rising
+``shift``: tester inputs,            1.0 / 12.0       0.879 / 12.877    -0.121 / -0.877  6.691 / 0.172
+``scan_clk`` rising
+``shift``: tester outputs,           0.0 / 12.0       1.581 / 10.784    +1.581 / +1.216  5.757 / 2.320
+``scan_clk`` rising
+==================================== ================ ================= ================ =================
+
+``bist`` has the budgets of ``func`` at both levels. The worst corner is the slow one for every figure except the minimum of ``spi_miso`` and of the tester outputs, which is the fast one. The pads' delays include the 5% on-chip variation of the constraints. The chip's figures come from ``make pin_budgets`` at commit 8756b45, whose report gives the pads' data and clock delays that make them up. In ``shift`` mode ``spi_miso`` has no arrival through the view, because its arc starts at ``spi_sclk``, which is held low, so the tester outputs exclude it there.
+
+Six figures in five groups are short. The input pads delay a falling edge far more than a rising one. At the slow corner the data pads add up to 1.126 ns and the clock pads as little as 0.409 ns, where the partition kept 0.2 ns for the difference, which shortens the maximum of the ADC and tester inputs. The falling edge of ``spi_sclk``, up to 1.281 ns through its pad, shortens the minimum of the SPI inputs. In ``shift`` the pad of ``clk_core`` (up to 0.490 ns) is slower than the fastest data pad (0.369 ns), which shortens the minimum of the tester inputs. ``spi_miso`` drives 10 pF through its pad, which adds up to 4.588 ns, and the pad of ``spi_sclk`` up to 0.599 ns more, where the partition kept 0.2 ns. At the east port the early data pads (3.762 ns) against the late clock pad (4.376 ns) leave 0.614 ns, where the partition kept 0.5 ns. The chip still meets every one of these paths, since the partition has the slack inside, as the last column shows. A top that reuses the partition with other pads, loads or constraints must time these ports again and must not rely on the partition's budgets. The partition's budgets also assume an ``sg13g2_buf_4`` driving each input and 0.1 pF on each output, which were not compared with the pads' drive and the top's wires.
+
+Exceptions
+----------
+
+Sign-off configuration
+~~~~~~~~~~~~~~~~~~~~~~
+
+Neither level has an ``[[allow]]``, ``[[timing.offset]]`` or ``[[retimed]]`` entry. The open-items list of sign-off holds one row, which notes that the locked cell ceiling of the partition is twice the specification's count.
+
+=========== ============================ ================================================ ====================================================
+level       entry                        scope                                            reason
+=========== ============================ ================================================ ====================================================
+chip        ``[[timing.macro_pin]]``     ``pad`` of the output pads: the east port        The board's 10 pF is above the pads'
+                                         (30 mA), ``spi_miso``, ``irq``, ``bist_done``    ``max_capacitance`` (2.63 pF at 30 mA, 2.10 pF at
+                                         and ``bist_fail`` (16 mA)                        16 mA, slow corner) but inside their delay tables,
+                                                                                          which reach 30 pF.
+chip        ``[[crossing]]``, other      ``sweep_start``, ``rst_n`` to the partition's    Outside pins through their pads. The partition ends
+                                         pins                                             ``sweep_start`` on a two-flop synchronizer and
+                                                                                          ``rst_n`` on each domain's reset synchronizer.
+chip        ``[[crossing]]``, other      ``spi_cs_n``, ``adc_data`` to the partition's    The chip select reaches the core only through the
+                                         pins                                             partition's synchronizer. The scan inputs among the
+                                                                                          ADC pins reach scan-data pins that ``scan_en``
+                                                                                          holds idle.
+both        ``[[inserted]]``             ``scan_en`` held at 0                            The flow swaps every flop for a scan flop and
+                                                                                          stitches eight chains from ``adc_data[7:0]`` to
+                                                                                          ``east_data[7:0]`` after synthesis. ``scan_en``
+                                                                                          low gives the functional netlist.
+chip        ``[power]``, ``macro_mw``    ``fsi_core`` at 27.5 mW                          The partition's power at the workload, from its
+                                                                                          own sign-off run, is added to the chip's.
+=========== ============================ ================================================ ====================================================
+
+Each crossing entry of the partition names the synchronizer, the qualifying flag or the reset sequence that makes the crossing safe.
+
+================== ========================================= ======================================== =========================================
+scheme             from                                      to, modes                                reason
+================== ========================================= ======================================== =========================================
+``synchroniser``   ``sweep_start``                           every domain                             outside pin, asynchronous to every clock
+``reset``          ``rst_n``                                 every domain, ``func`` and ``bist``      asserted at once, released through each
+                                                                                                      domain's reset synchronizer
+``other``          ``rst_n``                                 every domain, ``shift``                  the reset bypasses its synchronizers in
+                                                                                                      test mode and the tester changes it only
+                                                                                                      while the scan clock is low
+``synchroniser``   ``spi_cs_n``                              ``u_spi_cs_sync.u_stage1``               reaches the core only through the
+                                                                                                      two-flop synchronizer
+``synchroniser``   FIFO ``wr_gray``, ``rd_gray``             the other domain                         Gray-coded, one bit changing at a time
+``synchroniser``   ``overflow_toggle``, ``hold_toggle``,     the other domain                         toggles held until the other side has
+                   ``fetch_req``, ``fetch_ack``                                                       answered
+``qualified``      FIFO ``entry_data``                       reader's ``word_data``, ``word_frame``,  written before the pointer that covers
+                                                             ``word_slot``                            them moves, read when the synchronized
+                                                                                                      pointer shows them
+``qualified``      SPI ``hold_data``, ``hold_addr``          ``wr_data``, ``wr_addr``                 held from the toggle until the core
+                                                                                                      acknowledges
+``qualified``      SPI ``word_addr``                         ``rd_addr``                              held from the fetch request until the
+                                                                                                      core answers
+``qualified``      SPI ``fetch_data``                        the SPI shift register                   held from the acknowledge until the
+                                                                                                      next data field loads it
+``reset``          core reset, ``CTRL.ADC_RESET``            the ADC reset synchronizer               assert the ADC domain's reset at once,
+                                                                                                      released through its synchronizer
+``other``          core reset                                SPI ``hold_data``, ``hold_addr``,        the SPI domain is still held in reset by
+                                                             ``hold_toggle``, ``func`` and ``bist``   ``spi_ready`` when the core reset is
+                                                                                                      released, so they keep their reset value
+``other``          ``spi_ready``                             SPI reset, ``func`` and ``bist``         rises only after ``spi_cs_n`` was seen
+                                                                                                      high, while that reset is held and the
+                                                                                                      SPI clock idles, and falls only with the
+                                                                                                      core reset
+================== ========================================= ======================================== =========================================
+
+Constraints
+~~~~~~~~~~~
+
+Every mode of both levels applies on-chip variation of 5% on cell and net delays, late and early. The exceptions are these:
+
+=================================================== ============================ ====================================================
+exception                                           level and mode               reason and evidence
+=================================================== ============================ ====================================================
+``set_case_analysis 0`` on ``test_mode``,           both, ``func`` and ``bist``  Functional clocks and synchronized resets, no scan
+``scan_en``                                                                      shift.
+``set_case_analysis`` on ``u_mbist.bist_en_reg*/Q`` partition, and the chip      The BIST enable register holds 0 in ``func`` and 1
+                                                    flat, ``func`` and ``bist``  in ``bist`` for the whole mode.
+``set_case_analysis 1`` on ``test_mode``            both, ``shift``              Every domain takes ``clk_core`` through the test
+                                                                                 clock muxes and ``rst_n`` directly.
+``set_case_analysis 0`` on ``adc_clk``,             chip, ``shift``              Both clock nothing in test mode and the tester holds
+``spi_sclk``                                                                     them low. The view still shows them as clock pins.
+``set_disable_timing`` A1 to X of the clock and     partition, and the chip      The timer does not prune a mux input by the constant
+reset muxes                                         flat, ``func`` and ``bist``  on its select.
+``set_disable_timing`` A0 to X of the same muxes    partition, and the chip      As above, for test mode.
+                                                    flat, ``shift``
+``set_max_delay 8.68`` and no hold check to         partition, ``func`` and      Levels that the host polls or waits for. The chip
+``irq``, ``bist_done``, ``bist_fail``               ``bist``; 17.36 at the chip  adds one core period for the pad into the board
+                                                                                 load.
+``set_max_delay 8.68`` and no hold check from       both, ``func`` and ``bist``  Both end on two-flop synchronizers, per the
+``sweep_start``, ``rst_n``                                                       crossing entries above.
+``set_max_delay 20.0`` and no hold check from       both, ``shift``              The tester changes ``scan_en`` and ``rst_n`` only
+``scan_en``, ``rst_n``, ``sweep_start``                                          while the scan clock is low, half its period.
+``set_max_delay 8.68`` and no hold check between    partition, ``func`` and      Asynchronous domains. Every crossing is a
+``adc_clk`` or ``spi_sclk`` and ``clk_core``, both  ``bist``; at the chip into   synchronizer, a Gray pointer or data held until a
+ways                                                ``clk_core`` only, and the   synchronized flag qualifies it, per the crossing
+                                                    other way only flat          entries. The bound keeps Gray bits in order and held
+                                                                                 data ahead of its flag.
+``set_max_delay 8.68`` and no hold check from       partition, ``func`` and      The scan input of the chain that starts on the SPI
+``adc_clk`` to ``spi_sclk``                         ``bist``                     output register. The kit's scan flops give the
+                                                                                 scan-data check no enable condition.
+``set_max_delay 18.88`` from ``spi_cs_n`` to        partition; 18.68 at the      Reaches the core only through its synchronizer. The
+``clk_core``                                        chip                         arrival already holds the host's 10.2 ns (10 ns at
+                                                                                 the chip).
+``set_max_delay 15.58`` from ``adc_data[*]`` to     chip, ``func`` and ``bist``  Scan inputs reach the scan-data pins of chain heads
+``clk_core`` and ``spi_sclk``, no hold check to                                  in the core and SPI domains, which ``scan_en`` holds
+``spi_sclk``                                                                     idle. Bound to one core period after the ADC's
+                                                                                 6.9 ns.
+``set_multicycle_path`` setup 2, hold 1, from       chip through the view,       The view launches the east outputs on falling edges
+``clk_core`` to ``east_clk``, counted from the      ``func`` and ``bist``        of ``clk_core`` standing for ``east_q90``, which
+launch clock                                                                     rises on one in two, so a word is captured three
+                                                                                 half periods after its launch. The testbench asserts
+                                                                                 that the east outputs change only while ``east_clk``
+                                                                                 is high and ``clk_core`` low, and ``make checks_bad``
+                                                                                 shows the bench failing on a launch on the rising
+                                                                                 edge.
+=================================================== ============================ ====================================================
+
+The tester's output hold of 0 ns in ``shift`` is a budget, not an exception: the tester strobes late in the 40 ns cycle. The view's constraints file holds no exception beyond those of ``fsi_core_operating.sdc``.
+
+Not analyzed
+------------
+
+The following were not analyzed for the hand-off or by sign-off, and an integrator must cover them or accept them:
+
+- Simultaneous switching of the east port. Its 15 data outputs and ``east_clk`` drive 10 pF each from 30 mA pads on the same edges, and no ground bounce or supply noise analysis was run on the pad ring's four I/O supply pairs.
+- The kit's full rule deck outside sign-off. Sign-off's DRC ran with the kit's extra rules and found no marker, but ``make chip_drc`` runs the deck without them, and the kit's own run of the full deck was not made on the final GDS.
+- Metal fill in the sign-off parasitics. The chip's fill covers the partition, but the partition's SPEF, its views and the chip's SPEF are all extracted before fill. ``fill_timing`` times the partition with the fill over it, taken as grounded, which bounds its effect: every mode keeps positive slack at both corners (run fsi_core_12). The chip's own wires under the fill were not extracted again.
+- Crosstalk. The flow's timing and the project's checks read the SPEF's coupling capacitance as capacitance to ground, and sign-off's checks name no crosstalk delay or glitch analysis.
+- Dynamic drop and electromigration. Only static drop at the workload was analyzed, at both levels.
+- ``spi_miso`` in ``shift`` through the view, which has no arc for it there. The flat timing check covers it (+5.757 ns setup at the slow corner, run radome_fsi_08).
+- The partition's input drivers and output loads at its pins against the pads and the top's wires, as noted under *Port budgets*.
