@@ -16,6 +16,8 @@ HANDOFF_CHIP_LEF = $(HANDOFF_CHIP_SOURCE)/$(notdir $(PARTITION_LEF))
 HANDOFF_MODE_LIBS = $(wildcard $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_VIEWS)/$(DESIGN_TOP)_$(mode)_$(corner).lib)))
 HANDOFF_CORNER_LIBS = $(wildcard $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_VIEWS)/$(DESIGN_TOP)_$(corner).lib))
 HANDOFF_LIBS = $(or $(HANDOFF_MODE_LIBS),$(HANDOFF_CORNER_LIBS))
+# the views opened together: one mode's corners, or every corner's where views are per corner only
+handoff_open_views = $(if $(HANDOFF_MODE_LIBS),$(DESIGN_TOP)_$(1)_*.lib,$(DESIGN_TOP)_*.lib)
 
 # constraints: the committed files of each level, and the partition's view constraints
 HANDOFF_CORE_SDCS = $(wildcard sdc/$(DESIGN_TOP)_*.sdc) sdc/derate.sdc
@@ -106,6 +108,11 @@ HANDOFF_OPEN_CHIP = HANDOFF_OPEN_DIR=$(HANDOFF_CHIP) HANDOFF_OPEN_TOP=$(CHIP_TOP
     HANDOFF_OPEN_LEFS="$(TECH_LEF) $(STDCELL_LEF) $(IO_LEF) $(BONDPAD_LEF) $(HANDOFF_CORE)/$(DESIGN_TOP).lef" \
     $(foreach corner,$(VIEW_CORNERS),HANDOFF_OPEN_LIBS_$(corner)="$(HANDOFF_CHIP_LIBS_$(corner))")
 
+# A chip session reads the partition's views of every mode, whose timing
+# groups differ from mode to mode, and the timer says so for each pair until
+# its message limit. The views sessions hold each mode's corners to each other.
+HANDOFF_OTHER_MODE = ^\[WARNING STA-1111\] (cell $(DESIGN_TOP)_(func|bist|shift)_[a-z]+/.* not found in cell $(DESIGN_TOP)_(?!\2_)(func|bist|shift)_[a-z]+/|message limit)
+
 # Runs one session of the open check: level, session, settings and netlist.
 # Only the cells that the netlist step counted as physical only may lack a
 # Liberty view.
@@ -116,15 +123,17 @@ define handoff_open_session
 	@for master in $$(sed -n 's/^\[WARNING ORD-2011\] LEF master \([^ ]*\) has no liberty cell\.$$/\1/p' $(HANDOFF_WORK)/open_$(1)_$(2).log); do \
 	    grep -q "^handoff: physical only, [0-9]* x $$master$$" $(HANDOFF_WORK)/$(1)_netlists.log \
 	        || { echo "handoff_open: $$master has no Liberty view"; exit 1; }; done
-	@! grep -v '^\[WARNING ORD-2011\]' $(HANDOFF_WORK)/open_$(1)_$(2).log | grep -q '^\[\(WARNING\|ERROR\)' \
-	    || { grep -v '^\[WARNING ORD-2011\]' $(HANDOFF_WORK)/open_$(1)_$(2).log | grep '^\[\(WARNING\|ERROR\)' | head -5; echo "handoff_open: $(1) $(2) gave warnings"; exit 1; }
+	@! grep -v '^\[WARNING ORD-2011\]' $(HANDOFF_WORK)/open_$(1)_$(2).log | grep -vP '$(HANDOFF_OTHER_MODE)' | grep -q '^\[\(WARNING\|ERROR\)' \
+	    || { grep -v '^\[WARNING ORD-2011\]' $(HANDOFF_WORK)/open_$(1)_$(2).log | grep -vP '$(HANDOFF_OTHER_MODE)' | grep '^\[\(WARNING\|ERROR\)' | head -5; echo "handoff_open: $(1) $(2) gave warnings"; exit 1; }
 	$(if $(filter timing,$(2)),@test $$(grep -c '^Found 0 unannotated drivers\.$$' $(HANDOFF_WORK)/open_$(1)_$(2).log) -eq $(words $(VIEW_CORNERS)) \
 	    && ! grep -q '^Found [1-9]' $(HANDOFF_WORK)/open_$(1)_$(2).log || { echo "handoff_open: $(1) has drivers without parasitics"; exit 1; })
 endef
 
 handoff_open:
 	@mkdir -p $(HANDOFF_WORK)
-	$(call handoff_open_session,$(DESIGN_TOP),views,$(HANDOFF_OPEN_CORE) HANDOFF_OPEN_LEFS="$(TECH_LEF) $(HANDOFF_CORE)/$(DESIGN_TOP).lef",)
+	$(call handoff_open_session,$(DESIGN_TOP),views_func,$(HANDOFF_OPEN_CORE) HANDOFF_OPEN_VIEWS="$(call handoff_open_views,func)" HANDOFF_OPEN_LEFS="$(TECH_LEF) $(HANDOFF_CORE)/$(DESIGN_TOP).lef",)
+	$(call handoff_open_session,$(DESIGN_TOP),views_bist,$(HANDOFF_OPEN_CORE) HANDOFF_OPEN_VIEWS="$(call handoff_open_views,bist)" HANDOFF_OPEN_LEFS="$(TECH_LEF) $(HANDOFF_CORE)/$(DESIGN_TOP).lef",)
+	$(call handoff_open_session,$(DESIGN_TOP),views_shift,$(HANDOFF_OPEN_CORE) HANDOFF_OPEN_VIEWS="$(call handoff_open_views,shift)" HANDOFF_OPEN_LEFS="$(TECH_LEF) $(HANDOFF_CORE)/$(DESIGN_TOP).lef",)
 	$(call handoff_open_session,$(DESIGN_TOP),link,$(HANDOFF_OPEN_CORE),$(DESIGN_TOP).v)
 	$(call handoff_open_session,$(DESIGN_TOP),timing,$(HANDOFF_OPEN_CORE),$(DESIGN_TOP)_physical.v)
 	$(call handoff_open_session,$(CHIP_TOP),link,$(HANDOFF_OPEN_CHIP),$(CHIP_TOP).v)
@@ -141,10 +150,10 @@ handoff_bad:
 	rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
 
 	cp -rs $(abspath $(BUILD_DIR)) $(HANDOFF_BAD)/empty_view
-	rm $(HANDOFF_BAD)/empty_view/views/$(DESIGN_TOP)_typ.lib && touch $(HANDOFF_BAD)/empty_view/views/$(DESIGN_TOP)_typ.lib
+	rm $(HANDOFF_BAD)/empty_view/views/$(DESIGN_TOP)_func_typ.lib && touch $(HANDOFF_BAD)/empty_view/views/$(DESIGN_TOP)_func_typ.lib
 	@if $(MAKE) --no-print-directory handoff_files HANDOFF_DIR=$(HANDOFF_BAD)/empty_view_out HANDOFF_CORE_SOURCE=$(HANDOFF_BAD)/empty_view \
 	    > $(HANDOFF_BAD)/empty_view.log 2>&1; then echo "handoff_bad: an empty timing view was handed off"; exit 1; fi
-	@grep "^handoff: .*/views/$(DESIGN_TOP)_typ.lib is missing or empty$$" $(HANDOFF_BAD)/empty_view.log \
+	@grep "^handoff: .*/views/$(DESIGN_TOP)_func_typ.lib is missing or empty$$" $(HANDOFF_BAD)/empty_view.log \
 	    || { tail -3 $(HANDOFF_BAD)/empty_view.log; echo "handoff_bad: the empty view failed otherwise"; exit 1; }
 
 	cp -rs $(abspath $(BUILD_DIR)) $(HANDOFF_BAD)/no_view
@@ -156,12 +165,12 @@ handoff_bad:
 
 	mkdir -p $(HANDOFF_BAD)/pin_view
 	cp -rs $(abspath $(HANDOFF_CORE)) $(HANDOFF_BAD)/pin_view/$(DESIGN_TOP)
-	rm $(HANDOFF_BAD)/pin_view/$(DESIGN_TOP)/$(DESIGN_TOP)_typ.lib
-	sed 's/pin("irq")/pin("irq_n")/' $(HANDOFF_CORE)/$(DESIGN_TOP)_typ.lib > $(HANDOFF_BAD)/pin_view/$(DESIGN_TOP)/$(DESIGN_TOP)_typ.lib
-	@! cmp -s $(HANDOFF_CORE)/$(DESIGN_TOP)_typ.lib $(HANDOFF_BAD)/pin_view/$(DESIGN_TOP)/$(DESIGN_TOP)_typ.lib || { echo "handoff_bad: the pin fault did not apply"; exit 1; }
+	rm $(HANDOFF_BAD)/pin_view/$(DESIGN_TOP)/$(DESIGN_TOP)_func_typ.lib
+	sed 's/pin("irq")/pin("irq_n")/' $(HANDOFF_CORE)/$(DESIGN_TOP)_func_typ.lib > $(HANDOFF_BAD)/pin_view/$(DESIGN_TOP)/$(DESIGN_TOP)_func_typ.lib
+	@! cmp -s $(HANDOFF_CORE)/$(DESIGN_TOP)_func_typ.lib $(HANDOFF_BAD)/pin_view/$(DESIGN_TOP)/$(DESIGN_TOP)_func_typ.lib || { echo "handoff_bad: the pin fault did not apply"; exit 1; }
 	@if $(MAKE) --no-print-directory handoff_open HANDOFF_DIR=$(HANDOFF_BAD)/pin_view > $(HANDOFF_BAD)/pin_view.log 2>&1; then \
 	    echo "handoff_bad: a view with a renamed pin opened"; exit 1; fi
-	@grep "the pins of $(DESIGN_TOP)_typ.lib differ from the abstract's" $(HANDOFF_BAD)/pin_view.log \
+	@grep "the pins of $(DESIGN_TOP)_func_typ.lib differ from the abstract's" $(HANDOFF_BAD)/pin_view.log \
 	    || { tail -3 $(HANDOFF_BAD)/pin_view.log; echo "handoff_bad: the renamed pin failed otherwise"; exit 1; }
 	@echo "handoff_bad: every faulty hand-off failed as it should"
 

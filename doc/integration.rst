@@ -205,13 +205,13 @@ Hand-off
 
 ``make handoff`` builds both levels (``make gds views chip_gds``) and copies what an integrator needs into one folder per level, ``build/handoff/fsi_core`` and ``build/handoff/radome_fsi``. It stops when an input or an output is missing or empty, and writes ``manifest.csv`` into each folder with the name, size in bytes and SHA-256 of every file. It then opens every file again with OpenROAD and KLayout (``make handoff_open``):
 
-- the abstract with each timing view, whose signal pins must be the same,
+- the abstract with each timing view, whose signal pins must be the same, one mode's three corners in a session,
 - both netlists of each level, linked against the kit's views,
 - the SPEF of every corner on the netlist with physical cells, with no driver left unannotated,
 - the constraints of every mode,
 - the GDS, which must have its level as its one top cell, and at the chip the partition's cell.
 
-``make handoff_bad`` shows the checks failing on an empty timing view, on a partition without timing views and on a view with a renamed pin. The partition's timing views are taken per mode and corner (``fsi_core_MODE_CORNER.lib``) where the views stage writes them, and per corner otherwise.
+``make handoff_bad`` shows the checks failing on an empty timing view, on a partition without timing views and on a view with a renamed pin. The partition's timing views are taken per mode and corner (``fsi_core_MODE_CORNER.lib``) where the views stage writes them, and per corner otherwise. The chip's sessions read the views of every mode, and the timer's warnings that two modes' views differ are expected there.
 
 =================================== ================================================== ================= =====================
 file                                content                                            corner or mode    made by
@@ -220,9 +220,8 @@ file                                content                                     
                                     layouts merged, filler cells, no metal fill
 ``fsi_core.lef``                    abstract: outline, pins, obstructions, antenna     all               ``make views``
                                     areas
-``fsi_core_slow.lib``               timing view                                        slow, ``func``    ``make views``
-``fsi_core_typ.lib``                timing view                                        typical, ``func`` ``make views``
-``fsi_core_fast.lib``               timing view                                        fast, ``func``    ``make views``
+``fsi_core_MODE_CORNER.lib``        timing view, nine in all                           each mode at      ``make views``
+                                                                                       each corner
 ``fsi_core.v``                      netlist without physical cells                     all               ``make handoff``
 ``fsi_core_physical.v``             netlist with filler cells and antenna diodes       all               ``make handoff``
 ``fsi_core_slow.spef``              extracted parasitics, capacitance times 1.12       slow              ``make gds``
@@ -233,7 +232,7 @@ file                                content                                     
 ``fsi_core_shift.sdc``              constraints                                        ``shift``         committed
 ``fsi_core_operating.sdc``          clocks, budgets and exceptions of ``func`` and     ``func``,         committed
                                     ``bist``, read by both                             ``bist``
-``fsi_core_views.sdc``              functional constraints as the views stage read     ``func``          ``make gds``
+``fsi_core_views_MODE.sdc``         a mode's constraints as the views stage read       each mode         ``make views``
                                     them, without driving cells
 ``derate.sdc``                      on-chip variation, read by every mode              all               committed
 ``radome_fsi.gds``                  chip with seal ring and fill                       all               ``make chip_gds``

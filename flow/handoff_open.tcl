@@ -4,7 +4,8 @@ set top $::env(HANDOFF_OPEN_TOP)
 set corners $::env(HANDOFF_OPEN_CORNERS)
 set modes $::env(HANDOFF_OPEN_MODES)
 
-# the partition's abstract against each of its timing views
+# The partition's abstract against its timing views, one mode's corners a
+# session, since the views of two modes rightly differ in their timing groups.
 proc open_views {} {
     set lef_pins {}
     foreach mterm [[[ord::get_db] findMaster $::top] getMTerms] {
@@ -13,7 +14,7 @@ proc open_views {} {
         }
     }
     set lef_pins [lsort $lef_pins]
-    foreach lib [lsort [glob [file join $::folder ${::top}_*.lib]]] {
+    foreach lib [lsort [glob [file join $::folder $::env(HANDOFF_OPEN_VIEWS)]]] {
         set before [lmap library [get_libs -quiet *] {get_name $library}]
         read_liberty $lib
         set library [lmap library [get_libs *] {expr {[get_name $library] in $before ? [continue] : [get_name $library]}}]
@@ -87,8 +88,8 @@ proc open_timing {} {
 foreach lef $::env(HANDOFF_OPEN_LEFS) {
     read_lef $lef
 }
-switch $::env(HANDOFF_OPEN) {
-    views {
+switch -glob $::env(HANDOFF_OPEN) {
+    views* {
         open_views
     }
     link {
