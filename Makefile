@@ -177,4 +177,5 @@ clean:
 include ci.mk
 include chip.mk
 include checks.mk
+include power_modes.mk
 include signoff.mk
