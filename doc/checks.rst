@@ -1,7 +1,7 @@
 radome-fsi project checks
 =========================
 
-Sign-off proves the partition's timing, layout and function against its limits, but it does not flush the scan chains, look for unknown outputs after reset or single out the SRAM paths that the memory plan depends on. Four checks of the project's own cover these, and a fifth times the whole chip flat across the partition's edge. Each is a make target, writes its report under ``build/checks/``, and exits non-zero when it finds a fault or cannot run (a missing input, a crash, a time-out after 900 s or a line it cannot read). The checks read the flow's outputs and never start a flow stage themselves.
+Sign-off proves the partition's timing, layout and function against its limits, but it does not flush the scan chains, look for unknown outputs after reset or single out the SRAM paths that the memory plan depends on. Four checks of the project's own cover these, a fifth times the whole chip flat across the partition's edge, and a sixth gives the power and static drop of every mode, where sign-off computes them for the workload alone. Each is a make target, writes its report under ``build/checks/``, and exits non-zero when it finds a fault or cannot run (a missing input, a crash, a time-out after 900 s or a line it cannot read). The checks read the flow's outputs and never start a flow stage themselves.
 
 =============== ============================= ================================= ====================
 target          input                         report                            faulty case
@@ -11,6 +11,7 @@ target          input                         report                            
 ``sram_paths``  database of the latest layout ``build/checks/sram_paths.rpt``   ``sram_paths_bad``
 ``chains``      DEF of the latest layout      ``build/checks/chains.rpt``       ``chains_bad``
 ``flat_timing`` routed chip and partition     ``build/checks/flat_timing.rpt``  ``flat_timing_bad``
+``power_modes`` routed chip and partition     ``build/checks/power_modes.rpt``  ``power_modes_bad``
 =============== ============================= ================================= ====================
 
 ``make checks`` runs all four, and ``make checks_bad`` runs their faulty cases and that of the east launch phase (below). A faulty case passes only when its check fails for the planted reason. The layout is named by ``CHECKS_STAGE`` (``8_place_detail`` until the flow is routed), or file by file by ``CHECKS_NETLIST``, ``CHECKS_DB`` and ``CHECKS_DEF``. The timing check reads each corner's extracted parasitics, ``CHECKS_STAGE`` followed by ``_slow.spef`` and ``_fast.spef`` when the stage has them, or the files named by ``CHECKS_SPEF_SLOW`` and ``CHECKS_SPEF_FAST`` (``CHECKS_SPEF`` names one file for both). It fails when a SPEF leaves a driver unannotated. The checks use three threads (``CHECKS_THREADS``). The tools that run each step are listed in *Tools*.
@@ -105,3 +106,22 @@ East launch phase
 The chip is signed off with the partition's timing view, which launches the east outputs on the falling edges of ``clk_core`` but cannot show that only one falling edge in two starts a word. The chip's constraints add this by a multicycle path from ``clk_core`` to ``east_clk``, used only with the view. The testbench asserts what the exception rests on: after reset and outside test mode, ``east_data`` and ``east_valid`` change only while ``east_clk`` is high and ``clk_core`` is low, that is on the falling edge a quarter of the forwarded period after ``east_clk`` rises.
 
 The faulty case ``make east_phase_bad`` runs the bench through sign-off on a copy of the design whose east registers take ``east_div`` in place of ``east_q90``. Every run then fails with the outputs changing while both clocks are high. It takes about two minutes.
+
+Power and drop per mode
+-----------------------
+
+Sign-off computes power and static drop for the workload only, while BIST drives all eight memories on every cycle and scan shift toggles every flop. ``make power_modes`` computes both for each mode at both levels, with the activity of that mode on the routed netlists:
+
+======= ====================================================== ==========================================
+mode    run                                                    window
+======= ====================================================== ==========================================
+func    the chip testbench, run ``workload``                   the bench's power window, 17,879 to 968,122 ns
+bist    the chip testbench, run ``bist``                       the first march, from the BIST enable to its release
+shift   ``tb/checks/scan_sim_tb.sv`` on the partition          load, capture and unload of every chain at 40 ns
+======= ====================================================== ==========================================
+
+The testbenches run under wrappers in ``tb/checks/`` that start the SAIF dump at the start of the window and end the run at its end. The chip testbench runs the chip's routed netlist with the partition's inside, and the scan testbench the partition's. Both run two-state, with the cells modelled from the typical Liberty view. Each session reads the typical views, the layout's DEF, the partition's ``final_typ.spef`` and the mode's constraints, annotates the SAIF and runs ``report_power`` and ``analyze_power_grid`` at 1.2 V. The partition is fed at its TopMetal1 supply pins by the sources that its flow writes (``final_sources_VDD.csv`` and ``final_sources_VSS.csv``), the chip at the ring beside each core supply pad by those of its ``ir`` stage. At the chip the partition is one instance with its own power in the same mode, and the pads' own current is left out of the drop, as at sign-off. The chip has no shift bench, so its pads take the partition's port activity from the shift run (``scripts/port_saif.py``). OpenROAD computes the partition's power and the drop at both levels, and the router the chip's pad power (*Tools*).
+
+The check fails on a drop above 1.5% of the supply on either rail (``POWER_LIMIT_PCT``), on activity that reaches fewer than 95% of the pins from the SAIF, a clock or a constant (``POWER_MIN_ACTIVITY_PCT``), on a session without a complete report, on a figure it cannot read, when the workload's window differs from the one the bench reports, and when the shift run fails its own scan check.
+
+The faulty case replaces the BIST activity with ``tests/cases/power_modes_bad.saif``, which holds the chip's clock and reset pins alone, and lowers the limit to 0.06%, below the partition's drop at the workload. The partition's BIST session then fails on its activity and its ``func`` session on the drop.
