@@ -14,9 +14,8 @@ POWER_FUNC_TO_NS ?= 968122
 
 POWER_CORE_NETLIST = $(BUILD_DIR)/final.v
 POWER_CHIP_NETLIST = $(CHIP_DIR)/final.v
-POWER_CORE_INPUTS = $(BUILD_DIR)/final.def $(BUILD_DIR)/final_typ.spef $(BUILD_DIR)/final_sources_VDD.csv \
-                    $(BUILD_DIR)/final_sources_VSS.csv
-POWER_CHIP_INPUTS = $(CHIP_DIR)/4_route.def $(PARTITION_LEF) $(PARTITION_TYP_LIB) $(CHIP_DIR)/ir/VDD.vsrc $(CHIP_DIR)/ir/VSS.vsrc
+POWER_CORE_INPUTS = $(BUILD_DIR)/final.def $(BUILD_DIR)/final_typ.spef
+POWER_CHIP_INPUTS = $(CHIP_DIR)/4_route.def $(PARTITION_LEF) $(PARTITION_TYP_LIB)
 IO_TYP_LIB := $(KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
 BONDPAD_LIB := flow/chip/bondpad_70x70.lib
 POWER_MODELS := tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.sv tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.sv \

@@ -92,11 +92,10 @@ if {"power" in $analyses} {
 }
 
 if {"drop" in $analyses} {
+    # Each rail is fed over its own pins, the partition's on TopMetal1 and the
+    # chip's at its supply pads.
     file mkdir $out_dir
-    if {$level eq "fsi_core"} {
-        # the flow's feeds, a source every few microns along each TopMetal1 supply pin
-        set source_files [list VDD [file join $build_dir final_sources_VDD.csv] VSS [file join $build_dir final_sources_VSS.csv]]
-    } else {
+    if {$level ne "fsi_core"} {
         # The partition's current is its own power in the mode. The pads draw most of
         # theirs from the I/O supply, so, as at sign-off, their current is left out,
         # with that of the top's few cells (under a microwatt).
@@ -104,30 +103,13 @@ if {"drop" in $analyses} {
             set name [get_full_name $inst]
             set_pdnsim_inst_power -inst $name -power [expr {$name eq $partition_inst ? $::env(POWER_PARTITION_MW) / 1000.0 : 0.0}]
         }
-
-        # the chip flow's feeds, one a supply pad where its feed lands on the ring
-        set source_files {}
-        foreach net_name {VDD VSS} {
-            set volts [expr {$net_name eq "VDD" ? $supply_volts : 0.0}]
-            set input [open [file join $chip_dir ir $net_name.vsrc]]
-            set file_name [file join $out_dir $net_name.vsrc]
-            set output [open $file_name w]
-            while {[gets $input line] >= 0} {
-                lassign [split $line ,] x y size
-                puts $output [format "%s,%s,%s, %.3f" $x $y $size $volts]
-            }
-            close $input
-            close $output
-            lappend source_files $net_name $file_name
-        }
     }
-    foreach {net_name file_name} $source_files {
-        set_pdnsim_net_voltage -net $net_name -voltage [expr {$net_name eq "VDD" ? $supply_volts : 0.0}]
-    }
+    set_pdnsim_net_voltage -net VDD -voltage $supply_volts
+    set_pdnsim_net_voltage -net VSS -voltage 0.0
 
-    foreach {net_name file_name} $source_files {
+    foreach net_name {VDD VSS} {
         set voltages [file join $out_dir $net_name.voltage.csv]
-        analyze_power_grid -net $net_name -vsrc $file_name -voltage_file $voltages
+        analyze_power_grid -net $net_name -voltage_file $voltages
         set channel [open $voltages]
         gets $channel
         set worst 0.0
