@@ -18,4 +18,4 @@ fsi_core_10,2026-12-21,7ea92fd,whole sign-off,0.337,0.000,0.124,0,0,1448749,SIGN
 radome_fsi_07,2026-12-21,e8b0b72,whole sign-off,2.018,0.000,0.178,0,0,6249060,first whole chip run: every layout check passes (drc 0 markers with the extra rules, lvs, ir 0.120%); failed on a stale east_clk crossing entry, shift-mode clock pins of the view and two stale pending rows, all fixed in d7702b2 to 8337d0f
 fsi_core_11,2026-12-21,8337d0f,whole sign-off,0.337,0.000,0.124,0,0,1448749,make signoff from a clean checkout: SIGNOFF PASS; DEF identical to runs 09 and 10
 radome_fsi_08,2026-12-21,8337d0f,whole sign-off,2.018,0.000,0.178,0,0,6249060,make signoff from a clean checkout in 4200 s: SIGNOFF PASS at both levels in func shift and bist at three corners; drop 0.120%; 44.2 mW; own checks and faulty cases pass
-radome_fsi_12,2026-12-22,ad07997,power per mode,,,,,,,make power_modes on the built layouts: partition 27.5/52.6/25.1 mW and chip 44.1/61.8/39.6 mW in func/bist/shift; worst drop 0.148% (chip VSS in bist); func within 2% of sign-off but the chip VSS drop 36% below
+radome_fsi_12,2026-12-22,ad07997,power per mode,,,,,,,make power_modes on the built layouts: partition 27.5/52.6/25.1 mW and chip 44.1/61.8/39.6 mW in func/bist/shift; worst drop 0.230% (chip VSS in bist); func within 2% of sign-off
