@@ -195,6 +195,7 @@ include ci.mk
 include chip.mk
 include checks.mk
 include results.mk
+include power_modes.mk
 include signoff.mk
 include handoff.mk
 include fill_timing.mk
