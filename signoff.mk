@@ -30,16 +30,21 @@ signoff-checks: signoff-chip
 	$(MAKE) fill_timing_bad
 
 # A release: the build and sign-off above, then each level under the release
-# bars in a run of its own, the results of each mode and the hand-off views.
+# bars in a run of its own, beside the results of each mode and the hand-off
+# views, which only read the built design.
 RELEASE_DIR := build/signoff
 
-release: release-results
+release: signoff
+	$(MAKE) -j 2 release-runs release-results
 
-release-runs: signoff
+release-runs:
 	signoff run signoff/fsi_core.toml --release -j $(SIGNOFF_THREADS) --out $(RELEASE_DIR)/release_fsi_core
 	signoff run signoff/radome_fsi.toml --release -j $(SIGNOFF_THREADS) --out $(RELEASE_DIR)/release_radome_fsi
 
-release-results: release-runs
+release-results:
 	$(MAKE) results
 	$(MAKE) results_bad
+	$(MAKE) power_modes
+	$(MAKE) power_modes_bad
 	$(MAKE) handoff
+	$(MAKE) handoff_bad
