@@ -85,6 +85,21 @@ Findings
      - serious
      - A change of the freeze bit takes effect only while no sweep is processed, and ``STATUS.FROZEN`` shows when the freeze is in effect.
      - bench run ``spectrum``: freeze set and cleared during processing
+   * - R15
+     - A ``sweep_start`` arrives after channel 3's first stage has read its record and before the trailer's last word has left. The records are free by then, but a sweep begun there would send stream words while the trailer leaves, and the host would lose the trailer's framing.
+     - serious
+     - Processing lasts until the trailer's last word has left, and a ``sweep_start`` during processing is refused with ``SWEEP_REFUSED``. The 12 trailer words leave in consecutive slots with no stream word between them.
+     - bench run ``events``: ``sweep_start`` 11,000 cycles after the last stream word and again while the trailer leaves, both refused with ``SWEEP_COUNT`` unchanged; the east monitor's check of 12 consecutive trailer words
+   * - R16
+     - A sweep that ends short has no transform. Unless its trailer is marked, the host cannot tell it from that of a processed sweep with invalid distances, and would take stale ``SPAN`` and ``DIST`` values for the short sweep.
+     - minor
+     - The short trailer carries its own sweep number, ``SHORT`` 1 and every other bit 0, with zero span and distances. A short sweep leaves ``SPAN``, ``DIST`` and the spectrum buffers unchanged and sets ``SHORT_SWEEP``.
+     - bench runs ``events`` (a sweep cut by the next start, and 67 short sweeps on idle frames whose numbers pass 64) and ``resets`` (a sweep cut by ``ADC_RESET``): every short trailer word and the result registers
+   * - R17
+     - ``rst_n`` falls in the middle of an SPI frame and rises before ``spi_cs_n`` does. If the port resumed with a cleared bit counter, a later data bit would be taken as a command or address bit, and a write could land on another register.
+     - serious
+     - The SPI domain is reset with the core, and a frame in progress or begun while the core is in reset is ignored until ``spi_cs_n`` rises. The port counts as out of reset once ``spi_cs_n`` has been seen high after the core reset ends.
+     - bench run ``resets``: a burst write and a burst read cut by ``rst_n`` (no register written, ``spi_miso`` low for the rest of the frame) and a frame begun in reset
 
 Checked and found sound
 -----------------------

@@ -10,7 +10,7 @@ module radome_fsi_tb;
   localparam int     MAX_WORDS = 1 << 19;
   localparam int     MAX_CASES = 6;
   localparam int     MAX_SWEEPS = 12;
-  localparam int     MAX_RUN_SWEEPS = 16;
+  localparam int     MAX_RUN_SWEEPS = 80;
   localparam int     MAX_SETTINGS = 8;
   localparam logic [13:0] TRAILER_HEADER = 14'h2000;
 
@@ -397,6 +397,15 @@ module radome_fsi_tb;
     wait (presented_sample == 8 * frame);
   endtask
 
+  // idle frames from the next word on
+  task automatic play_idle();
+    jump_target = -1;
+    jump_position = -1;
+    if (presented_sample >= 0)
+      presented_sample = adc_word_total - 1;
+    wait (presented_sample < 0);
+  endtask
+
   task automatic play_case(input int index);
     play_from(case_frame_base[index]);
   endtask
@@ -507,6 +516,27 @@ module radome_fsi_tb;
       sweep_end_sample = 8 * complete_frames[sweep_point_base[index] + sweep_points[index] - 1] + 7;
     #200_000;
     sweep_start = 0;
+  endtask
+
+  // A sweep on idle frames, which make no crossing. It ends short at the next start, or when
+  // ACQ_EN is cleared, and sends a short trailer with its number.
+  task automatic start_idle_sweep();
+    @(posedge adc_clk);
+    #1_000;
+    sweep_start = 1;
+    sweeps_started++;
+    run_sweep[run_total] = 0;
+    run_number[run_total] = sweeps_started;
+    run_cut[run_total] = 1;
+    run_lost[run_total] = 0;
+    run_done[run_total] = 0;
+    run_frozen[run_total] = freeze_effective;
+    run_unchecked[run_total] = 0;
+    run_words[run_total] = 0;
+    run_total++;
+    #200_000;
+    sweep_start = 0;
+    #1_300_000;
   endtask
 
   // a sweep_start edge that the chip must ignore or refuse, away from any frame boundary
@@ -680,6 +710,26 @@ module radome_fsi_tb;
   always @(east_data or east_valid) begin
     if (monitor_on && rst_n === 1'b1 && test_mode === 1'b0 && !(east_clk === 1'b1 && clk_core === 1'b0))
       report_error($sformatf("east outputs changed with east_clk %b and clk_core %b", east_clk, clk_core));
+  end
+
+  // a sweep_start edge while the trailer of a run leaves
+  int start_in_trailer = -1;
+
+  initial begin
+    forever begin
+      wait (start_in_trailer >= 0 && trailer_count > 0 && monitor_run == start_in_trailer);
+      start_in_trailer = -1;
+      #1_001;
+      sweep_start = 1;
+      #200_000;
+      sweep_start = 0;
+    end
+  end
+
+  // bist_fail is high only together with bist_done
+  always @(negedge clk_core) begin
+    if (monitor_on && rst_n === 1'b1 && bist_fail === 1'b1 && bist_done !== 1'b1)
+      report_error("bist_fail high with bist_done low");
   end
 
   // the monitor drops a sweep that a chip reset cut off
@@ -1168,6 +1218,11 @@ module radome_fsi_tb;
     run_bist_once(cycles);
     check_bist_registers(8'(1 << macro), expected);
     expect_reg(REG_EVENTS, EVENT_BIST_END, '1);
+
+    // a second run lowers bist_fail with bist_done at its start, and finds the same cell
+    reg_write(REG_EVENTS, EVENT_BIST_END);
+    run_bist_once(cycles);
+    check_bist_registers(8'(1 << macro), expected);
     $display("FIGURE bist_cycles %0d", cycles);
   endtask
 
@@ -1276,6 +1331,7 @@ module radome_fsi_tb;
     logic [31:0] words [$];
     logic [31:0] none [$];
     logic [31:0] one [$];
+    logic [31:0] data [$];
     int run;
     int frame;
     int position;
@@ -1321,6 +1377,36 @@ module radome_fsi_tb;
     spi_frame(0, REG_IRQ_EN, one, 0, none, -1, spi_cs_rise_ps);
     expect_reg(REG_IRQ_EN, 32'h7F, '1);
     expect_reg(REG_ID, CHIP_ID, '1);
+
+    // rst_n inside the first word of a burst write: the port ignores the rest of the frame
+    data.delete();
+    data.push_back(32'h0000_1111);
+    data.push_back(32'h0123_0045);
+    data.push_back(32'h0123_0067);
+    fork
+      spi_frame(0, REG_GRID_STEP, data, 0, none, -1, spi_cs_rise_ps);
+      begin
+        repeat (16 + 20) @(posedge spi_sclk);
+        chip_reset(10);
+      end
+    join
+    burst_read(REG_GRID_STEP, 3, words);
+    check_equal("GRID_STEP after a write cut by rst_n", words[0], 32'h4000);
+    check_equal("GAS_WIN0 after a write cut by rst_n", words[1], 32'h00C8_0064);
+    check_equal("GAS_WIN1 after a write cut by rst_n", words[2], 32'h00C8_0258);
+
+    // rst_n inside the second word of a burst read: spi_miso stays low until spi_cs_n rises
+    fork
+      burst_read(REG_IRQ_EN, 5, words);
+      begin
+        repeat (24 + 32 + 16) @(posedge spi_sclk);
+        chip_reset(10);
+      end
+    join
+    check_equal("IRQ_EN read before rst_n", words[0], 32'h7F);
+    for (int i = 2; i < 5; i++)
+      check_equal($sformatf("word %0d of a read cut by rst_n", i), words[i], 0);
+    expect_reg(REG_IRQ_EN, 32'h7F, '1);
     measure_slot_parity();
     align_adc_phase();
 
@@ -1547,9 +1633,26 @@ module radome_fsi_tb;
     expect_state(STATE_PROCESSING);
     expect_reg(REG_EVENTS, EVENT_BIST_REFUSED | EVENT_SWEEP_REFUSED, '1);
     reg_write(REG_EVENTS, EVENT_BIST_REFUSED | EVENT_SWEEP_REFUSED);
+
+    // Processing lasts until the trailer's last word has left. A start after channel 3's
+    // first stage (11,000 cycles after the last stream word, of about 12,800) and one whose
+    // synchronized edge falls among the trailer's words are both refused.
+    start_in_trailer = first_run + 1;
+    while (now_edge() - run_last_word_edge[first_run + 1] < 11_000)
+      @(posedge clk_core);
+    pulse_sweep_start();
+    #200_000;
+    expect_state(STATE_PROCESSING);
+    expect_reg(REG_EVENTS, EVENT_SWEEP_REFUSED, '1);
+    reg_write(REG_EVENTS, EVENT_SWEEP_REFUSED);
+    if (run_done[first_run + 1])
+      report_error("bench: the trailer left before the second late start");
     wait_run(first_run + 1);
     check_results(first_run + 1);
-    expect_reg(REG_EVENTS, 0, '1);
+    expect_reg(REG_EVENTS, EVENT_SWEEP_REFUSED, '1);
+    reg_write(REG_EVENTS, EVENT_SWEEP_REFUSED);
+    expect_state(STATE_IDLE);
+    expect_reg(REG_SWEEP_COUNT, sweeps_started, '1);
 
     // A sweep whose ADC clock turns 20% fast overflows the FIFO. Its words are not compared, and
     // clearing ACQ_EN ends it short.
@@ -1576,6 +1679,18 @@ module radome_fsi_tb;
       report_error($sformatf("EVENTS 0x%02x after the overflow, expected FIFO_OVERFLOW and SHORT_SWEEP", value));
     if (irq !== 1'b1)
       report_error("irq low with FIFO_OVERFLOW pending and enabled");
+
+    // short sweeps on idle frames carry the sweep count past 64 in their trailers
+    play_idle();
+    reg_write(REG_EVENTS, 32'h7F);
+    reg_write(REG_CTRL, CTRL_ACQ_EN);
+    while (sweeps_started < 70)
+      start_idle_sweep();
+    reg_write(REG_CTRL, 0);
+    wait_run(run_total - 1);
+    expect_reg(REG_SWEEP_COUNT, sweeps_started, '1);
+    expect_reg(REG_EVENTS, EVENT_SHORT_SWEEP, '1);
+    expect_state(STATE_IDLE);
   endtask
 
   task automatic run_spi();

@@ -1,0 +1,3 @@
+# rtl/gas_lines.v
+140a\
+    lines_ready <= ~lines_ready;

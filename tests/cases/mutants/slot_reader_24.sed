@@ -1,0 +1,2 @@
+# rtl/slot_reader.v
+24s/!adc_reset && //
