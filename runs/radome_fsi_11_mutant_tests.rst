@@ -29,7 +29,7 @@ Survivors
    * - ``adc_capture.v:28``, ``capture_data`` without reset
      - partition, all
      - miss
-     - ``capture_valid`` is cleared by the same reset and the FIFO takes no word until it is set, by which time ``capture_data`` holds a sampled word. The proof was undecided after 240 s
+     - ``capture_valid`` is cleared by the same reset and the FIFO takes no word until it is set, by which time ``capture_data`` holds a sampled word. The proof was undecided after 600 s
    * - ``spi_slave.v:143``, ``write_seen`` without reset
      - partition, control
      - miss
@@ -92,8 +92,10 @@ A proof takes the mutated RTL as the golden and the partition's synthesized netl
                         between the registers was found                                       240 s
     phase_grid_82       INCONCLUSIVE (exit 2), budget exhausted                               240 s
     gas_lines_140       INCONCLUSIVE (exit 2), budget exhausted                               240 s
+    adc_capture_28      INCONCLUSIVE (exit 2): budget-exhausted the search for a relation
+                        used up its share at 578 s                                            600 s
 
-The proofs of ``adc_capture.v:28`` (about 240 s) and ``slot_reader.v:24`` were stopped before their budget ran out, and those of ``gas_lines.v:77`` and ``fft_engine.v:288`` were not run. The undecided mutants each need an invariant over many cycles (a register that differs but is never read), which the search did not find in 240 s. Longer budgets were not tried. The four mutants of macro pins cannot be proved in this form, because the macros are boxes whose pins are compared.
+The proof of ``slot_reader.v:24`` was stopped before its budget ran out, and those of ``gas_lines.v:77`` and ``fft_engine.v:288`` were not run. The undecided mutants each need an invariant over many cycles (a register that differs but is never read), which the search did not find in 240 s, nor in 600 s for ``adc_capture.v:28``. Budgets beyond 600 s were not tried. The four mutants of macro pins cannot be proved in this form, because the macros are boxes whose pins are compared.
 
 Review rows
 -----------
