@@ -265,7 +265,7 @@ instances                    macro                                    user      
                                                                       bit mask; the host reads
 ============================ ======================================== ================================================ ======================
 
-Each macro sits in a wrapper (``sram_sp_512x32`` or ``sram_tp_512x32``). The wrapper registers the request, address, write data and mask, which drive the macro pins directly, and captures ``A_DOUT`` (and ``B_DOUT``) in a register with nothing between the pin and its D input. A request presented in cycle c is registered at the end of cycle c, the macro reads at the end of cycle c + 1, and the capture register holds the read data in cycle c + 3. ``A_DLY`` and ``B_DLY`` are tied to 1. ``A_CLK`` and ``A_BIST_CLK`` are on one clock net. The wrapper also holds the BIST register stage, which registers the BIST controller's broadcast address, data and controls beside each macro. The BIST controller compares the capture register's output one cycle later, so no functional SRAM pin has a BIST or scan multiplexer in front of it.
+Each macro sits in a wrapper (``sram_sp_512x32`` or ``sram_tp_512x32``). The wrapper registers the request, address, write data and mask, which drive the macro pins directly, and captures ``A_DOUT`` (and ``B_DOUT``) in a register with nothing between the pin and its D input. A request presented in cycle c is registered at the end of cycle c, the macro reads at the end of cycle c + 1, and the capture register holds the read data in cycle c + 3. ``A_DLY`` and ``B_DLY`` are tied to 1. ``A_CLK`` and ``A_BIST_CLK`` are on one clock net. The wrapper also holds the BIST register stage, which registers the BIST controller's broadcast address, data and controls beside each macro. The BIST controller compares the capture register's output one cycle later, so no functional SRAM pin has a BIST or scan multiplexer in front of it. To save power, a macro port is enabled only for an access that its user asked for. A write never reads through, no read or write enable is set without the macro enable, and the BIST enables of a port stay low while its ``*_BIST_EN`` is low.
 
 At the slow corner the macros' clock-to-output is 6.38 ns (single-port) and 6.56 ns (two-port). With 5% derate, 0.26 ns uncertainty and a scan flop's setup, 1.1 ns (two-port) to 1.3 ns (single-port) remains for wire and for the 0.43 ns of setup slack that every functional SRAM path must keep, so each capture register sits within about 100 um of its pin. The macros' input hold times are large (0.85 ns slow, 0.36 ns fast on address and data) against a register's clock-to-output of 0.35 ns and 0.13 ns. The macro clock pins are therefore fed from an earlier point of the tree, about 0.7 ns ahead of the registers at the slow corner, which the macros' negative input setup times absorb and the read path gains. Any hold that remains is repaired with delay cells outside the pin channels.
 
