@@ -72,9 +72,10 @@ $(POWER_SIM_DIR)/bist.saif: $(POWER_SIM_DIR)/chip/bench scripts/saif_window.py
 	python3 scripts/saif_window.py $(POWER_SIM_DIR)/bist_raw.saif $(POWER_SIM_DIR)/bist.log -o $@
 	@rm -f $(POWER_SIM_DIR)/bist_raw.saif
 
-# shift and capture through every chain, which the bench must pass
+# Shift and capture through every chain, which the bench must pass. Shifting
+# puts chain data on the macro enables, so the models' pin checks are off.
 $(POWER_SIM_DIR)/shift.saif: $(POWER_SIM_DIR)/shift/bench $(POWER_SIM_DIR)/chains.args scripts/saif_window.py
-	timeout $(POWER_TIMEOUT) $(call sim_saif_run,$(POWER_SIM_DIR)/shift,$$(cat $(POWER_SIM_DIR)/chains.args) \
+	timeout $(POWER_TIMEOUT) $(call sim_saif_run,$(POWER_SIM_DIR)/shift,$$(cat $(POWER_SIM_DIR)/chains.args) +memory_pins_unchecked \
 	    +saif=$(POWER_SIM_DIR)/shift_raw.saif,$(POWER_SIM_DIR)/shift.log) \
 	    || { tail -5 $(POWER_SIM_DIR)/shift.log; exit 1; }
 	@grep -q '^scan_sim: PASS' $(POWER_SIM_DIR)/shift.log || { grep scan_sim: $(POWER_SIM_DIR)/shift.log; exit 1; }

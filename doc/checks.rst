@@ -184,7 +184,7 @@ The faulty case ``tests/cases/grid_check_bad.tie`` ties the D input of accumulat
 Resampled latency
 ~~~~~~~~~~~~~~~~~
 
-``latency`` runs the chip bench ``tb/radome_fsi_tb.sv`` as it is, with the runs ``workload``, ``ppm_fast`` and ``ppm_slow``, in the RTL and in the routed chip. The bench predicts the core edge of each word's completing pop from the pins (*radome-fsi testbench*, *Resampled latency*) and takes the edge at which the east slot register loaded the word from the host's sample. It prints ``FIGURE resample_latency_cycles`` only when every word shows the same count. The check requires ``BENCH PASS`` and that figure at 32 (``RESAMPLE_LATENCY``) in every run.
+``latency`` runs the chip bench ``tb/radome_fsi_tb.sv`` as it is, with the runs ``workload``, ``ppm_fast`` and ``ppm_slow``, in the RTL and in the routed chip. The bench predicts the core edge of each word's completing pop from the pins (*radome-fsi testbench*, *Resampled latency*) and takes the edge at which the east slot register loaded the word from the host's sample. It prints ``FIGURE resample_latency_cycles`` only when every word shows the same count. The check requires exit status 0, ``BENCH PASS`` and that figure at 32 (``RESAMPLE_LATENCY``) in every run. The SRAM models check their enable pins in these runs too, and a report there ends the run with status 1.
 
 The faulty case ``latency_bad`` expects 33 cycles and must fail. It shows only that the figure is compared, since no tie in the netlist moves the latency by a whole cycle.
 
@@ -201,7 +201,7 @@ bist    the chip testbench, run ``bist``                       the first march, 
 shift   ``tb/checks/scan_sim_tb.sv`` on the partition          load, capture and unload of every chain at 40 ns
 ======= ====================================================== ==========================================
 
-The testbenches run under wrappers in ``tb/checks/`` that start the SAIF dump at the start of the window and end the run at its end. The chip testbench runs the chip's routed netlist with the partition's inside, and the scan testbench the partition's. Both run two-state, with the cells modelled from the typical Liberty view. Each session reads the typical views, the layout's DEF, the partition's ``final_typ.spef`` and the mode's constraints, annotates the SAIF and runs ``report_power`` and ``analyze_power_grid`` at 1.2 V. Each rail is fed over its own pins, as at sign-off: the partition's on TopMetal1 and the chip's at its core supply pads. At the chip the partition is one instance with its own power in the same mode, and the pads' own current is left out of the drop, as at sign-off. The chip has no shift bench, so its pads take the partition's port activity from the shift run (``scripts/port_saif.py``). OpenROAD computes the partition's power and the drop at both levels, and the router the chip's pad power (*Tools*).
+The testbenches run under wrappers in ``tb/checks/`` that start the SAIF dump at the start of the window and end the run at its end. The chip testbench runs the chip's routed netlist with the partition's inside, and the scan testbench the partition's. Both run two-state, with the cells modelled from the typical Liberty view. Each session reads the typical views, the layout's DEF, the partition's ``final_typ.spef`` and the mode's constraints, annotates the SAIF and runs ``report_power`` and ``analyze_power_grid`` at 1.2 V. Each rail is fed over its own pins, as at sign-off: the partition's on TopMetal1 and the chip's at its core supply pads. At the chip the partition is one instance with its own power in the same mode, and the pads' own current is left out of the drop, as at sign-off. The chip has no shift bench, so its pads take the partition's port activity from the shift run (``scripts/port_saif.py``). The shift run turns off the SRAM models' enable checks with ``+memory_pins_unchecked``, because shifting puts chain data on the enable pins. OpenROAD computes the partition's power and the drop at both levels, and the router the chip's pad power (*Tools*).
 
 The check fails on a drop above 1.5% of the supply on either rail (``POWER_LIMIT_PCT``), on activity that reaches fewer than 95% of the pins from the SAIF, a clock or a constant (``POWER_MIN_ACTIVITY_PCT``), on a session without a complete report, on a figure it cannot read, when the workload's window differs from the one the bench reports, and when the shift run fails its own scan check.
 

@@ -732,52 +732,6 @@ module radome_fsi_tb;
       report_error("bist_fail high with bist_done low");
   end
 
-  // memory port enables
-  // Each entry is {BIST_EN, MEN, WEN, REN} of one macro port, the functional pins at an even
-  // index and the same port's BIST pins at the next odd one.
-  localparam int MEMORY_PORTS = 20;
-  logic [3:0] memory_port_pins [MEMORY_PORTS];
-  string memory_port_name [MEMORY_PORTS] = '{
-    "u_rec0 A", "u_rec0 A_BIST", "u_rec1 A", "u_rec1 A_BIST", "u_rec2 A", "u_rec2 A_BIST",
-    "u_rec3 A", "u_rec3 A_BIST", "u_spec0 A", "u_spec0 A_BIST", "u_spec1 A", "u_spec1 A_BIST",
-    "u_wb0 A", "u_wb0 A_BIST", "u_wb0 B", "u_wb0 B_BIST", "u_wb1 A", "u_wb1 A_BIST",
-    "u_wb1 B", "u_wb1 B_BIST"};
-
-`define MEMORY_PORT(index, macro, port) \
-  assign memory_port_pins[index] = {dut.u_core.macro.u_macro.port``_BIST_EN, \
-    dut.u_core.macro.u_macro.port``_MEN, dut.u_core.macro.u_macro.port``_WEN, \
-    dut.u_core.macro.u_macro.port``_REN}; \
-  assign memory_port_pins[index + 1] = {dut.u_core.macro.u_macro.port``_BIST_EN, \
-    dut.u_core.macro.u_macro.port``_BIST_MEN, dut.u_core.macro.u_macro.port``_BIST_WEN, \
-    dut.u_core.macro.u_macro.port``_BIST_REN};
-
-  `MEMORY_PORT(0, u_rec0, A)
-  `MEMORY_PORT(2, u_rec1, A)
-  `MEMORY_PORT(4, u_rec2, A)
-  `MEMORY_PORT(6, u_rec3, A)
-  `MEMORY_PORT(8, u_spec0, A)
-  `MEMORY_PORT(10, u_spec1, A)
-  `MEMORY_PORT(12, u_wb0, A)
-  `MEMORY_PORT(14, u_wb0, B)
-  `MEMORY_PORT(16, u_wb1, A)
-  `MEMORY_PORT(18, u_wb1, B)
-`undef MEMORY_PORT
-
-  // a port reads or writes only with its macro enable, never both at once, and the BIST pins
-  // are enabled only while BIST_EN selects them
-  always @(negedge clk_core) begin
-    if (monitor_on && rst_n === 1'b1) begin
-      for (int i = 0; i < MEMORY_PORTS; i++) begin
-        if (memory_port_pins[i][1] && memory_port_pins[i][0])
-          report_error($sformatf("%s: WEN and REN high together", memory_port_name[i]));
-        if (!memory_port_pins[i][2] && memory_port_pins[i][1:0] != 2'b00)
-          report_error($sformatf("%s: WEN or REN high without MEN", memory_port_name[i]));
-        if (i % 2 == 1 && !memory_port_pins[i][3] && memory_port_pins[i][2:0] != 3'b000)
-          report_error($sformatf("%s: enabled with BIST_EN low", memory_port_name[i]));
-      end
-    end
-  end
-
   // the monitor drops a sweep that a chip reset cut off
   task automatic abandon_running_sweeps();
     while (monitor_run < run_total) begin

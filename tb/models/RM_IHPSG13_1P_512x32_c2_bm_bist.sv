@@ -99,4 +99,45 @@ module RM_IHPSG13_1P_512x32_c2_bm_bist (
 
   assign A_DOUT = read_data;
 
+  // enable pins
+  // A port is enabled only for an access that its user asked for, which the
+  // model checks at each falling clock edge. The check starts after the first
+  // rising edge, which the benches give only once their reset has acted, and
+  // +memory_pins_unchecked turns it off where scan shifting scrambles the pins.
+  bit pins_checked = 1;
+  int misuses_reported = 0;
+
+  initial
+    if ($test$plusargs("memory_pins_unchecked"))
+      pins_checked = 0;
+
+  function automatic string pin_misuse(input string port, input bit bist_en, input bit men, input bit wen,
+                                      input bit ren, input bit bist_men, input bit bist_wen, input bit bist_ren);
+    if (wen && ren)
+      return {port, "_WEN and ", port, "_REN high together"};
+    if (!men && (wen || ren))
+      return {port, "_WEN or ", port, "_REN high without ", port, "_MEN"};
+    if (bist_wen && bist_ren)
+      return {port, "_BIST_WEN and ", port, "_BIST_REN high together"};
+    if (!bist_men && (bist_wen || bist_ren))
+      return {port, "_BIST_WEN or ", port, "_BIST_REN high without ", port, "_BIST_MEN"};
+    if (!bist_en && (bist_men || bist_wen || bist_ren))
+      return {port, "_BIST enables high with ", port, "_BIST_EN low"};
+    return "";
+  endfunction
+
+  bit    clock_a_seen = 0;
+  string misuse_a;
+
+  always @(posedge clock)
+    clock_a_seen <= 1;
+
+  always @(negedge clock) begin
+    misuse_a = pin_misuse("A", A_BIST_EN, A_MEN, A_WEN, A_REN, A_BIST_MEN, A_BIST_WEN, A_BIST_REN);
+    if (pins_checked && clock_a_seen && misuse_a != "" && misuses_reported < 10) begin
+      misuses_reported++;
+      $error("%m: %s", misuse_a);
+    end
+  end
+
 endmodule
