@@ -53,19 +53,19 @@ Survivors
    * - ``sram_tp_512x32.v:133``, port B of ``u_wb0`` reads during every BIST write
      - partition, all
      - miss
-     - write-through puts the written word into the capture register, which BIST compares only for read operations and which no other user reads until its next read
+     - write-through puts the written word into the capture register, which BIST compares only for read operations and which no other user reads until its next read. In run 15 the bench fails on it through the SRAM models' pin checks (*radome_fsi 15: memory port checks*)
    * - ``sram_tp_512x32.v:114``, ``bist_req`` stuck at 1 for port A of ``u_wb1``
      - chip, control
      - miss
-     - port A of ``u_wb1`` reads in the cycles of a run that issue no request, and the compare pipeline ignores those words
+     - port A of ``u_wb1`` reads in the cycles of a run that issue no request, and the compare pipeline ignores those words. In run 15 the bench fails on it through the SRAM models' pin checks (*radome_fsi 15: memory port checks*)
    * - ``sram_sp_512x32.v:28``, ``ren_reg`` of ``u_rec1`` stuck at 1
      - partition, control
      - miss
-     - each record write also reads through, and the FFT's first stage reads the record with its own requests after the sweep
+     - each record write also reads through, and the FFT's first stage reads the record with its own requests after the sweep. In run 15 the bench fails on it through the SRAM models' pin checks (*radome_fsi 15: memory port checks*)
    * - ``fft_engine.v:288``, ``write_addr_b`` is 4 in the split pass
      - partition, all
      - miss
-     - the split pass writes the spectrum buffers and issues no port-B write to the work banks, so only an idle address pin changes
+     - the split pass writes the spectrum buffers and issues no port-B write to the work banks, so only an idle address pin changes. Run 15 keeps it as a miss and gives the reason (*radome_fsi 15: memory port checks*)
 
 Each bench check was seen to fail on its mutant and to pass on the unchanged RTL, both built as sign-off builds the bench and run from all-ones start states:
 
