@@ -102,7 +102,7 @@ module RM_IHPSG13_1P_512x32_c2_bm_bist (
   // enable pins
   // A port is enabled only for an access that its user asked for, which the
   // model checks at each falling clock edge. The check starts after the first
-  // rising edge, which the benches give only once their reset has acted, and
+  // rising edge, since every bench asserts its reset before it, and
   // +memory_pins_unchecked turns it off where scan shifting scrambles the pins.
   bit pins_checked = 1;
   int misuses_reported = 0;
