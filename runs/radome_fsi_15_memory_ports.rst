@@ -10,7 +10,7 @@ Commit 3799d7a checked the enable pins of every macro port from the bench, throu
     bind tried  fail bench/inside: 3 places where the bench reaches inside the design:
                 tb/radome_fsi_tb.sv:741 bind RM_IHPSG13_1P_512x32_c2_bm_bist, ...
 
-The check therefore moved into the SRAM models (commit a9ffd1e), which every simulation of the bench already compiles: sign-off takes them from its ``[[macro]]`` entries, and ``results.mk`` and ``power_modes.mk`` list them. No file list changed. Each model checks its own ports at every falling clock edge, after the port's first rising edge, and reports a violation with ``$error`` and the instance path. Every bench starts its clocks only after its reset has acted, so the models need no reference to a bench. The rules are the ones that the specification's memory section states, unchanged: ``WEN`` and ``REN`` never high together, neither without ``MEN``, and the BIST enables low while ``BIST_EN`` is low.
+The check therefore moved into the SRAM models (commit a9ffd1e), which every simulation of the bench already compiles: sign-off takes them from its ``[[macro]]`` entries, and ``results.mk`` and ``power_modes.mk`` list them. No file list changed. Each model checks its own ports at every falling clock edge, after the port's first rising edge, and reports a violation with ``$error`` and the instance path. Every bench of the project asserts its reset before the first rising clock edge, so the models need no reference to a bench. The rules are the ones that the specification's memory section states, unchanged: ``WEN`` and ``REN`` never high together, neither without ``MEN``, and the BIST enables low while ``BIST_EN`` is low.
 
 The power check's shift run loads random chain data into the wrapper registers, and so failed on the new check at once:
 
@@ -23,7 +23,7 @@ That run now passes ``+memory_pins_unchecked``, which turns the models' check of
 Mutants
 -------
 
-Each mutant was applied with its sed script to a copy of ``rtl/``, built with the command of sign-off's bench build (``build.log.cmd``, with the copy's paths), and run with the 12 runs of the design's bench configuration.
+Each mutant was applied with its sed script to a copy of ``rtl/``, built with the command of sign-off's bench build (``build.log.cmd``, with the copy's paths), and run with the 12 runs of the design's bench configuration. Sign-off's own mutants check then caught the three at the level whose draw holds them (see *Scores*).
 
 .. list-table::
    :header-rows: 1
@@ -55,7 +55,7 @@ In the split pass ``write_wb0`` is set and ``write_valid`` is clear, so port B o
 Runs
 ----
 
-The runs below were made on a9ffd1e. Netlists came from a build at cab32e3, whose RTL, flow, constraints and tool scripts are those of a9ffd1e: the synthesized netlists of both levels, and the partition's ``final.v`` and ``final.def`` and the chip's ``final.v``.
+The runs below were made on a9ffd1e, or just before it on a working tree whose bench, models and make files were those of a9ffd1e. Netlists came from a build at cab32e3, whose RTL, flow, constraints and tool scripts are those of a9ffd1e: the synthesized netlists of both levels, and the partition's ``final.v`` and ``final.def`` and the chip's ``final.v``.
 
 .. list-table::
    :header-rows: 1
@@ -76,6 +76,9 @@ The runs below were made on a9ffd1e. Netlists came from a build at cab32e3, whos
    * - sign-off ``--only gatesim``, ``fsi_core``
      - synthesized and final partition
      - PASS, 24 of 24 items, 231 s
+   * - sign-off ``--only gatesim``, ``radome_fsi``
+     - synthesized and final chip, with the partition's RTL
+     - PASS, 24 of 24 items, 150 s
    * - ``make latency``
      - synthesized chip with synthesized partition
      - 6 of 6 pass, latency 32
@@ -108,7 +111,22 @@ The check was seen to act on netlists in both simulators. ``tests/cases/memory_p
     ERROR: ... radome_fsi_tb.dut.u_core.u_wb0.u_macro: B_BIST_WEN or B_BIST_REN high without B_BIST_MEN   (x10)
     [24000] %Error: ... radome_fsi_tb.dut.u_core.u_u_rec1.u_macro: A_WEN or A_REN high without A_MEN
 
+Scores
+------
+
+Sign-off's mutants check ran at both levels with the default seed, on a9ffd1e:
+
+=================================== ============== ============== ============== ==============
+figure                              ``fsi_core``   ``fsi_core``   ``radome_fsi`` ``radome_fsi``
+                                    run 11         this run       run 11         this run
+=================================== ============== ============== ============== ==============
+mutants, all modules                26 of 30       28 of 30       29 of 30       29 of 30
+mutants, control logic              17 of 20       18 of 20       17 of 20       18 of 20
+=================================== ============== ============== ============== ==============
+
+At the partition, ``sram_tp_512x32.v:133`` and ``sram_sp_512x32.v:28`` were caught, both first by the run ``bist_fault`` on ``u_rec2``. The survivors are ``record_writer.v:63`` (proved in run 11) and ``fft_engine.v:288`` in the draw over all modules, and ``spi_slave.v:143`` and ``gas_lines.v:140`` in control logic. ``adc_capture.v:28`` was set aside by sign-off's rule, without proof, and not caught. At the chip, ``sram_tp_512x32.v:114`` was caught by the run ``bist_fault`` on ``u_wb0``, and ``gas_lines.v:77`` (all modules), ``slot_reader.v:24`` and ``phase_grid.v:82`` (control logic) survive. The checks took 359 s at the partition and 282 s at the chip, with three jobs.
+
 Not done
 --------
 
-Sign-off's mutants check was not run, so the scores of run 11 were not drawn again, and the three kills above are the bench's on the mutated copies, not sign-off's. Gatesim was run at the partition only, and not at the chip. The power and drop sessions of ``power_modes`` were not run, only its three activity runs. The faulty cases of ``results_bad`` and ``power_modes_bad`` were not run again. No whole sign-off was run.
+Coverage was not run again, since the RTL is unchanged and the models are not counted. The power and drop sessions of ``power_modes`` were not run, only its three activity runs. The faulty cases of ``results_bad`` and ``power_modes_bad`` were not run again. No whole sign-off was run. ``fft_engine.v:288`` stays a miss without a test or a proof.

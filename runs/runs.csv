@@ -23,4 +23,4 @@ radome_fsi_09,2026-12-22,c773837,sign-off in parts,2.157,0.000,0.178,0,,6249060,
 fsi_core_12,2026-12-22,b95bb1c,fill timing,0.249,0.000,0.132,,,1448749,layout of 8337d0f extracted with the chip's Metal1-5 and TopMetal1 fill as grounded wires: wire capacitance +15.3%; worst setup 0.331 to 0.249 ns; clk_core 0.477 to 0.299 ns (FFT twiddle decode); hold 0.132 ns unchanged; all modes pass
 radome_fsi_10,2026-12-22,55054dc,worst paths,2.018,0.000,0.178,,,6249060,worst setup and hold path of every mode and corner at both levels from runs fsi_core_11 and radome_fsi_08; flat timing with the fill over the partition 0.299/0.103 ns
 radome_fsi_12,2026-12-22,ad07997,power per mode,,,,,,,make power_modes on the built layouts: partition 27.5/52.6/25.1 mW and chip 44.1/61.8/39.6 mW in func/bist/shift; worst drop 0.230% (chip VSS in bist); func within 2% of sign-off
-radome_fsi_15,2026-12-22,a9ffd1e,bench checks,,,,,,,macro enable checks moved from the bench into the SRAM models: design and bench pass at both levels (17 of 17); gatesim 24 of 24 at the partition; latency 6 of 6 on synthesized and on final netlists; mutants sram_tp_512x32.v:133 and :114 and sram_sp_512x32.v:28 fail the bench; fft_engine.v:288 stays a miss
+radome_fsi_15,2026-12-22,a9ffd1e,bench checks,,,,,,,macro enable checks moved from the bench into the SRAM models: design and bench pass at both levels (17 of 17); gatesim 24 of 24 at each level; latency 6 of 6 on synthesized and on final netlists; sign-off mutants 28/30 and 18/20 at the partition and 29/30 and 18/20 at the chip with sram_tp_512x32.v:133 and :114 and sram_sp_512x32.v:28 caught; fft_engine.v:288 stays a miss
