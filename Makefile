@@ -199,3 +199,4 @@ include power_modes.mk
 include signoff.mk
 include handoff.mk
 include fill_timing.mk
+include proofs.mk
