@@ -56,3 +56,24 @@ mutant_proof_%: synth
 	    "threads: $(THREADS)" \
 	    "budget_wall_s: $(MUTANT_PROOF_WALL)" > $(MUTANT_DIR)/$*/job.yml
 	cd $(MUTANT_DIR)/$* && $(EQUIV) job.yml > equiv.log 2>&1; status=$$?; tail -1 equiv.log; exit $$status
+
+# proofs on a unit around the mutated module (tests/cases/mutants/NAME.unit): the unit's RTL against
+# its own netlist, then the mutant's RTL against that netlist
+#     make -f tools/mutant_proofs.mk THREADS=2 unit_proof_phase_grid_82
+UNIT_DIR = $(realpath $(dir $(BUILD_DIR)))/mutant_units
+UNIT_PROOF_WALL ?= 600
+export UNIT_PROOF_WALL
+
+unit_proof_%:
+	tools/unit_proof.sh $* $(UNIT_DIR)/$*
+
+# each unit's faulty case must end not equivalent
+UNITS_DIFFERENT := $(patsubst tests/cases/mutants/%.sed,%,$(wildcard tests/cases/mutants/*_bad.sed))
+UNITS_DIFFERENT := $(foreach mutant,$(UNITS_DIFFERENT),$(if $(wildcard tests/cases/mutants/$(mutant:_bad=).unit),$(mutant)))
+
+unit_proofs_bad:
+	@for mutant in $(UNITS_DIFFERENT); do \
+	    tools/unit_proof.sh $$mutant $(UNIT_DIR)/$$mutant; status=$$?; \
+	    if [ $$status -eq 1 ]; then echo "$$mutant: not equivalent, as expected"; \
+	    else echo "$$mutant: exit $$status, not the difference expected"; exit 1; fi; \
+	done
