@@ -129,3 +129,5 @@ Not done
 --------
 
 The ten misses above stay without a test or a proof, each with its reason worked out but not shown by a tool. No whole sign-off was run.
+
+Run radome_fsi 14 (*radome_fsi 14: proofs for the six mutant survivors outside the memories*) proves four of the six survivors outside the memory wrappers and gives the reasons why the two in ``gas_lines`` stay misses.
