@@ -22,3 +22,25 @@ formal_proofs_bad:
 	    scripts/mutant_formal.sh $$mutant $(FORMAL_DIR)/$$mutant outputs; status=$$?; \
 	    if [ $$status -ne 2 ]; then echo "$$mutant: exit $$status, no difference at an output"; exit 1; fi; \
 	done
+
+# The bench's run restart_end: a sweep_start whose frame word is popped two cycles before the last
+# point is written, after two ADC cycles at 36% of the rate. The specification ends the sweep short
+# with no transform, which the unchanged RTL fails (run radome_fsi_14). restart_end_early places the
+# frame word four cycles earlier, where the RTL passes.
+RESTART_DIR ?= build/restart_end
+
+define restart_run
+	@mkdir -p $(RESTART_DIR)
+	@printf '%s\n' $(RTL_SOURCES) $(KIT_CELL_MODELS) $(RESULTS_MODELS) tb/radome_fsi_tb.sv > $(RESTART_DIR)/rtl.f
+	@echo "+test=restart_end $(2)" > $(RESTART_DIR)/$(1).args
+	@$(call sim_run,$(RESTART_DIR)/rtl.f $(RESTART_DIR)/$(1).args,radome_fsi_tb,$(SIM_KIT_DEFINES),$(RESTART_DIR)/$(1).log); \
+	    grep -E '^(ERROR|BENCH)' $(RESTART_DIR)/$(1).log | head -10; grep -q '^BENCH PASS' $(RESTART_DIR)/$(1).log
+endef
+
+.PHONY: restart_end restart_end_early
+
+restart_end:
+	$(call restart_run,restart_end,)
+
+restart_end_early:
+	$(call restart_run,restart_end_early,+slow_cycles=0 +restart_gap=18)

@@ -1779,6 +1779,69 @@ module radome_fsi_tb;
     spi_gap_ps = 50_000;
   endtask
 
+  // A sweep_start whose frame word is popped 22 cycles after the pop that completes point 1,023,
+  // while the sweep still runs: the point is written two cycles later. Two ADC cycles at 36% of
+  // the rate, as in ppm_slow, leave the FIFO empty at two slots in between. The sweep must end
+  // short with no transform, and the new sweep, whose words are not compared, must acquire. With
+  // +slow_cycles=0 +restart_gap=18 the frame word comes four cycles earlier.
+  task automatic run_restart_end();
+    int first_run;
+    int index;
+    int end_sample;
+    int frame_sample;
+    int slow_cycles = 2;
+    int gap = 22;
+    void'($value$plusargs("slow_cycles=%d", slow_cycles));
+    void'($value$plusargs("restart_gap=%d", gap));
+    watchdog_ns = 1_500_000;
+    load_case("smoke");
+    begin_run();
+    configure_case(0);
+    play_case(0);
+    first_run = run_total;
+    start_case_sweeps(0);
+    index = case_sweep_first[0];
+    end_sample = 8 * complete_frames[sweep_point_base[index] + sweep_points[index] - 1] + 7;
+    frame_sample = end_sample + 9;
+
+    // the sweep runs on after its last pop, so the prediction keeps the slot rule
+    wait (presented_sample == end_sample + 2);
+    sweep_end_sample = -1;
+    if (slow_cycles > 0) begin
+      set_adc_ppm(-640_000.0);
+      repeat (slow_cycles - 1) @(posedge adc_clk);
+      set_adc_ppm(0.0);
+    end
+
+    wait (presented_sample == end_sample + 6);
+    #1_000;
+    sweep_start = 1;
+    run_cut[first_run] = 1;
+    sweeps_started++;
+    run_sweep[run_total] = index;
+    run_number[run_total] = sweeps_started;
+    run_cut[run_total] = 1;
+    run_lost[run_total] = 0;
+    run_done[run_total] = 0;
+    run_frozen[run_total] = freeze_effective;
+    run_unchecked[run_total] = 1;
+    run_words[run_total] = 0;
+    run_total++;
+    #200_000;
+    sweep_start = 0;
+
+    wait (pop_edge[frame_sample] >= 0);
+    if (pop_edge[frame_sample] - pop_edge[end_sample] != gap)
+      report_error($sformatf("the new sweep's frame word was popped %0d cycles after the last completing pop, not %0d",
+                             pop_edge[frame_sample] - pop_edge[end_sample], gap));
+
+    // longer than a transform takes
+    #150_000_000;
+    expect_reg(REG_EVENTS, EVENT_SHORT_SWEEP, '1);
+    expect_state(STATE_ACQUISITION);
+    expect_reg(REG_SWEEP_COUNT, 2, '1);
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": run_workload();
@@ -1790,6 +1853,7 @@ module radome_fsi_tb;
       "spectrum": run_spectrum();
       "events": run_events();
       "spi": run_spi();
+      "restart_end": run_restart_end();
       default: report_error({"unknown test ", test_name});
     endcase
   endtask
