@@ -1,7 +1,7 @@
 radome_fsi 14: proofs for the six mutant survivors outside the memories
 =======================================================================
 
-Run 11 left six survivors outside the memory wrappers with a reason why they change no output, but no tool had shown it. Each is now placed in a unit that runs from the ``rst_n`` pin through the reset synchronizers to the mutated module and every module that reads what the mutation changes, and the mutant is compared with the RTL at every output of that unit. The equivalence checker was run first on each unit. Where it was undecided, a miter of the two RTL versions was proved by k-induction in SymbiYosys, with the invariants that strengthen the induction written as assertions and proved with the outputs. Four mutants are proved. The two in ``gas_lines`` stay misses, because their reason rests on the timing of the whole stream pipeline, and the whole-partition proof was undecided for both. None of the six was found to change a pin under the inputs that the specification allows, so no bench check was added and the bench is unchanged.
+Run 11 left six survivors outside the memory wrappers with a reason why they change no output, but no tool had shown it. Each is now placed in a unit that runs from the ``rst_n`` pin through the reset synchronizers to the mutated module and every module that reads what the mutation changes, and the mutant is compared with the RTL at every output of that unit. The equivalence checker was run first on each unit. Where it was undecided, a miter of the two RTL versions was proved by k-induction in SymbiYosys, with the invariants that strengthen the induction written as assertions and proved with the outputs. Four mutants are proved. The two in ``gas_lines`` stay misses. ``gas_lines.v:77`` needs the timing of the whole stream pipeline, and the whole-partition proof was undecided. ``gas_lines.v:140`` does change the pins, but only in a case where the unchanged RTL breaks the specification as well, so a check of the specified outcome fails on both and cannot kill it. That case is now the bench run ``restart_end``, which the RTL fails (see below).
 
 Units
 -----
@@ -34,8 +34,8 @@ A unit is listed in ``tests/cases/mutants/NAME.unit`` (top, clocks, reset and so
      - proved, 98 s
    * - ``gas_lines.v:140``
      - whole partition
-     - checker, mutant against ``1_synth.v``
-     - miss, undecided at 518 s of 600 s
+     - checker, mutant against ``1_synth.v``, then the bench run ``restart_end``
+     - miss, undecided at 518 s of 600 s; differs at the pins only where the RTL fails the specification
    * - ``gas_lines.v:77``
      - whole partition
      - checker, mutant against ``1_synth.v``
@@ -114,11 +114,23 @@ Each setup was run on a faulty case near the proved line, an edit that does chan
 Misses
 ------
 
-``gas_lines.v:140`` toggles ``lines_ready`` on every ``sweep_abort``. The only reader, ``spectrum_peak``, takes ``lines_ready`` from ``process_start`` on, and the sweep that reaches processing has cleared it at its own ``sweep_begin``. A smaller unit cannot hold the reason, because it needs the order of ``sweep_begin``, which leaves the stream pipeline 24 cycles after the pop of the sweep's first sample, against ``sweep_abort`` and ``sweep_full_end`` from ``sweep_ctrl``. Reading the RTL shows one order in which the two differ. A ``sweep_start`` during acquisition whose frame word is popped 22 edges after the pop that completes point 1,023 ends the running sweep short two cycles before its ``record_done``, so ``sweep_abort`` reaches ``gas_lines`` two cycles before ``sweep_full_end`` of the same sweep. The unchanged RTL then never sets ``lines_ready`` and stays in processing until the next reset, while the mutant goes on. With every slot filled, frame words are popped 2 and 18 edges after that pop, so the order needs two slots skipped within eight, which the ADC clock of 57.6 MHz with 100 ppm cannot cause. This was not shown by simulation or proof. It means that a proof with free clocks, such as the checker's, cannot succeed for this mutant, and that a proof would have to model the rate of ``adc_clk``.
+``gas_lines.v:140`` toggles ``lines_ready`` on every ``sweep_abort``. The only reader, ``spectrum_peak``, takes ``lines_ready`` from ``process_start`` on, and a sweep that reaches processing has cleared it at its own ``sweep_begin``. One order of events breaks this. When a ``sweep_start`` during acquisition has its frame word popped 22 edges after the pop that completes point 1,023, the running sweep ends short two cycles before ``record_done`` of that point arrives, and ``sweep_ctrl`` still takes the full end. ``sweep_abort`` then reaches ``gas_lines`` two cycles before ``sweep_full_end``, so the unchanged RTL never sets ``lines_ready`` and waits in processing, while the mutant sets it and finishes the transform. With every slot filled, frame words are popped 2 and 18 edges after that pop, so the order needs two empty slots in between. Two ADC cycles at 36% of the rate give them, the slowdown that ``ppm_slow`` already applies for 400 cycles, and the specification states that an empty slot is skipped.
+
+The bench run ``restart_end`` builds this case from the pins and its own pop prediction, and checks the outcome that the specification gives for a ``sweep_start`` during acquisition (point 1,023 is not yet written): ``SHORT_SWEEP``, a short trailer with the old sweep's number, no transform, and the new sweep in acquisition 0.15 ms later. Both RTL versions fail it, in different ways, and both pass it with the frame word four cycles earlier (``make restart_end_early``). Commit 1eb7fc2, 1.5 s of processor time each::
+
+    RTL       ERROR at 318975 ns: sweep 1 trailer word 1 is 0x0022, expected 0x0012
+              ERROR at 474256 ns: STATUS state 2, expected 1
+              BENCH FAIL (2 errors)
+    mutant    ERROR at 318975 ns: sweep 1 trailer word 1 is 0x0022, expected 0x0012
+              ERROR at 429367 ns: sweep 2 trailer word 1 is 0x0021, expected 0x0022
+              ...                 (the transform's trailer, with the new sweep's number)
+    early     BENCH PASS          (both versions)
+
+A copy of the bench that also printed internal signals, which is not committed, showed for the RTL ``span_pending`` set, ``lines_ready`` clear and ``spectrum_peak`` waiting for the lines 0.2 ms after the restart, with no ``process_done``, while the mutant ended processing at edge 49,437. The RTL therefore has three faults in this case: it transforms a sweep that ended short, it gives the short trailer the new sweep's number, because ``trailer_number`` is taken again at the full end, and it stays in processing until the next reset. The RTL is frozen and was not changed, so ``restart_end`` stays a failing run outside sign-off's configuration, and ``gas_lines.v:140`` stays a miss. A bench check cannot kill it until the RTL is fixed, and a proof would fail, since the two differ at the pins.
 
 ``gas_lines.v:77`` inverts ``index0[9]`` on every cycle without ``sweep_begin``, so the mutant holds the RTL's value on every second cycle after a gas point is taken. ``spectrum_peak`` reads ``line0_index`` once per sweep, when the first three-point interpolation ends. Gas points arrive on ``east_slot`` cycles, the read comes a fixed number of cycles after ``record_done``, which also follows a pop on a slot, and the interpolation takes 8 cycles fewer when its denominator is 0. The distance from the last gas point taken to the read is therefore always even, as the bench's ``SPAN`` checks agree. A proof needs the valid pipeline from the pops through the sample delay, the interpolator and the record writer together with the state of ``spectrum_peak``, which was not attempted.
 
 Not done
 --------
 
-Both ``gas_lines`` mutants stay misses without a proof, and the weakness of the unchanged RTL described for ``gas_lines.v:140`` is not shown by any tool. Budgets beyond 600 s were not tried, nor a miter of the whole partition. The mutants' scores of run 11 are unchanged, since the draw was not run again, and no sign-off was run.
+Both ``gas_lines`` mutants stay misses. The fault of the RTL that ``restart_end`` shows is listed above and is not mended, since the RTL is frozen. For ``gas_lines.v:77`` a smaller unit does not help: with ``cross_index`` free, a unit from the sample delay to ``spectrum_peak`` lets a sweep reach point 1,023 a few cycles after it starts, so such a proof would also need ``phase_grid``, the CORDIC and a count of the frames since the start. Budgets beyond 600 s were not tried, nor a miter of the whole partition. The mutants' scores of run 11 are unchanged, since the draw was not run again, and no sign-off was run.

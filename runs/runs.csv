@@ -23,4 +23,4 @@ radome_fsi_09,2026-12-22,c773837,sign-off in parts,2.157,0.000,0.178,0,,6249060,
 fsi_core_12,2026-12-22,b95bb1c,fill timing,0.249,0.000,0.132,,,1448749,layout of 8337d0f extracted with the chip's Metal1-5 and TopMetal1 fill as grounded wires: wire capacitance +15.3%; worst setup 0.331 to 0.249 ns; clk_core 0.477 to 0.299 ns (FFT twiddle decode); hold 0.132 ns unchanged; all modes pass
 radome_fsi_10,2026-12-22,55054dc,worst paths,2.018,0.000,0.178,,,6249060,worst setup and hold path of every mode and corner at both levels from runs fsi_core_11 and radome_fsi_08; flat timing with the fill over the partition 0.299/0.103 ns
 radome_fsi_12,2026-12-22,ad07997,power per mode,,,,,,,make power_modes on the built layouts: partition 27.5/52.6/25.1 mW and chip 44.1/61.8/39.6 mW in func/bist/shift; worst drop 0.230% (chip VSS in bist); func within 2% of sign-off
-radome_fsi_14,2026-12-22,4aa059c,mutant proofs,,,,,,,six survivors outside the memories: spi_slave.v:143 proved by the checker on its unit in 7 s; phase_grid.v:82 adc_capture.v:28 and slot_reader.v:24 undecided there and proved by k-induction in 1/5/98 s; gas_lines.v:140 and :77 undecided at the partition (518/510 s of 600 s); every faulty case fails
+radome_fsi_14,2026-12-22,4aa059c,mutant proofs,,,,,,,six survivors outside the memories: spi_slave.v:143 proved by the checker on its unit in 7 s; phase_grid.v:82 adc_capture.v:28 and slot_reader.v:24 undecided there and proved by k-induction in 1/5/98 s; gas_lines.v:140 and :77 undecided at the partition (518/510 s of 600 s); every faulty case fails; bench run restart_end (1eb7fc2) fails on the RTL: a restart two cycles before the last record write leaves it in processing
