@@ -8,7 +8,7 @@ The picture shows the sealed chip with the routed partition at the 52% outline: 
 
 ## Targets and results
 
-The RTL is frozen (*RTL freeze* in `runs/`). Both levels give SIGNOFF PASS in `func`, `shift` and `bist` at the slow, typical and fast corners, from one `make signoff` on a clean checkout of commit 8337d0f (runs fsi_core_11 and radome_fsi_08). The chip is timed through the partition's Liberty views, and its own flat timing check through the partition's netlist. The figures come from sign-off runs on the extracted layout unless a row says otherwise. The one row left in `signoff/pending` notes that a locked limit misstates the specification's cell count. The SRAM timing rests on the kit's Liberty views, whose fast corner is 1.32 V at -55 C.
+The RTL is frozen (*RTL freeze* in `runs/`). Both levels give SIGNOFF PASS in `func`, `shift` and `bist` at the slow, typical and fast corners, from one `make signoff` on a clean checkout of commit 8337d0f (runs fsi_core_11 and radome_fsi_08). The chip is timed through the partition's Liberty views, and its own flat timing check through the partition's netlist. The figures come from sign-off runs on the extracted layout unless a row says otherwise. The one row left in `signoff/pending` notes that a locked limit misstates the specification's cell count. The RTL has one known fault outside sign-off's bench runs: a `sweep_start` whose frame word is popped two cycles before a sweep's last record write, which needs two empty FIFO slots just before, leaves the chip in processing until the next reset (bench run `restart_end`, run radome_fsi_14). The SRAM timing rests on the kit's Liberty views, whose fast corner is 1.32 V at -55 C.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
