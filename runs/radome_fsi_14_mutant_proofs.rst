@@ -6,7 +6,7 @@ Run 11 left six survivors outside the memory wrappers with a reason why they cha
 Units
 -----
 
-A unit is listed in ``tests/cases/mutants/NAME.unit`` (top, clocks, reset and sources), and its wrapper lies beside it. ``make -f tools/mutant_proofs.mk unit_proof_NAME`` synthesizes the unit's RTL, proves that netlist equal to the unit's RTL, and then proves the mutant's RTL against the same netlist, because the checker takes no RTL as the candidate. ``make formal_proof_NAME`` (``proofs.mk``) builds the miter from ``tests/cases/mutants/formal``, in which the mutant's modules are renamed, and runs SymbiYosys with yices at depth 12.
+A unit is listed in ``tests/cases/mutants/NAME.unit`` (top, clocks, reset and sources), and its wrapper lies beside it. ``make -f tools/mutant_proofs.mk unit_proof_NAME`` synthesizes the unit's RTL, proves that netlist equal to the unit's RTL, and then proves the mutant's RTL against the same netlist, because the checker takes no RTL as the candidate. ``make formal_proof_NAME`` (``proofs.mk``) builds the miter from ``tests/cases/mutants/formal``, in which the mutant's modules are renamed, and runs SymbiYosys with yices at depth 12. The wrapper of ``spi_slave`` comes from an earlier trial that was never committed. That trial's make change gave the checker the reference print of the unchanged RTL as the candidate, which the checker refuses (``candidate-unparsable ... parameters on an instance``), so the change was dropped and the wrapper kept.
 
 .. list-table::
    :header-rows: 1
@@ -133,4 +133,4 @@ A copy of the bench that also printed internal signals, which is not committed, 
 Not done
 --------
 
-Both ``gas_lines`` mutants stay misses. The fault of the RTL that ``restart_end`` shows is listed above and is not mended, since the RTL is frozen. For ``gas_lines.v:77`` a smaller unit does not help: with ``cross_index`` free, a unit from the sample delay to ``spectrum_peak`` lets a sweep reach point 1,023 a few cycles after it starts, so such a proof would also need ``phase_grid``, the CORDIC and a count of the frames since the start. Budgets beyond 600 s were not tried, nor a miter of the whole partition. The mutants' scores of run 11 are unchanged, since the draw was not run again, and no sign-off was run.
+Both ``gas_lines`` mutants stay misses. The fault of the RTL that ``restart_end`` shows is listed above and is not mended, since the RTL is frozen. For ``gas_lines.v:77`` a smaller unit does not help. By reading, a unit from the sample delay to ``spectrum_peak`` with ``cross_index`` free would let a sweep reach point 1,023 a few cycles after it starts, so such a proof would also need ``phase_grid``, the CORDIC and a count of the frames since the start. Budgets beyond 600 s were not tried, nor a miter of the whole partition. The mutants' scores of run 11 are unchanged, since the draw was not run again, and no sign-off was run.
