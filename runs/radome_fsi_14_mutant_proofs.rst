@@ -79,7 +79,7 @@ The proof of ``spi_slave.v:143`` needs no invariant from us. The core reset sync
                      engine_0.basecase: ##   0:01:14  Checking assertions in step 11..
                      summary: successful proof by k-induction.                                     98 s
 
-The checker's hint for ``adc_capture.v:28`` names a key that lets something off. A second run started both designs from the reset with the unset registers coupled (``mode: reset``, ``unset_registers: coupled``), which is what the miter assumes, and it found no relation after 100 s. The committed make file keeps that second setting.
+All three miters were also proved with z3 in place of yices, by hand with the engine line of the generated sby file changed. The checker's hint for ``adc_capture.v:28`` names a key that lets something off. A second run started both designs from the reset with the unset registers coupled (``mode: reset``, ``unset_registers: coupled``), which is what the miter assumes, and it found no relation after 100 s. The committed make file keeps that second setting.
 
 Faulty cases
 ------------
@@ -126,7 +126,7 @@ The bench run ``restart_end`` builds this case from the pins and its own pop pre
               ...                 (the transform's trailer, with the new sweep's number)
     early     BENCH PASS          (both versions)
 
-A copy of the bench that also printed internal signals, which is not committed, showed for the RTL ``span_pending`` set, ``lines_ready`` clear and ``spectrum_peak`` waiting for the lines, and the state still processing, 2 ms after the restart, with no ``process_done``, while the mutant ended processing at edge 49,437. The RTL therefore has three faults in this case: it transforms a sweep that ended short, it gives the short trailer the new sweep's number, because ``trailer_number`` is taken again at the full end, and it stays in processing until the next reset. The RTL is frozen and was not changed, so ``restart_end`` stays a failing run outside sign-off's configuration, and ``gas_lines.v:140`` stays a miss. A bench check cannot kill it until the RTL is fixed, and a proof would fail, since the two differ at the pins.
+The 12 runs of the design's bench configuration still pass in the simulator with the new run in the bench. A copy of the bench that also printed internal signals, which is not committed, showed for the RTL ``span_pending`` set, ``lines_ready`` clear and ``spectrum_peak`` waiting for the lines, and the state still processing, 2 ms after the restart, with no ``process_done``, while the mutant ended processing at edge 49,437. The RTL therefore has three faults in this case: it transforms a sweep that ended short, it gives the short trailer the new sweep's number, because ``trailer_number`` is taken again at the full end, and it stays in processing until the next reset. The RTL is frozen and was not changed, so ``restart_end`` stays a failing run outside sign-off's configuration, and ``gas_lines.v:140`` stays a miss. A bench check cannot kill it until the RTL is fixed, and a proof would fail, since the two differ at the pins.
 
 ``gas_lines.v:77`` inverts ``index0[9]`` on every cycle without ``sweep_begin``, so the mutant holds the RTL's value on every second cycle after a gas point is taken. ``spectrum_peak`` reads ``line0_index`` once per sweep, when the first three-point interpolation ends. Gas points arrive on ``east_slot`` cycles, the read comes a fixed number of cycles after ``record_done``, which also follows a pop on a slot, and the interpolation takes 8 cycles fewer when its denominator is 0. The distance from the last gas point taken to the read is therefore always even, as the bench's ``SPAN`` checks agree. A proof needs the valid pipeline from the pops through the sample delay, the interpolator and the record writer together with the state of ``spectrum_peak``, which was not attempted.
 
