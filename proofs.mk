@@ -1,0 +1,46 @@
+# proofs by induction that a mutant changes no output of its unit (tests/cases/mutants/NAME.unit),
+# for the mutants that the equivalence checker left undecided
+
+FORMAL_DIR ?= build/mutant_formal
+FORMAL_PROVED := phase_grid_82 adc_capture_28 slot_reader_24
+FORMAL_WALL ?= 600
+export FORMAL_WALL
+
+.PHONY: formal_proofs formal_proofs_bad
+
+formal_proofs: $(addprefix formal_proof_,$(FORMAL_PROVED))
+
+formal_proof_%:
+	scripts/mutant_formal.sh $* $(FORMAL_DIR)/$* prove
+
+# sby ends 2 on a failed assertion and 4 where induction alone failed; each faulty case must end
+# unproved with its mutant's invariants and show a difference at an output
+formal_proofs_bad:
+	@for mutant in $(addsuffix _bad,$(FORMAL_PROVED)); do \
+	    scripts/mutant_formal.sh $$mutant $(FORMAL_DIR)/$$mutant prove; status=$$?; \
+	    if [ $$status -ne 2 ] && [ $$status -ne 4 ]; then echo "$$mutant: exit $$status, not unproved"; exit 1; fi; \
+	    scripts/mutant_formal.sh $$mutant $(FORMAL_DIR)/$$mutant outputs; status=$$?; \
+	    if [ $$status -ne 2 ]; then echo "$$mutant: exit $$status, no difference at an output"; exit 1; fi; \
+	done
+
+# The bench's run restart_end: a sweep_start whose frame word is popped two cycles before the last
+# point is written, after two ADC cycles at 36% of the rate. The specification ends the sweep short
+# with no transform, which the unchanged RTL fails (run radome_fsi_14). restart_end_early places the
+# frame word four cycles earlier, where the RTL passes.
+RESTART_DIR ?= build/restart_end
+
+define restart_run
+	@mkdir -p $(RESTART_DIR)
+	@printf '%s\n' $(RTL_SOURCES) $(KIT_CELL_MODELS) $(RESULTS_MODELS) tb/radome_fsi_tb.sv > $(RESTART_DIR)/rtl.f
+	@echo "+test=restart_end $(2)" > $(RESTART_DIR)/$(1).args
+	@$(call sim_run,$(RESTART_DIR)/rtl.f $(RESTART_DIR)/$(1).args,radome_fsi_tb,$(SIM_KIT_DEFINES),$(RESTART_DIR)/$(1).log); \
+	    grep -E '^(ERROR|BENCH)' $(RESTART_DIR)/$(1).log | head -10; grep -q '^BENCH PASS' $(RESTART_DIR)/$(1).log
+endef
+
+.PHONY: restart_end restart_end_early
+
+restart_end:
+	$(call restart_run,restart_end,)
+
+restart_end_early:
+	$(call restart_run,restart_end_early,+slow_cycles=0 +restart_gap=18)
