@@ -25,8 +25,7 @@ formal_proofs_bad:
 
 # The bench's run restart_end: a sweep_start whose frame word is popped two cycles before the last
 # point is written, after two ADC cycles at 36% of the rate. The specification ends the sweep short
-# with no transform, which the unchanged RTL fails (run radome_fsi_14). restart_end_early places the
-# frame word four cycles earlier, where the RTL passes.
+# with no transform (design review R18). restart_end_early places the frame word four cycles earlier.
 RESTART_DIR ?= build/restart_end
 
 define restart_run

@@ -19,12 +19,14 @@ signoff-chip: signoff-core
 	signoff run signoff/radome_fsi.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD)
 
 # scan, four-state, SRAM path, chain, view and flat timing checks on the routed
-# design, the partition timed under the chip's fill, and each check's faulty case
+# design, the partition timed under the chip's fill, the bench's runs outside the
+# sign-off configuration, and each check's faulty case
 signoff-checks: signoff-chip
 	$(MAKE) checks CHECKS_STAGE=final
 	$(MAKE) flat_timing
 	$(MAKE) view_flat
 	$(MAKE) fill_timing
+	$(MAKE) restart_end restart_end_early THREADS=$(SIGNOFF_THREADS)
 	$(MAKE) checks_bad CHECKS_STAGE=final
 	$(MAKE) flat_timing_bad
 	$(MAKE) fill_timing_bad

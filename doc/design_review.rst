@@ -1,7 +1,7 @@
 radome-fsi design review
 ========================
 
-The plan was reviewed against the requirements by readers who had no part in it. They worked concrete cases through it and reported only faults that they could show. The plan was then corrected, and the specification carries every fix below. The last column names the test or run that covers each finding. Bench runs are those of the chip testbench (*radome-fsi testbench*).
+The plan was reviewed against the requirements by readers who had no part in it. They worked concrete cases through it and reported only faults that they could show. The plan was then corrected, and the specification carries every fix below. The last column names the test or run that covers each finding. Bench runs are those of the chip testbench (*radome-fsi testbench*). Finding R18 is not the review's. It was found after the RTL freeze by the bench run ``restart_end``, in a case that the specification already settles, so its fix is in the RTL alone (run radome_fsi_17).
 
 Findings
 --------
@@ -100,6 +100,11 @@ Findings
      - serious
      - The SPI domain is reset with the core, and a frame in progress or begun while the core is in reset is ignored until ``spi_cs_n`` rises. The port counts as out of reset once ``spi_cs_n`` has been seen high after the core reset ends.
      - bench run ``resets``: a burst write and a burst read cut by ``rst_n`` (no register written, ``spi_miso`` low for the rest of the frame) and a frame begun in reset
+   * - R18
+     - A ``sweep_start`` whose frame word is popped two cycles before the sweep's last record write. The restart ends the sweep short, but the record writer still takes the words that reach it up to a cycle after the abort, and the last record write then counted as the full end of the new sweep. The old sweep was transformed, its short trailer took the new sweep's number, and the chip stayed in processing until the next reset, since the aborted sweep's gas lines never became ready. It needs two empty FIFO slots just before the last record write, which an ADC at 36% of its rate for two cycles gives.
+     - serious
+     - The sweep controller takes no full end in the two cycles after a sweep ended short, since a record completed there is the old sweep's. The sweep ends short as the specification gives, and the new sweep acquires.
+     - bench run ``restart_end`` (``make restart_end``, run in ``make signoff``), and ``restart_end_early`` with the frame word four cycles earlier
 
 Checked and found sound
 -----------------------

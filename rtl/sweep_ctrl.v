@@ -56,12 +56,16 @@ module sweep_ctrl (
     reg        trailer_busy;
     reg        bist_active;
     reg        bist_seen;
+    reg  [1:0] short_recent;
 
     // start, stop and end of a sweep
     wire start_edge = sweep_start_sync && !start_level;
     wire start_allowed = acq_en && !adc_reset;
     wire start_state = state == IDLE || state == ACQUISITION;
-    wire full_end = running && record_done;
+    // The record writer still takes the words that reach it up to a cycle after
+    // sweep_abort, so the last record write of a sweep that a restart ended short
+    // can follow the restart by two cycles. It must not end the new sweep.
+    wire full_end = running && record_done && short_recent == 2'b00;
     wire begin_now = armed && word_valid && word_frame && start_allowed && !full_end;
     wire stop_now = running && !start_allowed && !full_end;
     wire short_end = stop_now || (begin_now && running);
@@ -76,8 +80,10 @@ module sweep_ctrl (
             armed <= 1'b0;
             running <= 1'b0;
             sweep_number <= 16'd0;
+            short_recent <= 2'b00;
         end else begin
             start_level <= sweep_start_sync;
+            short_recent <= {short_recent[0], short_end};
             if (begin_now || full_end || !start_allowed || !start_state)
                 armed <= 1'b0;
             else if (start_edge)
