@@ -17,7 +17,12 @@ report_scenes $report
 global_route -start_incremental
 set before_eco [instance_names]
 repair_design -max_utilization $max_utilization
-repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
+# The chip's metal fill over the partition adds about 15% of wire capacitance,
+# which these parasitics leave out. It cost the worst paths up to 0.25 ns
+# (make fill_timing), so setup is repaired here with that much to spare.
+set fill_setup_margin 0.3
+run_hook eco_setup
+repair_timing -setup -setup_margin $fill_setup_margin -max_utilization $max_utilization
 set moved [repair_hold]
 global_route -end_incremental
 set added [llength [new_instances $before_eco]]
