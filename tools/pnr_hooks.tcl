@@ -17,3 +17,9 @@ proc pnr_estimates {} {
 proc pnr_extract_chip {} {
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -allow_connection_faults
 }
+
+# the ECO's repair for the fill margin: laypnr prices slack against area and
+# stopped after eight resizes at its default, with 9% of the core free
+proc pnr_eco_setup {} {
+    set_opt_config -area_per_period 20
+}
