@@ -1,8 +1,9 @@
 # proofs by induction that a mutant changes no output of its unit (tests/cases/mutants/NAME.unit),
-# for the mutants that the equivalence checker left undecided
+# for the mutants that the equivalence checker left undecided, for gas_lines.v:140 a second proof,
+# and for fft_engine.v:288 the pins of the work bank macro behind its register stage
 
 FORMAL_DIR ?= build/mutant_formal
-FORMAL_PROVED := phase_grid_82 adc_capture_28 slot_reader_24
+FORMAL_PROVED := phase_grid_82 adc_capture_28 slot_reader_24 gas_lines_140 fft_engine_288
 FORMAL_WALL ?= 600
 export FORMAL_WALL
 

@@ -12,7 +12,9 @@ unit=$cases/$name.unit
 for file in $unit $cases/$mutant.sed $cases/formal/$name.sby $cases/formal/${name}_miter.sv; do
     test -f $file || { echo "$mutant: $file is missing"; exit 16; }
 done
-sources=$(sed -n 's/^sources: //p' $unit)
+# a unit may list other sources for its miter than for the checker
+sources=$(sed -n 's/^formal_sources: //p' $unit)
+test -n "$sources" || sources=$(sed -n 's/^sources: //p' $unit)
 
 rm -rf $out/rtl $out/miter_$task && mkdir -p $out/rtl
 cp rtl/*.v $out/rtl/
