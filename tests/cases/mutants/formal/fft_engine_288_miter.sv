@@ -128,8 +128,8 @@ module fft_engine_288_miter (
     always @(posedge step)
         first_step <= 1'b0;
 
-    // outputs but the write data and magnitudes, which the datapath alone computes and the
-    // checker's proof on the engine covers
+    // outputs but the write data and magnitudes, which the datapath computes outside the cone
+    // of write_addr_b (cone_proof_fft_engine_288)
     always @* begin
         assert (rec_rd_req_gold == rec_rd_req_mutant);
         assert (rec_rd_addr_gold == rec_rd_addr_mutant);
