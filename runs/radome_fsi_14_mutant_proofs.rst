@@ -134,3 +134,5 @@ Not done
 --------
 
 Both ``gas_lines`` mutants stay misses. The fault of the RTL that ``restart_end`` shows is listed above and is not mended, since the RTL is frozen. For ``gas_lines.v:77`` a smaller unit does not help. By reading, a unit from the sample delay to ``spectrum_peak`` with ``cross_index`` free would let a sweep reach point 1,023 a few cycles after it starts, so such a proof would also need ``phase_grid``, the CORDIC and a count of the frames since the start. Budgets beyond 600 s were not tried, nor a miter of the whole partition. The mutants' scores of run 11 are unchanged, since the draw was not run again, and no sign-off was run.
+
+On the RTL fixed for R18, ``gas_lines.v:140`` was proved, and ``gas_lines.v:77`` stayed undecided (run radome_fsi_18).

@@ -40,7 +40,7 @@ which runs the sign-off command's lock, design, bench, coverage and mutation che
 
 `make signoff` builds both levels from the RTL to GDS and signs them off: the partition's flow and views, its whole sign-off run, the chip assembly, the chip's whole run (each with `--record`, so that `runs/signoff.csv` holds the figures of the build), then the project's own checks on the routed design and their faulty cases. From a clean checkout it took 70 minutes with 8 threads (`SIGNOFF_THREADS`, run radome_fsi_08).
 
-Other targets: `make place` (partition from RTL to detailed placement), `make gds views` (partition to GDS and its timing views), `make timing_modes` (placed timing of every mode), `make checks` and `make checks_bad` (the project's own checks and their faulty cases, described in *radome-fsi project checks*), `make results` and `make results_bad` (BIST faults, scan and test-mode clocking, and the fixed latencies on the built design, in the same document), `make flat_timing` (the chip timed flat through the partition's netlist), `make fill_timing` (the partition timed with the chip's metal fill in its parasitics), `make power_modes` (power and static drop of the routed design in every mode at both levels, about 40 minutes, described in *radome-fsi project checks*), `make chip_gds` (the chip assembly), `make formal_proofs` and `make formal_proofs_bad` (proofs by induction that mutant survivors change no output of their unit, run radome_fsi_14, commit 4aa059c; the equivalence checker's proofs of mutants are described in `tools/README.rst`), `make restart_end` (a bench run outside sign-off's configuration, a `sweep_start` two cycles before a sweep's last record write, which the RTL fails: see run radome_fsi_14).
+Other targets: `make place` (partition from RTL to detailed placement), `make gds views` (partition to GDS and its timing views), `make timing_modes` (placed timing of every mode), `make checks` and `make checks_bad` (the project's own checks and their faulty cases, described in *radome-fsi project checks*), `make results` and `make results_bad` (BIST faults, scan and test-mode clocking, and the fixed latencies on the built design, in the same document), `make flat_timing` (the chip timed flat through the partition's netlist), `make fill_timing` (the partition timed with the chip's metal fill in its parasitics), `make power_modes` (power and static drop of the routed design in every mode at both levels, about 40 minutes, described in *radome-fsi project checks*), `make chip_gds` (the chip assembly), `make formal_proofs` and `make formal_proofs_bad` (proofs by induction that mutant survivors change no output of their unit, runs radome_fsi_14 and radome_fsi_18, with the cone check of `fft_engine.v:288`; the equivalence checker's proofs of mutants are described in `tools/README.rst`), `make restart_end` (a bench run outside sign-off's configuration, a `sweep_start` two cycles before a sweep's last record write, which the RTL fails: see run radome_fsi_14).
 
 The project needs the `signoff` command, which is its sign-off, and the tools listed with their versions and steps in `tools/README.rst`, together with Verilator, OpenROAD, KLayout, Yosys and Python 3 with NumPy, and the IHP SG13G2 PDK under `$PDK_ROOT`.
 
