@@ -26,5 +26,7 @@ radome_fsi_12,2026-12-22,ad07997,power per mode,,,,,,,make power_modes on the bu
 radome_fsi_14,2026-12-22,4aa059c,mutant proofs,,,,,,,six survivors outside the memories: spi_slave.v:143 proved by the checker on its unit in 7 s; phase_grid.v:82 adc_capture.v:28 and slot_reader.v:24 undecided there and proved by k-induction in 1/5/98 s; gas_lines.v:140 and :77 undecided at the partition (518/510 s of 600 s); every faulty case fails; bench run restart_end (1eb7fc2) fails on the RTL: a restart two cycles before the last record write leaves it in processing
 radome_fsi_15,2026-12-22,a9ffd1e,bench checks,,,,,,,macro enable checks moved from the bench into the SRAM models: design and bench pass at both levels (17 of 17); gatesim 24 of 24 at each level; latency 6 of 6 on synthesized and on final netlists; sign-off mutants 28/30 and 18/20 at the partition and 29/30 and 18/20 at the chip with sram_tp_512x32.v:133 and :114 and sram_sp_512x32.v:28 caught; fft_engine.v:288 stays a miss
 radome_fsi_16,2026-12-22,cab32e3,release candidate,2.157,0.000,0.178,0,0,6249060,make release from a clean checkout on a new machine in 3673 s: SIGNOFF PASS at both levels in the whole and the release runs; results power_modes and handoff pass; every figure equal to runs fsi_core_11 radome_fsi_09 12 and 13; not released because restart_end showed an RTL hang (R18)
-radome_fsi_17,2026-12-22,af002d6,release build,0.119,0.000,0.124,0,0,1448749,RTL fix for the restart two cycles before the last record write (R18): restart_end passes; SIGNOFF PASS at both levels; fill_timing missed by 0.035 ns (ADC scan input) and 0.020 ns (FFT twiddle decode); the ECO's setup margin for the fill (66f7dd6 and 2280cf0) gives +0.093 ns with the fill
+radome_fsi_17,2026-12-22,af002d6,release build,0.119,0.000,0.124,0,0,1454471,RTL fix for the restart two cycles before the last record write (R18): restart_end passes; SIGNOFF PASS at both levels; fill_timing missed by 0.035 ns (ADC scan input) and 0.020 ns (FFT twiddle decode); the ECO's setup margin for the fill (66f7dd6 and 2280cf0) gives +0.093 ns with the fill
 radome_fsi_18,2026-12-22,f9d435d,mutant proofs,,,,,,,last three survivors on the RTL fixed for R18: gas_lines.v:140 proved by the checker on its unit in 21 s and by k-induction in 23 s; fft_engine.v:288 proved by k-induction at the macro pins in 1 s with the datapath outside the cone of write_addr_b and resting on the macro ignoring B_ADDR while B_MEN is low (checker undecided at 542 s); gas_lines.v:77 undecided at the partition (484 s of 600 s) and stays a miss; every new faulty case fails
+fsi_core_13,2026-12-22,2280cf0,release 1.0,0.140,0.000,0.125,0,0,1463273,release 1.0 from a clean checkout: SIGNOFF PASS in the whole run and under the release bars; every mode at three corners; 31884 cells after synthesis; 28.1 mW; drop 0.072%; fill-aware setup +0.093 ns; mutants 28/30 and 18/20
+radome_fsi_19,2026-12-22,2280cf0,release 1.0,2.224,0.000,0.123,0,0,6249060,make release from a clean checkout in 3527 s: SIGNOFF PASS at both levels in the whole and the release runs; flat 0.743/0.117 ns; power and drop per mode pass (worst 0.233% VSS in bist); results restart_end and hand-off pass; CI 649 s
