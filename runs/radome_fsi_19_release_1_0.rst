@@ -53,6 +53,45 @@ chip, flat     func    setup  +0.743   ``u_distance_calc.low[0]``               
 chip, flat     shift   hold   +0.117   ``adc_data[3]``                                ``u_cordic.g_iteration[0].x_reg[17]`` (slow)
 ============== ======= ====== ======== ============================================== ==========================================
 
+Every mode's worst setup and hold path at the slow and fast corners, as ``scripts/worst_paths.py`` gives them from the release runs' timing reports and the flat check's logs (slack in ns)::
+
+    fsi_core  func  slow setup  0.140  adc_data[4] -> u_stream.u_cordic.g_iteration[0].x_reg[15]$_DFF_P_
+    fsi_core  func  slow hold  0.431  u_flyback.u_fft_engine.y_real3[15]$_DFF_P_ -> u_flyback.u_fft_engine.y_real3[16]$_DFF_P_
+    fsi_core  func  fast setup  0.987  adc_data[4] -> u_stream.u_cordic.g_iteration[0].x_reg[15]$_DFF_P_
+    fsi_core  func  fast hold  0.132  u_stream.u_interpolator.product_low[1][0]$_DFF_P_ -> u_stream.u_interpolator.sum[1]$_DFFE_PP_
+    fsi_core  shift slow setup  4.319  u_spi.miso_reg$_DFF_NN0_ -> spi_miso
+    fsi_core  shift slow hold  0.187  adc_data[0] -> u_rec2.wdata_reg[1]$_DFF_PN0_
+    fsi_core  shift fast setup  5.696  u_spi.miso_reg$_DFF_NN0_ -> spi_miso
+    fsi_core  shift fast hold  0.125  u_stream.u_capture.u_fifo.wr_gray[3]$_DFFE_PN0P_ -> u_stream.u_capture.u_fifo.rd_ptr[3]$_DFFE_PN0P_
+    fsi_core  bist  slow setup  0.140  adc_data[4] -> u_stream.u_cordic.g_iteration[0].x_reg[15]$_DFF_P_
+    fsi_core  bist  slow hold  0.431  u_flyback.u_fft_engine.y_real3[15]$_DFF_P_ -> u_flyback.u_fft_engine.y_real3[16]$_DFF_P_
+    fsi_core  bist  fast setup  0.987  adc_data[4] -> u_stream.u_cordic.g_iteration[0].x_reg[15]$_DFF_P_
+    fsi_core  bist  fast hold  0.132  u_stream.u_interpolator.product_low[1][0]$_DFF_P_ -> u_stream.u_interpolator.sum[1]$_DFFE_PP_
+    chip  func  slow setup  2.224  u_core -> east_data[9]
+    chip  func  slow hold  0.858  adc_data[5] -> u_core
+    chip  func  fast setup  3.177  u_core -> east_data[9]
+    chip  func  fast hold  0.688  spi_cs_n -> u_core
+    chip  shift slow setup  5.686  u_core -> spi_miso
+    chip  shift slow hold  0.123  adc_data[3] -> u_core
+    chip  shift fast setup  6.718  adc_data[2] -> u_core
+    chip  shift fast hold  0.605  adc_data[0] -> u_core
+    chip  bist  slow setup  2.224  u_core -> east_data[9]
+    chip  bist  slow hold  0.858  adc_data[5] -> u_core
+    chip  bist  fast setup  3.177  u_core -> east_data[9]
+    chip  bist  fast hold  0.688  spi_cs_n -> u_core
+    flat  func  slow setup  0.740  u_core/u_flyback.u_spectrum_peak.u_distance_calc.low[0]$_DFFE_PN0P_ -> u_core/u_flyback.u_spectrum_peak.u_distance_calc.high[32]$_DFFE_PN0P_
+    flat  func  slow hold  0.410  u_core/u_flyback.u_fft_engine.magnitude_real[0]$_DFF_P_ -> u_core/u_wb0.b_wdata_reg[17]$_DFF_PN0_
+    flat  func  fast setup  3.130  u_core/u_core_reset_sync.u_stage2$_DFF_PN0_ -> u_core/u_east.east_q90_reg$_DFF_NN0_
+    flat  func  fast hold  0.140  u_core/u_stream.u_capture.u_fifo.g_entry[23].entry_data[3]$_DFF_P_ -> u_core/u_stream.u_capture.u_fifo.g_entry[22].entry_data[2]$_DFF_P_
+    flat  shift slow setup  5.560  u_core/u_spi.miso_reg$_DFF_NN0_ -> spi_miso
+    flat  shift slow hold  0.120  adc_data[3] -> u_core/u_stream.u_cordic.g_iteration[0].x_reg[17]$_DFF_P_
+    flat  shift fast setup  6.710  adc_data[2] -> u_core/u_east.east_q90_reg$_DFF_NN0_
+    flat  shift fast hold  0.140  u_core/u_stream.u_capture.u_fifo.g_entry[23].entry_data[3]$_DFF_P_ -> u_core/u_stream.u_capture.u_fifo.g_entry[22].entry_data[2]$_DFF_P_
+    flat  bist  slow setup  0.740  u_core/u_flyback.u_spectrum_peak.u_distance_calc.low[0]$_DFFE_PN0P_ -> u_core/u_flyback.u_spectrum_peak.u_distance_calc.high[32]$_DFFE_PN0P_
+    flat  bist  slow hold  0.410  u_core/u_flyback.u_fft_engine.magnitude_real[0]$_DFF_P_ -> u_core/u_wb0.b_wdata_reg[17]$_DFF_PN0_
+    flat  bist  fast setup  3.130  u_core/u_core_reset_sync.u_stage2$_DFF_PN0_ -> u_core/u_east.east_q90_reg$_DFF_NN0_
+    flat  bist  fast hold  0.140  u_core/u_stream.u_capture.u_fifo.g_entry[23].entry_data[3]$_DFF_P_ -> u_core/u_stream.u_capture.u_fifo.g_entry[22].entry_data[2]$_DFF_P_
+
 ``bist`` has the paths of ``func``. The partition's worst setup is still an ADC input into a scan input, timed in ``func`` by the port budget, whose 7.1 ns outside leave 1.58 ns inside. More margin there would come from a chain head nearer its scan-in port, or from a hold cell that stays beside the head. The hold figures near 0.12 ns are scan inputs in shift at the slow corner and a FIFO pointer path at the fast corner, where the flow's hold margin of 0.1 ns held. The functional SRAM read paths keep at least 1.927 ns (``u_spec1``, ``A_DOUT``) against the 0.43 ns that the specification asks for (``sram_paths``). With the chip's metal fill over the partition, the partition's worst setup is +0.093 ns and its worst hold +0.093 ns (``adc_data[0]`` into chain 0 in shift), and ``clk_core`` keeps +0.576 ns (``fill_timing``).
 
 Power and static drop
