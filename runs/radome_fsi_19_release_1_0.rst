@@ -159,13 +159,15 @@ Open items
 
 ``signoff/pending`` holds one row, which did not block the release:
 
-=============== ============================================================ ==========================
-item            cause                                                        figure
-=============== ============================================================ ==========================
-``cells_limit`` the locked limit of 64,000 cells is twice the specification's 30,957 logic cells, 31,884
-                planned 32,000, so sign-off's size check would pass up to      after synthesis
-                96,000; the project's own count holds synthesis to 1.5 times
-                32,000
-=============== ============================================================ ==========================
+.. list-table::
+   :header-rows: 1
+   :widths: 14 62 24
+
+   * - item
+     - cause
+     - figure
+   * - ``cells_limit``
+     - the locked limit of 64,000 cells is twice the specification's planned 32,000, so sign-off's size check would pass up to 96,000; the project's own count holds synthesis to 1.5 times 32,000
+     - 30,957 logic cells, 31,884 after synthesis
 
 Not run: the kit's extra DRC rules in the release runs, which leave them out above 10,000 cells, density, which sign-off does not check, and the kit's own run of the full rule deck on the final GDS. What was not analyzed for the hand-off is listed in *radome-fsi chip integration*, *Not analyzed*.
