@@ -46,15 +46,40 @@ RESTART_DIR ?= build/restart_end
 define restart_run
 	@mkdir -p $(RESTART_DIR)
 	@printf '%s\n' $(RTL_SOURCES) $(KIT_CELL_MODELS) $(RESULTS_MODELS) tb/radome_fsi_tb.sv > $(RESTART_DIR)/rtl.f
-	@echo "+test=restart_end $(2)" > $(RESTART_DIR)/$(1).args
+	@echo "$(2)" > $(RESTART_DIR)/$(1).args
 	@$(call sim_run,$(RESTART_DIR)/rtl.f $(RESTART_DIR)/$(1).args,radome_fsi_tb,$(SIM_KIT_DEFINES),$(RESTART_DIR)/$(1).log); \
 	    grep -E '^(ERROR|BENCH)' $(RESTART_DIR)/$(1).log | head -10; grep -q '^BENCH PASS' $(RESTART_DIR)/$(1).log
 endef
 
-.PHONY: restart_end restart_end_early
+.PHONY: restart_end restart_end_early start_edge_pop
 
 restart_end:
-	$(call restart_run,restart_end,)
+	$(call restart_run,restart_end,+test=restart_end)
 
 restart_end_early:
-	$(call restart_run,restart_end_early,+slow_cycles=0 +restart_gap=18)
+	$(call restart_run,restart_end_early,+test=restart_end +slow_cycles=0 +restart_gap=18)
+
+# The bench's run start_edge_pop: the synchronized sweep_start edge comes in the cycle in which
+# the idle rule would pop the frame word off an east slot. The sweep must start at that frame and
+# end full (design review R19).
+start_edge_pop:
+	$(call restart_run,start_edge_pop,+test=start_edge_pop)
+
+# Its faulty case: the sweep controller of release 1.0, whose slot rule begins only once armed is
+# set. The run must end at the watchdog with no trailer.
+START_BAD_DIR = $(RESTART_DIR)/start_edge_pop_bad
+
+.PHONY: start_edge_pop_bad
+
+start_edge_pop_bad:
+	@mkdir -p $(START_BAD_DIR)
+	@sed -f tests/cases/start_edge_pop_bad.sed rtl/sweep_ctrl.v > $(START_BAD_DIR)/sweep_ctrl.v
+	@if cmp -s rtl/sweep_ctrl.v $(START_BAD_DIR)/sweep_ctrl.v; then echo "start_edge_pop_bad: the edit changed nothing"; exit 1; fi
+	@printf '%s\n' $(filter-out rtl/sweep_ctrl.v,$(RTL_SOURCES)) $(START_BAD_DIR)/sweep_ctrl.v \
+	    $(KIT_CELL_MODELS) $(RESULTS_MODELS) tb/radome_fsi_tb.sv > $(START_BAD_DIR)/rtl.f
+	@echo "+test=start_edge_pop +unchecked=1" > $(START_BAD_DIR)/run.args
+	@$(call sim_run,$(START_BAD_DIR)/rtl.f $(START_BAD_DIR)/run.args,radome_fsi_tb,$(SIM_KIT_DEFINES),$(START_BAD_DIR)/run.log); \
+	    grep -E '^(ERROR|BENCH)' $(START_BAD_DIR)/run.log | head -5; \
+	    if grep -q '^BENCH PASS' $(START_BAD_DIR)/run.log; then echo "start_edge_pop_bad: passed on the faulty RTL"; exit 1; fi; \
+	    if ! grep -q '^ERROR.*watchdog' $(START_BAD_DIR)/run.log; then echo "start_edge_pop_bad: failed, but not at the watchdog"; exit 1; fi; \
+	    echo "start_edge_pop_bad: fails at the watchdog, as planned"

@@ -26,10 +26,11 @@ signoff-checks: signoff-chip
 	$(MAKE) flat_timing
 	$(MAKE) view_flat
 	$(MAKE) fill_timing
-	$(MAKE) restart_end restart_end_early THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) restart_end restart_end_early start_edge_pop THREADS=$(SIGNOFF_THREADS)
 	$(MAKE) checks_bad CHECKS_STAGE=final
 	$(MAKE) flat_timing_bad
 	$(MAKE) fill_timing_bad
+	$(MAKE) start_edge_pop_bad THREADS=$(SIGNOFF_THREADS)
 
 # A release: the build and sign-off above, then each level under the release
 # bars in a run of its own, beside the results of each mode and the hand-off

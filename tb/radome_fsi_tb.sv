@@ -338,7 +338,12 @@ module radome_fsi_tb;
   longint armed_from = 0;
   int     sweep_end_sample = -1;
   int     predicted_start [$];
-  int     start_delay = 1;
+  // The slot rule holds from the synchronized start edge. The prediction takes it from there only
+  // in the run start_edge_pop, whose idle pops fall off the slots. In the other runs idle pops land
+  // on slots, where both rules pop alike while two words wait, and the prediction keeps the idle
+  // rule up to the frame word: after an ADC-domain release it does not hold the FIFO's level to
+  // the word, and only the idle rule brings it back to two.
+  bit     slot_rule_at_start = 0;
   int     fifo_peak = 0;
   bit     overflow_expected = 0;
 
@@ -423,9 +428,8 @@ module radome_fsi_tb;
     slot_parity = int'(now_edge() % 2);
   endtask
 
-  // Stretch one ADC cycle so that every ADC edge falls half a core cycle before an east slot. Idle
-  // pops then land on slots, and the first pops of a sweep do not depend on the cycle in which the
-  // sweep controller leaves idle, which the interface leaves open.
+  // Stretch one ADC cycle so that every ADC edge falls half a core cycle before an east slot, so
+  // that idle pops land on slots. The run start_edge_pop moves them one core cycle off the slots.
   task automatic align_adc_phase();
     longint next_rise;
     longint phase;
@@ -450,7 +454,8 @@ module radome_fsi_tb;
       visible = 0;
       while (visible < fifo_avail.size() && fifo_avail[visible] <= cycle)
         visible++;
-      slot_rule = predict_sweep && cycle >= slot_rule_from;
+      slot_rule = (predict_sweep && cycle >= slot_rule_from) ||
+                  (slot_rule_at_start && start_armed && cycle >= armed_from);
       pop = slot_rule ? (east_clk && visible >= 1) : (visible >= 3);
       if (pop) begin
         sample = fifo_sample.pop_front();
@@ -461,10 +466,11 @@ module radome_fsi_tb;
           start_armed = 0;
           predicted_start.push_back(sample / 8);
           if (!predict_sweep)
-            slot_rule_from = cycle + 1 + start_delay;
+            slot_rule_from = cycle + 1;
           predict_sweep = 1;
           if (!east_clk)
-            $display("note: sweep starting at frame %0d is popped off an east slot", sample / 8);
+            report_error($sformatf("the prediction pops the frame word of the sweep at frame %0d off an east slot",
+                                   sample / 8));
         end
         if (predict_sweep && sample == sweep_end_sample) begin
           predict_sweep = 0;
@@ -510,7 +516,9 @@ module radome_fsi_tb;
     run_unchecked[run_total] = 0;
     run_words[run_total] = 0;
     run_total++;
-    armed_from = first_edge_after($time) + 3;
+    // Two synchronizer edges, then the start edge holds in the cycle after the second, and the
+    // slot rule with it. The prediction counts a pop at the edge that captures it, one later.
+    armed_from = first_edge_after($time) + 2;
     start_armed = 1;
     if (!sweep_short[index])
       sweep_end_sample = 8 * complete_frames[sweep_point_base[index] + sweep_points[index] - 1] + 7;
@@ -1842,6 +1850,74 @@ module radome_fsi_tb;
     expect_reg(REG_SWEEP_COUNT, 2, '1);
   endtask
 
+  // A sweep_start whose synchronized edge comes in the cycle in which the idle rule would pop the
+  // frame word, with the ADC phase one core cycle off the aligned one, so that idle pops fall off
+  // the east slots. The slot rule holds from the start edge, so the frame word is popped on the
+  // next slot and starts the sweep, which must end full with the model's words, trailer and
+  // results (design review R19). With +unchecked=1 the stream words are not compared, so that
+  // only the sweep's end and results are judged.
+  task automatic run_start_edge_pop();
+    int first_run;
+    int index;
+    int sample;
+    longint avail;
+    longint rise;
+    int unchecked = 0;
+    void'($value$plusargs("unchecked=%d", unchecked));
+    watchdog_ns = 1_000_000;
+    slot_rule_at_start = 1;
+    load_case("smoke");
+    begin_run();
+    @(posedge adc_clk);
+    #1;
+    adc_base_ps += core_period_ps;
+    configure_case(0);
+    play_case(0);
+    first_run = run_total;
+    index = case_sweep_first[0];
+    sample = 8 * sweep_frame0[index];
+
+    // The idle rule pops the oldest word once three are visible. As the word two behind the frame
+    // word enters the FIFO, the word ahead of the frame word is still in, and leaves when the next
+    // word becomes visible, so the frame word would leave when this one becomes visible.
+    wait (fifo_sample.size() > 0 && fifo_sample[fifo_sample.size() - 1] == sample + 2);
+    avail = fifo_avail[fifo_avail.size() - 1];
+    if (fifo_sample.size() != 4 || fifo_sample[1] != sample || fifo_avail[2] != avail - 2)
+      report_error($sformatf("the FIFO model holds %0d words with sample %0d second, not the frame word with one ahead and two behind",
+                             fifo_sample.size(), fifo_sample[1]));
+    if ((avail - slot_parity) % 2 == 0)
+      report_error($sformatf("edge %0d, where the idle rule captures the frame word, is an east slot", avail));
+
+    // The start edge holds in the cycle before the capture edge avail: the rise comes between
+    // edges avail - 3 and avail - 2.
+    rise = CORE_START_PS + (avail - 3) * core_period_ps + core_half_ps + 1;
+    #(rise - $time);
+    sweep_start = 1;
+    sweeps_started++;
+    run_sweep[run_total] = index;
+    run_number[run_total] = sweeps_started;
+    run_cut[run_total] = 0;
+    run_lost[run_total] = 0;
+    run_done[run_total] = 0;
+    run_frozen[run_total] = freeze_effective;
+    run_unchecked[run_total] = unchecked != 0;
+    run_words[run_total] = 0;
+    run_total++;
+    armed_from = first_edge_after($time) + 2;
+    start_armed = 1;
+    if (armed_from != avail)
+      report_error($sformatf("slot rule predicted from edge %0d, not from edge %0d", armed_from, avail));
+    sweep_end_sample = 8 * complete_frames[sweep_point_base[index] + sweep_points[index] - 1] + 7;
+    #200_000;
+    sweep_start = 0;
+
+    if (pop_edge[sample] != avail + 1)
+      report_error($sformatf("the frame word was captured at edge %0d, not on the slot after edge %0d",
+                             pop_edge[sample], avail));
+    wait_run(first_run);
+    check_results(first_run);
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": run_workload();
@@ -1854,6 +1930,7 @@ module radome_fsi_tb;
       "events": run_events();
       "spi": run_spi();
       "restart_end": run_restart_end();
+      "start_edge_pop": run_start_edge_pop();
       default: report_error({"unknown test ", test_name});
     endcase
   endtask
@@ -1870,7 +1947,6 @@ module radome_fsi_tb;
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("start_delay=%d", start_delay));
     $display("run %s", test_name);
     power_up();
     run_test();
