@@ -1,7 +1,7 @@
 radome-fsi design review
 ========================
 
-The plan was reviewed against the requirements by readers who had no part in it. They worked concrete cases through it and reported only faults that they could show. The plan was then corrected, and the specification carries every fix below. The last column names the test or run that covers each finding. Bench runs are those of the chip testbench (*radome-fsi testbench*). Finding R18 is not the review's. It was found after the RTL freeze by the bench run ``restart_end``, in a case that the specification already settles, so its fix is in the RTL alone (run radome_fsi_17).
+The plan was reviewed against the requirements by readers who had no part in it. They worked concrete cases through it and reported only faults that they could show. The plan was then corrected, and the specification carries every fix below. The last column names the test or run that covers each finding. Bench runs are those of the chip testbench (*radome-fsi testbench*). Findings R18 and R19 are not the review's. R18 was found after the RTL freeze by the bench run ``restart_end``, in a case that the specification already settles, so its fix is in the RTL alone (run radome_fsi_17). R19 was found after release 1.0 by reading the stream pipeline for a mutant proof, and shown by the bench run ``start_edge_pop``. The specification had left open the cycle of the start edge, and now says that the slot rule holds from it (run radome_fsi_20).
 
 Findings
 --------
@@ -105,6 +105,11 @@ Findings
      - serious
      - The sweep controller takes no full end in the two cycles after a sweep ended short, since a record completed there is the old sweep's. The sweep ends short as the specification gives, and the new sweep acquires.
      - bench run ``restart_end`` (``make restart_end``, run in ``make signoff``), and ``restart_end_early`` with the frame word four cycles earlier
+   * - R19
+     - A synchronized ``sweep_start`` edge comes in the cycle in which the idle rule pops the frame word, and the ADC phase puts idle pops off the east slots. The word begins the sweep in the next cycle, but the sample delay takes words only on slot cycles, so the frame word and its first-sample flag were lost. The interpolator never restarted, no record was written and the sweep never ended: the chip stayed in acquisition until the next ``sweep_start`` or reset, while stream words still left. By this reasoning about one sweep in 32 started at a random time is lost.
+     - serious
+     - The slot rule holds from the cycle of the synchronized start edge, so the frame word that begins a sweep is always popped on a slot. The specification says so.
+     - bench run ``start_edge_pop`` (``make start_edge_pop``, run in ``make signoff``); the RTL before the fix fails it, and with ``+unchecked=1`` it ends at the watchdog
 
 Checked and found sound
 -----------------------

@@ -114,7 +114,7 @@ One frame is 8 ADC cycles, which is 16 core cycles. Sample index *n* below count
 Capture and slot reader
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``adc_capture`` registers ``adc_data`` and ``adc_frame`` on ``adc_clk`` and writes them, one entry per cycle, into a 32-entry asynchronous FIFO with Gray-coded pointers. The write pointer reaches the core through a two-flop synchronizer. ``slot_reader`` pops the FIFO in the core domain. During a sweep it pops one word on each cycle that ``east_slot`` marks (every second core cycle, the cycle on which ``east_div`` rises), provided the synchronized count is at least one. When the FIFO is empty at a slot, the slot is skipped, which only delays later words. Outside a sweep the words are discarded, and the FIFO is popped on every cycle until two entries remain. The pop is the core-domain capture from which the resampled latency is counted. The slot number of each word comes from a counter that is realigned on every word with the frame bit set. From two entries, the 32 entries absorb a clock offset of 100 ppm over a 2 ms sweep with the synchronizers' lag. A write into a full FIFO is dropped and sets the sticky error ``FIFO_OVERFLOW``.
+``adc_capture`` registers ``adc_data`` and ``adc_frame`` on ``adc_clk`` and writes them, one entry per cycle, into a 32-entry asynchronous FIFO with Gray-coded pointers. The write pointer reaches the core through a two-flop synchronizer. ``slot_reader`` pops the FIFO in the core domain. During a sweep, and from the cycle of a synchronized rising edge of ``sweep_start`` on, it pops one word on each cycle that ``east_slot`` marks (every second core cycle, the cycle on which ``east_div`` rises), provided the synchronized count is at least one. When the FIFO is empty at a slot, the slot is skipped, which only delays later words. Outside a sweep the words are discarded, and the FIFO is popped on every cycle until two entries remain. Since the slot rule holds from the start edge, the frame word that begins a sweep is always popped on a slot, even when it is popped in the cycle of the edge. The pop is the core-domain capture from which the resampled latency is counted. The slot number of each word comes from a counter that is realigned on every word with the frame bit set. From two entries, the 32 entries absorb a clock offset of 100 ppm over a 2 ms sweep with the synchronizers' lag. A write into a full FIFO is dropped and sets the sticky error ``FIFO_OVERFLOW``.
 
 Phase
 ~~~~~

@@ -70,7 +70,9 @@ module sweep_ctrl (
     wire stop_now = running && !start_allowed && !full_end;
     wire short_end = stop_now || (begin_now && running);
 
-    assign slot_mode = armed || running;
+    // A frame word popped in the cycle of the start edge begins the sweep in the next
+    // cycle, before armed is set, so the slot rule already holds in that cycle.
+    assign slot_mode = armed || running || start_edge;
     assign sample_first = begin_now;
     assign sample_live = word_valid && ((running && !stop_now) || begin_now);
 
