@@ -6,9 +6,9 @@ CI_CHIP_NETLIST ?= rtl/radome_fsi.v
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 CI_CHIP_FUNCTION_CHECKS ?= lock,design,bench
 
-.PHONY: ci ci-sources ci-function ci-layout ci-equiv ci-early ci-floorplan
+.PHONY: ci ci-sources ci-function ci-bench ci-layout ci-equiv ci-early ci-floorplan
 
-ci: ci-sources ci-function ci-layout ci-equiv ci-early ci-floorplan
+ci: ci-sources ci-function ci-bench ci-layout ci-equiv ci-early ci-floorplan
 
 ci-sources:
 	python3 scripts/design_files.py
@@ -19,6 +19,11 @@ ci-sources:
 ci-function:
 	signoff run signoff/fsi_core.toml --only $(CI_FUNCTION_CHECKS) -j $(CI_THREADS) --out $(CI_DIR)/function_core
 	signoff run signoff/radome_fsi.toml --only $(CI_CHIP_FUNCTION_CHECKS) -j $(CI_THREADS) --out $(CI_DIR)/function_chip
+
+# the bench runs of design review R18 and R19 outside the 12 of the bench configuration, and the
+# faulty case of the second
+ci-bench:
+	$(MAKE) restart_end restart_end_early start_edge_pop start_edge_pop_bad THREADS=$(CI_THREADS) RESTART_DIR=$(CI_DIR)/bench
 
 # The partition through detailed placement: global placement, then the scan
 # chains, which the early checks need stitched, since otherwise the scan
