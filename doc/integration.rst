@@ -388,16 +388,14 @@ reset muxes                                         flat, ``func`` and ``bist`` 
 ways                                                ``clk_core`` only, and the   synchronized flag qualifies it, per the crossing
                                                     other way only flat          entries. The bound keeps Gray bits in order and held
                                                                                  data ahead of its flag.
-``set_max_delay 8.68`` and no hold check from       partition, ``func`` and      The scan input of the chain that starts on the SPI
-``adc_clk`` to ``spi_sclk``                         ``bist``                     output register. The kit's scan flops give the
-                                                                                 scan-data check no enable condition.
 ``set_max_delay 18.88`` from ``spi_cs_n`` to        partition; 18.68 at the      Reaches the core only through its synchronizer. The
 ``clk_core``                                        chip                         arrival already holds the host's 10.2 ns (10 ns at
                                                                                  the chip).
-``set_max_delay 15.58`` from ``adc_data[*]`` to     chip, ``func`` and ``bist``  Scan inputs reach the scan-data pins of chain heads
-``clk_core`` and ``spi_sclk``, no hold check to                                  in the core and SPI domains, which ``scan_en`` holds
-``spi_sclk``                                                                     idle. Bound to one core period after the ADC's
-                                                                                 6.9 ns.
+``set_max_delay 15.58`` from ``adc_data[*]`` to     chip, ``func`` and ``bist``; Scan inputs reach the scan-data pins of chain heads
+``clk_core`` and ``spi_sclk``, no hold check to     15.78 in the partition       in the core and SPI domains, which ``scan_en`` holds
+``spi_sclk``                                                                     idle. The kit's scan flops give that check no enable
+                                                                                 condition. Bound to one core period after the ADC's
+                                                                                 6.9 ns (7.1 ns in the partition).
 ``set_multicycle_path`` setup 2, hold 1, from       chip through the view,       The view launches the east outputs on falling edges
 ``clk_core`` to ``east_clk``, counted from the      ``func`` and ``bist``        of ``clk_core`` standing for ``east_q90``, which
 launch clock                                                                     rises on one in two, so a word is captured three

@@ -101,14 +101,15 @@ set_false_path -hold -from [get_clocks adc_clk] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks adc_clk]
 set_false_path -hold -from [get_clocks spi_sclk] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks spi_sclk]
-# The only path from adc_clk to spi_sclk is the scan input of the chain that
-# starts on the SPI output register, a falling-edge flop placed at its chain's
-# head. The kit's scan flops give the scan-data check no enable condition, so
-# the path shows although scan_en holds it idle; it is bounded like the others.
-set_max_delay 8.68 -ignore_clock_latency -from [get_clocks adc_clk] -to [get_clocks spi_sclk]
-set_false_path -hold -from [get_clocks adc_clk] -to [get_clocks spi_sclk]
 # spi_cs_n reaches the core only through its synchronizer, and its arrival
 # already holds the host's 10.2 ns, so its bound is one core period after that
 set_max_delay 18.88 -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_clocks clk_core]
+# The scan inputs among the ADC pins reach the scan-data pins of chain heads in
+# the core and SPI domains, and these are their only paths into those domains.
+# The kit's scan flops give that check no enable condition, so the paths show
+# although scan_en holds them idle. Like spi_cs_n, and as at the chip, their
+# arrival holds the ADC's 7.1 ns, so they are bounded to one core period after it.
+set_max_delay 15.78 -ignore_clock_latency -from [get_ports {adc_data[*]}] -to [get_clocks {clk_core spi_sclk}]
+set_false_path -hold -from [get_ports {adc_data[*]}] -to [get_clocks spi_sclk]
 
 source [file join [file dirname [info script]] derate.sdc]

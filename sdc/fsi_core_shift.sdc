@@ -25,9 +25,12 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.1 [all_outputs]
 
 # tester inputs, scan inputs among them
+# The chip's tester budget is 12.0 ns max and 1.0 ns min at the pads. Its
+# clock pad reaches the partition about 0.1 ns after the data pads at the slow
+# corner, so 0.2 ns of the minimum is kept here for that mismatch.
 set tester_inputs [get_ports {adc_data[*] adc_frame spi_mosi spi_cs_n}]
 set_input_delay -clock scan_clk -max 12.0 $tester_inputs
-set_input_delay -clock scan_clk -min 1.0 $tester_inputs
+set_input_delay -clock scan_clk -min 0.8 $tester_inputs
 
 # tester outputs, scan outputs among them
 # The tester strobes its outputs late in the 40 ns shift cycle, so an output
