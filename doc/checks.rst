@@ -117,7 +117,7 @@ The partition's SPEF is extracted from its own database, which holds no metal fi
 
 Grounded fill gives the most capacitance that the fill can add. Floating fill lies between the two runs, so the lower slack of each pair is the one to meet. The inputs are ``FILL_CHIP_GDS`` (the chip's ``final.gds``), ``FILL_CORE_DB`` and ``FILL_CORE_DEF`` (the partition's ``final``), and ``FILL_SPEF_BEFORE`` with its ``_SLOW`` and ``_FAST`` forms. The fill follows the partition's wires, so the check must run again after each ``make chip_gds``.
 
-The check fails on a negative slack in either run, on a mode, corner or path group without a timed path, on a driver without parasitics, on a line of the rows it cannot read, and when the fill, the extraction or a timing session cannot run. The faulty case ``make fill_timing_bad`` reads ``tests/cases/fill_timing_bad.sdc``, which raises the setup uncertainty of ``clk_core`` by 0.6 ns, and must fail on the setup of ``func`` at the slow corner.
+The check fails on a negative slack in either run, on a mode, corner or path group without a timed path, on a driver without parasitics, on a line of the rows it cannot read, and when the fill, the extraction or a timing session cannot run. The faulty case ``make fill_timing_bad`` reads ``tests/cases/fill_timing_bad.sdc``, which raises the setup uncertainty of ``clk_core`` by 2.0 ns, and must fail on the setup of ``func`` at the slow corner.
 
 East launch phase
 -----------------

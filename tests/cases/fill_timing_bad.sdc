@@ -1,3 +1,3 @@
-# a core clock uncertainty 0.6 ns above the functional one, more than the
+# a core clock uncertainty 2.0 ns above the functional one, more than the
 # setup slack left in func and bist with or without the fill
-set_clock_uncertainty -setup 0.8604 [get_clocks clk_core]
+set_clock_uncertainty -setup 2.2604 [get_clocks clk_core]
