@@ -78,4 +78,5 @@ Open items
 * ``gas_lines.v:77`` has neither a test nor a proof.
 * ``signoff/pending`` holds the row ``cells_limit`` of release 1.0.
 * The pin-budget table in *radome-fsi chip integration* is still that of run radome_fsi_08 and does not show the shift-mode tester input budget of 99d2b77.
-* Not run: the kit's extra DRC rules in the release runs (left out above 10,000 cells; the whole runs ran them), density, the kit's own run of the full rule deck on the final GDS, and ``.ci/run`` on this commit on this machine before the record was written.
+* ``.ci/run`` on commit d6e6e35 with an empty ``HOME`` failed at the floorplan check, after the lock, design, bench and placement steps had passed: utilization 52.003% at detailed placement (cells 643,221 um2, macros 779,620 um2 in 2,736,075 um2) against the check's ceiling of 52%. ``make release`` does not run that check. The 113 cells more after synthesis than in release 1.0 (31,997 against 31,884) are the likely cause. Nothing was changed in the check, the outline or the design to pass it.
+* Not run: the kit's extra DRC rules in the release runs (left out above 10,000 cells; the whole runs ran them), density, the kit's own run of the full rule deck on the final GDS.

@@ -10,7 +10,7 @@ The sealed chip, drawn before fill: the routed partition at the 52% outline with
 
 Version 1.1 is commit 0d531ec (tag v1.1). `make release` built it from a clean checkout on a new machine and ended with exit status 0: SIGNOFF PASS at both levels in `func`, `shift` and `bist` at three corners, in the whole runs and under the release bars, with `make results`, `make power_modes`, `make handoff` and every faulty case as planned (runs fsi_core_14 and radome_fsi_20, *radome_fsi 20: release 1.1* in `runs/`). Worst slack: partition setup +1.518 ns and hold +0.132 ns; chip through the views setup +1.865 ns and hold +0.532 ns; chip flat setup +1.175 ns and hold +0.123 ns; partition with the chip's fill, setup +0.991 ns. Power for the workload: 27.7 mW (partition), 44.2 mW (chip). The table below still gives release 1.0's figures.
 
-Since release 1.0, one RTL change went in with a failing bench run as its reason: a synchronized `sweep_start` edge in the cycle of the frame word's idle pop began a sweep on an off-slot word and hung it (design review R19, bench run `start_edge_pop`, `make start_edge_pop`). The partition's shift-mode budget for the tester inputs and its bound on the ADC inputs now follow the chip's constraints. `gas_lines.v:77` still has neither a test nor a proof (two more tries undecided, run radome_fsi_20).
+Since release 1.0, one RTL change went in with a failing bench run as its reason: a synchronized `sweep_start` edge in the cycle of the frame word's idle pop began a sweep on an off-slot word and hung it (design review R19, bench run `start_edge_pop`, `make start_edge_pop`). The partition's shift-mode budget for the tester inputs and its bound on the ADC inputs now follow the chip's constraints. `gas_lines.v:77` still has neither a test nor a proof (two more tries undecided, run radome_fsi_20). CI fails on this release: the floorplan check reads 52.003% utilization at detailed placement against its ceiling of 52% (run radome_fsi_20, *Open items*).
 
 ## Release 1.0
 
