@@ -49,7 +49,9 @@ if {[llength $kit_cells] > 0} {
     set_dont_touch $kit_cells
 }
 
-synthesize -stages [file join $out_dir stages]
+# high effort: at the default the estimate missed the clock by 2.0% and the
+# placed partition stood over its 52% utilization; high gives 460 fewer cells
+synthesize -effort high -stages [file join $out_dir stages]
 
 report_results > [file join $out_dir synth_results.rpt]
 report_cell_usage -flat > [file join $out_dir synth_cells.rpt]
