@@ -83,3 +83,31 @@ start_edge_pop_bad:
 	    if grep -q '^BENCH PASS' $(START_BAD_DIR)/run.log; then echo "start_edge_pop_bad: passed on the faulty RTL"; exit 1; fi; \
 	    if ! grep -q '^ERROR.*watchdog' $(START_BAD_DIR)/run.log; then echo "start_edge_pop_bad: failed, but not at the watchdog"; exit 1; fi; \
 	    echo "start_edge_pop_bad: fails at the watchdog, as planned"
+
+# The bench's workload on a mutant's RTL: gas_lines_77_bad must fail at a result check, and
+# gas_lines_77 pass as the RTL does.
+MUTANT_BENCH_DIR ?= build/mutant_bench
+
+.PHONY: mutant_bench_gas_lines_77 mutant_bench_gas_lines_77_bad
+
+define mutant_bench
+	@rm -rf $(MUTANT_BENCH_DIR)/$(1) && mkdir -p $(MUTANT_BENCH_DIR)/$(1)
+	@sed -f tests/cases/mutants/$(1).sed rtl/gas_lines.v > $(MUTANT_BENCH_DIR)/$(1)/gas_lines.v
+	@if cmp -s rtl/gas_lines.v $(MUTANT_BENCH_DIR)/$(1)/gas_lines.v; then echo "$(1): the edit changed nothing"; exit 1; fi
+	@printf '%s\n' $(filter-out rtl/gas_lines.v,$(RTL_SOURCES)) $(MUTANT_BENCH_DIR)/$(1)/gas_lines.v \
+	    $(KIT_CELL_MODELS) $(RESULTS_MODELS) tb/radome_fsi_tb.sv > $(MUTANT_BENCH_DIR)/$(1)/rtl.f
+	@echo "+test=workload" > $(MUTANT_BENCH_DIR)/$(1)/run.args
+	@$(call sim_run,$(MUTANT_BENCH_DIR)/$(1)/rtl.f $(MUTANT_BENCH_DIR)/$(1)/run.args,radome_fsi_tb,$(SIM_KIT_DEFINES),$(MUTANT_BENCH_DIR)/$(1)/run.log); \
+	    grep -E '^(ERROR|BENCH)' $(MUTANT_BENCH_DIR)/$(1)/run.log | head -5
+endef
+
+mutant_bench_gas_lines_77:
+	$(call mutant_bench,gas_lines_77)
+	@grep -q '^BENCH PASS' $(MUTANT_BENCH_DIR)/gas_lines_77/run.log
+
+mutant_bench_gas_lines_77_bad:
+	$(call mutant_bench,gas_lines_77_bad)
+	@if grep -q '^BENCH PASS' $(MUTANT_BENCH_DIR)/gas_lines_77_bad/run.log; then \
+	    echo "gas_lines_77_bad: passed the bench"; exit 1; fi
+	@grep -q '^ERROR.*SPAN' $(MUTANT_BENCH_DIR)/gas_lines_77_bad/run.log || { echo "gas_lines_77_bad: failed, but not at SPAN"; exit 1; }
+	@echo "gas_lines_77_bad: fails at SPAN, as planned"
