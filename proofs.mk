@@ -1,9 +1,10 @@
 # proofs by induction that a mutant changes no output of its unit (tests/cases/mutants/NAME.unit),
 # for the mutants that the equivalence checker left undecided, for gas_lines.v:140 a second proof,
-# and for fft_engine.v:288 the pins of the work bank macro behind its register stage
+# for fft_engine.v:288 the pins of the work bank macro behind its register stage, and for
+# gas_lines.v:77 the stream path from the pops to the east port
 
 FORMAL_DIR ?= build/mutant_formal
-FORMAL_PROVED := phase_grid_82 adc_capture_28 slot_reader_24 gas_lines_140 fft_engine_288
+FORMAL_PROVED := phase_grid_82 adc_capture_28 slot_reader_24 gas_lines_140 fft_engine_288 gas_lines_77
 FORMAL_WALL ?= 600
 export FORMAL_WALL
 
@@ -16,13 +17,21 @@ formal_proof_%:
 
 # sby ends 2 on a failed assertion and 4 where induction alone failed; each faulty case must end
 # unproved with its mutant's invariants and show a difference at an output
-formal_proofs_bad: cone_proof_fft_engine_288_bad
-	@for mutant in $(addsuffix _bad,$(FORMAL_PROVED)); do \
+formal_proofs_bad: cone_proof_fft_engine_288_bad formal_proof_gas_lines_77_bad
+	@for mutant in $(addsuffix _bad,$(filter-out gas_lines_77,$(FORMAL_PROVED))); do \
 	    scripts/mutant_formal.sh $$mutant $(FORMAL_DIR)/$$mutant prove; status=$$?; \
 	    if [ $$status -ne 2 ] && [ $$status -ne 4 ]; then echo "$$mutant: exit $$status, not unproved"; exit 1; fi; \
 	    scripts/mutant_formal.sh $$mutant $(FORMAL_DIR)/$$mutant outputs; status=$$?; \
 	    if [ $$status -ne 2 ]; then echo "$$mutant: exit $$status, no difference at an output"; exit 1; fi; \
 	done
+
+# gas_lines.v:77 shows at an output only when a full sweep of 1,024 points is processed, beyond
+# any bounded run, so its faulty case fails its proof here and the bench's workload below.
+.PHONY: formal_proof_gas_lines_77_bad
+
+formal_proof_gas_lines_77_bad: mutant_bench_gas_lines_77_bad
+	@scripts/mutant_formal.sh gas_lines_77_bad $(FORMAL_DIR)/gas_lines_77_bad prove; status=$$?; \
+	    if [ $$status -ne 2 ] && [ $$status -ne 4 ]; then echo "gas_lines_77_bad: exit $$status, not unproved"; exit 1; fi
 
 # The miter of fft_engine.v:288 leaves out the datapath, whose multiplier pairs the solver cannot
 # match. No output but port B's addresses lies in the cone of write_addr_b, so the datapath and
