@@ -1,6 +1,7 @@
 # The chip's share of each port budget: the delays that the pads and the top's
 # wires add between the chip's ports and the partition's pins, read from the
-# hand-off folders in one mode at one corner.
+# hand-off folders in one mode at one corner, through the partition's view of
+# that mode.
 set chip $::env(PIN_BUDGETS_CHIP)
 set partition $::env(PIN_BUDGETS_PARTITION)
 set corner $::env(PIN_BUDGETS_CORNER)
@@ -14,7 +15,7 @@ foreach lef $::env(PIN_BUDGETS_LEFS) {
 foreach lib $::env(PIN_BUDGETS_LIBS) {
     read_liberty $lib
 }
-read_liberty [file join $partition ${partition_top}_$corner.lib]
+read_liberty [file join $partition ${partition_top}_${mode}_$corner.lib]
 read_verilog [file join $chip ${top}_physical.v]
 link_design $top
 set ::clock_tree_built 1
