@@ -265,30 +265,30 @@ The files are read as follows:
 Port budgets
 ------------
 
-The partition was closed against budgets at its own pins, which its constraints and the port entries of its sign-off configuration give against the clock at the partition's pin. The chip's budgets are given at its pads. ``make pin_budgets`` measures, through the partition's view and the chip's parasitics, what the pads and the top's wires add between the two at each corner. The table sets the chip's budget, moved to the partition's pins at the worst corner, against the partition's own. A negative margin means that the chip gives the partition less than it was closed for. The last column is the chip's worst slack over the corners on the same paths in its flat timing, where the partition is read as its netlist (run radome_fsi_08, commit 8337d0f). For the tester outputs it covers the east port and ``spi_miso``.
+The partition was closed against budgets at its own pins, which its constraints and the port entries of its sign-off configuration give against the clock at the partition's pin. The chip's budgets are given at its pads. ``make pin_budgets`` measures, through the partition's view of each mode and the chip's parasitics, what the pads and the top's wires add between the two at each corner. The table sets the chip's budget, moved to the partition's pins at the worst corner, against the partition's own. A negative margin means that the chip gives the partition less than it was closed for. The last column is the chip's worst slack over the corners on the same paths in its flat timing, where the partition is read as its netlist (run radome_fsi_21, commit e766564). For the tester outputs it covers the east port and ``spi_miso``.
 
 ==================================== ================ ================= ================ =================
 port group and reference clock       partition budget chip, at the      margin           chip slack,
                                      min / max (ns)   partition's pins  min / max (ns)   setup / hold (ns)
                                                       min / max (ns)
 ==================================== ================ ================= ================ =================
-``adc_data``, ``adc_frame``,         0.8 / 7.1        0.856 / 7.617     +0.056 / -0.517  6.244 / 0.739
+``adc_data``, ``adc_frame``,         0.8 / 7.1        0.868 / 7.630     +0.068 / -0.530  4.919 / 1.101
 input, ``adc_clk`` rising
-``spi_mosi``, ``spi_cs_n``,          -0.2 / 10.2      -0.842 / 10.165   -0.642 / +0.035  5.799 / 0.774
+``spi_mosi``, ``spi_cs_n``,          -0.2 / 10.2      -0.842 / 10.165   -0.642 / +0.035  5.329 / 0.554
 input, ``spi_sclk`` falling
-``spi_miso``, output,                -0.2 / 10.2      1.664 / 15.187    +1.864 / -4.987  6.167 / 27.406
+``spi_miso``, output,                -0.2 / 10.2      1.671 / 15.359    +1.871 / -5.159  5.786 / 27.455
 ``spi_sclk`` rising
-``east_data``, ``east_valid``,       -1.5 / 9.2       -1.614 / 9.196    -0.114 / +0.004  2.129 / 2.818
+``east_data``, ``east_valid``,       -1.5 / 9.2       -1.610 / 9.166    -0.110 / +0.034  2.070 / 2.851
 output, ``east_clk`` rising
-``shift``: tester inputs,            1.0 / 12.0       0.879 / 12.877    -0.121 / -0.877  6.691 / 0.172
+``shift``: tester inputs,            0.8 / 12.0       0.873 / 12.870    +0.073 / -0.870  6.639 / 0.477
 ``scan_clk`` rising
-``shift``: tester outputs,           0.0 / 12.0       1.581 / 10.784    +1.581 / +1.216  5.757 / 2.320
+``shift``: tester outputs,           0.0 / 12.0       1.581 / 10.470    +1.581 / +1.530  5.142 / 2.445
 ``scan_clk`` rising
 ==================================== ================ ================= ================ =================
 
-``bist`` has the budgets of ``func`` at both levels. The worst corner is the slow one for every figure except the minimum of ``spi_miso`` and of the tester outputs, which is the fast one. The pads' delays include the 5% on-chip variation of the constraints. The chip's figures come from ``make pin_budgets`` at commit 8756b45, whose report gives the pads' data and clock delays that make them up. In ``shift`` mode ``spi_miso`` has no arrival through the view, because its arc starts at ``spi_sclk``, which is held low, so the tester outputs exclude it there.
+``bist`` has the budgets of ``func`` at both levels. The worst corner is the slow one for every figure except the minimum of ``spi_miso`` and of the tester outputs, which is the fast one. The pads' delays include the 5% on-chip variation of the constraints. The chip's figures come from ``make pin_budgets`` on the build of commit e766564, whose report gives the pads' data and clock delays that make them up. In ``shift`` mode ``spi_miso`` has no arrival through the view, because its arc starts at ``spi_sclk``, which is held low, so the tester outputs exclude it there.
 
-Six figures in five groups are short. The input pads delay a falling edge far more than a rising one. At the slow corner the data pads add up to 1.126 ns and the clock pads as little as 0.409 ns, where the partition kept 0.2 ns for the difference, which shortens the maximum of the ADC and tester inputs. The falling edge of ``spi_sclk``, up to 1.281 ns through its pad, shortens the minimum of the SPI inputs. In ``shift`` the pad of ``clk_core`` (up to 0.490 ns) is slower than the fastest data pad (0.369 ns), which shortens the minimum of the tester inputs. ``spi_miso`` drives 10 pF through its pad, which adds up to 4.588 ns, and the pad of ``spi_sclk`` up to 0.599 ns more, where the partition kept 0.2 ns. At the east port the early data pads (3.762 ns) against the late clock pad (4.376 ns) leave 0.614 ns, where the partition kept 0.5 ns. The chip still meets every one of these paths, since the partition has the slack inside, as the last column shows. A top that reuses the partition with other pads, loads or constraints must time these ports again and must not rely on the partition's budgets. The partition's budgets also assume an ``sg13g2_buf_4`` driving each input and 0.1 pF on each output, which were not compared with the pads' drive and the top's wires.
+Five figures in five groups are short. The input pads delay a falling edge far more than a rising one. At the slow corner the ADC data pads add up to 1.128 ns and the clock pad as little as 0.398 ns, where the partition kept 0.2 ns for the difference, which shortens the maximum of the ADC inputs, and in ``shift`` the data pads up to 1.263 ns against 0.393 ns shorten the maximum of the tester inputs. The falling edge of ``spi_sclk``, up to 1.281 ns through its pad, shortens the minimum of the SPI inputs. ``spi_miso`` drives 10 pF through its pad, which adds up to 4.760 ns, and the pad of ``spi_sclk`` up to 0.599 ns more, where the partition kept 0.2 ns. At the east port the early data pads (3.762 ns) against the late clock pad (4.371 ns) leave 0.610 ns, where the partition kept 0.5 ns. The minimum of the tester inputs, short in earlier builds, now has 0.2 ns kept for the scan clock's pad. The chip still meets every one of these paths, since the partition has the slack inside, as the last column shows. A top that reuses the partition with other pads, loads or constraints must time these ports again and must not rely on the partition's budgets. The partition's budgets also assume an ``sg13g2_buf_4`` driving each input and 0.1 pF on each output, which were not compared with the pads' drive and the top's wires.
 
 Exceptions
 ----------
