@@ -6,7 +6,7 @@ The chip ``radome_fsi`` is one hardened partition ``u_core`` (``fsi_core``) in t
 .. image:: radome_fsi_layout.png
    :width: 60%
 
-The picture is drawn from the sealed GDS before fill by ``make chip_doc_image``, so it shows the partition's own cells and wires.
+The picture is drawn from the sealed GDS before fill by ``make chip_doc_image``, so it shows the partition's own cells and wires (release 1.2, commit e766564, run radome_fsi_21).
 
 Outline
 -------
