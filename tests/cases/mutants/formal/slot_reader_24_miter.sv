@@ -199,6 +199,7 @@ module slot_reader_24_miter (
     `SHARED(u_control.start_level)
     `SHARED(u_control.armed)
     `SHARED(u_control.running)
+    `SHARED(u_control.short_recent)
     `SHARED(u_control.sweep_number)
     `SHARED(u_control.processing)
     `SHARED(u_control.result_owed)
