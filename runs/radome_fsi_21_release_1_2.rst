@@ -131,7 +131,7 @@ Results, mutants and hand-off
 
 ``make results`` passed (BIST in 10,253 cycles with each planted cell fault found in its macro alone, scan shift and capture through all eight chains, test-mode clocking, a latency of 32 cycles for every one of 10,240 words in the RTL and on the routed netlist), and each faulty case failed for its planted reason. ``make handoff`` and ``make pin_budgets`` (now reading the partition's view of each mode) ran on this build, and the port-budget table of *radome-fsi chip integration* comes from them.
 
-Sign-off's mutation draw gives 90% (all modules) and 90% (control) at the partition, and 96.7% and 90% at the chip. Its survivors are ``record_writer.v:63``, ``adc_capture.v:28``, ``fft_engine.v:288``, ``spi_slave.v:143`` and ``gas_lines.v:140`` at the partition, and ``gas_lines.v:77``, ``slot_reader.v:24`` and ``phase_grid.v:82`` at the chip. Each has a proof (runs radome_fsi_11, 14, 18 and 22).
+Sign-off's mutation draw gives 90% (all modules) and 90% (control) at the partition, and 96.7% and 90% at the chip. Its survivors are ``record_writer.v:63``, ``adc_capture.v:28``, ``fft_engine.v:288``, ``spi_slave.v:143`` and ``gas_lines.v:140`` at the partition, and ``gas_lines.v:77``, ``slot_reader.v:24`` and ``phase_grid.v:82`` at the chip. Each has a proof, and every proof passes on this RTL (runs radome_fsi_11, 14, 18 and 22). The proof of ``slot_reader.v:24`` had to be mended for the register that the R18 fix added (run radome_fsi_22).
 
 Open items
 ----------

@@ -40,5 +40,26 @@ Limits of the proof
 
 * The single copy of the front rests on the argument above, not on the tool.
 * The timing argument has 2 cycles to spare: a slot-7 word comes at least 22 cycles after its restart, and a restart can come 22 cycles after the one before. A change in any pipeline length breaks the proof, which must then be run again.
-* The proof is not part of ``make ci``. ``make formal_proofs`` and ``make formal_proofs_bad`` now include it. The other mutants' proofs were not run again for this record, and the equivalence checker was not run on this unit.
+* The proof is not part of ``make ci``. ``make formal_proofs`` and ``make formal_proofs_bad`` now include it. The equivalence checker was not run on this unit.
 * Sign-off's own mutation check still lists ``gas_lines.v:77`` as a survivor at the chip, since it knows nothing of this proof.
+
+The other survivors on the current RTL
+--------------------------------------
+
+Every other survivor's proof was run again on commit e766564, whose netlist comes from the synthesis at high effort:
+
+====================== =============================================== ====================================
+mutant                 method                                          result
+====================== =============================================== ====================================
+``phase_grid.v:82``    induction (``make formal_proofs``)              PASS, 2 s
+``adc_capture.v:28``   induction                                       PASS, 16 s
+``slot_reader.v:24``   induction                                       UNKNOWN at 166 s, then PASS at 162 s
+``gas_lines.v:140``    induction                                       PASS, 46 s
+``fft_engine.v:288``   induction and the cone check                    PASS, 3 s
+``record_writer.v:63`` equivalence checker, mutant against the netlist EQUIVALENT
+``spi_slave.v:143``    equivalence checker on its unit                 EQUIVALENT, 9 s
+====================== =============================================== ====================================
+
+The proof of ``slot_reader.v:24`` had broken unseen. Its induction failed at the enable latch of the sample delay's clock gate, because the two copies started with different values of ``short_recent``, the register of the sweep controller that the R18 fix (commit 10e5307) added. The miter's list of registers held equal from power-up predates that fix. The same failure appears with the ``sweep_ctrl.v`` from before R19, so R19 is not its cause, and the proof had not been run between R18 and this record. The miter now holds ``short_recent`` equal in both copies, as power-up alike and asserted on every step, and the proof passes on the current RTL. ``make formal_proofs_bad`` ended as planned for every faulty case (for ``slot_reader_24_bad``, induction UNKNOWN at 186 s and a difference at the outputs at 23 s).
+
+The lists of shared registers in the miters are kept by hand, and no check compares them with the units' registers. A register added to one of these modules shows as a failed or undecided induction, never as a false pass, but only when the proof is run. ``make ci`` runs none of these proofs.

@@ -34,4 +34,4 @@ fsi_core_14,2026-12-22,0d531ec,release 1.1,1.518,0.000,0.132,0,0,2736075,release
 radome_fsi_20,2026-12-22,0d531ec,release 1.1,1.865,0.000,0.532,0,0,6249060,RTL fix for a sweep_start edge in the cycle of the frame word's idle pop (R19) and the shift tester-input budget: make release from a clean checkout with exit status 0; SIGNOFF PASS at both levels in the whole and the release runs; flat 1.175/0.123 ns; power and drop per mode pass; gas_lines.v:77 still undecided (checker 2214 s; front lemma 900 s)
 fsi_core_15,2026-12-22,e766564,release 1.2,0.757,0.000,0.136,0,0,2736075,synthesis at high effort after CI failed on 52.003% placed utilization: 31535 cells after synthesis; 51.928% at placement; SIGNOFF PASS in the whole run and under the release bars; 27.4 mW; fill-aware setup +0.538 ns
 radome_fsi_21,2026-12-22,e766564,release 1.2,2.046,0.000,0.484,0,0,6249060,make release from a clean checkout with exit status 0 in about 9000 s; SIGNOFF PASS at both levels in the whole and the release runs; flat 0.709/0.120 ns; power and drop per mode pass (worst 0.230% VSS in bist); CI 1925 s
-radome_fsi_22,2026-12-22,c6620bc,mutant proof,,,,,,,gas_lines.v:77 proved by k-induction on a unit from the pops to the east port (157 s; one copy of the front); faulty case fails the induction at 32 s and the workload at SPAN
+radome_fsi_22,2026-12-22,2fefe7b,mutant proof,,,,,,,gas_lines.v:77 proved by k-induction on a unit from the pops to the east port (157 s; one copy of the front); faulty case fails the induction at 32 s and the workload at SPAN; every other survivor proof run again: slot_reader_24 had failed since R18 and was mended (162 s)

@@ -15,7 +15,7 @@ Release 1.1 failed CI: after the R19 fix, the placed partition came to 52.003% u
 ## What is open
 
 - `signoff/pending` holds one row: the locked limit of 64,000 cells is twice the specification's planned 32,000, so sign-off's size check would pass up to 96,000 cells. The project's own count holds synthesis to 1.5 times 32,000.
-- The proof of `gas_lines.v:77` holds one copy of the front of its unit and rests on an argument outside the tool that one copy serves for both (run radome_fsi_22). `fft_engine.v:288` is proved at the macro pins and rests on the macro ignoring its address while `MEN` is low, which only the macro models show. Sign-off's own mutation check still lists both as survivors.
+- The proof of `gas_lines.v:77` holds one copy of the front of its unit and rests on an argument outside the tool that one copy serves for both (run radome_fsi_22). `fft_engine.v:288` is proved at the macro pins and rests on the macro ignoring its address while `MEN` is low, which only the macro models show. Sign-off's own mutation check still lists both as survivors. The miters' lists of registers held equal in both copies are kept by hand, and `make ci` runs none of the proofs: the proof of `slot_reader.v:24` had failed unseen since the R18 fix until it was mended (run radome_fsi_22).
 - The floorplan check holds utilization to at most 52% and has no lower bound.
 - The kit's extra DRC rules are left out of the release runs above 10,000 cells. The whole runs before them ran with the extra rules and found no marker. Density and the kit's own run of the full rule deck on the final GDS were not run. What an integrator must know that was not analyzed (simultaneous switching on the east port, crosstalk, dynamic drop and more) is listed in *radome-fsi chip integration*, *Not analyzed*.
 
