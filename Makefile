@@ -200,3 +200,4 @@ include signoff.mk
 include handoff.mk
 include fill_timing.mk
 include proofs.mk
+include eco.mk

@@ -3,6 +3,8 @@ radome-fsi interface
 
 This is what the host, the ADC and a tester see at the pins of ``radome_fsi`` and at the ports of ``fsi_core``, which has the same signal ports with the same names. The internal data path is described in *radome-fsi specification*.
 
+It describes revisions 1.2 and 1.3. Revision 1.3 adds the ``SPAN_BAD`` event (``EVENTS`` bit 7 and ``IRQ_EN`` bit 7) and reads a new ``ID``. Everything else is the same in both.
+
 Ports
 -----
 
@@ -106,7 +108,7 @@ Registers
 ======= ============== ====== ============ ===================================================================
 address name           access reset        fields
 ======= ============== ====== ============ ===================================================================
-0x00    ``ID``         RO     0x46534931   identification
+0x00    ``ID``         RO     see below    identification: 0x46534931 in revision 1.2, 0x46534932 in 1.3
 0x01    ``CTRL``       RW     0            bit 0 ``ACQ_EN``, bit 1 ``FREEZE``, bit 2 ``ADC_RESET``;
                                            bit 8 ``BIST_START`` (write 1 to start a run, reads 0)
 0x02    ``STATUS``     RO     0            bits 1:0 state (0 idle, 1 acquisition, 2 processing, 3 BIST),
@@ -114,8 +116,10 @@ address name           access reset        fields
                                            bit 7 ``DIST_VALID``
 0x03    ``EVENTS``     RW1C   0            bit 0 ``SWEEP_DONE``, bit 1 ``BIST_END``, bit 2 ``FIFO_OVERFLOW``,
                                            bit 3 ``SHORT_SWEEP``, bit 4 ``SWEEP_REFUSED``,
-                                           bit 5 ``BIST_REFUSED``, bit 6 ``GRID_ERROR``
-0x04    ``IRQ_EN``     RW     0x7F         one enable for each ``EVENTS`` bit
+                                           bit 5 ``BIST_REFUSED``, bit 6 ``GRID_ERROR``,
+                                           bit 7 ``SPAN_BAD`` (revision 1.3)
+0x04    ``IRQ_EN``     RW     see below    one enable for each ``EVENTS`` bit; resets to 0x7F in
+                                           revision 1.2 and to 0xFF in 1.3
 0x05    ``GRID_STEP``  RW     0x4000       bits 15:0 grid step in 1/65536 turn, nonzero
 0x06    ``GAS_WIN0``   RW     0x00C80064   bits 9:0 first point, bits 25:16 length in points
 0x07    ``GAS_WIN1``   RW     0x00C80258   as ``GAS_WIN0``
@@ -143,3 +147,23 @@ address name           access reset        fields
 ``CTRL.FREEZE`` is a request. It takes effect, and ``STATUS.FROZEN`` follows it, only while no sweep is processed. A change written during processing waits until processing ends.
 
 ``SWEEP_DONE`` is set when the trailer of a processed sweep has been sent, and ``BIST_END`` when a BIST run ends. ``DIST_VALID`` and the ``SPAN`` and ``DIST`` registers describe the last processed sweep.
+
+In revision 1.3, ``SPAN_BAD`` is set in the same cycle as ``SWEEP_DONE`` when the trailer just sent has its ``SPAN_BAD`` bit set, that is, when the gas-cell result of that processed sweep failed. The host can then take the interrupt instead of reading ``SPAN`` after every sweep. It is cleared like the other bits, and a ``SPAN_BAD`` event in the cycle of a write that clears the bit leaves it set. These cases meet the event:
+
+=========================================== ==========================================================
+case                                        outcome
+=========================================== ==========================================================
+short sweep                                 never sets ``SPAN_BAD``, since its trailer carries
+                                            ``SPAN_BAD`` 0 and it sets no ``SWEEP_DONE``
+refused sweep                               sets ``SWEEP_REFUSED`` only; the sweep in progress
+                                            goes on and may set ``SPAN_BAD`` when its trailer is sent
+processed sweep with a good span            sets ``SWEEP_DONE`` alone; an earlier ``SPAN_BAD``
+                                            stays set until the host clears it
+``rst_n`` low                               clears ``EVENTS``, and ``IRQ_EN`` returns to 0xFF
+``CTRL.ADC_RESET``                          resets the ADC domain only; ``EVENTS`` and ``IRQ_EN``
+                                            keep their values
+write of 1 to bit 7 with no event           clears ``SPAN_BAD``; ``irq`` falls one core cycle later
+                                            unless another enabled bit is set
+=========================================== ==========================================================
+
+In revision 1.2, bit 7 of ``EVENTS`` and ``IRQ_EN`` reads 0 and ignores writes.
