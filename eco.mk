@@ -9,7 +9,7 @@ ECO_STAGE = scripts/stage.sh $(ECO_DIR)
 ECO_RTL_LIST := $(ECO_SRC)/rtl/files.f
 ECO_RTL_SOURCES = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_SOURCES))
 
-.PHONY: eco_sources eco_synth
+.PHONY: eco_sources eco_synth eco_netlist eco_route eco_fill eco_final eco_gds eco_views
 
 # the release 1.2 sources with every patch applied
 eco_sources:
@@ -23,3 +23,97 @@ eco_sources:
 eco_synth: eco_sources
 	@$(ECO_STAGE) synth $(ECO_DIR)/1_synth.v $(ECO_RTL_LIST) $(ECO_RTL_SOURCES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk -- \
 	    $(SYNTH) $(ECO_RTL_LIST) $(FUNC_SDC) $(ECO_DIR)
+
+# The patch: the gates that the new netlist needs beyond the routed one, found by
+# function with registers matched by name
+ECO_LIBS := $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS)
+
+eco_netlist: eco_synth
+	@$(ECO_STAGE) patch $(ECO_DIR)/eco_patch.tcl $(BUILD_DIR)/final.v $(ECO_DIR)/1_synth.v scripts/eco_patch.py -- \
+	    python3 scripts/eco_patch.py --routed $(BUILD_DIR)/final.v --new $(ECO_DIR)/1_synth.v $(addprefix --lib ,$(ECO_LIBS)) \
+	    --hold scan_en=0 test_mode=0 -o $(ECO_DIR)/eco_patch.tcl --report $(ECO_DIR)/reports/eco_patch.rpt
+	@sed -n '/^sinks/,/^cells copied/p' $(ECO_DIR)/reports/eco_patch.rpt
+
+# the routed release 1.2 partition with the patch placed and routed
+eco_route: eco_netlist
+	@mkdir -p $(ECO_DIR)/reports
+	@cmp -s $(BUILD_DIR)/final.odb $(ECO_DIR)/eco_start.odb || cp $(BUILD_DIR)/final.odb $(ECO_DIR)/eco_start.odb
+	@$(ECO_STAGE) route $(ECO_DIR)/13_eco.odb $(ECO_DIR)/eco_start.odb $(ECO_DIR)/eco_patch.tcl flow/eco_patch.tcl $(ROUTE_COMMON) -- \
+	    env BUILD_DIR=$(ECO_DIR) ECO_PATCH=$(ECO_DIR)/eco_patch.tcl $(PNR) flow/eco_patch.tcl
+	@grep '^eco:' $(ECO_DIR)/logs/route.log
+
+# fill, final database, GDS and views of the ECO, by the release 1.2 stage scripts
+ECO_RUN = env BUILD_DIR=$(ECO_DIR) $(PNR)
+
+eco_fill: eco_route
+	@$(ECO_STAGE) fill $(ECO_DIR)/14_fill.odb $(ECO_DIR)/13_eco.odb flow/fill.tcl $(ROUTE_COMMON) -- \
+	    $(ECO_RUN) flow/fill.tcl
+
+eco_final: eco_fill
+	@$(ECO_STAGE) final $(ECO_DIR)/final.odb $(ECO_DIR)/14_fill.odb flow/final.tcl $(ROUTE_COMMON) -- \
+	    $(ECO_RUN) flow/final.tcl
+
+eco_gds: eco_final
+	cp $(PLATFORM_DIR)/sg13g2.map $(ECO_DIR)/sg13g2.map
+	@$(ECO_STAGE) gds $(ECO_DIR)/final.gds $(ECO_DIR)/final.def scripts/merge_gds.py $(ECO_DIR)/sg13g2.map -- \
+	    $(PYTHON_EXE) scripts/merge_gds.py --def $(ECO_DIR)/final.def --map $(ECO_DIR)/sg13g2.map --top $(DESIGN_TOP) \
+	    $(addprefix --lef ,$(TECH_LEF) $(STDCELL_LEF) $(SRAM_LEFS)) $(addprefix --gds ,$(GDS_LIBRARIES)) \
+	    -o $(ECO_DIR)/final.gds
+
+ECO_VIEW_TARGETS := $(addprefix eco_,$(VIEW_TARGETS))
+
+eco_views: $(ECO_VIEW_TARGETS)
+
+eco_views_sdc_%: eco_final
+	@VIEW_MODE=$* $(ECO_STAGE) views_sdc_$* $(ECO_DIR)/final_views_$*.sdc $(ECO_DIR)/final.odb \
+	    $(MODE_SDCS) flow/views_sdc.tcl flow/settings.tcl flow/load.tcl -- \
+	    $(ECO_RUN) flow/views_sdc.tcl
+
+$(foreach mode,$(VIEW_MODES),$(eval $(addprefix eco_views_$(mode)_,$(VIEW_CORNERS)): eco_views_sdc_$(mode)))
+
+# one session for each mode and corner
+$(ECO_VIEW_TARGETS): eco_views_%:
+	@VIEW_MODE=$(view_mode) VIEW_CORNER=$(view_corner) \
+	    $(ECO_STAGE) views_$* $(ECO_DIR)/views/$(DESIGN_TOP)_$*.lib $(ECO_DIR)/final.odb \
+	    $(ECO_DIR)/final_views_$(view_mode).sdc $(ECO_DIR)/final_$(view_corner).spef \
+	    flow/views.tcl flow/clock_arcs.tcl flow/settings.tcl flow/load.tcl -- \
+	    $(ECO_RUN) flow/views.tcl
+.PHONY: $(ECO_VIEW_TARGETS)
+
+# The chip around the ECO partition: the release 1.2 chip database as it was
+# placed and routed, the ECO partition's abstract (which must equal the old one),
+# views and GDS, and the seal ring and fill drawn again over the new partition.
+CHIP_ECO_DIR := build/$(CHIP_TOP)_eco
+CHIP_ECO_STAGE = scripts/stage.sh $(CHIP_ECO_DIR)
+CHIP_ECO_ENV = env CHIP_DIR=$(CHIP_ECO_DIR) PARTITION_LEF=$(CHIP_ECO_DIR)/fsi_core.lef \
+    PARTITION_SLOW_LIB=$(ECO_DIR)/views/fsi_core_func_slow.lib THREADS=$(CHIP_THREADS)
+CHIP_ECO_KEPT := 1_synth.v 2_floorplan.odb 2_floorplan.def 3_pdn.odb 3_pdn.def 4_route.odb 4_route.def final.def final.v
+
+.PHONY: chip_eco chip_eco_start chip_eco_image
+
+chip_eco_start: eco_views
+	@mkdir -p $(CHIP_ECO_DIR)/logs $(CHIP_ECO_DIR)/reports
+	@for file in $(CHIP_ECO_KEPT); do \
+	    test -s $(CHIP_DIR)/$$file || { echo "chip_eco: $(CHIP_DIR)/$$file is missing, run make chip_gds first"; exit 1; }; \
+	    cmp -s $(CHIP_DIR)/$$file $(CHIP_ECO_DIR)/$$file || cp $(CHIP_DIR)/$$file $(CHIP_ECO_DIR)/$$file; done
+	tclsh flow/chip/clip_lef.tcl $(ECO_DIR)/views/fsi_core.lef $(CHIP_ECO_DIR)/fsi_core.lef
+	@cmp -s $(CHIP_DIR)/fsi_core.lef $(CHIP_ECO_DIR)/fsi_core.lef \
+	    || { echo "chip_eco: the ECO partition's abstract differs from release 1.2's"; exit 1; }
+
+chip_eco: chip_eco_start
+	@$(CHIP_ECO_STAGE) timing $(CHIP_ECO_DIR)/reports/timing.rpt $(CHIP_ECO_DIR)/4_route.odb $(ECO_DIR)/views/fsi_core_func_slow.lib \
+	    flow/chip/timing.tcl $(CHIP_FLOW) sdc/radome_fsi_func.sdc -- \
+	    $(CHIP_ECO_ENV) $(PNR) flow/chip/timing.tcl
+	@$(CHIP_ECO_STAGE) ir $(CHIP_ECO_DIR)/ir/VDD.voltage.csv $(CHIP_ECO_DIR)/4_route.odb flow/chip/ir.tcl $(CHIP_FLOW) -- \
+	    $(CHIP_ECO_ENV) $(PNR) flow/chip/ir.tcl
+	@grep -E '^(wns|tns)' $(CHIP_ECO_DIR)/reports/timing.rpt
+	@$(CHIP_ECO_STAGE) merge $(CHIP_ECO_DIR)/merged.gds $(CHIP_ECO_DIR)/final.def flow/chip/merge.py $(ECO_DIR)/final.gds -- \
+	    env DEF=$(CHIP_ECO_DIR)/final.def OUT=$(CHIP_ECO_DIR)/merged.gds MAP=$(PLATFORM_DIR)/sg13g2.map \
+	    LEFS="$(TECH_LEF) $(STDCELL_LEF) $(IO_LEF) $(BONDPAD_LEF) $(abspath $(CHIP_ECO_DIR)/fsi_core.lef)" \
+	    GDS_FILES="$(STDCELL_GDS) $(IO_GDS) $(BONDPAD_GDS) $(ECO_DIR)/final.gds" $(PYTHON_EXE) flow/chip/merge.py
+	@$(CHIP_ECO_STAGE) sealring $(CHIP_ECO_DIR)/sealed.gds $(CHIP_ECO_DIR)/merged.gds -- \
+	    env PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) klayout -n sg13g2 -zz \
+	    -r $(KLAYOUT_TECH)/tech/scripts/sealring.py $(CHIP_DIE_SIZE) \
+	    -rd input=$(CHIP_ECO_DIR)/merged.gds -rd output=$(CHIP_ECO_DIR)/sealed.gds
+	@$(CHIP_ECO_STAGE) fill $(CHIP_ECO_DIR)/final.gds $(CHIP_ECO_DIR)/sealed.gds flow/chip/fill.py -- \
+	    env IN=$(CHIP_ECO_DIR)/sealed.gds OUT=$(CHIP_ECO_DIR)/final.gds THREADS=$(CHIP_THREADS) $(PYTHON_EXE) flow/chip/fill.py

@@ -1,5 +1,24 @@
-include = "signoff/fsi_core.limits.toml"
+include = ["signoff/fsi_core.limits.toml", "signoff/fsi_core_eco.frozen.toml"]
 design = "designs/fsi_core_eco.json"
+
+# The ECO's own targets, from the patch before its first layout: 176 cells
+# copied or added (174 gates of four changed cones and two registers), with a
+# third more for the buffers that repair adds; no cell moved; at most four
+# nets rerouted for each of 200 cells.
+[[goal]]
+figure = "cells_added"
+max = 240
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 800
+
+[[goal]]
+figure = "cells_removed"
 
 [files]
 synth = "build/fsi_core_eco/1_synth.v"
@@ -173,3 +192,4 @@ reason = "the flow swaps every flop for a scan flop and stitches eight chains fr
 workload = "test=workload"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
+
