@@ -2,7 +2,9 @@
 
 include tools/sim.mk
 
-CHECKS_DIR := build/checks
+CHECKS_DIR ?= build/checks
+# the bench folder, which an ECO patches in a copy
+CHECKS_TB ?= tb
 CHECKS_THREADS ?= 3
 CHECKS_TIMEOUT ?= 900
 # the latest layout: placed now, routed once the flow reaches it
@@ -27,8 +29,8 @@ xcheck:
 	@rm -rf $(XCHECK_DIR) $(XCHECK_DIR).rpt && mkdir -p $(XCHECK_DIR)
 	@test -f $(CHECKS_SYNTH_NETLIST) || { echo "xcheck: $(CHECKS_SYNTH_NETLIST) is missing" | tee $(XCHECK_DIR).rpt; exit 1; }
 	@$(if $(XCHECK_FAULT),python3 scripts/tie_pin.py $(CHECKS_SYNTH_NETLIST) $(XCHECK_FAULT) $(XCHECK_DIR)/netlist.v >> $(XCHECK_DIR).rpt,cp $(CHECKS_SYNTH_NETLIST) $(XCHECK_DIR)/netlist.v)
-	@printf '%s\n' $(CORE_RTL) $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS) tb/checks/xcheck_tb.sv > $(XCHECK_DIR)/rtl.f
-	@printf '%s\n' $(XCHECK_DIR)/netlist.v $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS) tb/checks/xcheck_tb.sv > $(XCHECK_DIR)/netlist.f
+	@printf '%s\n' $(CORE_RTL) $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS) $(CHECKS_TB)/checks/xcheck_tb.sv > $(XCHECK_DIR)/rtl.f
+	@printf '%s\n' $(XCHECK_DIR)/netlist.v $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS) $(CHECKS_TB)/checks/xcheck_tb.sv > $(XCHECK_DIR)/netlist.f
 	@for view in $(if $(XCHECK_FAULT),,rtl) netlist; do \
 	    start=$$(date +%s); \
 	    if [ $$view = netlist ]; then options="$(SIM_KIT_DEFINES) $(SIM_NETLIST_OPTIONS)"; else options="$(SIM_KIT_DEFINES)"; fi; \

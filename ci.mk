@@ -6,9 +6,9 @@ CI_CHIP_NETLIST ?= rtl/radome_fsi.v
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 CI_CHIP_FUNCTION_CHECKS ?= lock,design,bench
 
-.PHONY: ci ci-sources ci-function ci-bench ci-layout ci-equiv ci-early ci-floorplan
+.PHONY: ci ci-sources ci-function ci-bench ci-eco ci-layout ci-equiv ci-early ci-floorplan
 
-ci: ci-sources ci-function ci-bench ci-layout ci-equiv ci-early ci-floorplan
+ci: ci-sources ci-function ci-bench ci-eco ci-layout ci-equiv ci-early ci-floorplan
 
 ci-sources:
 	python3 scripts/design_files.py
@@ -24,6 +24,11 @@ ci-function:
 # faulty case of the second
 ci-bench:
 	$(MAKE) restart_end restart_end_early start_edge_pop start_edge_pop_bad THREADS=$(CI_THREADS) RESTART_DIR=$(CI_DIR)/bench
+
+# the release 1.3 sources, with the ECO's patches applied, at the partition
+ci-eco:
+	$(MAKE) eco_sources
+	signoff run signoff/fsi_core_eco.toml --only lock,design,bench -j $(CI_THREADS) --out $(CI_DIR)/eco_core
 
 # The partition through detailed placement: global placement, then the scan
 # chains, which the early checks need stitched, since otherwise the scan

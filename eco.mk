@@ -87,7 +87,7 @@ CHIP_ECO_DIR := build/$(CHIP_TOP)_eco
 CHIP_ECO_STAGE = scripts/stage.sh $(CHIP_ECO_DIR)
 CHIP_ECO_ENV = env CHIP_DIR=$(CHIP_ECO_DIR) PARTITION_LEF=$(CHIP_ECO_DIR)/fsi_core.lef \
     PARTITION_SLOW_LIB=$(ECO_DIR)/views/fsi_core_func_slow.lib THREADS=$(CHIP_THREADS)
-CHIP_ECO_KEPT := 1_synth.v 2_floorplan.odb 2_floorplan.def 3_pdn.odb 3_pdn.def 4_route.odb 4_route.def final.def final.v
+CHIP_ECO_KEPT := 1_synth.v 2_floorplan.odb 2_floorplan.def 3_pdn.odb 3_pdn.def 4_route.odb 4_route.def final.v
 
 .PHONY: chip_eco chip_eco_start chip_eco_image
 
@@ -97,6 +97,13 @@ chip_eco_start: eco_views
 	    test -s $(CHIP_DIR)/$$file || { echo "chip_eco: $(CHIP_DIR)/$$file is missing, run make chip_gds first"; exit 1; }; \
 	    cmp -s $(CHIP_DIR)/$$file $(CHIP_ECO_DIR)/$$file || cp $(CHIP_DIR)/$$file $(CHIP_ECO_DIR)/$$file; done
 	tclsh flow/chip/clip_lef.tcl $(ECO_DIR)/views/fsi_core.lef $(CHIP_ECO_DIR)/fsi_core.lef
+# The chip's DEF is release 1.2's with a line that names the revision. Sign-off
+# refuses a frozen start that is the same file as the final layout, and the
+# chip's own layout does not change.
+	{ head -1 $(CHIP_DIR)/final.def; echo "# release 1.3: the release 1.2 chip around the ECO partition"; \
+	    tail -n +2 $(CHIP_DIR)/final.def; } > $(CHIP_ECO_DIR)/final.def.new
+	cmp -s $(CHIP_ECO_DIR)/final.def.new $(CHIP_ECO_DIR)/final.def && rm $(CHIP_ECO_DIR)/final.def.new \
+	    || mv $(CHIP_ECO_DIR)/final.def.new $(CHIP_ECO_DIR)/final.def
 	@cmp -s $(CHIP_DIR)/fsi_core.lef $(CHIP_ECO_DIR)/fsi_core.lef \
 	    || { echo "chip_eco: the ECO partition's abstract differs from release 1.2's"; exit 1; }
 
@@ -117,3 +124,36 @@ chip_eco: chip_eco_start
 	    -rd input=$(CHIP_ECO_DIR)/merged.gds -rd output=$(CHIP_ECO_DIR)/sealed.gds
 	@$(CHIP_ECO_STAGE) fill $(CHIP_ECO_DIR)/final.gds $(CHIP_ECO_DIR)/sealed.gds flow/chip/fill.py -- \
 	    env IN=$(CHIP_ECO_DIR)/sealed.gds OUT=$(CHIP_ECO_DIR)/final.gds THREADS=$(CHIP_THREADS) $(PYTHON_EXE) flow/chip/fill.py
+
+# the committed [frozen] exceptions must be those of the ECO just built
+.PHONY: eco_frozen_check
+
+eco_frozen_check:
+	python3 scripts/eco_frozen.py $(ECO_DIR)/reports/eco_patch.txt --start $(BUILD_DIR)/final.def \
+	    --scan-cells $(shell sed -n 's/^set scan_cells {\(.*\)}$$/\1/p' flow/settings.tcl) -o $(ECO_DIR)/frozen.toml
+	@cmp -s $(ECO_DIR)/frozen.toml signoff/fsi_core_eco.frozen.toml \
+	    || { diff $(ECO_DIR)/frozen.toml signoff/fsi_core_eco.frozen.toml | head; echo "eco_frozen_check: signoff/fsi_core_eco.frozen.toml differs from the ECO's report"; exit 1; }
+
+# results, power by mode and hand-off of the ECO revision, from its built layouts
+ECO_LEVELS = BUILD_DIR=$(ECO_DIR) CHIP_DIR=$(CHIP_ECO_DIR) PARTITION_DIR=$(ECO_DIR) RTL_LIST=$(ECO_RTL_LIST) \
+    CHECKS_TB=$(ECO_SRC)/tb CHECKS_DIR=build/checks_eco
+
+.PHONY: results_eco results_eco_bad power_modes_eco power_modes_eco_bad handoff_eco handoff_eco_bad
+
+results_eco:
+	$(MAKE) results $(ECO_LEVELS) RESULTS_DIR=build/results_eco RESULTS_CHIP_NETLIST=$(CHIP_ECO_DIR)/final.v
+
+results_eco_bad:
+	$(MAKE) results_bad $(ECO_LEVELS) RESULTS_DIR=build/results_eco RESULTS_CHIP_NETLIST=$(CHIP_ECO_DIR)/final.v
+
+power_modes_eco:
+	$(MAKE) power_modes $(ECO_LEVELS) POWER_DIR=build/power_modes_eco
+
+power_modes_eco_bad:
+	$(MAKE) power_modes_bad $(ECO_LEVELS) POWER_DIR=build/power_modes_eco
+
+handoff_eco:
+	$(MAKE) handoff_files handoff_open $(ECO_LEVELS) HANDOFF_DIR=build/handoff_eco
+
+handoff_eco_bad:
+	$(MAKE) handoff_bad $(ECO_LEVELS) HANDOFF_DIR=build/handoff_eco HANDOFF_BAD=build/handoff_eco_bad

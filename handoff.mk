@@ -143,7 +143,7 @@ handoff_open:
 
 # faulty cases: an empty timing view, no timing view at all, and a view
 # whose pins differ from the abstract
-HANDOFF_BAD = build/handoff_bad
+HANDOFF_BAD ?= build/handoff_bad
 
 handoff_bad:
 	@test -s $(HANDOFF_CORE)/manifest.csv || { echo "handoff_bad: $(HANDOFF_CORE) is missing, run make handoff first"; exit 1; }

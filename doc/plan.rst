@@ -18,6 +18,21 @@ level          contents                                                         
 
 The partition is hardened once and placed in the middle of the pad ring. Its outline is the chip's core, so the core utilization (52% at RTL freeze) and the aspect ratio (about 1.3 tall to 1 wide) apply to it.
 
+Revisions
+---------
+
+Revision 1.2 is the design as hardened and handed off. Revision 1.3 adds one event for the host: ``EVENTS.SPAN_BAD`` is set with ``SWEEP_DONE`` when a processed sweep's span is bad, ``IRQ_EN`` grows to eight bits and resets to 0xFF, and ``ID`` reads 0x46534932 (*radome-fsi interface*, *Registers*). The change lies in ``reg_file`` alone and is made as a functional ECO on the routed revision 1.2 partition.
+
+============== ============================================ ======================================= ===============================
+revision       sources                                      layout                                  sign-off configurations
+============== ============================================ ======================================= ===============================
+1.2            ``rtl/``, ``tb/``, ``model/``                the full flow                           ``fsi_core``, ``radome_fsi``
+1.3            the same with the patches in ``eco/``         the ECO stage on the routed 1.2         ``fsi_core_eco``,
+                                                            partition; the 1.2 chip around it       ``radome_fsi_eco``
+============== ============================================ ======================================= ===============================
+
+The sources, stage scripts and constraints of revision 1.2 are kept as they are, so that both revisions are rebuilt from one checkout. The ECO keeps every port, pin, the outline, the placement of every remaining cell and the clock tree of revision 1.2. Its two new registers are scan flops that join the chains of their neighbours, so every flop stays on a chain and the chains stay within 5% of each other.
+
 Clocks
 ------
 
@@ -194,7 +209,7 @@ Gas lines and span
 
     pos = 256 * m + delta,  delta = three_point(-a, -b, -c)
 
-where three_point(a, b, c) = 0 if den = 0, else sign(num) * floor(|num| * 256 / den) clamped to -128 to 128, with num = c - a and den = 2 * (2b - a - c). The span is span = pos1 - pos0, in 1/256 grid points (18 bits unsigned). If pos1 <= pos0 the span is 0 and the trailer's ``SPAN_BAD`` bit is set.
+where three_point(a, b, c) = 0 if den = 0, else sign(num) * floor(|num| * 256 / den) clamped to -128 to 128, with num = c - a and den = 2 * (2b - a - c). The span is span = pos1 - pos0, in 1/256 grid points (18 bits unsigned). If pos1 <= pos0 the span is 0 and the trailer's ``SPAN_BAD`` bit is set. In revision 1.3 the trailer of such a sweep also sets ``EVENTS.SPAN_BAD``.
 
 Transform
 ~~~~~~~~~
