@@ -1,0 +1,541 @@
+--- a/tb/README.rst
++++ b/tb/README.rst
+@@ -64,12 +64,20 @@ Runs
+      - host reads while the split passes write (the old or the new value in each half), a freeze written during processing that takes effect after it, ``STATUS.FROZEN``, and a frozen spectrum read across a sweep of other data, with ``SPEC_SWEEP``
+      - smoke, workload
+    * - ``events``
+-     - ``sweep_start`` with ``ACQ_EN`` clear and during BIST, BIST start with ``ACQ_EN`` set, during acquisition and during processing, ``sweep_start`` late in processing (11,000 cycles after the last stream word, and while the trailer leaves), ``irq`` under ``IRQ_EN``, clearing ``EVENTS`` bit by bit, a short sweep followed by a full one, a FIFO overflow in a sweep whose ADC clock turns 20% fast (``FIFO_OVERFLOW``, ``irq``), and 67 short sweeps on idle frames, which take the sweep number past 64 in the trailers and ``SWEEP_COUNT``
+-     - short_sweep
++     - ``sweep_start`` with ``ACQ_EN`` clear and during BIST, BIST start with ``ACQ_EN`` set, during acquisition and during processing, ``sweep_start`` late in processing (11,000 cycles after the last stream word, and while the trailer leaves), ``irq`` under ``IRQ_EN``, clearing ``EVENTS`` bit by bit, a short sweep followed by a full one, a FIFO overflow in a sweep whose ADC clock turns 20% fast (``FIFO_OVERFLOW``, ``irq``), 67 short sweeps on idle frames, which take the sweep number past 64 in the trailers and ``SWEEP_COUNT``, and then ``SPAN_BAD`` (revision 1.3, see below)
++     - short_sweep, span_bad
+    * - ``spi``
+      - the first frame after four resets, frames cut at 10 bit counts and followed at once by full ones, a partial word at the end of a burst, unmapped and read-only addresses, and a write whose last bit is followed by ``spi_cs_n`` rising, on 40 core phases
+      -
+ 
++In revision 1.3 every processed sweep's read of ``EVENTS`` must show ``SPAN_BAD`` exactly when the case's span is bad or an earlier one is still pending, ``ID`` reads 0x46534932 and ``IRQ_EN`` resets to 0xFF. The cases are read from the patched copy in ``build/eco_src``. The run ``events`` ends with three steps, in which the sweep of the case ``span_bad`` is played twice:
++
++#. With only ``SPAN_BAD`` enabled, ``irq`` must rise once, after the trailer, and ``EVENTS`` must show ``SWEEP_DONE`` and ``SPAN_BAD`` together. The bench notes the cycle of that rise and the cycles from the last stream word to the trailer. ``irq`` then follows ``IRQ_EN`` bit 7, and a clear is written with its last bit at a fixed phase of the core clock, which gives the cycles from that bit to the fall of ``irq``.
++#. Two short sweeps on idle frames, while ``SPAN`` still shows the bad span, must set ``SHORT_SWEEP`` alone and never raise ``irq``.
++#. A ``sweep_start`` during processing is refused. A clear of ``SPAN_BAD`` is written at the same phase, so that it takes effect in the cycle of the event. ``SWEEP_DONE`` alone is enabled, and ``irq`` must rise in the cycle that step 1 predicts, which confirms the timing, while ``SPAN_BAD`` must stay set.
++
++A sweep of ``short_sweep`` with a good span then sets ``SWEEP_DONE`` and leaves ``SPAN_BAD`` pending. ``CTRL.ADC_RESET`` keeps ``EVENTS`` and ``IRQ_EN``, and ``rst_n`` clears them to 0 and 0xFF.
++
+ The design's bench configuration runs ``bist_fault`` with ``+fault=u_rec2:37:5:1``, a cell of a single-port macro, which is found on port A. A fault on the port B read path of a work bank is given as ``+fault=u_wb0:77:12:1:B``.
+ 
+ The run ``restart_end`` is not in the design's bench configuration, which holds the 12 runs that sign-off allows, so ``make signoff`` runs it (``make restart_end``). A ``sweep_start`` is placed so that its frame word is popped 22 cycles after the pop that completes point 1,023, two cycles before that point is written, with two ADC cycles at 36% of the rate to leave two slots empty. The run expects the outcome of a ``sweep_start`` during acquisition (``SHORT_SWEEP``, a short trailer, no transform, and the new sweep acquiring 0.15 ms later). The RTL of the freeze failed it and stayed in processing until the next reset (design review R18). The fixed RTL passes it, and passes it with the frame word four cycles earlier (``make restart_end_early``, ``+slow_cycles=0 +restart_gap=18``). The run checks the placement from its own pop prediction, so it fails if the frame word lands elsewhere.
+--- a/tb/checks/xcheck_tb.sv
++++ b/tb/checks/xcheck_tb.sv
+@@ -7,7 +7,7 @@ module xcheck_tb;
+     localparam real SPI_PERIOD = 50.0;
+     localparam int RESET_CYCLES = 8;
+     localparam int CHECK_CYCLES = 500;
+-    localparam logic [31:0] ID_VALUE = 32'h4653_4931;
++    localparam logic [31:0] ID_VALUE = 32'h4653_4932;
+ 
+     logic        clk_core = 1'b0;
+     logic        rst_n = 1'b1;
+--- a/tb/radome_fsi_tb.sv
++++ b/tb/radome_fsi_tb.sv
+@@ -13,6 +13,8 @@ module radome_fsi_tb;
+   localparam int     MAX_RUN_SWEEPS = 80;
+   localparam int     MAX_SETTINGS = 8;
+   localparam logic [13:0] TRAILER_HEADER = 14'h2000;
++  // the release 1.3 cases, generated into the patched copy, which runs from the repository root
++  localparam string CASE_DIR = "build/eco_src/tests/cases/";
+ 
+   // register map
+   localparam int REG_ID = 'h00;
+@@ -31,7 +33,7 @@ module radome_fsi_tb;
+   localparam int REG_BIST_FAIL = 'h11;
+   localparam int SPEC0_BASE = 'h1000;
+   localparam int SPEC1_BASE = 'h1200;
+-  localparam logic [31:0] CHIP_ID = 32'h4653_4931;
++  localparam logic [31:0] CHIP_ID = 32'h4653_4932;
+ 
+   localparam logic [31:0] CTRL_ACQ_EN = 32'h001;
+   localparam logic [31:0] CTRL_FREEZE = 32'h002;
+@@ -45,6 +47,9 @@ module radome_fsi_tb;
+   localparam logic [31:0] EVENT_SWEEP_REFUSED = 32'h10;
+   localparam logic [31:0] EVENT_BIST_REFUSED = 32'h20;
+   localparam logic [31:0] EVENT_GRID_ERROR = 32'h40;
++  localparam logic [31:0] EVENT_SPAN_BAD = 32'h80;
++  localparam logic [31:0] EVENTS_ALL = 32'hFF;
++  localparam logic [31:0] IRQ_EN_RESET = 32'hFF;
+ 
+   localparam int STATE_IDLE = 0;
+   localparam int STATE_ACQUISITION = 1;
+@@ -238,7 +243,7 @@ module radome_fsi_tb;
+     logic [47:0] settings [MAX_SETTINGS];
+ 
+     index = case_total;
+-    directory = {"tests/cases/", name, "/"};
++    directory = {CASE_DIR, name, "/"};
+     file = $fopen({directory, "case.txt"}, "r");
+     if (file == 0) begin
+       report_error({"cannot open ", directory, "case.txt"});
+@@ -492,8 +497,10 @@ module radome_fsi_tb;
+   int     run_words [MAX_RUN_SWEEPS];
+   longint run_first_point_edge [MAX_RUN_SWEEPS];
+   longint run_last_word_edge [MAX_RUN_SWEEPS];
++  longint run_trailer_edge [MAX_RUN_SWEEPS];
+   int     sweeps_started = 0;
+   bit     freeze_effective = 0;
++  bit     span_bad_pending = 0;
+   int     spec_sweep_expected = 0;
+   int     spec_source = -1;
+ 
+@@ -679,6 +686,7 @@ module radome_fsi_tb;
+       end
+     end
+     $display("sweep %0d: %0d points and trailer at %0d ns", run_number[monitor_run], points, $time / 1000);
++    run_trailer_edge[monitor_run] = cycle;
+     run_done[monitor_run] = 1;
+     monitor_run++;
+   endtask
+@@ -734,6 +742,19 @@ module radome_fsi_tb;
+     end
+   end
+ 
++  // core edges that launched the latest irq changes
++  longint irq_rise_edge = -1;
++  longint irq_fall_edge = -1;
++  int     irq_rises = 0;
++
++  always @(posedge irq) begin
++    irq_rise_edge = now_edge();
++    irq_rises++;
++  end
++
++  always @(negedge irq)
++    irq_fall_edge = now_edge();
++
+   // bist_fail is high only together with bist_done
+   always @(negedge clk_core) begin
+     if (monitor_on && rst_n === 1'b1 && bist_fail === 1'b1 && bist_done !== 1'b1)
+@@ -934,6 +955,7 @@ module radome_fsi_tb;
+     abandon_running_sweeps();
+     sweeps_started = 0;
+     freeze_effective = 0;
++    span_bad_pending = 0;
+     spec_sweep_expected = 0;
+     spec_source = -1;
+   endtask
+@@ -992,8 +1014,13 @@ module radome_fsi_tb;
+     reg_read(REG_EVENTS, value);
+     if (!value[0])
+       report_error($sformatf("EVENTS.SWEEP_DONE clear after sweep %0d", run_number[run]));
++    if (value[7] !== (result_words[5 * processed][31] | span_bad_pending))
++      report_error($sformatf("EVENTS.SPAN_BAD %0d after sweep %0d, whose span is %s", value[7], run_number[run],
++                             result_words[5 * processed][31] ? "bad" : span_bad_pending ? "good, with SPAN_BAD pending" : "good"));
+     if (value & (EVENT_FIFO_OVERFLOW | EVENT_GRID_ERROR))
+       report_error($sformatf("EVENTS 0x%02x after sweep %0d", value, run_number[run]));
++    if (result_words[5 * processed][31])
++      span_bad_pending = 1;
+     reg_write(REG_EVENTS, EVENT_SWEEP_DONE);
+   endtask
+ 
+@@ -1169,7 +1196,7 @@ module radome_fsi_tb;
+       report_error("irq low with BIST_END pending");
+     expect_reg(REG_CTRL, 0, '1);
+     expect_spectrum_cleared();
+-    reg_write(REG_EVENTS, 32'h7F);
++    reg_write(REG_EVENTS, EVENTS_ALL);
+     expect_reg(REG_EVENTS, 0, '1);
+     if (irq !== 1'b0)
+       report_error("irq high with no event pending");
+@@ -1274,7 +1301,7 @@ module radome_fsi_tb;
+     foreach (expected[i])
+       expected[i] = 0;
+     expected[REG_ID] = CHIP_ID;
+-    expected[REG_IRQ_EN] = 32'h7F;
++    expected[REG_IRQ_EN] = IRQ_EN_RESET;
+     expected[REG_GRID_STEP] = 32'h4000;
+     expected[REG_GAS_WIN0] = 32'h00C8_0064;
+     expected[REG_GAS_WIN1] = 32'h00C8_0258;
+@@ -1383,7 +1410,7 @@ module radome_fsi_tb;
+     one.delete();
+     one.push_back(32'h15);
+     spi_frame(0, REG_IRQ_EN, one, 0, none, -1, spi_cs_rise_ps);
+-    expect_reg(REG_IRQ_EN, 32'h7F, '1);
++    expect_reg(REG_IRQ_EN, IRQ_EN_RESET, '1);
+     expect_reg(REG_ID, CHIP_ID, '1);
+ 
+     // rst_n inside the first word of a burst write: the port ignores the rest of the frame
+@@ -1411,10 +1438,10 @@ module radome_fsi_tb;
+         chip_reset(10);
+       end
+     join
+-    check_equal("IRQ_EN read before rst_n", words[0], 32'h7F);
++    check_equal("IRQ_EN read before rst_n", words[0], IRQ_EN_RESET);
+     for (int i = 2; i < 5; i++)
+       check_equal($sformatf("word %0d of a read cut by rst_n", i), words[i], 0);
+-    expect_reg(REG_IRQ_EN, 32'h7F, '1);
++    expect_reg(REG_IRQ_EN, IRQ_EN_RESET, '1);
+     measure_slot_parity();
+     align_adc_phase();
+ 
+@@ -1436,7 +1463,7 @@ module radome_fsi_tb;
+     burst_read(REG_SPAN, 5, words);
+     foreach (words[i])
+       check_equal($sformatf("result register 0x%02x after a short sweep", REG_SPAN + i), words[i], 0);
+-    reg_write(REG_EVENTS, 32'h7F);
++    reg_write(REG_EVENTS, EVENTS_ALL);
+     expect_state(STATE_IDLE);
+     pulse_sweep_start();
+     #2_000_000;
+@@ -1461,7 +1488,7 @@ module radome_fsi_tb;
+     one.delete();
+     one.push_back(32'h0000_0055);
+     spi_frame(0, REG_IRQ_EN, one, 0, none, 16 + 13, spi_cs_rise_ps);
+-    expect_reg(REG_IRQ_EN, 32'h7F, '1);
++    expect_reg(REG_IRQ_EN, IRQ_EN_RESET, '1);
+     spi_frame(1, REG_ID, none, 1, words, 24 + 9, spi_cs_rise_ps);
+     expect_reg(REG_ID, CHIP_ID, '1);
+     reg_write(REG_IRQ_EN, 32'h55);
+@@ -1503,7 +1530,7 @@ module radome_fsi_tb;
+     // BIST leaves the buffers cleared, so the old contents are known
+     run_bist_once(cycles);
+     check_bist_registers(8'h00, clean);
+-    reg_write(REG_EVENTS, 32'h7F);
++    reg_write(REG_EVENTS, EVENTS_ALL);
+ 
+     configure_case(0);
+     play_case(0);
+@@ -1558,11 +1585,13 @@ module radome_fsi_tb;
+     logic [31:0] clean [8];
+     logic [31:0] value;
+     int first_run;
+-    watchdog_ns = 2_500_000;
++    watchdog_ns = 4_000_000;
+     foreach (clean[m])
+       clean[m] = 0;
+     load_case("short_sweep");
++    load_case("span_bad");
+     begin_run();
++    expect_reg(REG_IRQ_EN, IRQ_EN_RESET, '1);
+ 
+     // sweep_start with acquisition disabled is ignored
+     pulse_sweep_start();
+@@ -1580,7 +1609,7 @@ module radome_fsi_tb;
+       report_error("bist_done high after a refused start");
+ 
+     // sweep_start during BIST is refused, even with acquisition enabled again
+-    reg_write(REG_EVENTS, 32'h7F);
++    reg_write(REG_EVENTS, EVENTS_ALL);
+     reg_write(REG_CTRL, CTRL_BIST_START);
+     expect_state(STATE_BIST);
+     reg_write(REG_CTRL, CTRL_ACQ_EN);
+@@ -1690,7 +1719,7 @@ module radome_fsi_tb;
+ 
+     // short sweeps on idle frames carry the sweep count past 64 in their trailers
+     play_idle();
+-    reg_write(REG_EVENTS, 32'h7F);
++    reg_write(REG_EVENTS, EVENTS_ALL);
+     reg_write(REG_CTRL, CTRL_ACQ_EN);
+     while (sweeps_started < 70)
+       start_idle_sweep();
+@@ -1699,6 +1728,145 @@ module radome_fsi_tb;
+     expect_reg(REG_SWEEP_COUNT, sweeps_started, '1);
+     expect_reg(REG_EVENTS, EVENT_SHORT_SWEEP, '1);
+     expect_state(STATE_IDLE);
++
++    run_span_bad_events();
++  endtask
++
++  // SPAN_BAD on the sweeps of the case span_bad, whose second gas line is found before the first
++  task automatic run_span_bad_events();
++    logic [31:0] value;
++    logic [31:0] bad_span;
++    int     index;
++    int     run;
++    int     rises;
++    longint processing_cycles;
++    longint event_offset;
++    longint clear_cycles;
++    longint event_edge;
++    longint last_rise;
++    longint write_phase_ps = 3_001;
++    index = case_sweep_first[1];
++    bad_span = result_words[5 * sweep_processed[index]];
++    if (!bad_span[31])
++      report_error("bench: the case span_bad has a good span");
++
++    // the overflow run moved the ADC phase
++    align_adc_phase();
++    configure_case(1);
++    reg_write(REG_EVENTS, EVENTS_ALL);
++    reg_write(REG_IRQ_EN, EVENT_SPAN_BAD);
++    expect_reg(REG_IRQ_EN, EVENT_SPAN_BAD, '1);
++
++    // SPAN_BAD alone raises irq, in a cycle that the next sweep is timed from
++    play_case(1);
++    run = run_total;
++    start_sweep(index);
++    wait (run_words[run] >= 5);
++    if (irq !== 1'b0)
++      report_error("irq high during a sweep with only SPAN_BAD enabled");
++    rises = irq_rises;
++    wait_run(run);
++    #100_000;
++    if (irq !== 1'b1 || irq_rises != rises + 1)
++      report_error($sformatf("irq %b after a bad span with only SPAN_BAD enabled, %0d rises", irq, irq_rises - rises));
++    processing_cycles = run_trailer_edge[run] - run_last_word_edge[run];
++    event_offset = irq_rise_edge - run_trailer_edge[run];
++    $display("SPAN_BAD raised irq %0d cycles after the trailer's last word", event_offset);
++    check_results(run);
++
++    // irq under IRQ_EN bit 7, with SPAN_BAD alone pending
++    expect_reg(REG_EVENTS, EVENT_SPAN_BAD, '1);
++    reg_write(REG_IRQ_EN, EVENTS_ALL & ~EVENT_SPAN_BAD);
++    #100_000;
++    if (irq !== 1'b0)
++      report_error("irq high with SPAN_BAD pending and IRQ_EN bit 7 clear");
++    reg_write(REG_IRQ_EN, EVENTS_ALL);
++    #100_000;
++    if (irq !== 1'b1)
++      report_error("irq low with SPAN_BAD pending and every event enabled");
++    reg_write(REG_IRQ_EN, EVENT_SPAN_BAD);
++    expect_reg(REG_IRQ_EN, EVENT_SPAN_BAD, '1);
++
++    // a clear, whose write is timed as the one below it
++    last_rise = CORE_START_PS + (now_edge() + 600) * core_period_ps + write_phase_ps;
++    timed_write(REG_EVENTS, EVENT_SPAN_BAD, last_rise);
++    #100_000;
++    if (irq !== 1'b0)
++      report_error("irq high after SPAN_BAD was cleared");
++    clear_cycles = irq_fall_edge - first_edge_after(last_rise);
++    $display("a clear of SPAN_BAD lowered irq %0d cycles after the write's last bit", clear_cycles);
++    span_bad_pending = 0;
++    expect_reg(REG_EVENTS, 0, '1);
++
++    // short sweeps leave SPAN_BAD clear, although SPAN still holds the bad span
++    play_idle();
++    rises = irq_rises;
++    reg_write(REG_CTRL, CTRL_ACQ_EN);
++    start_idle_sweep();
++    start_idle_sweep();
++    reg_write(REG_CTRL, 0);
++    wait_run(run_total - 1);
++    #200_000;
++    expect_reg(REG_EVENTS, EVENT_SHORT_SWEEP, '1);
++    expect_reg(REG_SPAN, bad_span, '1);
++    if (irq_rises != rises)
++      report_error("irq rose for short sweeps with only SPAN_BAD enabled");
++    reg_write(REG_EVENTS, EVENT_SHORT_SWEEP);
++
++    // A refused start during processing, then a clear of SPAN_BAD that takes effect in the cycle
++    // of the event. SWEEP_DONE raises irq, so the bench sees that cycle.
++    reg_write(REG_IRQ_EN, EVENT_SWEEP_DONE);
++    reg_write(REG_CTRL, CTRL_ACQ_EN);
++    play_from(sweep_frame0[index] - 8);
++    run = run_total;
++    start_sweep(index);
++    wait (run_words[run] == 5 * sweep_points[index]);
++    wait_state(STATE_PROCESSING, 200);
++    pulse_sweep_start();
++    #200_000;
++    expect_state(STATE_PROCESSING);
++    expect_reg(REG_EVENTS, EVENT_SWEEP_REFUSED, '1);
++    reg_write(REG_EVENTS, EVENT_SWEEP_REFUSED);
++    event_edge = run_last_word_edge[run] + processing_cycles + event_offset;
++    last_rise = CORE_START_PS + (event_edge - clear_cycles - 1) * core_period_ps + write_phase_ps;
++    timed_write(REG_EVENTS, EVENT_SPAN_BAD, last_rise);
++    wait_run(run);
++    #100_000;
++    if (run_trailer_edge[run] - run_last_word_edge[run] != processing_cycles)
++      report_error($sformatf("bench: the trailer left %0d cycles after the last stream word, not %0d as before",
++                             run_trailer_edge[run] - run_last_word_edge[run], processing_cycles));
++    if (irq !== 1'b1 || irq_rise_edge != event_edge)
++      report_error($sformatf("irq %b, rose at edge %0d for SWEEP_DONE; SPAN_BAD raised it %0d cycles after the trailer, at edge %0d",
++                             irq, irq_rise_edge, event_offset, event_edge));
++    reg_read(REG_EVENTS, value);
++    if (value !== (EVENT_SWEEP_DONE | EVENT_SPAN_BAD))
++      report_error($sformatf("EVENTS 0x%02x after a clear of SPAN_BAD in the cycle of its event, expected 0x%02x",
++                             value, EVENT_SWEEP_DONE | EVENT_SPAN_BAD));
++    check_results(run);
++
++    // a good span sets SWEEP_DONE and leaves SPAN_BAD pending
++    configure_case(0);
++    play_from(sweep_frame0[case_sweep_first[0] + 1] - 8);
++    run = run_total;
++    start_sweep(case_sweep_first[0] + 1);
++    wait_run(run);
++    check_results(run);
++    expect_reg(REG_EVENTS, EVENT_SPAN_BAD, '1);
++
++    // ADC_RESET keeps EVENTS and IRQ_EN, rst_n clears both
++    reg_write(REG_IRQ_EN, EVENT_SPAN_BAD);
++    reg_write(REG_CTRL, CTRL_ADC_RESET);
++    hold_adc_domain();
++    #100_000;
++    expect_reg(REG_EVENTS, EVENT_SPAN_BAD, '1);
++    expect_reg(REG_IRQ_EN, EVENT_SPAN_BAD, '1);
++    if (irq !== 1'b1)
++      report_error("irq low with SPAN_BAD pending and enabled during ADC_RESET");
++    chip_reset(10);
++    expect_reg(REG_EVENTS, 0, '1);
++    expect_reg(REG_IRQ_EN, IRQ_EN_RESET, '1);
++    if (irq !== 1'b0)
++      report_error("irq high after reset");
+   endtask
+ 
+   task automatic run_spi();
+@@ -1761,7 +1929,7 @@ module radome_fsi_tb;
+       reg_read(REG_ID, value);
+       check_equal("ID read back to back", value, CHIP_ID);
+       reg_read(REG_IRQ_EN, value);
+-      check_equal("IRQ_EN read back to back", value, 32'h7F);
++      check_equal("IRQ_EN read back to back", value, IRQ_EN_RESET);
+     end
+ 
+     // a write whose last bit is followed at once by spi_cs_n rising, over the core phases
+--- a/tb/unit/reg_file_tb.sv
++++ b/tb/unit/reg_file_tb.sv
+@@ -228,11 +228,11 @@ module reg_file_tb;
+         next_cycle();
+ 
+         // reset values
+-        expect_reg(15'h00, 32'h4653_4931, "ID");
++        expect_reg(15'h00, 32'h4653_4932, "ID");
+         expect_reg(15'h01, 32'h0, "CTRL");
+         expect_reg(15'h02, 32'h0, "STATUS");
+         expect_reg(15'h03, 32'h0, "EVENTS");
+-        expect_reg(15'h04, 32'h7f, "IRQ_EN");
++        expect_reg(15'h04, 32'hff, "IRQ_EN");
+         expect_reg(15'h05, 32'h4000, "GRID_STEP");
+         expect_reg(15'h06, 32'h00c8_0064, "GAS_WIN0");
+         expect_reg(15'h07, 32'h00c8_0258, "GAS_WIN1");
+@@ -258,7 +258,7 @@ module reg_file_tb;
+             fail_check("CTRL FREEZE alone");
+         end
+         write_reg(15'h04, 32'hffff_ffaa);
+-        expect_reg(15'h04, 32'h2a, "IRQ_EN written");
++        expect_reg(15'h04, 32'haa, "IRQ_EN written");
+         write_reg(15'h05, 32'hdead_beef);
+         expect_reg(15'h05, 32'h0000_beef, "GRID_STEP written");
+         write_reg(15'h06, 32'hffff_ffff);
+@@ -285,10 +285,10 @@ module reg_file_tb;
+         write_reg(15'h1001, 32'hffff_ffff);
+         write_reg(15'h7fe4, 32'hffff_ffff);
+         write_reg(15'h0fe1, 32'hffff_ffff);
+-        expect_reg(15'h00, 32'h4653_4931, "ID after writes");
++        expect_reg(15'h00, 32'h4653_4932, "ID after writes");
+         expect_reg(15'h02, 32'h0, "STATUS after writes");
+         expect_reg(15'h01, 32'h2, "CTRL after stray writes");
+-        expect_reg(15'h04, 32'h2a, "IRQ_EN after stray writes");
++        expect_reg(15'h04, 32'haa, "IRQ_EN after stray writes");
+         for (i = 15'h0a; i < 15'h20; i = i + 1) begin
+             expect_reg(i[14:0], 32'h0, "status register after writes");
+         end
+@@ -348,7 +348,8 @@ module reg_file_tb;
+         end
+ 
+         // events: set, interrupt, clear by writing 1, set wins over a clear
+-        write_reg(15'h04, 32'h7f);
++        span_bad = 1'b0;
++        write_reg(15'h04, 32'hff);
+         for (i = 0; i < 7; i = i + 1) begin
+             events_in = 7'd1 << i;
+             next_cycle();
+@@ -394,6 +395,72 @@ module reg_file_tb;
+             fail_check("irq with no event");
+         end
+ 
++        // SPAN_BAD comes with SWEEP_DONE while the span is bad, and with no other event
++        write_reg(15'h04, 32'h80);
++        span_bad = 1'b1;
++        events_in = 7'h7e;
++        next_cycle();
++        events_in = 7'd0;
++        repeat (2) next_cycle();
++        if (irq) begin
++            fail_check("irq for SPAN_BAD without SWEEP_DONE");
++        end
++        expect_reg(15'h03, 32'h7e, "EVENTS with a bad span and no SWEEP_DONE");
++        write_reg(15'h03, 32'hff);
++        events_in = 7'h01;
++        next_cycle();
++        events_in = 7'd0;
++        span_bad = 1'b0;
++        next_cycle();
++        if (!irq) begin
++            fail_check("no irq for SPAN_BAD");
++        end
++        expect_reg(15'h03, 32'h81, "SWEEP_DONE with a bad span");
++        write_reg(15'h04, 32'h7f);
++        next_cycle();
++        if (!irq) begin
++            fail_check("no irq for SWEEP_DONE with SPAN_BAD");
++        end
++        write_reg(15'h03, 32'h01);
++        next_cycle();
++        if (irq) begin
++            fail_check("irq for SPAN_BAD with IRQ_EN bit 7 clear");
++        end
++        expect_reg(15'h03, 32'h80, "SPAN_BAD left pending");
++        events_in = 7'h01;
++        next_cycle();
++        events_in = 7'd0;
++        expect_reg(15'h03, 32'h81, "SPAN_BAD kept by a good span");
++        write_reg(15'h04, 32'h80);
++        write_reg(15'h03, 32'h01);
++        next_cycle();
++        if (!irq) begin
++            fail_check("no irq for a pending SPAN_BAD");
++        end
++        write_reg(15'h03, 32'h80);
++        if (!irq) begin
++            fail_check("irq fell in the cycle of the clear");
++        end
++        next_cycle();
++        if (irq) begin
++            fail_check("irq stays after clearing SPAN_BAD");
++        end
++        expect_reg(15'h03, 32'h0, "SPAN_BAD cleared");
++        span_bad = 1'b1;
++        events_in = 7'h01;
++        wr_valid = 1'b1;
++        wr_addr = 15'h03;
++        wr_data = 32'h0000_0080;
++        next_cycle();
++        wr_valid = 1'b0;
++        events_in = 7'd0;
++        span_bad = 1'b0;
++        expect_reg(15'h03, 32'h81, "SPAN_BAD set in the cycle of its clear");
++        span_bad = 1'b1;
++        write_reg(15'h03, 32'hff);
++        expect_reg(15'h03, 32'h0, "EVENTS cleared with a bad span held");
++        span_bad = 1'b0;
++
+         // spectrum reads go to the host port, but not during BIST
+         state = 2'd0;
+         for (i = 0; i < 40; i = i + 1) begin
+@@ -416,12 +483,26 @@ module reg_file_tb;
+             fail_check($sformatf("%0d acknowledges for %0d reads", acks, requests));
+         end
+ 
+-        // reset returns every register
++        // reset returns every register, and clears a pending SPAN_BAD
++        span_bad = 1'b1;
++        events_in = 7'h01;
++        next_cycle();
++        events_in = 7'd0;
++        span_bad = 1'b0;
++        write_reg(15'h04, 32'h80);
++        next_cycle();
++        if (!irq) begin
++            fail_check("no irq for SPAN_BAD before reset");
++        end
+         rst_n = 1'b0;
+         next_cycle();
+         rst_n = 1'b1;
+         next_cycle();
+-        expect_reg(15'h04, 32'h7f, "IRQ_EN after reset");
++        expect_reg(15'h03, 32'h0, "EVENTS after reset");
++        if (irq) begin
++            fail_check("irq after reset");
++        end
++        expect_reg(15'h04, 32'hff, "IRQ_EN after reset");
+         expect_reg(15'h05, 32'h4000, "GRID_STEP after reset");
+         expect_reg(15'h01, 32'h0, "CTRL after reset");
+ 
