@@ -158,3 +158,23 @@ handoff_eco:
 
 handoff_eco_bad:
 	$(MAKE) handoff_bad $(ECO_LEVELS) HANDOFF_DIR=build/handoff_eco HANDOFF_BAD=build/handoff_eco_bad
+
+# The events run on a copy of the patched sources with a faulty SPAN_BAD event. It must fail at
+# a SPAN_BAD check.
+ECO_BAD_DIR := build/eco_bench_bad
+ECO_BAD_PATCH := tests/cases/span_bad_event_bad.patch
+
+.PHONY: eco_bench_bad
+
+eco_bench_bad: eco_sources
+	@rm -rf $(ECO_BAD_DIR) && mkdir -p $(ECO_BAD_DIR)
+	@cp -r $(ECO_SRC)/rtl $(ECO_BAD_DIR)/
+	@patch --quiet --batch --no-backup-if-mismatch -d $(ECO_BAD_DIR) -p1 < $(ECO_BAD_PATCH)
+	@printf '%s\n' $(patsubst rtl/%,$(ECO_BAD_DIR)/rtl/%,$(RTL_SOURCES)) $(KIT_CELL_MODELS) $(RESULTS_MODELS) \
+	    $(ECO_SRC)/tb/radome_fsi_tb.sv > $(ECO_BAD_DIR)/rtl.f
+	@echo "+test=events" > $(ECO_BAD_DIR)/run.args
+	@$(call sim_run,$(ECO_BAD_DIR)/rtl.f $(ECO_BAD_DIR)/run.args,radome_fsi_tb,$(SIM_KIT_DEFINES),$(ECO_BAD_DIR)/run.log); \
+	    grep -E '^(ERROR|BENCH)' $(ECO_BAD_DIR)/run.log | head -5; \
+	    if grep -q '^BENCH PASS' $(ECO_BAD_DIR)/run.log; then echo "eco_bench_bad: passed with the faulty event"; exit 1; fi; \
+	    if ! grep -q '^ERROR.*SPAN_BAD' $(ECO_BAD_DIR)/run.log; then echo "eco_bench_bad: failed, but at no SPAN_BAD check"; exit 1; fi; \
+	    echo "eco_bench_bad: the events run fails, as planned"
