@@ -177,12 +177,14 @@ check_floorplan: place_detail
 	CHECK_DEF=$(BUILD_DIR)/8_place_detail.def $(PNR) scripts/check_floorplan.tcl > $(BUILD_DIR)/logs/check_floorplan.log 2>&1; \
 	    status=$$?; grep -E '^(ok|info|FAIL|floorplan check)' $(BUILD_DIR)/logs/check_floorplan.log; exit $$status
 
-# a floorplan with a turned and a moved macro, a cell in a halo, a pin on the wrong side and short chains
+# a floorplan with a turned and a moved macro, a cell in a halo, a pin on the wrong side, short chains
+# and a core far too large for its cells
 check_floorplan_bad:
 	@mkdir -p $(BUILD_DIR)/logs
 	CHECK_DEF=tests/cases/floorplan_bad.def $(PNR) scripts/check_floorplan.tcl > $(BUILD_DIR)/logs/check_floorplan_bad.log 2>&1; \
 	    status=$$?; grep -E '^(ok|info|FAIL|floorplan check)' $(BUILD_DIR)/logs/check_floorplan_bad.log; \
 	    if [ $$status -eq 0 ]; then echo "the check passed a bad floorplan"; exit 1; fi; \
+	    grep -q '^FAIL  utilization' $(BUILD_DIR)/logs/check_floorplan_bad.log || { echo "the utilization line passed"; exit 1; }; \
 	    grep -q '^floorplan check: [0-9]* failures' $(BUILD_DIR)/logs/check_floorplan_bad.log
 
 equiv: synth

@@ -71,10 +71,12 @@ Before the clock tree is built the check fails on hold at the macro inputs, by a
 
 The faulty case ``tests/cases/sram_paths_bad.sdc`` raises the setup uncertainty of ``clk_core`` by 2.2 ns, which leaves every read path below its 0.43 ns margin. At 1.1 ns the routed layout, whose read paths keep 1.8 to 2.3 ns, still passed.
 
-Chain balance and structure
----------------------------
+Floorplan and chains
+--------------------
 
-The floorplan check (``scripts/check_floorplan.tcl``) already traces the chains from the layout. It requires eight chains within 5% of each other, each from ``adc_data[i]`` to ``east_data[i]``, with its falling-edge flops ahead of the rising-edge ones, no chain ending on a synchronizer's first stage (``u_stage1``) and every scan cell stitched. ``chains`` runs that check on the DEF of the latest layout and keeps its lines on the chains, so that the rule follows the layout past placement. The faulty case is the floorplan check's own ``tests/cases/floorplan_bad.def``, whose three flops form chains of 2, 1 and 0.
+The floorplan check (``scripts/check_floorplan.tcl``, ``make check_floorplan`` on ``8_place_detail.def``) holds the placed partition to its plan: the core outline and aspect ratio, the utilization, the place, orientation and halo of each macro, the pin sides, the routing layers and the scan chains. Utilization is the area of the cells and macros, without fill and decap cells, over the core. It must lie between 50% and 52%. The upper bound is the specification's 52% at RTL freeze, for which the outline was set. The lower bound lies 2 points below, since the change of synthesis effort in release 1.2 moved the placed figure by only 0.07 point, while 2 points are about 55,000 um2, some 8% of the cell area, which only a lost unit or an outline that no longer fits the design would explain. Its faulty case ``tests/cases/floorplan_bad.def`` (``make check_floorplan_bad``) must fail the utilization line, at 26.6%, among its other faults.
+
+The floorplan check also traces the chains from the layout. It requires eight chains within 5% of each other, each from ``adc_data[i]`` to ``east_data[i]``, with its falling-edge flops ahead of the rising-edge ones, no chain ending on a synchronizer's first stage (``u_stage1``) and every scan cell stitched. ``chains`` runs that check on the DEF of the latest layout and keeps its lines on the chains, so that the rule follows the layout past placement. The faulty case is the floorplan check's own ``tests/cases/floorplan_bad.def``, whose three flops form chains of 2, 1 and 0.
 
 The floorplan check finds falling-edge flops through buffers and inverters only. The trace of ``scan_sim`` also passes clock gates and clock muxes, and its table gives the count for each chain.
 

@@ -69,9 +69,13 @@ foreach inst [$block getInsts] {
     }
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_w * $core_h)}]
-set summary [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2), target %.0f%%" \
-    $utilization $cell_area $macro_area $utilization_target]
-if {$utilization > $utilization_target} {
+# Fail more than 2 points below the target as well. The outline was set for 52% at RTL freeze,
+# and the change of synthesis effort in release 1.2 moved the placed figure by 0.07 point, while
+# 2 points (about 55,000 um2, 8% of the cell area) mean a lost unit or an outline that no longer fits.
+set utilization_floor [expr {$utilization_target - 2.0}]
+set summary [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2), target %.0f%%, floor %.0f%%" \
+    $utilization $cell_area $macro_area $utilization_target $utilization_floor]
+if {$utilization > $utilization_target || $utilization < $utilization_floor} {
     fail $summary
 } else {
     pass $summary
