@@ -198,7 +198,7 @@ target              result under ``CHIP_DIR``
 
 A copy of the partition's outputs can be assembled without touching its build folder, for example ``make chip_gds PARTITION_DIR=build/chipdev/partition CHIP_DIR=build/chipdev/chip``.
 
-The tools that run each step are listed in the tool notes of the ``tools`` folder. The fill is drawn by KLayout inside the seal ring and outside the pads and the bond pads. The partition carries filler cells but no metal fill, so its area gets the top's metal fill too, which must reach the kit's minimum density (25% of Metal1 to Metal5 in every 800 um window, 35% over the die) where the partition's wires leave only narrow gaps. Metal1 to Metal5 are filled in two tiers on a 5.42 um grid: a square wherever a grid cell is clear of drawn metal, and in what is left, strips cut across the routing direction, at least 1 um wide and 0.42 um apart, kept 0.8 um from drawn metal (0.45 um on Metal2, which carries the least). Metal1 to Metal4 are not filled over the memories, Metal5 is. TopMetal1 and TopMetal2 get 5 um by 10 um tiles. The partition's extracted parasitics, from which its timing and views come, do not include this fill. Its cost in slack is measured by ``fill_timing`` (*radome-fsi project checks*). Activ fill stays outside the partition, since sign-off allows no device layer over a cell. Where an Activ tile lies at least 1.1 um from every device shape, it is covered by a GatPoly tile 0.2 um larger. The GatPoly fill is needed for the kit's global GatPoly density of 15%, which the partition's gates alone do not reach.
+The tools that run each step are listed in the tool notes of the ``tools`` folder. The fill is drawn by KLayout inside the seal ring and outside the pads and the bond pads. The partition carries filler cells but no metal fill, so its area gets the top's metal fill too, which must reach the kit's minimum density (25% of Metal1 to Metal5 in every 800 um window, 35% over the die) where the partition's wires leave only narrow gaps. Metal1 to Metal5 are filled in two tiers on a 5.42 um grid: a square wherever a grid cell is clear of drawn metal, and in what is left, strips cut across the routing direction, at least 1 um wide and 0.42 um apart, kept 0.8 um from drawn metal (0.45 um on Metal2, which carries the least). Metal1 to Metal4 are not filled over the memories, Metal5 is. TopMetal1 and TopMetal2 get 5 um by 10 um tiles. The partition's extracted parasitics, from which its timing and views come, do not include this fill. Its cost in slack is measured by ``fill_timing`` (*radome-fsi project checks*). Activ fill stays outside the partition, since sign-off allows no device layer over a cell. Where an Activ tile lies at least 1.1 um from every device shape, it is covered by a GatPoly tile 0.2 um larger. The GatPoly fill is needed for the kit's global GatPoly density of 15%, which the partition's gates alone do not reach. Sign-off checks these densities at the chip (``density = true`` under ``[decks]`` in its locked limits) by running the kit's density deck on the filled GDS, the partition included, and release 1.2 passed all 37 of its rules with no marker (run radome_fsi_21). The partition's own runs leave density out.
 
 Hand-off
 --------

@@ -170,4 +170,6 @@ Open items
      - the locked limit of 64,000 cells is twice the specification's planned 32,000, so sign-off's size check would pass up to 96,000; the project's own count holds synthesis to 1.5 times 32,000
      - 30,957 logic cells, 31,884 after synthesis
 
-Not run: the kit's extra DRC rules in the release runs, which leave them out above 10,000 cells, density, which sign-off does not check, and the kit's own run of the full rule deck on the final GDS. What was not analyzed for the hand-off is listed in *radome-fsi chip integration*, *Not analyzed*.
+Not run: the kit's extra DRC rules in the release runs, which leave them out above 10,000 cells, and the kit's own run of the full rule deck on the final GDS. What was not analyzed for the hand-off is listed in *radome-fsi chip integration*, *Not analyzed*.
+
+Correction: this record first said that density was not run and that sign-off does not check it. The chip's locked limits have set ``density = true`` under ``[decks]`` since they were first taken (commit c8167a8), so the chip's DRC runs the kit's density deck on the filled GDS, as it did when it failed ``M1Fil.h`` to ``M5Fil.h`` over the unfilled partition in run radome_fsi_05. Only the partition's reports note ``"density was not checked"``, since its own limits name no density. The reports of this build were not read again for this correction. Those of release 1.2, with the same limits, read ``"ran 863 KLayout rules, density"`` with 0 markers at the chip (run radome_fsi_21, *Density*).

@@ -79,4 +79,6 @@ Open items
 * ``signoff/pending`` holds the row ``cells_limit`` of release 1.0.
 * The pin-budget table in *radome-fsi chip integration* is still that of run radome_fsi_08 and does not show the shift-mode tester input budget of 99d2b77.
 * ``.ci/run`` on commit d6e6e35 with an empty ``HOME`` failed at the floorplan check, after the lock, design, bench and placement steps had passed: utilization 52.003% at detailed placement (cells 643,221 um2, macros 779,620 um2 in 2,736,075 um2) against the check's ceiling of 52%. ``make release`` does not run that check. The 113 cells more after synthesis than in release 1.0 (31,997 against 31,884) are the likely cause. Nothing was changed in the check, the outline or the design to pass it.
-* Not run: the kit's extra DRC rules in the release runs (left out above 10,000 cells; the whole runs ran them), density, the kit's own run of the full rule deck on the final GDS.
+* Not run: the kit's extra DRC rules in the release runs (left out above 10,000 cells; the whole runs ran them) and the kit's own run of the full rule deck on the final GDS.
+
+Correction: this record first listed density as not run. The chip's locked limits set ``density = true`` under ``[decks]``, unchanged since commit c8167a8, so the chip's DRC ran the kit's density deck on the filled GDS in this release too. Only the partition's reports note ``"density was not checked"``, since its own limits name no density. The reports of this build were not read again for this correction. Those of release 1.2, with the same limits, read ``"ran 863 KLayout rules, density"`` with 0 markers at the chip (run radome_fsi_21, *Density*).

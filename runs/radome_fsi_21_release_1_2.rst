@@ -133,9 +133,37 @@ Results, mutants and hand-off
 
 Sign-off's mutation draw gives 90% (all modules) and 90% (control) at the partition, and 96.7% and 90% at the chip. Its survivors are ``record_writer.v:63``, ``adc_capture.v:28``, ``fft_engine.v:288``, ``spi_slave.v:143`` and ``gas_lines.v:140`` at the partition, and ``gas_lines.v:77``, ``slot_reader.v:24`` and ``phase_grid.v:82`` at the chip. Each has a proof, and every proof passes on this RTL (runs radome_fsi_11, 14, 18 and 22). The proof of ``slot_reader.v:24`` had to be mended for the register that the R18 fix added (run radome_fsi_22).
 
+Density
+-------
+
+This record first listed density as not run. The chip's locked limits set ``density = true`` under ``[decks]`` (``signoff/radome_fsi.limits.toml``), and the chip's DRC ran the kit's density deck on the filled, sealed GDS in the whole run and again in the release run. The deck item of both chip reports reads::
+
+    "name": "deck", "status": "pass",
+    "text": "ran 863 KLayout rules, density; markers in .../signoff/radome_fsi/drc"
+    "drc_violations": {"value": 0, ...}
+
+The density deck ran its 37 rules (``AFil.g`` to ``AFil.g3``, ``GFil.g``, ``M1.j`` to ``M5.k``, ``M1Fil.h`` to ``M5Fil.k``, ``TM1.c`` to ``TM2.d``, ``LBE.i`` and ``Slt.i_M1`` to ``Slt.i_TM2``) over the die of 6,249,059.98 um2 in 1,187 s (1,215 s in the release run), and ``density.lyrdb`` holds no marker in either run. The window rules (``AFil.g2``, ``AFil.g3``, ``M1Fil.h`` to ``M5Fil.k``, 800 um windows at a 400 um step, 25% to 65% of Activ and 25% to 75% of each metal) found no window out of bounds. The global figures of ``density.log``, the same in both runs:
+
+========== ======= ======= =======
+layer      density minimum maximum
+========== ======= ======= =======
+Activ      39.15%  35%     55%
+GatPoly    22.43%  15%
+Metal1     44.11%  35%     60%
+Metal2     42.64%  35%     60%
+Metal3     49.26%  35%     60%
+Metal4     51.98%  35%     60%
+Metal5     53.43%  35%     60%
+TopMetal1  43.36%  25%     70%
+TopMetal2  58.48%  25%     70%
+LBE        0.00%           20%
+========== ======= ======= =======
+
+The partition's limits name no density, since the partition carries no metal fill of its own, and both of its reports note ``"density was not checked"``. Its area is counted in the chip's run, whose GDS holds the partition under the chip's fill. The note on the extra rules in the build's output above is the partition's release run (590 rules). The chip's release run ran the extra rules as well, 863 rules in all.
+
 Open items
 ----------
 
 * ``signoff/pending`` holds the row ``cells_limit`` of release 1.0.
 * The floorplan check holds utilization to at most 52% and has no lower bound. Its faulty case passes the utilization line at 26.6% and fails on the outline instead.
-* Not run: the kit's extra DRC rules in the release runs (left out above 10,000 cells; the whole runs ran them), density, and the kit's own run of the full rule deck on the final GDS.
+* Not run: the kit's extra DRC rules in the partition's release run (left out above 10,000 cells; the whole runs and the chip's release run ran them) and the kit's own run of the full rule deck on the final GDS. Density was checked at the chip (above).
