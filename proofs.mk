@@ -3,10 +3,13 @@
 # for fft_engine.v:288 the pins of the work bank macro behind its register stage, and for
 # gas_lines.v:77 the stream path from the pops to the east port
 
+# The RTL folder stands for rtl/ in the units and mutants. The ECO's copy is
+# build/eco_src/rtl (make eco_sources), proved with its own FORMAL_DIR and CONE_DIR.
+FORMAL_RTL ?= rtl
 FORMAL_DIR ?= build/mutant_formal
 FORMAL_PROVED := phase_grid_82 adc_capture_28 slot_reader_24 gas_lines_140 fft_engine_288 gas_lines_77
 FORMAL_WALL ?= 600
-export FORMAL_WALL
+export FORMAL_WALL FORMAL_RTL
 
 .PHONY: formal_proofs formal_proofs_bad
 
@@ -27,6 +30,7 @@ formal_proofs_bad: cone_proof_fft_engine_288_bad formal_proof_gas_lines_77_bad
 
 # gas_lines.v:77 shows at an output only when a full sweep of 1,024 points is processed, beyond
 # any bounded run, so its faulty case fails its proof here and the bench's workload below.
+# The bench run takes rtl/ whatever FORMAL_RTL names, since the bench expects the release's ID.
 .PHONY: formal_proof_gas_lines_77_bad
 
 formal_proof_gas_lines_77_bad: mutant_bench_gas_lines_77_bad

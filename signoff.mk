@@ -4,7 +4,7 @@ SIGNOFF_THREADS ?= 8
 # each whole run writes its figures to runs/signoff.csv; leave empty to compare with them
 SIGNOFF_RECORD ?= --record
 
-.PHONY: signoff signoff-core signoff-chip signoff-checks release release-runs release-results
+.PHONY: signoff signoff-core signoff-chip signoff-checks signoff-proofs release release-runs release-results
 
 signoff: signoff-core signoff-chip signoff-checks signoff-eco
 
@@ -20,8 +20,8 @@ signoff-chip: signoff-core
 
 # scan, four-state, SRAM path, chain, view and flat timing checks on the routed
 # design, the partition timed under the chip's fill, the bench's runs outside the
-# sign-off configuration, and each check's faulty case
-signoff-checks: signoff-chip
+# sign-off configuration, the mutant proofs, and each check's faulty case
+signoff-checks: signoff-chip signoff-proofs
 	$(MAKE) checks CHECKS_STAGE=final
 	$(MAKE) flat_timing
 	$(MAKE) view_flat
@@ -31,6 +31,13 @@ signoff-checks: signoff-chip
 	$(MAKE) flat_timing_bad
 	$(MAKE) fill_timing_bad
 	$(MAKE) start_edge_pop_bad THREADS=$(SIGNOFF_THREADS)
+
+# the mutant proofs and their faulty cases on the release RTL, then on the ECO's copy
+signoff-proofs:
+	$(MAKE) formal_proofs formal_proofs_bad
+	$(MAKE) eco_sources
+	$(MAKE) formal_proofs formal_proofs_bad FORMAL_RTL=$(ECO_SRC)/rtl \
+	    FORMAL_DIR=build/mutant_formal_eco CONE_DIR=build/mutant_cone_eco
 
 # Release 1.3: the ECO on the routed release 1.2 partition, the chip around it,
 # both signed off, and the project's checks on the ECO's routed design

@@ -19,6 +19,8 @@ target          input                         report                            
 
 ``make checks`` runs the first four and ``view_delays``, ``make signoff`` runs ``flat_timing``, ``view_flat``, ``fill_timing`` and the bench runs ``restart_end``, ``restart_end_early`` and ``start_edge_pop`` (*radome-fsi testbench*), with the faulty cases of the first, of ``fill_timing`` and of ``start_edge_pop`` (``make start_edge_pop_bad``, the sweep controller of release 1.0, which must end at the watchdog), after the chip's sign-off run, and ``make checks_bad`` runs their faulty cases and that of the east launch phase (below). ``power_modes`` and its faulty case run on their own, or in ``make release``, since their simulations take about 30 minutes. A faulty case passes only when its check fails for the planted reason. The layout is named by ``CHECKS_STAGE`` (``8_place_detail`` until the flow is routed), or file by file by ``CHECKS_NETLIST``, ``CHECKS_DB`` and ``CHECKS_DEF``. The timing check reads each corner's extracted parasitics, ``CHECKS_STAGE`` followed by ``_slow.spef`` and ``_fast.spef`` when the stage has them, or the files named by ``CHECKS_SPEF_SLOW`` and ``CHECKS_SPEF_FAST`` (``CHECKS_SPEF`` names one file for both). It fails when a SPEF leaves a driver unannotated. The checks use three threads (``CHECKS_THREADS``). The tools that run each step are listed in *Tools*.
 
+Before these checks ``make signoff`` runs ``make signoff-proofs``, the proofs by induction that the mutant survivors change no output of their units (``make formal_proofs``, in ``proofs.mk``) with their faulty cases (``make formal_proofs_bad``), once on ``rtl/`` and once on the ECO's copy ``build/eco_src/rtl`` after ``make eco_sources``. ``FORMAL_RTL`` names the RTL folder that stands for ``rtl/`` in the units and mutants, and the ECO's proofs write to ``build/mutant_formal_eco`` and ``build/mutant_cone_eco`` (``FORMAL_DIR``, ``CONE_DIR``). The bench run of the faulty case ``gas_lines_77_bad`` reads ``rtl/`` in both, since the bench expects the release's ``ID``. A proof that ends other than proved, or a faulty case that ends proved, stops the sign-off. Both passes took 1,165 s with ``make -j2``.
+
 Unknown outputs after reset
 ---------------------------
 

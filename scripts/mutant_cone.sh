@@ -1,18 +1,20 @@
 #!/bin/bash
 # usage: scripts/mutant_cone.sh MUTANT OUT_DIR
 # fails where a register or output of fft_engine other than port B's addresses lies in the
-# forward cone of write_addr_b, in the mutant's RTL
+# forward cone of write_addr_b, in the mutant's RTL, taken from FORMAL_RTL (rtl by default)
 set -u
 mutant=$1
 out=$2
 cases=tests/cases/mutants
+rtl=${FORMAL_RTL:-rtl}
 test -f $cases/$mutant.sed || { echo "$mutant: $cases/$mutant.sed is missing"; exit 16; }
+test -d $rtl || { echo "$mutant: the RTL folder $rtl is missing"; exit 16; }
 
 rm -rf $out && mkdir -p $out/rtl
-cp rtl/*.v $out/rtl/
+cp $rtl/*.v $out/rtl/
 target=$(sed -n '1s/^# //p' $cases/$mutant.sed)
 sed -i -f $cases/$mutant.sed $out/$target
-diff $target $out/$target > $out/mutation.diff && { echo "$mutant: the edit changed nothing"; exit 16; }
+diff $rtl/${target#rtl/} $out/$target > $out/mutation.diff && { echo "$mutant: the edit changed nothing"; exit 16; }
 
 # %co* follows every cell forward, registers included, to the end of the module
 yosys -q -l $out/cone.log -p "
