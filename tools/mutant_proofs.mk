@@ -27,7 +27,9 @@ mutant_proofs_bad: synth
 	    fi; \
 	done
 
+# the candidate is the netlist of rtl/, so another FORMAL_RTL is refused here
 mutant_proof_%: synth
+	@test "$(FORMAL_RTL)" = rtl || { echo "$*: mutant_proof_$* proves against $(BUILD_DIR)/1_synth.v of rtl/ only"; exit 1; }
 	rm -rf $(MUTANT_DIR)/$* && mkdir -p $(MUTANT_DIR)/$*/in $(MUTANT_DIR)/$*/rtl
 	cp rtl/*.v $(MUTANT_DIR)/$*/rtl/
 	sed -i -f tests/cases/mutants/$*.sed $(MUTANT_DIR)/$*/$(shell sed -n '1s/^# //p' tests/cases/mutants/$*.sed)

@@ -1,10 +1,13 @@
 #!/bin/bash
 # usage: tools/unit_proof.sh MUTANT OUT_DIR
 # MUTANT_bad takes the unit of MUTANT
+# FORMAL_RTL names the RTL folder that stands for rtl/ in the units and mutants (rtl by default)
 set -u
 mutant=$1
 out=$2
 cases=tests/cases/mutants
+rtl=${FORMAL_RTL:-rtl}
+test -d $rtl || { echo "$mutant: the RTL folder $rtl is missing"; exit 5; }
 unit=$cases/${mutant%_bad}.unit
 wall=${UNIT_PROOF_WALL:-600}
 threads=${THREADS:-2}
@@ -17,7 +20,7 @@ top=$(field top)
 clocks=$(field clocks)
 reset=$(field reset)
 constants=$(field held | sed -e "s/=/: /g" -e "s/ \([A-Za-z_]\)/, \1/g")
-sources=$(field sources)
+sources=$(field sources | sed "s#\(^\| \)rtl/#\1$rtl/#g")
 # units that need more than the partition's job
 mode=replace
 keys=()
@@ -26,15 +29,15 @@ case ${mutant%_bad} in
 esac
 
 rm -rf $out && mkdir -p $out/rtl $out/own/in $out/mutant/in
-cp rtl/*.v $out/rtl/
+cp $rtl/*.v $out/rtl/
 target=$(sed -n '1s/^# //p' $cases/$mutant.sed)
 sed -i -f $cases/$mutant.sed $out/$target
-diff $target $out/$target > $out/mutation.diff && { echo "$mutant: the edit changed nothing"; exit 5; }
+diff $rtl/${target#rtl/} $out/$target > $out/mutation.diff && { echo "$mutant: the edit changed nothing"; exit 5; }
 
 mutated=()
 for source in $sources; do
     case $source in
-        rtl/*) mutated+=($out/$source) ;;
+        $rtl/*) mutated+=($out/rtl/${source#$rtl/}) ;;
         *) mutated+=($source) ;;
     esac
 done
