@@ -127,13 +127,15 @@ chip_eco: chip_eco_start
 	    env IN=$(CHIP_ECO_DIR)/sealed.gds OUT=$(CHIP_ECO_DIR)/final.gds THREADS=$(CHIP_THREADS) $(PYTHON_EXE) flow/chip/fill.py
 
 # the committed [frozen] exceptions must be those of the ECO just built
+ECO_FROZEN ?= signoff/fsi_core_eco.frozen.toml
+
 .PHONY: eco_frozen_check
 
 eco_frozen_check:
 	python3 scripts/eco_frozen.py $(ECO_DIR)/reports/eco_patch.txt --start $(BUILD_DIR)/final.def \
 	    --scan-cells $(shell sed -n 's/^set scan_cells {\(.*\)}$$/\1/p' flow/settings.tcl) -o $(ECO_DIR)/frozen.toml
-	@cmp -s $(ECO_DIR)/frozen.toml signoff/fsi_core_eco.frozen.toml \
-	    || { diff $(ECO_DIR)/frozen.toml signoff/fsi_core_eco.frozen.toml | head; echo "eco_frozen_check: signoff/fsi_core_eco.frozen.toml differs from the ECO's report"; exit 1; }
+	@cmp -s $(ECO_DIR)/frozen.toml $(ECO_FROZEN) \
+	    || { diff $(ECO_DIR)/frozen.toml $(ECO_FROZEN) | head; echo "eco_frozen_check: $(ECO_FROZEN) differs from the ECO's report"; exit 1; }
 
 # results, power by mode and hand-off of the ECO revision, from its built layouts
 ECO_LEVELS = BUILD_DIR=$(ECO_DIR) CHIP_DIR=$(CHIP_ECO_DIR) PARTITION_DIR=$(ECO_DIR) RTL_LIST=$(ECO_RTL_LIST) \
@@ -178,3 +180,29 @@ eco_bench_bad: eco_sources
 	    if grep -q '^BENCH PASS' $(ECO_BAD_DIR)/run.log; then echo "eco_bench_bad: passed with the faulty event"; exit 1; fi; \
 	    if ! grep -q '^ERROR.*SPAN_BAD' $(ECO_BAD_DIR)/run.log; then echo "eco_bench_bad: failed, but at no SPAN_BAD check"; exit 1; fi; \
 	    echo "eco_bench_bad: the events run fails, as planned"
+
+# the ECO's routed netlist against the ECO's RTL, with the hints of its synthesis
+.PHONY: eco_equiv equiv_netlist
+
+eco_equiv:
+	$(MAKE) equiv_netlist BUILD_DIR=$(ECO_DIR) RTL_LIST=$(ECO_RTL_LIST) EQUIV_NETLIST=$(ECO_DIR)/final.v
+
+equiv_netlist:
+	$(call equiv_job,$(EQUIV_NETLIST))
+
+# faulty cases: an exception list that lacks one removed cell, and the ECO's
+# routed netlist against release 1.2's RTL
+.PHONY: eco_frozen_check_bad eco_equiv_bad
+
+eco_frozen_check_bad:
+	@mkdir -p build/eco_bad
+	sed '/^except = \[/{n;d}' signoff/fsi_core_eco.frozen.toml > build/eco_bad/frozen.toml
+	@! cmp -s signoff/fsi_core_eco.frozen.toml build/eco_bad/frozen.toml || { echo "eco_frozen_check_bad: the fault did not apply"; exit 1; }
+	@if $(MAKE) --no-print-directory eco_frozen_check ECO_FROZEN=build/eco_bad/frozen.toml > build/eco_bad/frozen.log 2>&1; then \
+	    echo "eco_frozen_check_bad: an exception list without a removed cell passed"; exit 1; fi
+	@grep -q "differs from the ECO's report" build/eco_bad/frozen.log && echo "eco_frozen_check_bad: fails as planned"
+
+eco_equiv_bad:
+	@if $(MAKE) --no-print-directory equiv_netlist BUILD_DIR=$(ECO_DIR) RTL_LIST=rtl/files.f EQUIV_NETLIST=$(ECO_DIR)/final.v \
+	    > build/eco_bad_equiv.log 2>&1; then echo "eco_equiv_bad: the ECO's netlist passed against release 1.2's RTL"; exit 1; fi
+	@grep -q "NOT EQUIVALENT\|Verdict: DIFFERENT\|difference" build/eco_bad_equiv.log && echo "eco_equiv_bad: fails as planned"

@@ -19,11 +19,11 @@ POWER_CHIP_INPUTS = $(CHIP_DIR)/4_route.def $(PARTITION_LEF) $(PARTITION_TYP_LIB
 IO_TYP_LIB := $(KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
 BONDPAD_LIB := flow/chip/bondpad_70x70.lib
 POWER_MODELS := tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.sv tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.sv \
-                tb/checks/models/sg13g2_slgcp_1.v
+                $(CHECKS_TB)/checks/models/sg13g2_slgcp_1.v
 POWER_CHIP_FILES = $(POWER_MODELS) tb/models/sg13g2_io.sv tb/models/bondpad_70x70.v $(POWER_SIM_DIR)/cells.v \
-                   $(POWER_CHIP_NETLIST) $(POWER_CORE_NETLIST) tb/radome_fsi_tb.sv tb/checks/power_window_tb.sv
-POWER_SHIFT_FILES = $(POWER_MODELS) $(POWER_SIM_DIR)/cells.v $(POWER_CORE_NETLIST) tb/checks/scan_sim_tb.sv \
-                    tb/checks/power_shift_tb.sv
+                   $(POWER_CHIP_NETLIST) $(POWER_CORE_NETLIST) $(CHECKS_TB)/radome_fsi_tb.sv $(CHECKS_TB)/checks/power_window_tb.sv
+POWER_SHIFT_FILES = $(POWER_MODELS) $(POWER_SIM_DIR)/cells.v $(POWER_CORE_NETLIST) $(CHECKS_TB)/checks/scan_sim_tb.sv \
+                    $(CHECKS_TB)/checks/power_shift_tb.sv
 # activity per mode; a faulty case swaps one in
 POWER_FUNC_SAIF ?= $(POWER_SIM_DIR)/func.saif
 POWER_BIST_SAIF ?= $(POWER_SIM_DIR)/bist.saif

@@ -22,9 +22,9 @@ bist_faults:
 	@for file in $(RESULTS_CORE_NETLIST) $(RESULTS_CHIP_NETLIST) $(BIST_FAULTS_CASES); do \
 	    test -f $$file || { echo "bist_faults: $$file is missing" | tee $(BIST_FAULTS_DIR).rpt; exit 1; }; done
 	@cp $(RESULTS_CORE_NETLIST) $(BIST_FAULTS_DIR)/core.v && cp $(RESULTS_CHIP_NETLIST) $(BIST_FAULTS_DIR)/chip.v
-	@printf '%s\n' $(RTL_SOURCES) $(KIT_CELL_MODELS) $(RESULTS_MODELS) tb/checks/bist_faults_tb.sv > $(BIST_FAULTS_DIR)/rtl.f
+	@printf '%s\n' $(RTL_SOURCES) $(KIT_CELL_MODELS) $(RESULTS_MODELS) $(CHECKS_TB)/checks/bist_faults_tb.sv > $(BIST_FAULTS_DIR)/rtl.f
 	@printf '%s\n' $(BIST_FAULTS_DIR)/chip.v $(BIST_FAULTS_DIR)/core.v $(KIT_CELL_MODELS) $(RESULTS_MODELS) \
-	    tb/checks/bist_faults_tb.sv > $(BIST_FAULTS_DIR)/netlist.f
+	    $(CHECKS_TB)/checks/bist_faults_tb.sv > $(BIST_FAULTS_DIR)/netlist.f
 	@printf '%-8s %-11s %-18s %-14s %-8s %s\n' view case fault expected cycles result > $(BIST_FAULTS_DIR).rpt
 	@sed -e 's/#.*//' -e '/^ *$$/d' $(BIST_FAULTS_CASES) | while read name fault expected options; do \
 	    for view in $(BIST_FAULTS_VIEWS); do \
@@ -80,9 +80,9 @@ grid_check:
 	@python3 scripts/grid_probes.py netlist --netlist $(GRID_CHECK_DIR)/core.v > $(GRID_CHECK_DIR)/netlist_probes.sv \
 	    || { echo "grid_check: FAIL, netlist probes" >> $(GRID_CHECK_DIR).rpt; cat $(GRID_CHECK_DIR).rpt; exit 1; }
 	@printf '%s\n' $(RTL_SOURCES) $(KIT_CELL_MODELS) $(RESULTS_MODELS) $(GRID_CHECK_DIR)/rtl_probes.sv \
-	    tb/checks/grid_check_tb.sv > $(GRID_CHECK_DIR)/rtl.f
+	    $(CHECKS_TB)/checks/grid_check_tb.sv > $(GRID_CHECK_DIR)/rtl.f
 	@printf '%s\n' $(GRID_CHECK_DIR)/chip.v $(GRID_CHECK_DIR)/core.v $(KIT_CELL_MODELS) $(RESULTS_MODELS) \
-	    $(GRID_CHECK_DIR)/netlist_probes.sv tb/checks/grid_check_tb.sv > $(GRID_CHECK_DIR)/netlist.f
+	    $(GRID_CHECK_DIR)/netlist_probes.sv $(CHECKS_TB)/checks/grid_check_tb.sv > $(GRID_CHECK_DIR)/netlist.f
 	@for view in $(GRID_CHECK_VIEWS); do \
 	    start=$$(date +%s); \
 	    if [ $$view = netlist ]; then options="$(SIM_KIT_DEFINES) $(SIM_NETLIST_OPTIONS)"; else options="$(SIM_KIT_DEFINES)"; fi; \
@@ -137,9 +137,9 @@ latency:
 	@for file in $(RESULTS_CORE_NETLIST) $(RESULTS_CHIP_NETLIST); do \
 	    test -f $$file || { echo "latency: $$file is missing" | tee $(LATENCY_DIR).rpt; exit 1; }; done
 	@cp $(RESULTS_CORE_NETLIST) $(LATENCY_DIR)/core.v && cp $(RESULTS_CHIP_NETLIST) $(LATENCY_DIR)/chip.v
-	@printf '%s\n' $(RTL_SOURCES) $(KIT_CELL_MODELS) $(RESULTS_MODELS) tb/radome_fsi_tb.sv > $(LATENCY_DIR)/rtl.f
+	@printf '%s\n' $(RTL_SOURCES) $(KIT_CELL_MODELS) $(RESULTS_MODELS) $(CHECKS_TB)/radome_fsi_tb.sv > $(LATENCY_DIR)/rtl.f
 	@printf '%s\n' $(LATENCY_DIR)/chip.v $(LATENCY_DIR)/core.v $(KIT_CELL_MODELS) $(RESULTS_MODELS) \
-	    tb/radome_fsi_tb.sv > $(LATENCY_DIR)/netlist.f
+	    $(CHECKS_TB)/radome_fsi_tb.sv > $(LATENCY_DIR)/netlist.f
 	@printf '%-8s %-9s %-7s %-8s %-9s %s\n' view run words latency bench result > $(LATENCY_DIR).rpt
 	@for run in $(LATENCY_RUNS); do \
 	    for view in rtl netlist; do \
