@@ -203,6 +203,8 @@ eco_frozen_check_bad:
 	@grep -q "differs from the ECO's report" build/eco_bad/frozen.log && echo "eco_frozen_check_bad: fails as planned"
 
 eco_equiv_bad:
+	@mkdir -p build/eco_bad
 	@if $(MAKE) --no-print-directory equiv_netlist BUILD_DIR=$(ECO_DIR) RTL_LIST=rtl/files.f EQUIV_NETLIST=$(ECO_DIR)/final.v \
-	    > build/eco_bad_equiv.log 2>&1; then echo "eco_equiv_bad: the ECO's netlist passed against release 1.2's RTL"; exit 1; fi
-	@grep -q "NOT EQUIVALENT\|Verdict: DIFFERENT\|difference" build/eco_bad_equiv.log && echo "eco_equiv_bad: fails as planned"
+	    EQUIV_DIR=$(realpath build/eco_bad)/equiv > build/eco_bad/equiv.log 2>&1; then \
+	    echo "eco_equiv_bad: the ECO's netlist passed against release 1.2's RTL"; exit 1; fi
+	@grep -q "Verdict: NOT-EQUIVALENT" build/eco_bad/equiv.log && echo "eco_equiv_bad: fails as planned"

@@ -210,3 +210,20 @@ The testbenches run under wrappers in ``tb/checks/`` that start the SAIF dump at
 The check fails on a drop above 1.5% of the supply on either rail (``POWER_LIMIT_PCT``), on activity that reaches fewer than 95% of the pins from the SAIF, a clock or a constant (``POWER_MIN_ACTIVITY_PCT``), on a session without a complete report, on a figure it cannot read, when the workload's window differs from the one the bench reports, and when the shift run fails its own scan check.
 
 The faulty case replaces the BIST activity with ``tests/cases/power_modes_bad.saif``, which holds the chip's clock and reset pins alone, and lowers the limit to 0.06%, below the partition's drop at the workload. The partition's BIST session then fails on its activity and its ``func`` session on the drop.
+
+Checks of the ECO
+-----------------
+
+``make signoff`` runs the project's checks on the routed ECO partition and the chip around it as well (``signoff-eco-checks``), with ``BUILD_DIR``, ``CHIP_DIR``, the RTL list and the bench folder pointed at the ECO's build and patched copy, and reports in ``build/checks_eco``, ``build/flat_eco`` and ``build/fill_timing_eco``. ``make release`` adds the ECO's results, power by mode and hand-off (``results_eco``, ``power_modes_eco``, ``handoff_eco``) with their faulty cases. Three checks belong to the ECO alone:
+
+===================== ======================================================== ===========================================
+check                 what it shows                                            faulty case
+===================== ======================================================== ===========================================
+``eco_frozen_check``  the exceptions of ``signoff/fsi_core_eco.frozen.toml``   ``eco_frozen_check_bad``: one removed cell
+                      are the removed cells and added registers of the ECO     left out of the list
+                      just built
+``eco_equiv``         the ECO's routed netlist equals the patched RTL, with    ``eco_equiv_bad``: the same netlist against
+                      ``scan_en`` and ``test_mode`` at 0                       the RTL of revision 1.2
+``eco_bench_bad``     the bench's ``events`` run catches an ECO whose          the patch ``tests/cases/span_bad_event_bad.patch``
+                      ``SPAN_BAD`` event is never set                          on the patched copy
+===================== ======================================================== ===========================================

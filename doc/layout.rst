@@ -135,6 +135,29 @@ file (``build/fsi_core``)           contents
 ``final_views_MODE.sdc``            constraints the views of a mode are written from
 =================================== ================================================
 
+Functional ECO
+--------------
+
+Revision 1.3 is made on the routed revision 1.2 database, whose stages and sources stay as they are. ``make eco_sources`` copies ``rtl/``, ``tb/``, ``model/`` and ``tests/`` to ``build/eco_src`` and applies the patches in ``eco/``. The stages below then run in ``build/fsi_core_eco``, starting from ``build/fsi_core/final.odb``.
+
+=================== ==================== ===============================================================
+make target         output               work
+=================== ==================== ===============================================================
+``eco_synth``       ``1_synth.v``        the patched RTL synthesized by the script of revision 1.2
+``eco_netlist``     ``eco_patch.tcl``    the gates that the new netlist needs beyond the routed one
+``eco_route``       ``13_eco``           the patch placed, the dead gates swept, repair of the new
+                                         cells, the touched nets routed again
+``eco_gds``         ``final.gds``        fill, final database and GDS by the stage scripts above
+``eco_views``       ``views/``           the timing views of each mode and corner, abstract, SPEF
+``chip_eco``        the chip's GDS       the revision 1.2 chip database around the new partition
+=================== ==================== ===============================================================
+
+Synthesis of a changed RTL draws most gates anew, so the patch is found by function rather than by name. ``scripts/eco_patch.py`` names every net of both netlists by what it computes from registers, macros, clock gates and ports, which keep their names, and looks through buffers, delay cells and inverter pairs, so that repair and the clock tree do not change a name. A register or macro input whose net has a new name in the new netlist is simulated on 4,096 random patterns in both, with ``scan_en`` and ``test_mode`` at 0. Where the values differ, the input is a changed sink, and the gates of its new cone that the routed netlist lacks are copied. Registers that only the new netlist has are added as scan flops.
+
+``flow/eco_patch.tcl`` reads the patch into the routed database. It removes the fillers, creates the cells and nets, connects the changed sinks to their new cones and removes every gate, buffer and antenna diode that then drives nothing. An added register joins the scan chain of the register whose name is nearest, right after it, so that the chain keeps one clock edge and grows by one. Its clock and reset pins go to the nearest leaf net of the same function with fewer than eight loads. The new cells start at the middle of the cells they connect to and are legalized with every other cell locked, so no cell of revision 1.2 moves. Repair of slew, load and hold then runs with every old cell held (``set_dont_touch``), and the touched nets lose their wires and are routed again incrementally.
+
+The chip keeps its revision 1.2 database, placement and wires. ``make chip_eco`` checks that the partition's abstract is unchanged, times the chip with the new views, and merges, seals and fills the GDS again. The fill is drawn from the merged layout, so it keeps clear of the partition's new wires. The chip's DEF is that of revision 1.2 with one comment line that names the revision, since sign-off refuses a frozen start that is the same file as the final layout.
+
 Results
 -------
 
