@@ -12,7 +12,7 @@
       - the first frame after four resets, frames cut at 10 bit counts and followed at once by full ones, a partial word at the end of a burst, unmapped and read-only addresses, and a write whose last bit is followed by ``spi_cs_n`` rising, on 40 core phases
       -
  
-+In revision 1.3 every processed sweep's read of ``EVENTS`` must show ``SPAN_BAD`` exactly when the case's span is bad or an earlier one is still pending, ``ID`` reads 0x46534932 and ``IRQ_EN`` resets to 0xFF. The cases are read from the patched copy in ``build/eco_src``. The run ``events`` ends with three steps, in which the sweep of the case ``span_bad`` is played twice:
++In revision 1.3 every processed sweep's read of ``EVENTS`` must show ``SPAN_BAD`` exactly when the case's span is bad or an earlier one is still pending, ``ID`` reads 0x46534932 and ``IRQ_EN`` resets to 0xFF. The run ``spi`` also writes to the aliases of the writable registers, 0x20 and 0x1000 above each, and none of them may change. The cases are read from the patched copy in ``build/eco_src``. The run ``events`` ends with three steps, in which the sweep of the case ``span_bad`` is played twice:
 +
 +#. With only ``SPAN_BAD`` enabled, ``irq`` must rise once, after the trailer, and ``EVENTS`` must show ``SWEEP_DONE`` and ``SPAN_BAD`` together. The bench notes the cycle of that rise and the cycles from the last stream word to the trailer. ``irq`` then follows ``IRQ_EN`` bit 7, and a clear is written with its last bit at a fixed phase of the core clock, which gives the cycles from that bit to the fall of ``irq``.
 +#. Two short sweeps on idle frames, while ``SPAN`` still shows the bad span, must set ``SHORT_SWEEP`` alone and never raise ``irq``.
@@ -380,7 +380,34 @@
    endtask
  
    task automatic run_spi();
-@@ -1761,7 +1929,7 @@ module radome_fsi_tb;
+@@ -1753,6 +1921,26 @@ module radome_fsi_tb;
+     foreach (words[i])
+       check_equal($sformatf("word 0x%04x", 16'h001E + i), words[i], 0);
+ 
++    // Writes to the aliases of the writable registers, above the register block and in the
++    // spectrum buffers, change none of them. The port keeps the last write's address and data
++    // after the write, so a register written outside a write would take the alias's data.
++    begin
++      int          writable [7];
++      logic [31:0] held [7];
++      logic [31:0] alias_data [7];
++      writable = '{REG_CTRL, REG_IRQ_EN, REG_GRID_STEP, REG_GAS_WIN0, REG_GAS_WIN1, REG_PEAK_WIN, REG_SCALE};
++      held = '{0, IRQ_EN_RESET, 32'h4000, 32'h00C8_0064, 32'h00C8_0258, 32'h01F4_0004, 32'h123};
++      alias_data = '{CTRL_FREEZE, 32'h5A, 32'h1357, 32'h0011_0022, 32'h0033_0044, 32'h0055_0066, 32'h0777};
++      foreach (writable[i]) begin
++        reg_write(16'h0020 + writable[i], alias_data[i]);
++        reg_write(SPEC0_BASE + writable[i], alias_data[i]);
++      end
++      burst_read(REG_CTRL, REG_SCALE - REG_CTRL + 1, words);
++      foreach (writable[i])
++        check_equal($sformatf("register 0x%02x after writes to its aliases", writable[i]),
++                    words[writable[i] - REG_CTRL], held[i]);
++    end
++
+     // register reads back to back at 20 MHz
+     burst_read(REG_ID, 32, words);
+     check_equal("ID in a burst", words[REG_ID], CHIP_ID);
+@@ -1761,7 +1949,7 @@ module radome_fsi_tb;
        reg_read(REG_ID, value);
        check_equal("ID read back to back", value, CHIP_ID);
        reg_read(REG_IRQ_EN, value);
