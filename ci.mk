@@ -12,7 +12,8 @@ ci: ci-sources ci-function ci-bench ci-eco ci-layout ci-equiv ci-early ci-floorp
 
 ci-sources:
 	python3 scripts/design_files.py
-	for config in signoff/*.toml; do signoff validate $$config || exit 1; done
+# the ECO's frozen table is a part that its configuration includes, validated with it
+	for config in $(filter-out %.frozen.toml,$(wildcard signoff/*.toml)); do signoff validate $$config || exit 1; done
 	signoff lock
 
 # the chip bench tests the partition where it stands, so coverage and mutants run once, at the partition
