@@ -73,8 +73,9 @@ Sign-off
     SIGNOFF PASS radome_fsi_eco: 31 passed; not applicable: rebuilt, faults, record
     release runs:
     SIGNOFF PASS fsi_core_eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS radome_fsi_eco: 32 passed; not applicable: rebuilt, faults
 
-The partition's whole run ran on the bench patch before its last change (the register alias writes below), so bench, coverage, mutants, gate-level simulation, power and drop were run again on 84251fa and passed. The chip's whole run and both release runs ran on 84251fa. The chip's DRC ran the kit's 863 rules with density on the filled GDS and found no marker.
+The first whole run of the partition ran on the bench patch before its last change (the register alias writes below). Bench, coverage, mutants, gate-level simulation, power and drop were then run again on 84251fa and passed, and the whole run was repeated on 22aa629, whose code is that of 84251fa. The chip's whole run and both release runs ran on 84251fa. The chip's DRC ran the kit's 863 rules with density on the filled GDS and found no marker, in the whole and the release run. ``.ci/run`` passed on 22aa629 from a fresh clone with an empty ``HOME`` in 1,627 s, with the lock, design and bench checks of the ECO configuration.
 
 Power at the workload is 27.42 mW at the partition (27.40 before) and 44.16 mW at the chip. The worst static drop is 0.061% (partition, VDD) and 0.120% (chip, VSS) at the workload. ``make power_modes_eco`` gives 0.2305% for the chip's VSS in BIST as the worst of every mode.
 
@@ -107,5 +108,4 @@ Not run again
 
 - Release 1.2's whole and release runs were not run again. Its sources, stage scripts, constraints and sign-off configurations are unchanged, and its build was the one of run radome_fsi_21.
 - ``make signoff`` and ``make release`` were not run from a clean checkout end to end. The targets above were run one by one in the build folder of release 1.2.
-- The chip's release run of the ECO: see the table of runs.
 - The 1.2 bench has the same register alias gap that ``reg_file.v:122`` showed; it is left as it was.

@@ -36,4 +36,4 @@ fsi_core_15,2026-12-22,e766564,release 1.2,0.757,0.000,0.136,0,0,2736075,synthes
 radome_fsi_21,2026-12-22,e766564,release 1.2,2.046,0.000,0.484,0,0,6249060,make release from a clean checkout with exit status 0 in about 9000 s; SIGNOFF PASS at both levels in the whole and the release runs; flat 0.709/0.120 ns; power and drop per mode pass (worst 0.230% VSS in bist); CI 1925 s
 radome_fsi_22,2026-12-22,2fefe7b,mutant proof,,,,,,,gas_lines.v:77 proved by k-induction on a unit from the pops to the east port (157 s; one copy of the front); faulty case fails the induction at 32 s and the workload at SPAN; every other survivor proof run again: slot_reader_24 had failed since R18 and was mended (162 s)
 fsi_core_16,2026-12-23,84251fa,release 1.3 ECO,0.757,0.000,0.137,0,0,2736075,functional ECO for SPAN_BAD on the routed release 1.2 partition: 198 cells added (174 copied gates; 2 scan registers; 22 repair buffers); 79 removed; 0 moved; 543 nets rerouted; SIGNOFF PASS with [frozen] and goals in the whole and the release run; eco_equiv equivalent; fill-aware setup +0.543 ns
-radome_fsi_23,2026-12-23,84251fa,release 1.3 ECO,2.046,0.000,0.484,0,0,6249060,release 1.2 chip database around the ECO partition (frozen: 0 changes); GDS merged; sealed and filled again; SIGNOFF PASS in the whole run; flat 0.718/0.121 ns; power and drop per mode pass (worst 0.2305% VSS in bist); results and hand-off of the ECO pass
+radome_fsi_23,2026-12-23,84251fa,release 1.3 ECO,2.046,0.000,0.484,0,0,6249060,release 1.2 chip database around the ECO partition (frozen: 0 changes); GDS merged; sealed and filled again; SIGNOFF PASS in the whole and the release run; CI 1627 s on 22aa629; flat 0.718/0.121 ns; power and drop per mode pass (worst 0.2305% VSS in bist); results and hand-off of the ECO pass

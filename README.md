@@ -10,13 +10,12 @@ The sealed chip of release 1.3, drawn before fill: the routed partition at the 5
 
 Version 1.3 adds the `SPAN_BAD` event, so that the host can take an interrupt when a processed sweep's span is bad instead of reading `SPAN` after every sweep (*radome-fsi interface*, *Registers*). `ID` reads 0x46534932 in 1.3 and 0x46534931 in 1.2. The change came after the hand-off of release 1.2 and is made as a functional ECO on its routed partition: `rtl/`, the stage scripts and the constraints stay as in release 1.2, and the RTL, model and bench changes are patches in `eco/`, which `make eco_sources` applies to a copy under `build/`. The code of version 1.3 is commit 84251fa (tag v1.3). Runs fsi_core_16 and radome_fsi_23 (*radome_fsi 23: release 1.3* in `runs/`) record it.
 
-The ECO copies 174 gates of four changed cones and adds two scan registers, which join the chains of their neighbours. It removes 79 dead gates and moves no cell. 543 nets are routed again. The chip keeps its release 1.2 database and wires around the new partition. Both ECO configurations, `signoff/fsi_core_eco.toml` and `signoff/radome_fsi_eco.toml`, give SIGNOFF PASS with their `[frozen]` tables and goals (`cells_added` 198 of at most 240, `cells_moved` 0, `nets_rerouted` 543 of at most 800), the partition's also under the release bars. The routed ECO netlist is proved equivalent to the patched RTL, and the bench's `events` run checks the new event from a case that the model writes.
+The ECO copies 174 gates of four changed cones and adds two scan registers, which join the chains of their neighbours. It removes 79 dead gates and moves no cell. 543 nets are routed again. The chip keeps its release 1.2 database and wires around the new partition. Both ECO configurations, `signoff/fsi_core_eco.toml` and `signoff/radome_fsi_eco.toml`, give SIGNOFF PASS with their `[frozen]` tables and goals (`cells_added` 198 of at most 240, `cells_moved` 0, `nets_rerouted` 543 of at most 800), in the whole runs and under the release bars. CI passed on commit 22aa629, whose code is that of 84251fa. The routed ECO netlist is proved equivalent to the patched RTL, and the bench's `events` run checks the new event from a case that the model writes.
 
 ## What is open
 
 - `signoff/pending` holds one row: the locked limit of 64,000 cells is twice the specification's planned 32,000, so sign-off's size check would pass up to 96,000 cells. The project's own count holds synthesis to 1.5 times 32,000.
-- Release 1.2's configurations were not run again for release 1.3, and `make signoff` and `make release` were not run end to end from a clean checkout for it: the ECO's targets were run one by one on the build of release 1.2, and the chip's release run of the ECO is not recorded as passed (run radome_fsi_23). Release 1.2's sources, stage scripts, constraints and configurations are unchanged.
-- The partition's whole ECO run used the bench patch before its last change. The checks that run the bench were run again on 84251fa and passed.
+- Release 1.2's configurations were not run again for release 1.3, and `make signoff` and `make release` were not run end to end from a clean checkout for it: the ECO's targets were run one by one on the build of release 1.2 (run radome_fsi_23). Release 1.2's sources, stage scripts, constraints and configurations are unchanged.
 - The chip's ECO DEF is release 1.2's with a comment line naming the revision, since sign-off refuses a frozen start that is the same file as the final layout. Frozen finds no other change.
 - The ECO's goals were written from the patch estimate after the ECO stage had been tried once while its script was written.
 - The proof of `gas_lines.v:77` holds one copy of the front of its unit and rests on an argument outside the tool that one copy serves for both (run radome_fsi_22). `fft_engine.v:288` is proved at the macro pins and rests on the macro ignoring its address while `MEN` is low, which only the macro models show. Sign-off's own mutation check still lists both as survivors. The miters' lists of registers held equal in both copies are kept by hand. `make signoff` runs the proofs on release 1.2's RTL and on the ECO's copy (`make signoff-proofs`), but `make ci` runs none of them.
@@ -58,7 +57,7 @@ Every figure comes from the ECO build of release 1.3 (runs fsi_core_16 and radom
 | die | at most 6,249,100 um2 | 2290.56 x 2728.18 um, 6,249,060 um2 | radome_fsi_23 |
 | DRC, LVS, antennas | clean, no waiver | clean at both levels, DRC with the kit's extra rules in the whole runs and the kit's density rules at the chip (0 markers) | radome_fsi_23 |
 | ECO, frozen and goals | ports, pins, outline, placement and clock tree kept | 198 cells added (at most 240), 0 moved, 79 removed, 543 nets rerouted (at most 800); frozen passes at both levels | fsi_core_16, radome_fsi_23 |
-| sign-off | SIGNOFF PASS at both levels | release 1.3: SIGNOFF PASS at both levels in the whole runs (30 and 31 checks) and the partition's release run (31 checks); release 1.2 in run radome_fsi_21 | fsi_core_16, radome_fsi_23 |
+| sign-off | SIGNOFF PASS at both levels | release 1.3: SIGNOFF PASS at both levels in the whole runs (30 and 31 checks) and the release runs (31 and 32 checks); release 1.2 in run radome_fsi_21 | fsi_core_16, radome_fsi_23 |
 
 ## Building and testing
 
@@ -66,7 +65,7 @@ The test command is
 
     make ci
 
-which runs the sign-off command's lock, design, bench, coverage and mutation checks, the lock, design and bench checks of the partition's ECO configuration on the patched sources, the partition's flow through detailed placement, the equivalence check of that netlist against the RTL, the early constraint checks of both levels and the floorplan and scan check. `.ci/run` installs what it needs and calls it (32 minutes on 4 threads beside a release build, run radome_fsi_21).
+which runs the sign-off command's lock, design, bench, coverage and mutation checks, the lock, design and bench checks of the partition's ECO configuration on the patched sources, the partition's flow through detailed placement, the equivalence check of that netlist against the RTL, the early constraint checks of both levels and the floorplan and scan check. `.ci/run` installs what it needs and calls it (27 minutes on 4 threads beside a sign-off run, commit 22aa629, run radome_fsi_23).
 
 `make release` is the whole release, one to two and a half hours on 8 threads (`SIGNOFF_THREADS`). It runs `make signoff`, which builds both levels from the RTL to GDS and signs them off (the partition's flow and views, its whole sign-off run, the chip assembly, the chip's whole run, each with `--record` so that `runs/signoff.csv` holds the build's figures, then the project's own checks on the routed design and their faulty cases and the mutant proofs on both RTLs), then the ECO of release 1.3 at both levels with its whole runs and the same checks, and then each level's run under the release bars, the ECO's included, beside `make results`, `make power_modes` and `make handoff` with their faulty cases for both revisions.
 
