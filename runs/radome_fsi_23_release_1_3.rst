@@ -106,6 +106,6 @@ The bench's ``events`` run checks the event from the case ``span_bad``, which th
 Not run again
 -------------
 
-- Release 1.2's whole and release runs were not run again. Its sources, stage scripts, constraints and sign-off configurations are unchanged, and its build was the one of run radome_fsi_21.
+- Of release 1.2's configurations, only the partition's whole run was repeated (on 6667f5e, ``SIGNOFF PASS fsi_core: 30 passed``, its figures within 2% of ``runs/signoff.csv``). The chip's whole run and both release runs were not run again. Its sources, stage scripts, constraints and sign-off configurations are unchanged, and its build was the one of run radome_fsi_21.
 - ``make signoff`` and ``make release`` were not run from a clean checkout end to end. The targets above were run one by one in the build folder of release 1.2.
 - The 1.2 bench has the same register alias gap that ``reg_file.v:122`` showed; it is left as it was.

@@ -15,7 +15,7 @@ The ECO copies 174 gates of four changed cones and adds two scan registers, whic
 ## What is open
 
 - `signoff/pending` holds one row: the locked limit of 64,000 cells is twice the specification's planned 32,000, so sign-off's size check would pass up to 96,000 cells. The project's own count holds synthesis to 1.5 times 32,000.
-- Release 1.2's configurations were not run again for release 1.3, and `make signoff` and `make release` were not run end to end from a clean checkout for it: the ECO's targets were run one by one on the build of release 1.2 (run radome_fsi_23). Release 1.2's sources, stage scripts, constraints and configurations are unchanged.
+- `make signoff` and `make release` were not run end to end for release 1.3: the ECO's targets were run one by one on the build of release 1.2 (run radome_fsi_23). Of release 1.2's configurations, the partition's whole run was repeated on commit 6667f5e and passed (30 checks, figures within 2% of `runs/signoff.csv`); the chip's was not run again. Release 1.2's sources, stage scripts, constraints and configurations are unchanged.
 - The chip's ECO DEF is release 1.2's with a comment line naming the revision, since sign-off refuses a frozen start that is the same file as the final layout. Frozen finds no other change.
 - The ECO's goals were written from the patch estimate after the ECO stage had been tried once while its script was written.
 - The proof of `gas_lines.v:77` holds one copy of the front of its unit and rests on an argument outside the tool that one copy serves for both (run radome_fsi_22). `fft_engine.v:288` is proved at the macro pins and rests on the macro ignoring its address while `MEN` is low, which only the macro models show. Sign-off's own mutation check still lists both as survivors. The miters' lists of registers held equal in both copies are kept by hand. `make signoff` runs the proofs on release 1.2's RTL and on the ECO's copy (`make signoff-proofs`), but `make ci` runs none of them.
