@@ -17,7 +17,7 @@ eco_sources:
 	cp -r rtl tb model tests $(ECO_SRC)/
 	@for patch in $(ECO_PATCHES); do \
 	    patch --quiet --batch --no-backup-if-mismatch -d $(ECO_SRC) -p1 < $$patch || { echo "eco_sources: $$patch does not apply"; exit 1; }; done
-	cd $(ECO_SRC) && python3 model/gen_cases.py --only span_bad
+	cd $(ECO_SRC) && python3 model/gen_cases.py --only span_bad window_end
 	sed -e 's|^rtl/|$(ECO_SRC)/rtl/|' rtl/files.f > $(ECO_RTL_LIST)
 	@echo "eco_sources: $(words $(ECO_PATCHES)) patches applied in $(ECO_SRC)"
 
