@@ -1,6 +1,6 @@
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -64,12 +64,20 @@ Runs
+@@ -64,12 +64,26 @@ Runs
       - host reads while the split passes write (the old or the new value in each half), a freeze written during processing that takes effect after it, ``STATUS.FROZEN``, and a frozen spectrum read across a sweep of other data, with ``SPEC_SWEEP``
       - smoke, workload
     * - ``events``
@@ -20,9 +20,24 @@
 +
 +A sweep of ``short_sweep`` with a good span then sets ``SWEEP_DONE`` and leaves ``SPAN_BAD`` pending. ``CTRL.ADC_RESET`` keeps ``EVENTS`` and ``IRQ_EN``, and ``rst_n`` clears them to 0 and 0xFF.
 +
++After a reset, the run ``events`` plays the case ``window_end``, whose ``GAS_WIN1`` ends at point 702, one short of its line, so that a window that runs on finds the deeper point 703 and gives another span.
++
++The run ``resets`` ends with two trials in test mode, where every domain runs on ``clk_core`` and leaves reset with ``rst_n``. In each, a burst write is shifted in on ``spi_mosi`` at one bit a core edge, from the first edge after the release. Its first word writes ``CTRL`` with ``ACQ_EN`` and ``BIST_START``, so ``irq`` must rise with ``BIST_REFUSED``, and its third word clears that event again. An idle sweep then pops on slots only, the FIFO overflows, and ``irq`` must rise. ``rst_n`` is pulsed low inside one low phase of ``clk_core``, after a rise of ``east_clk`` in the first trial and after a fall in the second, and ``irq`` must then stay low for 40 cycles.
++
++``bist_fault`` takes several faults, one a macro, separated by commas. The design's bench configuration adds ``u_wb0:411:7:0:A``, bit 7 of a work bank's port A read path, to the run of ``u_spec0``, and the sign-off configurations of revision 1.3 take the SRAM models from the patched copy.
++
  The design's bench configuration runs ``bist_fault`` with ``+fault=u_rec2:37:5:1``, a cell of a single-port macro, which is found on port A. A fault on the port B read path of a work bank is given as ``+fault=u_wb0:77:12:1:B``.
  
  The run ``restart_end`` is not in the design's bench configuration, which holds the 12 runs that sign-off allows, so ``make signoff`` runs it (``make restart_end``). A ``sweep_start`` is placed so that its frame word is popped 22 cycles after the pop that completes point 1,023, two cycles before that point is written, with two ADC cycles at 36% of the rate to leave two slots empty. The run expects the outcome of a ``sweep_start`` during acquisition (``SHORT_SWEEP``, a short trailer, no transform, and the new sweep acquiring 0.15 ms later). The RTL of the freeze failed it and stayed in processing until the next reset (design review R18). The fixed RTL passes it, and passes it with the frame word four cycles earlier (``make restart_end_early``, ``+slow_cycles=0 +restart_gap=18``). The run checks the placement from its own pop prediction, so it fails if the frame word lands elsewhere.
+@@ -107,7 +121,7 @@ Figures
+ Models
+ ------
+ 
+-``models/`` holds behavioural models of the two SRAM macros, with the kit's ports. A read updates ``A_DOUT`` (and ``B_DOUT``) at the clock edge that samples it, a write with the read enable set passes the written word through, writes obey the bit mask, and the BIST port is used while ``*_BIST_EN`` is 1. The arrays start with random contents. ``+fault=NAME:ADDRESS:BIT:VALUE`` makes a bit stuck in every macro whose instance path contains ``NAME``. A fifth field ``A`` or ``B`` limits a two-port macro's fault to that port's read path.
++``models/`` holds behavioural models of the two SRAM macros, with the kit's ports. A read updates ``A_DOUT`` (and ``B_DOUT``) at the clock edge that samples it, a write with the read enable set passes the written word through, writes obey the bit mask, and the BIST port is used while ``*_BIST_EN`` is 1. The arrays start with random contents. ``+fault=NAME:ADDRESS:BIT:VALUE`` makes a bit stuck in every macro whose instance path contains ``NAME``. A fifth field ``A`` or ``B`` limits a two-port macro's fault to that port's read path. Faults of several macros are separated by commas.
+ 
+ At each falling edge of a port's clock, the models check that port's enable pins on the functional and the BIST side. ``WEN`` and ``REN`` are never high together, neither is high without ``MEN``, and the BIST enables are low while ``BIST_EN`` is low. A violation is reported with ``$error`` and the instance path, for example ``radome_fsi_tb.dut.u_core.u_wb0.u_macro: B_BIST_WEN and B_BIST_REN high together``, at most ten times for each macro. The run then fails, whatever the bench prints last. Verilator stops at the first report, and the four-state simulator goes on to the end and exits with status 1. The check starts after the port's first rising clock edge, because every bench asserts its reset before that edge. Where a bench shifts scan chains, chain data reaches the enable pins, so ``+memory_pins_unchecked`` turns the check off.
+ 
 --- a/tb/checks/xcheck_tb.sv
 +++ b/tb/checks/xcheck_tb.sv
 @@ -7,7 +7,7 @@ module xcheck_tb;
@@ -34,6 +49,102 @@
  
      logic        clk_core = 1'b0;
      logic        rst_n = 1'b1;
+--- a/tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.sv
++++ b/tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.sv
+@@ -38,6 +38,7 @@ module RM_IHPSG13_1P_512x32_c2_bm_bist (
+   initial begin
+     string spec;
+     string path;
++    string specs[$];
+     string fields[$];
+     int start;
+ 
+@@ -46,18 +47,31 @@ module RM_IHPSG13_1P_512x32_c2_bm_bist (
+     read_data = $urandom;
+ 
+     if ($value$plusargs("fault=%s", spec)) begin
++      // faults of several macros are separated by commas
+       start = 0;
+       for (int i = 0; i <= spec.len(); i++) begin
+-        if (i == spec.len() || spec[i] == ":") begin
+-          fields.push_back(spec.substr(start, i - 1));
++        if (i == spec.len() || spec[i] == ",") begin
++          specs.push_back(spec.substr(start, i - 1));
+           start = i + 1;
+         end
+       end
+       path = $sformatf("%m");
+-      if (fields.size() >= 4 && fields[0].len() > 0 && (fields.size() == 4 || fields[4] == "A")) begin
+-        for (int i = 0; i + fields[0].len() <= path.len(); i++) begin
+-          if (path.substr(i, i + fields[0].len() - 1) == fields[0])
+-            fault_on = 1;
++      foreach (specs[s]) begin
++        if (fault_on)
++          break;
++        fields.delete();
++        start = 0;
++        for (int i = 0; i <= specs[s].len(); i++) begin
++          if (i == specs[s].len() || specs[s][i] == ":") begin
++            fields.push_back(specs[s].substr(start, i - 1));
++            start = i + 1;
++          end
++        end
++        if (fields.size() >= 4 && fields[0].len() > 0 && (fields.size() == 4 || fields[4] == "A")) begin
++          for (int i = 0; i + fields[0].len() <= path.len(); i++) begin
++            if (path.substr(i, i + fields[0].len() - 1) == fields[0])
++              fault_on = 1;
++          end
+         end
+       end
+       if (fault_on) begin
+--- a/tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.sv
++++ b/tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.sv
+@@ -58,6 +58,7 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
+   initial begin
+     string spec;
+     string path;
++    string specs[$];
+     string fields[$];
+     int start;
+ 
+@@ -67,18 +68,31 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
+     read_data_b = $urandom;
+ 
+     if ($value$plusargs("fault=%s", spec)) begin
++      // faults of several macros are separated by commas
+       start = 0;
+       for (int i = 0; i <= spec.len(); i++) begin
+-        if (i == spec.len() || spec[i] == ":") begin
+-          fields.push_back(spec.substr(start, i - 1));
++        if (i == spec.len() || spec[i] == ",") begin
++          specs.push_back(spec.substr(start, i - 1));
+           start = i + 1;
+         end
+       end
+       path = $sformatf("%m");
+-      if (fields.size() >= 4 && fields[0].len() > 0) begin
+-        for (int i = 0; i + fields[0].len() <= path.len(); i++) begin
+-          if (path.substr(i, i + fields[0].len() - 1) == fields[0])
+-            fault_on = 1;
++      foreach (specs[s]) begin
++        if (fault_on)
++          break;
++        fields.delete();
++        start = 0;
++        for (int i = 0; i <= specs[s].len(); i++) begin
++          if (i == specs[s].len() || specs[s][i] == ":") begin
++            fields.push_back(specs[s].substr(start, i - 1));
++            start = i + 1;
++          end
++        end
++        if (fields.size() >= 4 && fields[0].len() > 0) begin
++          for (int i = 0; i + fields[0].len() <= path.len(); i++) begin
++            if (path.substr(i, i + fields[0].len() - 1) == fields[0])
++              fault_on = 1;
++          end
+         end
+       end
+       if (fault_on) begin
 --- a/tb/radome_fsi_tb.sv
 +++ b/tb/radome_fsi_tb.sv
 @@ -13,6 +13,8 @@ module radome_fsi_tb;
@@ -143,7 +254,89 @@
      expect_reg(REG_EVENTS, 0, '1);
      if (irq !== 1'b0)
        report_error("irq high with no event pending");
-@@ -1274,7 +1301,7 @@ module radome_fsi_tb;
+@@ -1184,15 +1211,18 @@ module radome_fsi_tb;
+       report_error($sformatf("BIST run of %0d cycles exceeds 20,000", cycles));
+   endtask
+ 
+-  // BIST with a stuck cell from +fault=<instance>:<address>:<bit>:<value>[:A|:B]
++  // BIST with stuck cells from +fault=<instance>:<address>:<bit>:<value>[:A|:B], one a macro,
++  // several separated by commas
+   task automatic run_bist_fault();
+     string spec;
++    string specs [$];
+     string fields [$];
+     string names [8];
+     int start;
+     int macro;
+     int address;
+     int port;
++    logic [7:0] failed;
+     longint cycles;
+     logic [31:0] expected [8];
+     watchdog_ns = 1_000_000;
+@@ -1203,34 +1233,46 @@ module radome_fsi_tb;
+     end
+     start = 0;
+     for (int i = 0; i <= spec.len(); i++) begin
+-      if (i == spec.len() || spec[i] == ":") begin
+-        fields.push_back(spec.substr(start, i - 1));
++      if (i == spec.len() || spec[i] == ",") begin
++        specs.push_back(spec.substr(start, i - 1));
+         start = i + 1;
+       end
+     end
+-    macro = -1;
+-    foreach (names[m])
+-      if (fields[0] == names[m])
+-        macro = m;
+-    if (macro < 0 || fields.size() < 4) begin
+-      report_error({"cannot read +fault=", spec});
+-      return;
+-    end
+-    address = fields[1].atoi();
+-    port = fields.size() > 4 && fields[4] == "B" ? 1 : 0;
+     foreach (expected[m])
+       expected[m] = 0;
+-    expected[macro] = 32'h8000_0000 | (port << 9) | address;
++    failed = 0;
++    foreach (specs[s]) begin
++      fields.delete();
++      start = 0;
++      for (int i = 0; i <= specs[s].len(); i++) begin
++        if (i == specs[s].len() || specs[s][i] == ":") begin
++          fields.push_back(specs[s].substr(start, i - 1));
++          start = i + 1;
++        end
++      end
++      macro = -1;
++      foreach (names[m])
++        if (fields[0] == names[m])
++          macro = m;
++      if (macro < 0 || fields.size() < 4 || failed[macro]) begin
++        report_error({"cannot read +fault=", spec});
++        return;
++      end
++      address = fields[1].atoi();
++      port = fields.size() > 4 && fields[4] == "B" ? 1 : 0;
++      expected[macro] = 32'h8000_0000 | (port << 9) | address;
++      failed[macro] = 1;
++    end
+ 
+     begin_run();
+     run_bist_once(cycles);
+-    check_bist_registers(8'(1 << macro), expected);
++    check_bist_registers(failed, expected);
+     expect_reg(REG_EVENTS, EVENT_BIST_END, '1);
+ 
+     // a second run lowers bist_fail with bist_done at its start, and finds the same cell
+     reg_write(REG_EVENTS, EVENT_BIST_END);
+     run_bist_once(cycles);
+-    check_bist_registers(8'(1 << macro), expected);
++    check_bist_registers(failed, expected);
+     $display("FIGURE bist_cycles %0d", cycles);
+   endtask
+ 
+@@ -1274,7 +1316,7 @@ module radome_fsi_tb;
      foreach (expected[i])
        expected[i] = 0;
      expected[REG_ID] = CHIP_ID;
@@ -152,7 +345,108 @@
      expected[REG_GRID_STEP] = 32'h4000;
      expected[REG_GAS_WIN0] = 32'h00C8_0064;
      expected[REG_GAS_WIN1] = 32'h00C8_0258;
-@@ -1383,7 +1410,7 @@ module radome_fsi_tb;
+@@ -1334,6 +1376,100 @@ module radome_fsi_tb;
+     expect_reg(REG_ID, CHIP_ID, '1);
+   endtask
+ 
++  // a burst write shifted in on clk_core, one bit a rising edge from the edge after a release
++  task automatic test_mode_write(input int address, input logic [31:0] words [$]);
++    bit bits [$];
++    bits.push_back(0);
++    for (int i = 14; i >= 0; i--)
++      bits.push_back(address[i]);
++    foreach (words[w])
++      for (int i = 31; i >= 0; i--)
++        bits.push_back(words[w][i]);
++    foreach (bits[i]) begin
++      spi_mosi = bits[i];
++      @(posedge clk_core);
++      @(negedge clk_core);
++      #1;
++    end
++    spi_mosi = 0;
++  endtask
++
++  // In test mode the SPI and ADC domains run on clk_core, and their resets follow rst_n. A frame
++  // shifted in on clk_core writes the registers, and a FIFO that overflows in an idle sweep leaves
++  // no event behind a reset. The tester changes rst_n only while clk_core is low, so each reset
++  // lies inside one low phase, in one trial after a rise of east_clk and in the other after a fall.
++  task automatic check_test_mode_domains();
++    logic [31:0] burst [$];
++    int late;
++    burst = '{CTRL_ACQ_EN | CTRL_BIST_START, 0, EVENT_BIST_REFUSED, IRQ_EN_RESET, 32'h4000,
++              32'h00C8_0064, 32'h00C8_0258, 32'h01F4_0004, 32'h1000};
++    play_idle();
++    @(negedge clk_core);
++    assert_reset();
++    repeat (2) @(posedge clk_core);
++    test_mode = 1;
++    for (int trial = 0; trial < 2; trial++) begin
++      @(negedge clk_core);
++      #1;
++      rst_n = 0;
++      #(core_half_ps / 2);
++      rst_n = 1;
++
++      // BIST start with ACQ_EN set, refused, then BIST_REFUSED cleared; words 0 and 2 end at edges 48 and 112
++      fork
++        test_mode_write(REG_CTRL, burst);
++        begin
++          repeat (48) @(negedge clk_core);
++          if (irq !== 1'b0)
++            report_error("irq high in test mode before the refused BIST start was written");
++          repeat (16) @(negedge clk_core);
++          if (irq !== 1'b1)
++            report_error("irq low after a BIST start with ACQ_EN set, written on clk_core in test mode");
++          repeat (64) @(negedge clk_core);
++          if (irq !== 1'b0)
++            report_error("irq high after BIST_REFUSED was cleared in test mode");
++        end
++      join
++
++      // an idle sweep pops on slots only, so the FIFO overflows
++      #1_000;
++      sweep_start = 1;
++      repeat (8) @(posedge clk_core);
++      sweep_start = 0;
++      repeat (200) @(posedge clk_core);
++      if (irq !== 1'b1)
++        report_error("irq low after an idle sweep in test mode, whose FIFO must overflow");
++
++      do begin
++        @(posedge clk_core);
++        #1;
++      end while (east_clk !== 1'(trial == 0));
++      @(negedge clk_core);
++      #1;
++      rst_n = 0;
++      #(core_half_ps / 2);
++      rst_n = 1;
++      late = 0;
++      repeat (40) begin
++        @(negedge clk_core);
++        if (irq !== 1'b0)
++          late++;
++      end
++      if (late > 0)
++        report_error($sformatf("irq high for %0d of 40 cycles after a reset in test mode that met a FIFO overflow, east_clk %0d",
++                               late, trial == 0));
++    end
++
++    // back to functional operation
++    @(negedge clk_core);
++    assert_reset();
++    test_mode = 0;
++    repeat (3) @(posedge clk_core);
++    release_reset();
++    expect_reg(REG_ID, CHIP_ID, '1);
++    expect_reg(REG_EVENTS, 0, '1);
++  endtask
++
+   task automatic run_resets();
+     logic [31:0] value;
+     logic [31:0] words [$];
+@@ -1383,7 +1519,7 @@ module radome_fsi_tb;
      one.delete();
      one.push_back(32'h15);
      spi_frame(0, REG_IRQ_EN, one, 0, none, -1, spi_cs_rise_ps);
@@ -161,7 +455,7 @@
      expect_reg(REG_ID, CHIP_ID, '1);
  
      // rst_n inside the first word of a burst write: the port ignores the rest of the frame
-@@ -1411,10 +1438,10 @@ module radome_fsi_tb;
+@@ -1411,10 +1547,10 @@ module radome_fsi_tb;
          chip_reset(10);
        end
      join
@@ -174,7 +468,7 @@
      measure_slot_parity();
      align_adc_phase();
  
-@@ -1436,7 +1463,7 @@ module radome_fsi_tb;
+@@ -1436,7 +1572,7 @@ module radome_fsi_tb;
      burst_read(REG_SPAN, 5, words);
      foreach (words[i])
        check_equal($sformatf("result register 0x%02x after a short sweep", REG_SPAN + i), words[i], 0);
@@ -183,7 +477,7 @@
      expect_state(STATE_IDLE);
      pulse_sweep_start();
      #2_000_000;
-@@ -1461,7 +1488,7 @@ module radome_fsi_tb;
+@@ -1461,7 +1597,7 @@ module radome_fsi_tb;
      one.delete();
      one.push_back(32'h0000_0055);
      spi_frame(0, REG_IRQ_EN, one, 0, none, 16 + 13, spi_cs_rise_ps);
@@ -192,7 +486,15 @@
      spi_frame(1, REG_ID, none, 1, words, 24 + 9, spi_cs_rise_ps);
      expect_reg(REG_ID, CHIP_ID, '1);
      reg_write(REG_IRQ_EN, 32'h55);
-@@ -1503,7 +1530,7 @@ module radome_fsi_tb;
+@@ -1471,6 +1607,7 @@ module radome_fsi_tb;
+     check_results(run);
+ 
+     check_test_mode_reset();
++    check_test_mode_domains();
+   endtask
+ 
+   // old or new in each half of a spectrum word read while the split pass writes it
+@@ -1503,7 +1640,7 @@ module radome_fsi_tb;
      // BIST leaves the buffers cleared, so the old contents are known
      run_bist_once(cycles);
      check_bist_registers(8'h00, clean);
@@ -201,7 +503,7 @@
  
      configure_case(0);
      play_case(0);
-@@ -1558,11 +1585,13 @@ module radome_fsi_tb;
+@@ -1558,11 +1695,14 @@ module radome_fsi_tb;
      logic [31:0] clean [8];
      logic [31:0] value;
      int first_run;
@@ -211,12 +513,13 @@
        clean[m] = 0;
      load_case("short_sweep");
 +    load_case("span_bad");
++    load_case("window_end");
      begin_run();
 +    expect_reg(REG_IRQ_EN, IRQ_EN_RESET, '1);
  
      // sweep_start with acquisition disabled is ignored
      pulse_sweep_start();
-@@ -1580,7 +1609,7 @@ module radome_fsi_tb;
+@@ -1580,7 +1720,7 @@ module radome_fsi_tb;
        report_error("bist_done high after a refused start");
  
      // sweep_start during BIST is refused, even with acquisition enabled again
@@ -225,7 +528,7 @@
      reg_write(REG_CTRL, CTRL_BIST_START);
      expect_state(STATE_BIST);
      reg_write(REG_CTRL, CTRL_ACQ_EN);
-@@ -1690,7 +1719,7 @@ module radome_fsi_tb;
+@@ -1690,7 +1830,7 @@ module radome_fsi_tb;
  
      // short sweeps on idle frames carry the sweep count past 64 in their trailers
      play_idle();
@@ -234,12 +537,26 @@
      reg_write(REG_CTRL, CTRL_ACQ_EN);
      while (sweeps_started < 70)
        start_idle_sweep();
-@@ -1699,6 +1728,145 @@ module radome_fsi_tb;
+@@ -1699,6 +1839,159 @@ module radome_fsi_tb;
      expect_reg(REG_SWEEP_COUNT, sweeps_started, '1);
      expect_reg(REG_EVENTS, EVENT_SHORT_SWEEP, '1);
      expect_state(STATE_IDLE);
 +
 +    run_span_bad_events();
++    run_window_end();
++  endtask
++
++  // GAS_WIN1 ends one point short of its line, whose deeper minimum must stay out of the span
++  task automatic run_window_end();
++    int run;
++    measure_slot_parity();
++    align_adc_phase();
++    configure_case(2);
++    play_case(2);
++    run = run_total;
++    start_sweep(case_sweep_first[2]);
++    wait_run(run);
++    check_results(run);
 +  endtask
 +
 +  // SPAN_BAD on the sweeps of the case span_bad, whose second gas line is found before the first
@@ -380,7 +697,7 @@
    endtask
  
    task automatic run_spi();
-@@ -1753,6 +1921,26 @@ module radome_fsi_tb;
+@@ -1753,6 +2046,26 @@ module radome_fsi_tb;
      foreach (words[i])
        check_equal($sformatf("word 0x%04x", 16'h001E + i), words[i], 0);
  
@@ -407,7 +724,7 @@
      // register reads back to back at 20 MHz
      burst_read(REG_ID, 32, words);
      check_equal("ID in a burst", words[REG_ID], CHIP_ID);
-@@ -1761,7 +1949,7 @@ module radome_fsi_tb;
+@@ -1761,7 +2074,7 @@ module radome_fsi_tb;
        reg_read(REG_ID, value);
        check_equal("ID read back to back", value, CHIP_ID);
        reg_read(REG_IRQ_EN, value);

@@ -50,13 +50,14 @@ sdc = ["sdc/fsi_core_shift.sdc"]
 name = "bist"
 sdc = ["sdc/fsi_core_bist.sdc"]
 
+# the patched bench's SRAM models, which take a fault in each of several macros
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-model = ["tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.sv"]
+model = ["build/eco_src/tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-model = ["tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.sv"]
+model = ["build/eco_src/tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.sv"]
 
 # port budgets at the partition's edge: the chip's, less what the pads between
 # them may add

@@ -76,13 +76,14 @@ name = "bist"
 sdc = ["sdc/radome_fsi_bist.sdc"]
 corners = ["bist_slow_1p08V_125C", "bist_typ_1p20V_25C", "bist_fast_1p32V_m40C"]
 
+# the patched bench's SRAM models, which take a fault in each of several macros
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-model = ["tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.sv"]
+model = ["build/eco_src/tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-model = ["tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.sv"]
+model = ["build/eco_src/tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.sv"]
 
 # the hardened partition, one view for each mode and corner; the chip is built
 # with the copy of its abstract that is split round the edge pins
