@@ -26,10 +26,12 @@ ci-function:
 ci-bench:
 	$(MAKE) restart_end restart_end_early start_edge_pop start_edge_pop_bad THREADS=$(CI_THREADS) RESTART_DIR=$(CI_DIR)/bench
 
-# the release 1.3 sources, with the ECO's patches applied, at the partition
+# the release 1.3 sources, with the ECO's patches applied, at the partition, and the survivors
+# of the second mutant draw on the patched bench
 ci-eco:
 	$(MAKE) eco_sources
 	signoff run signoff/fsi_core_eco.toml --only lock,design,bench -j $(CI_THREADS) --out $(CI_DIR)/eco_core
+	$(MAKE) eco_mutants THREADS=$(CI_THREADS) ECO_MUTANT_DIR=$(CI_DIR)/eco_mutants
 
 # The partition through detailed placement: global placement, then the scan
 # chains, which the early checks need stitched, since otherwise the scan

@@ -214,7 +214,7 @@ The faulty case replaces the BIST activity with ``tests/cases/power_modes_bad.sa
 Checks of the ECO
 -----------------
 
-``make signoff`` runs the project's checks on the routed ECO partition and the chip around it as well (``signoff-eco-checks``), with ``BUILD_DIR``, ``CHIP_DIR``, the RTL list and the bench folder pointed at the ECO's build and patched copy, and reports in ``build/checks_eco``, ``build/flat_eco`` and ``build/fill_timing_eco``. ``make release`` adds the ECO's results, power by mode and hand-off (``results_eco``, ``power_modes_eco``, ``handoff_eco``) with their faulty cases. Three checks belong to the ECO alone:
+``make signoff`` runs the project's checks on the routed ECO partition and the chip around it as well (``signoff-eco-checks``), with ``BUILD_DIR``, ``CHIP_DIR``, the RTL list and the bench folder pointed at the ECO's build and patched copy, and reports in ``build/checks_eco``, ``build/flat_eco`` and ``build/fill_timing_eco``. ``make release`` adds the ECO's results, power by mode and hand-off (``results_eco``, ``power_modes_eco``, ``handoff_eco``) with their faulty cases. Four checks belong to the ECO alone:
 
 ===================== ======================================================== ===========================================
 check                 what it shows                                            faulty case
@@ -226,4 +226,8 @@ check                 what it shows                                            f
                       ``scan_en`` and ``test_mode`` at 0                       the RTL of revision 1.2
 ``eco_bench_bad``     the bench's ``events`` run catches an ECO whose          the patch ``tests/cases/span_bad_event_bad.patch``
                       ``SPAN_BAD`` event is never set                          on the patched copy
+``eco_mutants``       the patched bench passes the run of each survivor of     the survivors, sed edits in
+                      sign-off's second mutant draw outside ``reg_file.v``     ``tests/cases/mutants`` on the patched copy:
+                      on the unmutated copy (``eco_mutant_clean_NAME``, in     each run must fail at its named first error
+                      ``eco_mutant_bench.mk``)                                 (``eco_mutant_NAME``)
 ===================== ======================================================== ===========================================
