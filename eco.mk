@@ -30,6 +30,7 @@ eco_synth: eco_sources
 ECO_LIBS := $(STDCELL_SLOW_LIB) $(SRAM_SLOW_LIBS)
 
 eco_netlist: eco_synth
+	@mkdir -p $(ECO_DIR)/reports
 	@$(ECO_STAGE) patch $(ECO_DIR)/eco_patch.tcl $(BUILD_DIR)/final.v $(ECO_DIR)/1_synth.v scripts/eco_patch.py -- \
 	    python3 scripts/eco_patch.py --routed $(BUILD_DIR)/final.v --new $(ECO_DIR)/1_synth.v $(addprefix --lib ,$(ECO_LIBS)) \
 	    --hold scan_en=0 test_mode=0 -o $(ECO_DIR)/eco_patch.tcl --report $(ECO_DIR)/reports/eco_patch.rpt
