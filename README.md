@@ -10,16 +10,16 @@ The sealed chip of release 1.3, drawn before fill: the routed partition at the 5
 
 Version 1.3 adds the `SPAN_BAD` event, so that the host can take an interrupt when a processed sweep's span is bad instead of reading `SPAN` after every sweep (*radome-fsi interface*, *Registers*). `ID` reads 0x46534932 in 1.3 and 0x46534931 in 1.2. The change came after the hand-off of release 1.2 and is made as a functional ECO on its routed partition: `rtl/`, the stage scripts and the constraints stay as in release 1.2, and the RTL, model and bench changes are patches in `eco/`, which `make eco_sources` applies to a copy under `build/`. The code of version 1.3 is commit 84251fa (tag v1.3). Runs fsi_core_16 and radome_fsi_23 (*radome_fsi 23: release 1.3* in `runs/`) record it.
 
-The ECO copies 174 gates of four changed cones and adds two scan registers, which join the chains of their neighbours. It removes 79 dead gates and moves no cell. 543 nets are routed again. The chip keeps its release 1.2 database and wires around the new partition. Both ECO configurations, `signoff/fsi_core_eco.toml` and `signoff/radome_fsi_eco.toml`, give SIGNOFF PASS with their `[frozen]` tables and goals (`cells_added` 198 of at most 240, `cells_moved` 0, `nets_rerouted` 543 of at most 800), in the whole runs and under the release bars. CI passed on commit 22aa629, whose code is that of 84251fa. The routed ECO netlist is proved equivalent to the patched RTL, and the bench's `events` run checks the new event from a case that the model writes.
+The ECO copies 174 gates of four changed cones and adds two scan registers, which join the chains of their neighbours. It removes 79 dead gates and moves no cell. 543 nets are routed again. The chip keeps its release 1.2 database and wires around the new partition. Both ECO configurations, `signoff/fsi_core_eco.toml` and `signoff/radome_fsi_eco.toml`, give SIGNOFF PASS with their `[frozen]` tables and goals (`cells_added` 198 of at most 240, `cells_moved` 0, `nets_rerouted` 543 of at most 800), in the whole runs and under the release bars. CI passed on commit 22aa629, whose code is that of 84251fa, and on 1531bc7, which adds bench checks for the survivors of a second mutant draw. The routed ECO netlist is proved equivalent to the patched RTL, and the bench's `events` run checks the new event from a case that the model writes.
 
 ## What is open
 
 - `signoff/pending` holds one row: the locked limit of 64,000 cells is twice the specification's planned 32,000, so sign-off's size check would pass up to 96,000 cells. The project's own count holds synthesis to 1.5 times 32,000.
-- `make signoff` and `make release` were not run end to end for release 1.3: the ECO's targets were run one by one on the build of release 1.2 (run radome_fsi_23). Of release 1.2's configurations, the partition's whole run was repeated on commit 6667f5e and passed (30 checks, figures within 2% of `runs/signoff.csv`); the chip's was not run again. Release 1.2's sources, stage scripts, constraints and configurations are unchanged.
+- `make release` from a clean checkout of 66109f3 built release 1.2 and signed it off at both levels (29 and 30 checks, `runs/signoff.csv` unchanged), with every project check, proof and faulty case as planned, and then stopped in the ECO's netlist stage, whose report folder no stage made (run radome_fsi_24). Commit 42da2ad mends it, and the ECO's stages then ran in the same build folder to the chip. `make signoff` and `make release` have not yet ended with exit status 0 from one clean checkout of release 1.3, and the release runs were not run again.
 - The chip's ECO DEF is release 1.2's with a comment line naming the revision, since sign-off refuses a frozen start that is the same file as the final layout. Frozen finds no other change.
 - The ECO's goals were written from the patch estimate after the ECO stage had been tried once while its script was written.
 - The proof of `gas_lines.v:77` holds one copy of the front of its unit and rests on an argument outside the tool that one copy serves for both (run radome_fsi_22). `fft_engine.v:288` is proved at the macro pins and rests on the macro ignoring its address while `MEN` is low, which only the macro models show. Sign-off's own mutation check still lists both as survivors. The miters' lists of registers held equal in both copies are kept by hand. `make signoff` runs the proofs on release 1.2's RTL and on the ECO's copy (`make signoff-proofs`), but `make ci` runs none of them.
-- A second draw of mutants (seed 2) left `reg_file.v:122` alive in release 1.2's bench, which writes no alias of a register address. The 1.3 bench catches it. Other survivors of that draw outside `reg_file.v` (`mbist_ctrl.v:213`, `reset_mux.v:8`, `sync_2ff.v:13`, `adc_capture.v:71`, `gas_lines.v:55`) have no test or proof yet.
+- A second draw of mutants (seed 2) left six survivors that release 1.2's bench does not kill. The 1.3 bench kills five: `reg_file.v:122` (register aliases), `mbist_ctrl.v:213` (a second stuck cell in `u_wb0`), `reset_mux.v:8` and `adc_capture.v:71` (writes and resets in test mode) and `gas_lines.v:55` (the case `window_end`), each shown by `make eco_mutants` (run radome_fsi_24). `sync_2ff.v:13`, a synchronizer's first stage without reset, has neither a test nor a proof: its only effect is a write of 0 to the read-only `ID`. Release 1.2's bench keeps these gaps. The patched bench's twelve runs take 38 s of the 40 s that sign-off allows.
 - The kit's extra DRC rules are left out of the partition's release runs, which are above 10,000 cells. The whole runs at both levels and the chip's release runs ran them and found no marker. Sign-off checks density at the chip, whose locked limits set `[decks] density`, and the chip's DRC ran the kit's 37 density rules on the filled GDS with no marker (runs radome_fsi_21 and radome_fsi_23). The partition's runs leave density out, since it carries no metal fill of its own. The kit's own run of the full rule deck on the final GDS was not made. What an integrator must know that was not analyzed (simultaneous switching on the east port, crosstalk, dynamic drop and more) is listed in *radome-fsi chip integration*, *Not analyzed*.
 
 ## Earlier releases
@@ -65,13 +65,13 @@ The test command is
 
     make ci
 
-which runs the sign-off command's lock, design, bench, coverage and mutation checks, the lock, design and bench checks of the partition's ECO configuration on the patched sources, the partition's flow through detailed placement, the equivalence check of that netlist against the RTL, the early constraint checks of both levels and the floorplan and scan check. `.ci/run` installs what it needs and calls it (27 minutes on 4 threads beside a sign-off run, commit 22aa629, run radome_fsi_23).
+which runs the sign-off command's lock, design, bench, coverage and mutation checks, the lock, design and bench checks of the partition's ECO configuration on the patched sources, the bench runs that kill the second mutant draw's survivors (`make eco_mutants`), the partition's flow through detailed placement, the equivalence check of that netlist against the RTL, the early constraint checks of both levels and the floorplan and scan check. `.ci/run` installs what it needs and calls it (27 minutes on 4 threads beside a sign-off run, commit 1531bc7, run radome_fsi_24).
 
 `make release` is the whole release, one to two and a half hours on 8 threads (`SIGNOFF_THREADS`). It runs `make signoff`, which builds both levels from the RTL to GDS and signs them off (the partition's flow and views, its whole sign-off run, the chip assembly, the chip's whole run, each with `--record` so that `runs/signoff.csv` holds the build's figures, then the project's own checks on the routed design and their faulty cases and the mutant proofs on both RTLs), then the ECO of release 1.3 at both levels with its whole runs and the same checks, and then each level's run under the release bars, the ECO's included, beside `make results`, `make power_modes` and `make handoff` with their faulty cases for both revisions.
 
 `make handoff` copies the views that an integrator needs into `build/handoff/fsi_core` and `build/handoff/radome_fsi` and opens each one again: GDS (the chip's sealed and filled), the partition's abstract LEF, Liberty per mode and corner, netlists with and without physical cells, SPEF per corner and SDC per mode. The files are listed in *radome-fsi chip integration*, *Hand-off*.
 
-ECO targets (*fsi_core layout*, *Functional ECO*): `make eco_sources`, `make eco_gds eco_views` (the ECO partition), `make chip_eco` (the chip around it), `make eco_equiv`, `make eco_frozen_check`, `make eco_bench_bad`, and `make results_eco`, `make power_modes_eco` and `make handoff_eco` (into `build/handoff_eco`).
+ECO targets (*fsi_core layout*, *Functional ECO*): `make eco_sources`, `make eco_gds eco_views` (the ECO partition), `make chip_eco` (the chip around it), `make eco_equiv`, `make eco_frozen_check`, `make eco_bench_bad`, `make eco_mutants`, and `make results_eco`, `make power_modes_eco` and `make handoff_eco` (into `build/handoff_eco`).
 
 Other targets: `make place` (partition from RTL to detailed placement), `make gds views` (partition to GDS and its timing views), `make chip_gds` (the chip assembly), `make timing_modes` (placed timing of every mode), `make checks` and `make checks_bad` (the project's own checks and their faulty cases, described in *radome-fsi project checks*), `make results` and `make results_bad` (BIST faults, scan and test-mode clocking, the fixed latencies), `make flat_timing`, `make view_flat` (the chip timed flat, and against the views), `make fill_timing` (the partition timed with the chip's metal fill in its parasitics), `make power_modes` (power and static drop in every mode at both levels, about 35 minutes), `make restart_end` and `make start_edge_pop` (the bench runs of design reviews R18 and R19, outside sign-off's 12 runs), `make pin_budgets` (what the pads add to each port budget, after `make handoff`), `make formal_proofs` and `make formal_proofs_bad` (proofs by induction that mutant survivors change no output of their unit, runs radome_fsi_14, radome_fsi_18 and radome_fsi_22; the equivalence checker's proofs of mutants are described in `tools/README.rst`).
 
