@@ -63,6 +63,19 @@ The partition's ECO configuration was run again with the patched bench on commit
 
 The mutation check drew the same five survivors as before (``record_writer.v:63``, ``adc_capture.v:28``, ``fft_engine.v:288``, ``spi_slave.v:143``, ``gas_lines.v:140``), each answered by a test or a proof in runs radome_fsi_14 and radome_fsi_18. Power with the patched bench's activity is 27.437 mW. The bench's twelve runs took 38 s together in Verilator on a loaded machine, against the 40 s that sign-off asks for, so there is little room for further runs. ``.ci/run`` passed on 1531bc7 from a fresh clone with an empty ``HOME`` in 1,617 s, with ``make eco_mutants``.
 
+Results, power by mode and hand-off
+-----------------------------------
+
+``make release-results`` then ran in the same build folder on commit 42da2ad, for release 1.2 and for the ECO revision with the patched bench, in 5,344 s on 4 threads. ``results`` and ``results_eco`` (BIST faults, scan, test-mode clocks, grid update, latency), ``power_modes`` and ``power_modes_eco`` (6 of 6 sessions each) and ``handoff`` and ``handoff_eco`` passed, and each faulty case failed as planned. The ECO revision's power by mode::
+
+    level       mode    power mW  pads mW  VDD drop %  VSS drop % activity %  result
+    fsi_core    func       27.52               0.0614      0.0544       99.5  pass
+    fsi_core    bist       52.73               0.0614      0.0544       99.5  pass
+    fsi_core    shift      24.88               0.0157      0.0135       99.5  pass
+    radome_fsi  func       44.19    16.66      0.0673      0.1203      100.0  pass
+    radome_fsi  bist       61.87     9.14      0.1289      0.2305      100.0  pass
+    radome_fsi  shift      39.59    14.72      0.0608      0.1088      100.0  pass
+
 Not run
 -------
 
