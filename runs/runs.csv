@@ -38,3 +38,5 @@ radome_fsi_22,2026-12-22,2fefe7b,mutant proof,,,,,,,gas_lines.v:77 proved by k-i
 fsi_core_16,2026-12-23,84251fa,release 1.3 ECO,0.757,0.000,0.137,0,0,2736075,functional ECO for SPAN_BAD on the routed release 1.2 partition: 198 cells added (174 copied gates; 2 scan registers; 22 repair buffers); 79 removed; 0 moved; 543 nets rerouted; SIGNOFF PASS with [frozen] and goals in the whole and the release run; eco_equiv equivalent; fill-aware setup +0.543 ns
 radome_fsi_23,2026-12-23,84251fa,release 1.3 ECO,2.046,0.000,0.484,0,0,6249060,release 1.2 chip database around the ECO partition (frozen: 0 changes); GDS merged; sealed and filled again; SIGNOFF PASS in the whole and the release run; CI 1627 s on 22aa629; flat 0.718/0.121 ns; power and drop per mode pass (worst 0.2305% VSS in bist); results and hand-off of the ECO pass
 radome_fsi_24,2026-12-23,66109f3,release 1.2 from a clean build; ECO stages,2.046,0.000,0.484,0,0,6249060,make release from a clean checkout: release 1.2 SIGNOFF PASS at both levels (29 and 30 checks) with every check and proof; stopped at the ECO netlist stage (no report folder); mended in 42da2ad; ECO stages then reproduce 198 added 79 removed; patched bench on 1531bc7 kills 4 more seed-2 survivors; ECO partition function checks pass; CI 1617 s
+fsi_core_17,2026-12-23,42da2ad,release 1.3 make signoff,0.757,0.000,0.137,0,0,2736075,make signoff from a clean checkout: fsi_core and fsi_core_eco SIGNOFF PASS (29 and 30 checks); ECO patch 198 added 79 removed 543 rerouted; power 27.437 mW with the patched bench
+radome_fsi_25,2026-12-23,42da2ad,release 1.3 make signoff,2.046,0.000,0.484,0,0,6249060,make signoff from a clean checkout ended with exit status 0 in 3 h 22 min: radome_fsi and radome_fsi_eco SIGNOFF PASS (30 and 31 checks); flat 0.718/0.121 ns; fill-aware 0.543/0.127 ns; every project check and proof as planned

@@ -32,7 +32,7 @@ fsi_core_eco,exceptions,25
 fsi_core_eco,hold_slack_ns,0.13703
 fsi_core_eco,max_delays_ns,63.34
 fsi_core_eco,period_ns,8.68
-fsi_core_eco,power_mw,27.4214
+fsi_core_eco,power_mw,27.437
 fsi_core_eco,setup_slack_ns,0.75711
 fsi_core_eco,synth_cells,31609
 fsi_core_eco,timed_endpoints,54646

@@ -8,14 +8,14 @@ The sealed chip of release 1.3, drawn before fill: the routed partition at the 5
 
 ## Release 1.3
 
-Version 1.3 adds the `SPAN_BAD` event, so that the host can take an interrupt when a processed sweep's span is bad instead of reading `SPAN` after every sweep (*radome-fsi interface*, *Registers*). `ID` reads 0x46534932 in 1.3 and 0x46534931 in 1.2. The change came after the hand-off of release 1.2 and is made as a functional ECO on its routed partition: `rtl/`, the stage scripts and the constraints stay as in release 1.2, and the RTL, model and bench changes are patches in `eco/`, which `make eco_sources` applies to a copy under `build/`. The code of version 1.3 is commit 84251fa (tag v1.3). Runs fsi_core_16 and radome_fsi_23 (*radome_fsi 23: release 1.3* in `runs/`) record it.
+Version 1.3 adds the `SPAN_BAD` event, so that the host can take an interrupt when a processed sweep's span is bad instead of reading `SPAN` after every sweep (*radome-fsi interface*, *Registers*). `ID` reads 0x46534932 in 1.3 and 0x46534931 in 1.2. The change came after the hand-off of release 1.2 and is made as a functional ECO on its routed partition: `rtl/`, the stage scripts and the constraints stay as in release 1.2, and the RTL, model and bench changes are patches in `eco/`, which `make eco_sources` applies to a copy under `build/`. The code of version 1.3 is commit 84251fa (tag v1.3). Runs fsi_core_16 and radome_fsi_23 (*radome_fsi 23: release 1.3* in `runs/`) record it, and run radome_fsi_25 records `make signoff` of all four configurations from one clean checkout of commit 42da2ad.
 
 The ECO copies 174 gates of four changed cones and adds two scan registers, which join the chains of their neighbours. It removes 79 dead gates and moves no cell. 543 nets are routed again. The chip keeps its release 1.2 database and wires around the new partition. Both ECO configurations, `signoff/fsi_core_eco.toml` and `signoff/radome_fsi_eco.toml`, give SIGNOFF PASS with their `[frozen]` tables and goals (`cells_added` 198 of at most 240, `cells_moved` 0, `nets_rerouted` 543 of at most 800), in the whole runs and under the release bars. CI passed on commit 22aa629, whose code is that of 84251fa, and on 1531bc7, which adds bench checks for the survivors of a second mutant draw. The routed ECO netlist is proved equivalent to the patched RTL, and the bench's `events` run checks the new event from a case that the model writes.
 
 ## What is open
 
 - `signoff/pending` holds one row: the locked limit of 64,000 cells is twice the specification's planned 32,000, so sign-off's size check would pass up to 96,000 cells. The project's own count holds synthesis to 1.5 times 32,000.
-- `make release` from a clean checkout of 66109f3 built release 1.2 and signed it off at both levels (29 and 30 checks, `runs/signoff.csv` unchanged), with every project check, proof and faulty case as planned, and then stopped in the ECO's netlist stage, whose report folder no stage made (run radome_fsi_24). Commit 42da2ad mends it, and the ECO's stages then ran in the same build folder to the chip. `make signoff` and `make release` have not yet ended with exit status 0 from one clean checkout of release 1.3, and the release runs were not run again.
+- `make signoff` from a clean checkout of commit 42da2ad ended with exit status 0 in 3 h 22 min on 8 threads: SIGNOFF PASS for release 1.2's two configurations and both ECO configurations, with every project check, proof and faulty case as planned (run radome_fsi_25). `make release` was not run in one invocation: its release runs were not repeated on the patched bench (those of run radome_fsi_23 ran on the bench before it), and `make release-results` for both revisions ran and passed in the build folder of run radome_fsi_24. A first clean `make release`, on 66109f3, had stopped in the ECO's netlist stage, which 42da2ad mends.
 - The chip's ECO DEF is release 1.2's with a comment line naming the revision, since sign-off refuses a frozen start that is the same file as the final layout. Frozen finds no other change.
 - The ECO's goals were written from the patch estimate after the ECO stage had been tried once while its script was written.
 - The proof of `gas_lines.v:77` holds one copy of the front of its unit and rests on an argument outside the tool that one copy serves for both (run radome_fsi_22). `fft_engine.v:288` is proved at the macro pins and rests on the macro ignoring its address while `MEN` is low, which only the macro models show. Sign-off's own mutation check still lists both as survivors. The miters' lists of registers held equal in both copies are kept by hand. `make signoff` runs the proofs on release 1.2's RTL and on the ECO's copy (`make signoff-proofs`), but `make ci` runs none of them.
