@@ -57,7 +57,7 @@ Every figure comes from the ECO build of release 1.3 (runs fsi_core_16 and radom
 | die | at most 6,249,100 um2 | 2290.56 x 2728.18 um, 6,249,060 um2 | radome_fsi_23 |
 | DRC, LVS, antennas | clean, no waiver | clean at both levels, DRC with the kit's extra rules in the whole runs and the kit's density rules at the chip (0 markers) | radome_fsi_23 |
 | ECO, frozen and goals | ports, pins, outline, placement and clock tree kept | 198 cells added (at most 240), 0 moved, 79 removed, 543 nets rerouted (at most 800); frozen passes at both levels | fsi_core_16, radome_fsi_23 |
-| sign-off | SIGNOFF PASS at both levels | release 1.3: SIGNOFF PASS at both levels in the whole runs (30 and 31 checks) and the release runs (31 and 32 checks); release 1.2 in run radome_fsi_21 | fsi_core_16, radome_fsi_23 |
+| sign-off | SIGNOFF PASS at both levels | release 1.3: SIGNOFF PASS at both levels in the whole runs (30 and 31 checks) and the release runs (31 and 32 checks); all four configurations from one clean `make signoff` in run radome_fsi_25; release 1.2 in run radome_fsi_21 | fsi_core_16, radome_fsi_23, radome_fsi_25 |
 
 ## Building and testing
 
