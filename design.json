@@ -16,6 +16,7 @@
     "rtl/interp_coeff_rom.v",
     "rtl/interpolator.v",
     "rtl/mbist_ctrl.v",
+    "rtl/metal_revision.v",
     "rtl/phase_grid.v",
     "rtl/radome_fsi.v",
     "rtl/record_writer.v",
@@ -74,7 +75,7 @@
       "+test=bist_fault +fault=u_rec2:37:5:1",
       "+test=bist_fault +fault=u_wb0:77:12:1:B",
       "+test=bist_fault +fault=u_wb1:300:20:0",
-      "+test=bist_fault +fault=u_spec0:200:30:1",
+      "+test=bist_fault +fault=u_spec0:200:30:1,u_wb0:411:7:0:A",
       "+test=ppm_fast",
       "+test=ppm_slow",
       "+test=resets",
@@ -85,7 +86,18 @@
   },
   "spec": "doc/plan.rst",
   "model": "model/fsi_model.py",
-  "macros": ["RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist", "fsi_core", "sg13g2_IOPadIn", "sg13g2_IOPadOut16mA", "sg13g2_IOPadOut30mA", "sg13g2_IOPadVdd", "sg13g2_IOPadVss", "sg13g2_IOPadIOVdd", "sg13g2_IOPadIOVss"],
+  "macros": [
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "fsi_core",
+    "sg13g2_IOPadIn",
+    "sg13g2_IOPadOut16mA",
+    "sg13g2_IOPadOut30mA",
+    "sg13g2_IOPadVdd",
+    "sg13g2_IOPadVss",
+    "sg13g2_IOPadIOVdd",
+    "sg13g2_IOPadIOVss"
+  ],
   "platform": "ihp-sg13g2",
   "flow": {
     "config": "flow/settings.tcl",

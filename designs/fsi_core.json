@@ -16,6 +16,7 @@
     "rtl/interp_coeff_rom.v",
     "rtl/interpolator.v",
     "rtl/mbist_ctrl.v",
+    "rtl/metal_revision.v",
     "rtl/phase_grid.v",
     "rtl/record_writer.v",
     "rtl/reg_file.v",
@@ -75,7 +76,7 @@
       "+test=bist_fault +fault=u_rec2:37:5:1",
       "+test=bist_fault +fault=u_wb0:77:12:1:B",
       "+test=bist_fault +fault=u_wb1:300:20:0",
-      "+test=bist_fault +fault=u_spec0:200:30:1",
+      "+test=bist_fault +fault=u_spec0:200:30:1,u_wb0:411:7:0:A",
       "+test=ppm_fast",
       "+test=ppm_slow",
       "+test=resets",

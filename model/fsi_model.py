@@ -18,6 +18,25 @@ SLOT_GAS = 2
 SLOT_POWER = 3
 SLOT_CHANNEL0 = 4
 
+# ID: product code "FSI" in bits 31:8, the base layout's revision in bits 7:4, and the
+# metal revision in bits 3:0, which tie cells set and a metal-only change can alter.
+ID_PRODUCT = 0x465349
+ID_BASE_REVISION = 0x2
+ID_METAL_REVISION = 0x0
+
+
+def chip_id(metal_revision=ID_METAL_REVISION):
+    if not 0 <= metal_revision <= 0xF:
+        raise ValueError(f"metal revision {metal_revision} does not fit ID[3:0]")
+    return (ID_PRODUCT << 8) | (ID_BASE_REVISION << 4) | metal_revision
+
+
+# EVENTS bits that a sweep sets, since revision 1.3
+EVENT_SWEEP_DONE = 0x01
+EVENT_SHORT_SWEEP = 0x08
+EVENT_GRID_ERROR = 0x40
+EVENT_SPAN_BAD = 0x80
+
 
 @dataclass
 class Registers:
@@ -67,6 +86,13 @@ class SweepResult:
     distances: list = None
     dist_valid: bool = False
     trailer: list = None
+
+    def events(self):
+        if self.short:
+            bits = EVENT_SHORT_SWEEP
+        else:
+            bits = EVENT_SWEEP_DONE | (EVENT_SPAN_BAD if self.span_bad else 0)
+        return bits | (EVENT_GRID_ERROR if self.grid_error else 0)
 
     def result_registers(self):
         words = [self.span | (int(self.span_bad) << 31)]

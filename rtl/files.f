@@ -13,6 +13,7 @@ rtl/gas_normalizer.v
 rtl/interp_coeff_rom.v
 rtl/interpolator.v
 rtl/mbist_ctrl.v
+rtl/metal_revision.v
 rtl/phase_grid.v
 rtl/radome_fsi.v
 rtl/record_writer.v

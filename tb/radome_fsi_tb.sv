@@ -13,6 +13,8 @@ module radome_fsi_tb;
   localparam int     MAX_RUN_SWEEPS = 80;
   localparam int     MAX_SETTINGS = 8;
   localparam logic [13:0] TRAILER_HEADER = 14'h2000;
+  // the release 1.3 cases, generated into the patched copy, which runs from the repository root
+  localparam string CASE_DIR = "tests/cases/";
 
   // register map
   localparam int REG_ID = 'h00;
@@ -31,7 +33,8 @@ module radome_fsi_tb;
   localparam int REG_BIST_FAIL = 'h11;
   localparam int SPEC0_BASE = 'h1000;
   localparam int SPEC1_BASE = 'h1200;
-  localparam logic [31:0] CHIP_ID = 32'h4653_4931;
+  // ID of release 2.0: "FSI", base revision 2, metal revision 0; every case of the model states it too
+  localparam logic [31:0] CHIP_ID = 32'h4653_4920;
 
   localparam logic [31:0] CTRL_ACQ_EN = 32'h001;
   localparam logic [31:0] CTRL_FREEZE = 32'h002;
@@ -45,6 +48,9 @@ module radome_fsi_tb;
   localparam logic [31:0] EVENT_SWEEP_REFUSED = 32'h10;
   localparam logic [31:0] EVENT_BIST_REFUSED = 32'h20;
   localparam logic [31:0] EVENT_GRID_ERROR = 32'h40;
+  localparam logic [31:0] EVENT_SPAN_BAD = 32'h80;
+  localparam logic [31:0] EVENTS_ALL = 32'hFF;
+  localparam logic [31:0] IRQ_EN_RESET = 32'hFF;
 
   localparam int STATE_IDLE = 0;
   localparam int STATE_ACQUISITION = 1;
@@ -236,9 +242,12 @@ module radome_fsi_tb;
     int     short_flag;
     int     first_sweep;
     logic [47:0] settings [MAX_SETTINGS];
+    logic [31:0] model_id;
+    bit          model_id_seen;
 
     index = case_total;
-    directory = {"tests/cases/", name, "/"};
+    model_id_seen = 0;
+    directory = {CASE_DIR, name, "/"};
     file = $fopen({directory, "case.txt"}, "r");
     if (file == 0) begin
       report_error({"cannot open ", directory, "case.txt"});
@@ -257,6 +266,13 @@ module radome_fsi_tb;
       void'($sscanf(line, "%s", key));
       if (key == "frames")
         void'($sscanf(line, "%s %d", key, frames));
+      else if (key == "id") begin
+        model_id = '0;
+        void'($sscanf(line, "%s %h", key, model_id));
+        model_id_seen = 1;
+        if (model_id != CHIP_ID)
+          report_error($sformatf("case %s: the model's ID is 0x%08x, the bench expects 0x%08x", name, model_id, CHIP_ID));
+      end
       else if (key == "sweep") begin
         void'($sscanf(line, "sweep %d frame0 %d frames %d points %d short %d",
                       number, frame0, used, points, short_flag));
@@ -275,6 +291,9 @@ module radome_fsi_tb;
       end
     end
     $fclose(file);
+
+    if (!model_id_seen)
+      report_error({"no id in ", directory, "case.txt"});
 
     if (frames == 0 || sweeps == 0) begin
       report_error({"no frames or sweeps in ", directory, "case.txt"});
@@ -492,8 +511,10 @@ module radome_fsi_tb;
   int     run_words [MAX_RUN_SWEEPS];
   longint run_first_point_edge [MAX_RUN_SWEEPS];
   longint run_last_word_edge [MAX_RUN_SWEEPS];
+  longint run_trailer_edge [MAX_RUN_SWEEPS];
   int     sweeps_started = 0;
   bit     freeze_effective = 0;
+  bit     span_bad_pending = 0;
   int     spec_sweep_expected = 0;
   int     spec_source = -1;
 
@@ -679,6 +700,7 @@ module radome_fsi_tb;
       end
     end
     $display("sweep %0d: %0d points and trailer at %0d ns", run_number[monitor_run], points, $time / 1000);
+    run_trailer_edge[monitor_run] = cycle;
     run_done[monitor_run] = 1;
     monitor_run++;
   endtask
@@ -733,6 +755,19 @@ module radome_fsi_tb;
       sweep_start = 0;
     end
   end
+
+  // core edges that launched the latest irq changes
+  longint irq_rise_edge = -1;
+  longint irq_fall_edge = -1;
+  int     irq_rises = 0;
+
+  always @(posedge irq) begin
+    irq_rise_edge = now_edge();
+    irq_rises++;
+  end
+
+  always @(negedge irq)
+    irq_fall_edge = now_edge();
 
   // bist_fail is high only together with bist_done
   always @(negedge clk_core) begin
@@ -934,6 +969,7 @@ module radome_fsi_tb;
     abandon_running_sweeps();
     sweeps_started = 0;
     freeze_effective = 0;
+    span_bad_pending = 0;
     spec_sweep_expected = 0;
     spec_source = -1;
   endtask
@@ -992,8 +1028,13 @@ module radome_fsi_tb;
     reg_read(REG_EVENTS, value);
     if (!value[0])
       report_error($sformatf("EVENTS.SWEEP_DONE clear after sweep %0d", run_number[run]));
+    if (value[7] !== (result_words[5 * processed][31] | span_bad_pending))
+      report_error($sformatf("EVENTS.SPAN_BAD %0d after sweep %0d, whose span is %s", value[7], run_number[run],
+                             result_words[5 * processed][31] ? "bad" : span_bad_pending ? "good, with SPAN_BAD pending" : "good"));
     if (value & (EVENT_FIFO_OVERFLOW | EVENT_GRID_ERROR))
       report_error($sformatf("EVENTS 0x%02x after sweep %0d", value, run_number[run]));
+    if (result_words[5 * processed][31])
+      span_bad_pending = 1;
     reg_write(REG_EVENTS, EVENT_SWEEP_DONE);
   endtask
 
@@ -1169,7 +1210,7 @@ module radome_fsi_tb;
       report_error("irq low with BIST_END pending");
     expect_reg(REG_CTRL, 0, '1);
     expect_spectrum_cleared();
-    reg_write(REG_EVENTS, 32'h7F);
+    reg_write(REG_EVENTS, EVENTS_ALL);
     expect_reg(REG_EVENTS, 0, '1);
     if (irq !== 1'b0)
       report_error("irq high with no event pending");
@@ -1184,15 +1225,18 @@ module radome_fsi_tb;
       report_error($sformatf("BIST run of %0d cycles exceeds 20,000", cycles));
   endtask
 
-  // BIST with a stuck cell from +fault=<instance>:<address>:<bit>:<value>[:A|:B]
+  // BIST with stuck cells from +fault=<instance>:<address>:<bit>:<value>[:A|:B], one a macro,
+  // several separated by commas
   task automatic run_bist_fault();
     string spec;
+    string specs [$];
     string fields [$];
     string names [8];
     int start;
     int macro;
     int address;
     int port;
+    logic [7:0] failed;
     longint cycles;
     logic [31:0] expected [8];
     watchdog_ns = 1_000_000;
@@ -1203,34 +1247,46 @@ module radome_fsi_tb;
     end
     start = 0;
     for (int i = 0; i <= spec.len(); i++) begin
-      if (i == spec.len() || spec[i] == ":") begin
-        fields.push_back(spec.substr(start, i - 1));
+      if (i == spec.len() || spec[i] == ",") begin
+        specs.push_back(spec.substr(start, i - 1));
         start = i + 1;
       end
     end
-    macro = -1;
-    foreach (names[m])
-      if (fields[0] == names[m])
-        macro = m;
-    if (macro < 0 || fields.size() < 4) begin
-      report_error({"cannot read +fault=", spec});
-      return;
-    end
-    address = fields[1].atoi();
-    port = fields.size() > 4 && fields[4] == "B" ? 1 : 0;
     foreach (expected[m])
       expected[m] = 0;
-    expected[macro] = 32'h8000_0000 | (port << 9) | address;
+    failed = 0;
+    foreach (specs[s]) begin
+      fields.delete();
+      start = 0;
+      for (int i = 0; i <= specs[s].len(); i++) begin
+        if (i == specs[s].len() || specs[s][i] == ":") begin
+          fields.push_back(specs[s].substr(start, i - 1));
+          start = i + 1;
+        end
+      end
+      macro = -1;
+      foreach (names[m])
+        if (fields[0] == names[m])
+          macro = m;
+      if (macro < 0 || fields.size() < 4 || failed[macro]) begin
+        report_error({"cannot read +fault=", spec});
+        return;
+      end
+      address = fields[1].atoi();
+      port = fields.size() > 4 && fields[4] == "B" ? 1 : 0;
+      expected[macro] = 32'h8000_0000 | (port << 9) | address;
+      failed[macro] = 1;
+    end
 
     begin_run();
     run_bist_once(cycles);
-    check_bist_registers(8'(1 << macro), expected);
+    check_bist_registers(failed, expected);
     expect_reg(REG_EVENTS, EVENT_BIST_END, '1);
 
     // a second run lowers bist_fail with bist_done at its start, and finds the same cell
     reg_write(REG_EVENTS, EVENT_BIST_END);
     run_bist_once(cycles);
-    check_bist_registers(8'(1 << macro), expected);
+    check_bist_registers(failed, expected);
     $display("FIGURE bist_cycles %0d", cycles);
   endtask
 
@@ -1274,7 +1330,7 @@ module radome_fsi_tb;
     foreach (expected[i])
       expected[i] = 0;
     expected[REG_ID] = CHIP_ID;
-    expected[REG_IRQ_EN] = 32'h7F;
+    expected[REG_IRQ_EN] = IRQ_EN_RESET;
     expected[REG_GRID_STEP] = 32'h4000;
     expected[REG_GAS_WIN0] = 32'h00C8_0064;
     expected[REG_GAS_WIN1] = 32'h00C8_0258;
@@ -1334,6 +1390,100 @@ module radome_fsi_tb;
     expect_reg(REG_ID, CHIP_ID, '1);
   endtask
 
+  // a burst write shifted in on clk_core, one bit a rising edge from the edge after a release
+  task automatic test_mode_write(input int address, input logic [31:0] words [$]);
+    bit bits [$];
+    bits.push_back(0);
+    for (int i = 14; i >= 0; i--)
+      bits.push_back(address[i]);
+    foreach (words[w])
+      for (int i = 31; i >= 0; i--)
+        bits.push_back(words[w][i]);
+    foreach (bits[i]) begin
+      spi_mosi = bits[i];
+      @(posedge clk_core);
+      @(negedge clk_core);
+      #1;
+    end
+    spi_mosi = 0;
+  endtask
+
+  // In test mode the SPI and ADC domains run on clk_core, and their resets follow rst_n. A frame
+  // shifted in on clk_core writes the registers, and a FIFO that overflows in an idle sweep leaves
+  // no event behind a reset. The tester changes rst_n only while clk_core is low, so each reset
+  // lies inside one low phase, in one trial after a rise of east_clk and in the other after a fall.
+  task automatic check_test_mode_domains();
+    logic [31:0] burst [$];
+    int late;
+    burst = '{CTRL_ACQ_EN | CTRL_BIST_START, 0, EVENT_BIST_REFUSED, IRQ_EN_RESET, 32'h4000,
+              32'h00C8_0064, 32'h00C8_0258, 32'h01F4_0004, 32'h1000};
+    play_idle();
+    @(negedge clk_core);
+    assert_reset();
+    repeat (2) @(posedge clk_core);
+    test_mode = 1;
+    for (int trial = 0; trial < 2; trial++) begin
+      @(negedge clk_core);
+      #1;
+      rst_n = 0;
+      #(core_half_ps / 2);
+      rst_n = 1;
+
+      // BIST start with ACQ_EN set, refused, then BIST_REFUSED cleared; words 0 and 2 end at edges 48 and 112
+      fork
+        test_mode_write(REG_CTRL, burst);
+        begin
+          repeat (48) @(negedge clk_core);
+          if (irq !== 1'b0)
+            report_error("irq high in test mode before the refused BIST start was written");
+          repeat (16) @(negedge clk_core);
+          if (irq !== 1'b1)
+            report_error("irq low after a BIST start with ACQ_EN set, written on clk_core in test mode");
+          repeat (64) @(negedge clk_core);
+          if (irq !== 1'b0)
+            report_error("irq high after BIST_REFUSED was cleared in test mode");
+        end
+      join
+
+      // an idle sweep pops on slots only, so the FIFO overflows
+      #1_000;
+      sweep_start = 1;
+      repeat (8) @(posedge clk_core);
+      sweep_start = 0;
+      repeat (200) @(posedge clk_core);
+      if (irq !== 1'b1)
+        report_error("irq low after an idle sweep in test mode, whose FIFO must overflow");
+
+      do begin
+        @(posedge clk_core);
+        #1;
+      end while (east_clk !== 1'(trial == 0));
+      @(negedge clk_core);
+      #1;
+      rst_n = 0;
+      #(core_half_ps / 2);
+      rst_n = 1;
+      late = 0;
+      repeat (40) begin
+        @(negedge clk_core);
+        if (irq !== 1'b0)
+          late++;
+      end
+      if (late > 0)
+        report_error($sformatf("irq high for %0d of 40 cycles after a reset in test mode that met a FIFO overflow, east_clk %0d",
+                               late, trial == 0));
+    end
+
+    // back to functional operation
+    @(negedge clk_core);
+    assert_reset();
+    test_mode = 0;
+    repeat (3) @(posedge clk_core);
+    release_reset();
+    expect_reg(REG_ID, CHIP_ID, '1);
+    expect_reg(REG_EVENTS, 0, '1);
+  endtask
+
   task automatic run_resets();
     logic [31:0] value;
     logic [31:0] words [$];
@@ -1383,7 +1533,7 @@ module radome_fsi_tb;
     one.delete();
     one.push_back(32'h15);
     spi_frame(0, REG_IRQ_EN, one, 0, none, -1, spi_cs_rise_ps);
-    expect_reg(REG_IRQ_EN, 32'h7F, '1);
+    expect_reg(REG_IRQ_EN, IRQ_EN_RESET, '1);
     expect_reg(REG_ID, CHIP_ID, '1);
 
     // rst_n inside the first word of a burst write: the port ignores the rest of the frame
@@ -1411,10 +1561,10 @@ module radome_fsi_tb;
         chip_reset(10);
       end
     join
-    check_equal("IRQ_EN read before rst_n", words[0], 32'h7F);
+    check_equal("IRQ_EN read before rst_n", words[0], IRQ_EN_RESET);
     for (int i = 2; i < 5; i++)
       check_equal($sformatf("word %0d of a read cut by rst_n", i), words[i], 0);
-    expect_reg(REG_IRQ_EN, 32'h7F, '1);
+    expect_reg(REG_IRQ_EN, IRQ_EN_RESET, '1);
     measure_slot_parity();
     align_adc_phase();
 
@@ -1436,7 +1586,7 @@ module radome_fsi_tb;
     burst_read(REG_SPAN, 5, words);
     foreach (words[i])
       check_equal($sformatf("result register 0x%02x after a short sweep", REG_SPAN + i), words[i], 0);
-    reg_write(REG_EVENTS, 32'h7F);
+    reg_write(REG_EVENTS, EVENTS_ALL);
     expect_state(STATE_IDLE);
     pulse_sweep_start();
     #2_000_000;
@@ -1461,7 +1611,7 @@ module radome_fsi_tb;
     one.delete();
     one.push_back(32'h0000_0055);
     spi_frame(0, REG_IRQ_EN, one, 0, none, 16 + 13, spi_cs_rise_ps);
-    expect_reg(REG_IRQ_EN, 32'h7F, '1);
+    expect_reg(REG_IRQ_EN, IRQ_EN_RESET, '1);
     spi_frame(1, REG_ID, none, 1, words, 24 + 9, spi_cs_rise_ps);
     expect_reg(REG_ID, CHIP_ID, '1);
     reg_write(REG_IRQ_EN, 32'h55);
@@ -1471,6 +1621,7 @@ module radome_fsi_tb;
     check_results(run);
 
     check_test_mode_reset();
+    check_test_mode_domains();
   endtask
 
   // old or new in each half of a spectrum word read while the split pass writes it
@@ -1503,7 +1654,7 @@ module radome_fsi_tb;
     // BIST leaves the buffers cleared, so the old contents are known
     run_bist_once(cycles);
     check_bist_registers(8'h00, clean);
-    reg_write(REG_EVENTS, 32'h7F);
+    reg_write(REG_EVENTS, EVENTS_ALL);
 
     configure_case(0);
     play_case(0);
@@ -1558,11 +1709,14 @@ module radome_fsi_tb;
     logic [31:0] clean [8];
     logic [31:0] value;
     int first_run;
-    watchdog_ns = 2_500_000;
+    watchdog_ns = 4_000_000;
     foreach (clean[m])
       clean[m] = 0;
     load_case("short_sweep");
+    load_case("span_bad");
+    load_case("window_end");
     begin_run();
+    expect_reg(REG_IRQ_EN, IRQ_EN_RESET, '1);
 
     // sweep_start with acquisition disabled is ignored
     pulse_sweep_start();
@@ -1580,7 +1734,7 @@ module radome_fsi_tb;
       report_error("bist_done high after a refused start");
 
     // sweep_start during BIST is refused, even with acquisition enabled again
-    reg_write(REG_EVENTS, 32'h7F);
+    reg_write(REG_EVENTS, EVENTS_ALL);
     reg_write(REG_CTRL, CTRL_BIST_START);
     expect_state(STATE_BIST);
     reg_write(REG_CTRL, CTRL_ACQ_EN);
@@ -1690,7 +1844,7 @@ module radome_fsi_tb;
 
     // short sweeps on idle frames carry the sweep count past 64 in their trailers
     play_idle();
-    reg_write(REG_EVENTS, 32'h7F);
+    reg_write(REG_EVENTS, EVENTS_ALL);
     reg_write(REG_CTRL, CTRL_ACQ_EN);
     while (sweeps_started < 70)
       start_idle_sweep();
@@ -1699,6 +1853,159 @@ module radome_fsi_tb;
     expect_reg(REG_SWEEP_COUNT, sweeps_started, '1);
     expect_reg(REG_EVENTS, EVENT_SHORT_SWEEP, '1);
     expect_state(STATE_IDLE);
+
+    run_span_bad_events();
+    run_window_end();
+  endtask
+
+  // GAS_WIN1 ends one point short of its line, whose deeper minimum must stay out of the span
+  task automatic run_window_end();
+    int run;
+    measure_slot_parity();
+    align_adc_phase();
+    configure_case(2);
+    play_case(2);
+    run = run_total;
+    start_sweep(case_sweep_first[2]);
+    wait_run(run);
+    check_results(run);
+  endtask
+
+  // SPAN_BAD on the sweeps of the case span_bad, whose second gas line is found before the first
+  task automatic run_span_bad_events();
+    logic [31:0] value;
+    logic [31:0] bad_span;
+    int     index;
+    int     run;
+    int     rises;
+    longint processing_cycles;
+    longint event_offset;
+    longint clear_cycles;
+    longint event_edge;
+    longint last_rise;
+    longint write_phase_ps = 3_001;
+    index = case_sweep_first[1];
+    bad_span = result_words[5 * sweep_processed[index]];
+    if (!bad_span[31])
+      report_error("bench: the case span_bad has a good span");
+
+    // the overflow run moved the ADC phase
+    align_adc_phase();
+    configure_case(1);
+    reg_write(REG_EVENTS, EVENTS_ALL);
+    reg_write(REG_IRQ_EN, EVENT_SPAN_BAD);
+    expect_reg(REG_IRQ_EN, EVENT_SPAN_BAD, '1);
+
+    // SPAN_BAD alone raises irq, in a cycle that the next sweep is timed from
+    play_case(1);
+    run = run_total;
+    start_sweep(index);
+    wait (run_words[run] >= 5);
+    if (irq !== 1'b0)
+      report_error("irq high during a sweep with only SPAN_BAD enabled");
+    rises = irq_rises;
+    wait_run(run);
+    #100_000;
+    if (irq !== 1'b1 || irq_rises != rises + 1)
+      report_error($sformatf("irq %b after a bad span with only SPAN_BAD enabled, %0d rises", irq, irq_rises - rises));
+    processing_cycles = run_trailer_edge[run] - run_last_word_edge[run];
+    event_offset = irq_rise_edge - run_trailer_edge[run];
+    $display("SPAN_BAD raised irq %0d cycles after the trailer's last word", event_offset);
+    check_results(run);
+
+    // irq under IRQ_EN bit 7, with SPAN_BAD alone pending
+    expect_reg(REG_EVENTS, EVENT_SPAN_BAD, '1);
+    reg_write(REG_IRQ_EN, EVENTS_ALL & ~EVENT_SPAN_BAD);
+    #100_000;
+    if (irq !== 1'b0)
+      report_error("irq high with SPAN_BAD pending and IRQ_EN bit 7 clear");
+    reg_write(REG_IRQ_EN, EVENTS_ALL);
+    #100_000;
+    if (irq !== 1'b1)
+      report_error("irq low with SPAN_BAD pending and every event enabled");
+    reg_write(REG_IRQ_EN, EVENT_SPAN_BAD);
+    expect_reg(REG_IRQ_EN, EVENT_SPAN_BAD, '1);
+
+    // a clear, whose write is timed as the one below it
+    last_rise = CORE_START_PS + (now_edge() + 600) * core_period_ps + write_phase_ps;
+    timed_write(REG_EVENTS, EVENT_SPAN_BAD, last_rise);
+    #100_000;
+    if (irq !== 1'b0)
+      report_error("irq high after SPAN_BAD was cleared");
+    clear_cycles = irq_fall_edge - first_edge_after(last_rise);
+    $display("a clear of SPAN_BAD lowered irq %0d cycles after the write's last bit", clear_cycles);
+    span_bad_pending = 0;
+    expect_reg(REG_EVENTS, 0, '1);
+
+    // short sweeps leave SPAN_BAD clear, although SPAN still holds the bad span
+    play_idle();
+    rises = irq_rises;
+    reg_write(REG_CTRL, CTRL_ACQ_EN);
+    start_idle_sweep();
+    start_idle_sweep();
+    reg_write(REG_CTRL, 0);
+    wait_run(run_total - 1);
+    #200_000;
+    expect_reg(REG_EVENTS, EVENT_SHORT_SWEEP, '1);
+    expect_reg(REG_SPAN, bad_span, '1);
+    if (irq_rises != rises)
+      report_error("irq rose for short sweeps with only SPAN_BAD enabled");
+    reg_write(REG_EVENTS, EVENT_SHORT_SWEEP);
+
+    // A refused start during processing, then a clear of SPAN_BAD that takes effect in the cycle
+    // of the event. SWEEP_DONE raises irq, so the bench sees that cycle.
+    reg_write(REG_IRQ_EN, EVENT_SWEEP_DONE);
+    reg_write(REG_CTRL, CTRL_ACQ_EN);
+    play_from(sweep_frame0[index] - 8);
+    run = run_total;
+    start_sweep(index);
+    wait (run_words[run] == 5 * sweep_points[index]);
+    wait_state(STATE_PROCESSING, 200);
+    pulse_sweep_start();
+    #200_000;
+    expect_state(STATE_PROCESSING);
+    expect_reg(REG_EVENTS, EVENT_SWEEP_REFUSED, '1);
+    reg_write(REG_EVENTS, EVENT_SWEEP_REFUSED);
+    event_edge = run_last_word_edge[run] + processing_cycles + event_offset;
+    last_rise = CORE_START_PS + (event_edge - clear_cycles - 1) * core_period_ps + write_phase_ps;
+    timed_write(REG_EVENTS, EVENT_SPAN_BAD, last_rise);
+    wait_run(run);
+    #100_000;
+    if (run_trailer_edge[run] - run_last_word_edge[run] != processing_cycles)
+      report_error($sformatf("bench: the trailer left %0d cycles after the last stream word, not %0d as before",
+                             run_trailer_edge[run] - run_last_word_edge[run], processing_cycles));
+    if (irq !== 1'b1 || irq_rise_edge != event_edge)
+      report_error($sformatf("irq %b, rose at edge %0d for SWEEP_DONE; SPAN_BAD raised it %0d cycles after the trailer, at edge %0d",
+                             irq, irq_rise_edge, event_offset, event_edge));
+    reg_read(REG_EVENTS, value);
+    if (value !== (EVENT_SWEEP_DONE | EVENT_SPAN_BAD))
+      report_error($sformatf("EVENTS 0x%02x after a clear of SPAN_BAD in the cycle of its event, expected 0x%02x",
+                             value, EVENT_SWEEP_DONE | EVENT_SPAN_BAD));
+    check_results(run);
+
+    // a good span sets SWEEP_DONE and leaves SPAN_BAD pending
+    configure_case(0);
+    play_from(sweep_frame0[case_sweep_first[0] + 1] - 8);
+    run = run_total;
+    start_sweep(case_sweep_first[0] + 1);
+    wait_run(run);
+    check_results(run);
+    expect_reg(REG_EVENTS, EVENT_SPAN_BAD, '1);
+
+    // ADC_RESET keeps EVENTS and IRQ_EN, rst_n clears both
+    reg_write(REG_IRQ_EN, EVENT_SPAN_BAD);
+    reg_write(REG_CTRL, CTRL_ADC_RESET);
+    hold_adc_domain();
+    #100_000;
+    expect_reg(REG_EVENTS, EVENT_SPAN_BAD, '1);
+    expect_reg(REG_IRQ_EN, EVENT_SPAN_BAD, '1);
+    if (irq !== 1'b1)
+      report_error("irq low with SPAN_BAD pending and enabled during ADC_RESET");
+    chip_reset(10);
+    expect_reg(REG_EVENTS, 0, '1);
+    expect_reg(REG_IRQ_EN, IRQ_EN_RESET, '1);
+    if (irq !== 1'b0)
+      report_error("irq high after reset");
   endtask
 
   task automatic run_spi();
@@ -1753,6 +2060,26 @@ module radome_fsi_tb;
     foreach (words[i])
       check_equal($sformatf("word 0x%04x", 16'h001E + i), words[i], 0);
 
+    // Writes to the aliases of the writable registers, above the register block and in the
+    // spectrum buffers, change none of them. The port keeps the last write's address and data
+    // after the write, so a register written outside a write would take the alias's data.
+    begin
+      int          writable [7];
+      logic [31:0] held [7];
+      logic [31:0] alias_data [7];
+      writable = '{REG_CTRL, REG_IRQ_EN, REG_GRID_STEP, REG_GAS_WIN0, REG_GAS_WIN1, REG_PEAK_WIN, REG_SCALE};
+      held = '{0, IRQ_EN_RESET, 32'h4000, 32'h00C8_0064, 32'h00C8_0258, 32'h01F4_0004, 32'h123};
+      alias_data = '{CTRL_FREEZE, 32'h5A, 32'h1357, 32'h0011_0022, 32'h0033_0044, 32'h0055_0066, 32'h0777};
+      foreach (writable[i]) begin
+        reg_write(16'h0020 + writable[i], alias_data[i]);
+        reg_write(SPEC0_BASE + writable[i], alias_data[i]);
+      end
+      burst_read(REG_CTRL, REG_SCALE - REG_CTRL + 1, words);
+      foreach (writable[i])
+        check_equal($sformatf("register 0x%02x after writes to its aliases", writable[i]),
+                    words[writable[i] - REG_CTRL], held[i]);
+    end
+
     // register reads back to back at 20 MHz
     burst_read(REG_ID, 32, words);
     check_equal("ID in a burst", words[REG_ID], CHIP_ID);
@@ -1761,7 +2088,7 @@ module radome_fsi_tb;
       reg_read(REG_ID, value);
       check_equal("ID read back to back", value, CHIP_ID);
       reg_read(REG_IRQ_EN, value);
-      check_equal("IRQ_EN read back to back", value, 32'h7F);
+      check_equal("IRQ_EN read back to back", value, IRQ_EN_RESET);
     end
 
     // a write whose last bit is followed at once by spi_cs_n rising, over the core phases

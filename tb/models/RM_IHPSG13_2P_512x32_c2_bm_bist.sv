@@ -58,6 +58,7 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
   initial begin
     string spec;
     string path;
+    string specs[$];
     string fields[$];
     int start;
 
@@ -67,18 +68,31 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
     read_data_b = $urandom;
 
     if ($value$plusargs("fault=%s", spec)) begin
+      // faults of several macros are separated by commas
       start = 0;
       for (int i = 0; i <= spec.len(); i++) begin
-        if (i == spec.len() || spec[i] == ":") begin
-          fields.push_back(spec.substr(start, i - 1));
+        if (i == spec.len() || spec[i] == ",") begin
+          specs.push_back(spec.substr(start, i - 1));
           start = i + 1;
         end
       end
       path = $sformatf("%m");
-      if (fields.size() >= 4 && fields[0].len() > 0) begin
-        for (int i = 0; i + fields[0].len() <= path.len(); i++) begin
-          if (path.substr(i, i + fields[0].len() - 1) == fields[0])
-            fault_on = 1;
+      foreach (specs[s]) begin
+        if (fault_on)
+          break;
+        fields.delete();
+        start = 0;
+        for (int i = 0; i <= specs[s].len(); i++) begin
+          if (i == specs[s].len() || specs[s][i] == ":") begin
+            fields.push_back(specs[s].substr(start, i - 1));
+            start = i + 1;
+          end
+        end
+        if (fields.size() >= 4 && fields[0].len() > 0) begin
+          for (int i = 0; i + fields[0].len() <= path.len(); i++) begin
+            if (path.substr(i, i + fields[0].len() - 1) == fields[0])
+              fault_on = 1;
+          end
         end
       end
       if (fault_on) begin

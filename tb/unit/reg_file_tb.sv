@@ -228,11 +228,11 @@ module reg_file_tb;
         next_cycle();
 
         // reset values
-        expect_reg(15'h00, 32'h4653_4931, "ID");
+        expect_reg(15'h00, 32'h4653_4920, "ID");
         expect_reg(15'h01, 32'h0, "CTRL");
         expect_reg(15'h02, 32'h0, "STATUS");
         expect_reg(15'h03, 32'h0, "EVENTS");
-        expect_reg(15'h04, 32'h7f, "IRQ_EN");
+        expect_reg(15'h04, 32'hff, "IRQ_EN");
         expect_reg(15'h05, 32'h4000, "GRID_STEP");
         expect_reg(15'h06, 32'h00c8_0064, "GAS_WIN0");
         expect_reg(15'h07, 32'h00c8_0258, "GAS_WIN1");
@@ -258,7 +258,7 @@ module reg_file_tb;
             fail_check("CTRL FREEZE alone");
         end
         write_reg(15'h04, 32'hffff_ffaa);
-        expect_reg(15'h04, 32'h2a, "IRQ_EN written");
+        expect_reg(15'h04, 32'haa, "IRQ_EN written");
         write_reg(15'h05, 32'hdead_beef);
         expect_reg(15'h05, 32'h0000_beef, "GRID_STEP written");
         write_reg(15'h06, 32'hffff_ffff);
@@ -285,10 +285,10 @@ module reg_file_tb;
         write_reg(15'h1001, 32'hffff_ffff);
         write_reg(15'h7fe4, 32'hffff_ffff);
         write_reg(15'h0fe1, 32'hffff_ffff);
-        expect_reg(15'h00, 32'h4653_4931, "ID after writes");
+        expect_reg(15'h00, 32'h4653_4920, "ID after writes");
         expect_reg(15'h02, 32'h0, "STATUS after writes");
         expect_reg(15'h01, 32'h2, "CTRL after stray writes");
-        expect_reg(15'h04, 32'h2a, "IRQ_EN after stray writes");
+        expect_reg(15'h04, 32'haa, "IRQ_EN after stray writes");
         for (i = 15'h0a; i < 15'h20; i = i + 1) begin
             expect_reg(i[14:0], 32'h0, "status register after writes");
         end
@@ -348,7 +348,8 @@ module reg_file_tb;
         end
 
         // events: set, interrupt, clear by writing 1, set wins over a clear
-        write_reg(15'h04, 32'h7f);
+        span_bad = 1'b0;
+        write_reg(15'h04, 32'hff);
         for (i = 0; i < 7; i = i + 1) begin
             events_in = 7'd1 << i;
             next_cycle();
@@ -394,6 +395,72 @@ module reg_file_tb;
             fail_check("irq with no event");
         end
 
+        // SPAN_BAD comes with SWEEP_DONE while the span is bad, and with no other event
+        write_reg(15'h04, 32'h80);
+        span_bad = 1'b1;
+        events_in = 7'h7e;
+        next_cycle();
+        events_in = 7'd0;
+        repeat (2) next_cycle();
+        if (irq) begin
+            fail_check("irq for SPAN_BAD without SWEEP_DONE");
+        end
+        expect_reg(15'h03, 32'h7e, "EVENTS with a bad span and no SWEEP_DONE");
+        write_reg(15'h03, 32'hff);
+        events_in = 7'h01;
+        next_cycle();
+        events_in = 7'd0;
+        span_bad = 1'b0;
+        next_cycle();
+        if (!irq) begin
+            fail_check("no irq for SPAN_BAD");
+        end
+        expect_reg(15'h03, 32'h81, "SWEEP_DONE with a bad span");
+        write_reg(15'h04, 32'h7f);
+        next_cycle();
+        if (!irq) begin
+            fail_check("no irq for SWEEP_DONE with SPAN_BAD");
+        end
+        write_reg(15'h03, 32'h01);
+        next_cycle();
+        if (irq) begin
+            fail_check("irq for SPAN_BAD with IRQ_EN bit 7 clear");
+        end
+        expect_reg(15'h03, 32'h80, "SPAN_BAD left pending");
+        events_in = 7'h01;
+        next_cycle();
+        events_in = 7'd0;
+        expect_reg(15'h03, 32'h81, "SPAN_BAD kept by a good span");
+        write_reg(15'h04, 32'h80);
+        write_reg(15'h03, 32'h01);
+        next_cycle();
+        if (!irq) begin
+            fail_check("no irq for a pending SPAN_BAD");
+        end
+        write_reg(15'h03, 32'h80);
+        if (!irq) begin
+            fail_check("irq fell in the cycle of the clear");
+        end
+        next_cycle();
+        if (irq) begin
+            fail_check("irq stays after clearing SPAN_BAD");
+        end
+        expect_reg(15'h03, 32'h0, "SPAN_BAD cleared");
+        span_bad = 1'b1;
+        events_in = 7'h01;
+        wr_valid = 1'b1;
+        wr_addr = 15'h03;
+        wr_data = 32'h0000_0080;
+        next_cycle();
+        wr_valid = 1'b0;
+        events_in = 7'd0;
+        span_bad = 1'b0;
+        expect_reg(15'h03, 32'h81, "SPAN_BAD set in the cycle of its clear");
+        span_bad = 1'b1;
+        write_reg(15'h03, 32'hff);
+        expect_reg(15'h03, 32'h0, "EVENTS cleared with a bad span held");
+        span_bad = 1'b0;
+
         // spectrum reads go to the host port, but not during BIST
         state = 2'd0;
         for (i = 0; i < 40; i = i + 1) begin
@@ -416,12 +483,26 @@ module reg_file_tb;
             fail_check($sformatf("%0d acknowledges for %0d reads", acks, requests));
         end
 
-        // reset returns every register
+        // reset returns every register, and clears a pending SPAN_BAD
+        span_bad = 1'b1;
+        events_in = 7'h01;
+        next_cycle();
+        events_in = 7'd0;
+        span_bad = 1'b0;
+        write_reg(15'h04, 32'h80);
+        next_cycle();
+        if (!irq) begin
+            fail_check("no irq for SPAN_BAD before reset");
+        end
         rst_n = 1'b0;
         next_cycle();
         rst_n = 1'b1;
         next_cycle();
-        expect_reg(15'h04, 32'h7f, "IRQ_EN after reset");
+        expect_reg(15'h03, 32'h0, "EVENTS after reset");
+        if (irq) begin
+            fail_check("irq after reset");
+        end
+        expect_reg(15'h04, 32'hff, "IRQ_EN after reset");
         expect_reg(15'h05, 32'h4000, "GRID_STEP after reset");
         expect_reg(15'h01, 32'h0, "CTRL after reset");
 
