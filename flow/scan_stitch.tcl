@@ -39,6 +39,27 @@ proc falling_edge {inst} {
     return $inverted
 }
 
+# The functional constraints bound the hops between the core clock and each of
+# the ADC and SPI clocks, and the clocks generated from the core clock are timed
+# with it. A scan hop between other clocks would be timed at their closest edges.
+proc clock_of {inst} {
+    set pin [get_pins -quiet "[$inst getName]/CLK"]
+    set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+    if {[llength $clocks] != 1} {
+        error "[$inst getName] has the clocks {$clocks}"
+    }
+    set clock [lindex $clocks 0]
+    if {$clock in $::core_clock_family} {
+        return clk_core
+    }
+    return $clock
+}
+
+proc related_clocks {from to} {
+    set pair [list [clock_of $from] [clock_of $to]]
+    return [expr {[lindex $pair 0] eq [lindex $pair 1] || "clk_core" in $pair}]
+}
+
 # the flop that drives a port, through buffers that placement may have put in
 proc port_driver {name} {
     set net [port_net $name]
@@ -129,6 +150,42 @@ for {set band 0} {$band < $scan_chain_count} {incr band} {
 
     lappend sequence [lindex $chain_ends $chain]
 
+    # a hop between unrelated clocks gets a core flop between its ends
+    set moves 0
+    for {set position 0} {$position < [llength $sequence] - 1} {incr position} {
+        set from [lindex $sequence $position]
+        set to [lindex $sequence [expr {$position + 1}]]
+        if {[related_clocks $from $to]} {
+            continue
+        }
+        set best ""
+        set best_distance inf
+        lassign [center $from] x y
+        for {set candidate 1} {$candidate < [llength $sequence] - 1} {incr candidate} {
+            set inst [lindex $sequence $candidate]
+            if {abs($candidate - $position) < 2 || [clock_of $inst] ne "clk_core" || [falling_edge $inst]
+                || ![related_clocks [lindex $sequence [expr {$candidate - 1}]] [lindex $sequence [expr {$candidate + 1}]]]} {
+                continue
+            }
+            lassign [center $inst] cx cy
+            set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+            if {$distance < $best_distance} {
+                set best $candidate
+                set best_distance $distance
+            }
+        }
+        if {$best eq ""} {
+            error "chain $chain: no core flop to put between [$from getName] and [$to getName]"
+        }
+        set inst [lindex $sequence $best]
+        set sequence [lreplace $sequence $best $best]
+        if {$best < $position} {
+            incr position -1
+        }
+        set sequence [linsert $sequence [expr {$position + 1}] $inst]
+        incr moves
+    }
+
     # stitch
     set previous_net [port_net [lindex $scan_in_ports $chain]]
     set position 0
@@ -138,7 +195,7 @@ for {set band 0} {$band < $scan_chain_count} {incr band} {
         incr position
     }
 
-    puts "scan chain $chain: [llength $sequence] flops, [llength $falling] on the falling edge, from [lindex $scan_in_ports $chain] to [lindex $scan_out_ports $chain]"
+    puts "scan chain $chain: [llength $sequence] flops, [llength $falling] on the falling edge, $moves moved between unrelated clocks, from [lindex $scan_in_ports $chain] to [lindex $scan_out_ports $chain]"
 }
 
 report_stage 6_scan_stitch

@@ -143,6 +143,8 @@ set scan_out_ports {east_data[0] east_data[1] east_data[2] east_data[3] east_dat
 set scan_length_tolerance 0.05
 # first stages of synchronizers, by instance name
 set synchronizer_first_stages {*u_stage1*}
+# clocks that are timed together with the core clock
+set core_clock_family {clk_core east_div east_q90 east_clk}
 # columns of the stitch order, so that each chain runs west to east in short hops
 set scan_column_width 40.0
 
