@@ -49,7 +49,7 @@ FLOW_COMMON = flow/settings.tcl flow/load.tcl $(FUNC_SDC)
 MODE_SDCS = $(FUNC_SDC) $(BIST_SDC) $(SHIFT_SDC) sdc/fsi_core_operating.sdc sdc/derate.sdc
 ROUTE_COMMON = flow/settings.tcl flow/load.tcl $(MODE_SDCS)
 
-.PHONY: all place gpl synth floorplan scan_swap pdn place_global scan_stitch repair place_detail \
+.PHONY: all place gpl synth floorplan scan_swap pdn place_global scan_stitch spares repair place_detail \
         cts repair_cts route_global route_detail eco route fill final gds views picture \
         check_floorplan check_floorplan_bad equiv clean
 
@@ -83,8 +83,12 @@ scan_stitch: place_global
 	@$(STAGE) scan_stitch $(BUILD_DIR)/6_scan_stitch.odb $(BUILD_DIR)/5_place_global.odb flow/scan_stitch.tcl $(FLOW_COMMON) -- \
 	    $(PNR) flow/scan_stitch.tcl
 
-repair: scan_stitch
-	@$(STAGE) repair $(BUILD_DIR)/7_repair.odb $(BUILD_DIR)/6_scan_stitch.odb flow/repair.tcl $(FLOW_COMMON) -- \
+spares: scan_stitch
+	@$(STAGE) spares $(BUILD_DIR)/6_spares.odb $(BUILD_DIR)/6_scan_stitch.odb flow/spares.tcl $(FLOW_COMMON) -- \
+	    $(PNR) flow/spares.tcl
+
+repair: spares
+	@$(STAGE) repair $(BUILD_DIR)/7_repair.odb $(BUILD_DIR)/6_spares.odb flow/repair.tcl $(FLOW_COMMON) -- \
 	    $(PNR) flow/repair.tcl
 
 place_detail: repair
@@ -177,14 +181,19 @@ check_floorplan: place_detail
 	CHECK_DEF=$(BUILD_DIR)/8_place_detail.def $(PNR) scripts/check_floorplan.tcl > $(BUILD_DIR)/logs/check_floorplan.log 2>&1; \
 	    status=$$?; grep -E '^(ok|info|FAIL|floorplan check)' $(BUILD_DIR)/logs/check_floorplan.log; exit $$status
 
-# a floorplan with a turned and a moved macro, a cell in a halo, a pin on the wrong side, short chains
-# and a core far too large for its cells
+# a floorplan with a turned and a moved macro, a cell in a halo, a pin on the wrong side, short chains,
+# a core far too large for its cells, a spare group that is short of cells, loaded, on a chain and far
+# from its unit, and no revision ties
 check_floorplan_bad:
 	@mkdir -p $(BUILD_DIR)/logs
 	CHECK_DEF=tests/cases/floorplan_bad.def $(PNR) scripts/check_floorplan.tcl > $(BUILD_DIR)/logs/check_floorplan_bad.log 2>&1; \
 	    status=$$?; grep -E '^(ok|info|FAIL|floorplan check)' $(BUILD_DIR)/logs/check_floorplan_bad.log; \
 	    if [ $$status -eq 0 ]; then echo "the check passed a bad floorplan"; exit 1; fi; \
 	    grep -q '^FAIL  utilization' $(BUILD_DIR)/logs/check_floorplan_bad.log || { echo "the utilization line passed"; exit 1; }; \
+	    for rule in 'groups, planned' 'not on a tie of its group' 'drives a load' 'is on a scan chain' 'has 0 sg13g2_mux2_1' \
+	        'registers of regs within' 'every cell within' 'not fixed'; do \
+	        grep -q "^FAIL  spares: .*$$rule" $(BUILD_DIR)/logs/check_floorplan_bad.log || { echo "the spare rule '$$rule' passed"; exit 1; }; done; \
+	    grep -q '^FAIL  revision ties' $(BUILD_DIR)/logs/check_floorplan_bad.log || { echo "the revision ties passed"; exit 1; }; \
 	    grep -q '^floorplan check: [0-9]* failures' $(BUILD_DIR)/logs/check_floorplan_bad.log
 
 equiv: synth

@@ -135,9 +135,11 @@ chains:
 	@mkdir -p $(CHECKS_DIR) && rm -f $(CHECKS_DIR)/$(CHAINS_NAME).rpt
 	@test -f $(CHECKS_DEF) || { echo "chains: $(CHECKS_DEF) is missing" | tee $(CHECKS_DIR)/$(CHAINS_NAME).rpt; exit 1; }
 	@CHECK_DEF=$(CHECKS_DEF) timeout $(CHECKS_TIMEOUT) $(PNR) scripts/check_floorplan.tcl > $(CHECKS_DIR)/$(CHAINS_NAME).log 2>&1; \
-	    grep -E '^(ok|FAIL) .*(chain|scan)' $(CHECKS_DIR)/$(CHAINS_NAME).log > $(CHECKS_DIR)/$(CHAINS_NAME).rpt; \
+	    grep -E '^(ok|FAIL|info) .*(chain|scan|spares|revision)' $(CHECKS_DIR)/$(CHAINS_NAME).log > $(CHECKS_DIR)/$(CHAINS_NAME).rpt; \
 	    cat $(CHECKS_DIR)/$(CHAINS_NAME).rpt; \
-	    grep -q '^ok .*chains of' $(CHECKS_DIR)/$(CHAINS_NAME).rpt && ! grep -q '^FAIL' $(CHECKS_DIR)/$(CHAINS_NAME).rpt \
+	    grep -q '^ok .*chains of' $(CHECKS_DIR)/$(CHAINS_NAME).rpt && grep -q '^ok .*spares: mix' $(CHECKS_DIR)/$(CHAINS_NAME).rpt \
+	        && grep -q '^ok .*spares: reach' $(CHECKS_DIR)/$(CHAINS_NAME).rpt && grep -q '^ok .*revision ties' $(CHECKS_DIR)/$(CHAINS_NAME).rpt \
+	        && ! grep -q '^FAIL' $(CHECKS_DIR)/$(CHAINS_NAME).rpt \
 	        || { echo "chains: failed, log in $(CHECKS_DIR)/$(CHAINS_NAME).log"; exit 1; }
 
 chains_bad:

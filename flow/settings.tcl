@@ -148,9 +148,46 @@ set core_clock_family {clk_core east_div east_q90 east_clk}
 # columns of the stitch order, so that each chain runs west to east in short hops
 set scan_column_width 40.0
 
+# spares
+# one group: a scan flop and nine gates, every input on a tie cell of the group
+set spare_mix {
+    sg13g2_sdfrbpq_1 1
+    sg13g2_mux2_1    1
+    sg13g2_a22oi_1   1
+    sg13g2_o21ai_1   1
+    sg13g2_nand2_1   2
+    sg13g2_nor2_1    2
+    sg13g2_inv_1     2
+}
+set spare_prefix spare
+set spare_group_count 20
+# bits of the metal revision field in ID, each a pair of tie cells
+set revision_bits 4
+# units that are most likely to change, by register name, served first
+set spare_units {
+    regs  u_regs.*
+    sweep u_stream.u_control.*
+    east  u_east.*
+}
+# Manhattan distance (um) from each register of those units, and from any standard cell, to a group
+set spare_unit_distance 250
+set spare_cover_distance 500
+set spare_tie_fanout 8
+# the stage places to these distances less an allowance for the legalizer's moves
+set spare_placement_allowance 20
+# groups keep clear of the clock entry, from the port to the core's middle
+set spare_clock_ports {clk_core}
+set spare_clock_clearance 20
+# constant pins of the design share a tie cell within a square tile (um)
+set tie_share_fanout 8
+set tie_share_distance 80
+
 # repair
 set max_utilization 75
 set setup_margin 0.0
+# area recovery after repair, and the setup slack that it leaves in hand (ns)
+set recover_power 20
+set recover_margin 0.5
 set hold_margin 0.1
 
 # clock tree

@@ -33,6 +33,10 @@ proc corners {box} {
     return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
+proc is_spare {inst} {
+    return [string match "${::spare_prefix}_*" [$inst getName]]
+}
+
 proc overlaps {a b} {
     lassign $a ax0 ay0 ax1 ay1
     lassign $b bx0 by0 bx1 by1
@@ -73,7 +77,7 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_w * $core_h)}
 # and the change of synthesis effort in release 1.2 moved the placed figure by 0.07 point, while
 # 2 points (about 55,000 um2, 8% of the cell area) mean a lost unit or an outline that no longer fits.
 set utilization_floor [expr {$utilization_target - 2.0}]
-set summary [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2), target %.0f%%, floor %.0f%%" \
+set summary [format "utilization %.2f%% (cells %.0f um2, macros %.0f um2), target %.0f%%, floor %.0f%%" \
     $utilization $cell_area $macro_area $utilization_target $utilization_floor]
 if {$utilization > $utilization_target || $utilization < $utilization_floor} {
     fail $summary
@@ -344,7 +348,7 @@ proc reaches_port {net port_name} {
 
 set scan_total 0
 foreach inst $cells {
-    if {[[$inst getMaster] getName] in $scan_cells} {
+    if {[[$inst getMaster] getName] in $scan_cells && ![is_spare $inst]} {
         incr scan_total
     }
 }
@@ -395,6 +399,217 @@ if {$spread > $scan_length_tolerance || $stitched != $scan_total || $longest == 
 } else {
     pass $summary
 }
+
+# spares
+set section_start $failures
+
+proc group_of {inst} {
+    if {[regexp [format {^(%s_[a-z]+_[0-9]+)_} $::spare_prefix] [$inst getName] -> group]} {
+        return $group
+    }
+    return ""
+}
+
+proc centre {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc tie_driver {net} {
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+        return ""
+    }
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend drivers [$iterm getInst]
+        }
+    }
+    if {[llength $drivers] != 1 || [[[lindex $drivers 0] getMaster] getName] ni {sg13g2_tielo sg13g2_tiehi}} {
+        return ""
+    }
+    return [lindex $drivers 0]
+}
+
+set groups [dict create]
+set spare_area 0.0
+foreach inst $cells {
+    set group [group_of $inst]
+    if {$group ne ""} {
+        dict lappend groups $group $inst
+        set spare_area [expr {$spare_area + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
+    }
+}
+set group_count [dict size $groups]
+if {$group_count != $spare_group_count} {
+    fail "spares: $group_count groups, planned $spare_group_count"
+}
+puts [format "info  spares: %d groups, %.0f um2 with their ties, %.2f%% of the core" \
+    $group_count $spare_area [expr {100.0 * $spare_area / ($core_w * $core_h)}]]
+
+set spare_channels {}
+foreach pair $pin_channels {
+    set lower [[find_macro [lindex $pair 0]] getBBox]
+    set upper [[find_macro [lindex $pair 1]] getBBox]
+    lappend spare_channels [list [$lower xMin] [$lower yMax] [$lower xMax] [$upper yMin]]
+}
+set group_centres {}
+dict for {group members} $groups {
+    set mix [dict create]
+    set ties {}
+    set x_min inf
+    set y_min inf
+    set x_max -inf
+    set y_max -inf
+    foreach inst $members {
+        set master_name [[$inst getMaster] getName]
+        set box [$inst getBBox]
+        set x_min [expr {min($x_min, [$box xMin])}]
+        set y_min [expr {min($y_min, [$box yMin])}]
+        set x_max [expr {max($x_max, [$box xMax])}]
+        set y_max [expr {max($y_max, [$box yMax])}]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            fail "spares: [$inst getName] is [$inst getPlacementStatus], not fixed"
+        }
+        if {$master_name in {sg13g2_tielo sg13g2_tiehi}} {
+            lappend ties $inst
+            continue
+        }
+        dict incr mix $master_name
+
+        # inputs on a tie of the group, outputs free
+        foreach iterm [$inst getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "SCD" && [$iterm getNet] ne "NULL"} {
+                foreach other [[$iterm getNet] getITerms] {
+                    if {[$other isOutputSignal] && [[[$other getInst] getMaster] getName] in $scan_cells} {
+                        fail "spares: [$inst getName] is on a scan chain"
+                    }
+                }
+            }
+            if {[$iterm isInputSignal]} {
+                set tie [tie_driver [$iterm getNet]]
+                if {$tie eq "" || [group_of $tie] ne $group} {
+                    fail "spares: [$inst getName]/$pin is not on a tie of its group"
+                } elseif {$pin eq "RESET_B" && [[$tie getMaster] getName] ne "sg13g2_tiehi"} {
+                    fail "spares: [$inst getName]/RESET_B is held in reset"
+                }
+            } elseif {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                set net [$iterm getNet]
+                if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} {
+                    fail "spares: [$inst getName]/$pin drives a load"
+                }
+            }
+        }
+    }
+    foreach {master_name count} $spare_mix {
+        set found [expr {[dict exists $mix $master_name] ? [dict get $mix $master_name] : 0}]
+        if {$found != $count} {
+            fail "spares: $group has $found $master_name, planned $count"
+        }
+    }
+    foreach master_name [dict keys $mix] {
+        if {![dict exists $spare_mix $master_name]} {
+            fail "spares: $group has [dict get $mix $master_name] $master_name, not in the plan"
+        }
+    }
+    foreach tie $ties {
+        set net [[$tie findITerm [expr {[[$tie getMaster] getName] eq "sg13g2_tielo" ? "L_LO" : "L_HI"}]] getNet]
+        set loads [expr {$net eq "NULL" ? 0 : [llength [$net getITerms]] - 1}]
+        if {$loads > $spare_tie_fanout} {
+            fail "spares: [$tie getName] holds $loads pins, more than $spare_tie_fanout"
+        }
+        if {$net ne "NULL"} {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isOutputSignal] && [group_of [$iterm getInst]] ne $group} {
+                    fail "spares: [$tie getName] also holds [[$iterm getInst] getName]"
+                }
+            }
+        }
+    }
+    set box [list $x_min $y_min $x_max $y_max]
+    foreach channel $spare_channels {
+        if {[overlaps $box $channel]} {
+            fail "spares: $group lies in a pin channel"
+        }
+    }
+    lappend group_centres [list [expr {($x_min + $x_max) / 2}] [expr {($y_min + $y_max) / 2}]]
+}
+section "spares: mix, ties, free outputs and places of $group_count groups checked"
+
+# every unit's registers and every cell within reach of a group
+proc reach {point} {
+    set best inf
+    foreach centre $::group_centres {
+        set best [expr {min($best, abs([lindex $point 0] - [lindex $centre 0]) + abs([lindex $point 1] - [lindex $centre 1]))}]
+    }
+    return $best
+}
+foreach {unit pattern} $spare_units {
+    set farthest 0
+    set registers 0
+    foreach inst $cells {
+        if {[[$inst getMaster] getName] in $scan_cells && ![is_spare $inst] && [string match $pattern [$inst getName]]} {
+            set farthest [expr {max($farthest, [reach [centre [$inst getBBox]]])}]
+            incr registers
+        }
+    }
+    set summary [format "spares: %d registers of %s within %.0f um of a group, planned %.0f um" \
+        $registers $unit [um $farthest] $spare_unit_distance]
+    if {!$registers || $farthest > [dbu $spare_unit_distance]} {
+        fail $summary
+    } else {
+        puts "info  $summary"
+    }
+}
+set farthest 0
+foreach inst $cells {
+    if {![is_spare $inst]} {
+        set farthest [expr {max($farthest, [reach [centre [$inst getBBox]]])}]
+    }
+}
+set summary [format "spares: every cell within %.0f um of a group, planned %.0f um" [um $farthest] $spare_cover_distance]
+if {!$group_count || $farthest > [dbu $spare_cover_distance]} {
+    fail $summary
+} else {
+    puts "info  $summary"
+}
+section "spares: reach of the groups checked"
+
+# revision ties: each bit's low tie holds one pin, and its high tie stands beside it, free
+set bits 0
+foreach inst $cells {
+    if {![regexp {u_metal_revision\.g_bit\\?\[(\d+)\\?\]\.u_low$} [$inst getName] -> bit]} {
+        continue
+    }
+    incr bits
+    set high [$block findInst [string map {u_low u_high} [$inst getName]]]
+    set net [[$inst findITerm L_LO] getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} {
+        fail "revision bit $bit: its low tie does not hold exactly one pin"
+    }
+    if {$high eq "NULL"} {
+        fail "revision bit $bit has no high tie"
+        continue
+    }
+    set high_net [[$high findITerm L_HI] getNet]
+    if {$high_net ne "NULL" && [llength [$high_net getITerms]] > 1} {
+        fail "revision bit $bit: its high tie drives a load"
+    }
+    set low_box [$inst getBBox]
+    set high_box [$high getBBox]
+    if {[$low_box yMin] != [$high_box yMin] || ([$low_box xMax] != [$high_box xMin] && [$high_box xMax] != [$low_box xMin])} {
+        fail "revision bit $bit: its ties do not abut in one row"
+    }
+    foreach tie [list $inst $high] {
+        if {[$tie getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            fail "revision bit $bit: [$tie getName] is not fixed"
+        }
+    }
+}
+if {$bits != $revision_bits} {
+    fail "revision ties: $bits bits, planned $revision_bits"
+}
+section "revision ties of $bits bits checked"
 
 if {$failures} {
     puts "floorplan check: $failures failures"

@@ -201,12 +201,16 @@ def main():
     parser.add_argument("--clock", default="clk_core")
     parser.add_argument("--test-mode", default="test_mode")
     parser.add_argument("--cell-prefix", default="sg13g2_")
+    parser.add_argument("--spare-prefix", default="spare_", help="instances of the spare cells, on no chain")
     parser.add_argument("--report", required=True)
     parser.add_argument("--plusargs", required=True)
     args = parser.parse_args()
 
     netlist = Netlist(*read_netlist(args.netlist), output_pins(args.liberty))
-    scan_cells = [name for name in netlist.instances if netlist.is_scan_cell(name)]
+    scan_cells = [name for name in netlist.instances
+                  if netlist.is_scan_cell(name) and not name.startswith(args.spare_prefix)]
+    spares = [name for name in netlist.instances
+              if netlist.is_scan_cell(name) and name.startswith(args.spare_prefix)]
     errors = []
     rows = []
     plusargs = []
@@ -255,12 +259,14 @@ def main():
         plusargs += [f"+length{chain}={len(order)}", f"+latency{chain}={latency}", f"+invert{chain}={int(inverted)}",
                      f"+masked{chain}={masked:x}"]
 
-    if len(stitched) != len(scan_cells):
-        errors.append(f"{len(scan_cells) - len(stitched)} scan cells are in no chain")
+    for name in sorted(stitched.intersection(spares)):
+        errors.append(f"spare {name} is in a chain")
+    if len(stitched.difference(spares)) != len(scan_cells):
+        errors.append(f"{len(scan_cells) - len(stitched.difference(spares))} scan cells are in no chain")
 
     with open(args.report, "w") as report:
         report.write(f"netlist {args.netlist}\n")
-        report.write(f"scan cells {len(scan_cells)}, in chains {len(stitched)}\n\n")
+        report.write(f"scan cells {len(scan_cells)}, in chains {len(stitched)}, spare scan cells {len(spares)}\n\n")
         report.write(f"{'chain':>5} {'in':<12} {'out':<14} {'length':>6} {'falling':>7} {'shift':>5} {'inv':>3} {'macro':>5}  head / tail\n")
         for chain, scan_in, scan_out, length, falling, latency, inverted, masked, head, tail in rows:
             report.write(f"{chain:>5} {scan_in:<12} {scan_out:<14} {length:>6} {falling:>7} {latency:>5} {inverted:>3} {masked:>5}  {head} / {tail}\n")

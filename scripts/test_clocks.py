@@ -153,6 +153,7 @@ def main():
     parser.add_argument("--reset", default="rst_n")
     parser.add_argument("--test-mode", default="test_mode")
     parser.add_argument("--scan-en", default="scan_en")
+    parser.add_argument("--spare-prefix", default="spare_", help="spare cells, whose clock and reset pins are tied")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
@@ -163,8 +164,11 @@ def main():
     clocks = collections.Counter()
     resets = collections.Counter()
     faults = []
-    flops = macros = 0
+    flops = macros = spares = 0
     for name, (cell, pins) in sorted(instances.items()):
+        if name.startswith(args.spare_prefix):
+            spares += 1
+            continue
         if cell.startswith("sg13g2_") and "CLK" in pins and ("D" in pins or "SCD" in pins):
             kind = "flop"
             flops += 1
@@ -197,7 +201,7 @@ def main():
             except Fault as fault:
                 faults.append(f"{name} {pin}: {fault}")
 
-    lines = [f"netlist {args.netlist}", f"flops {flops}, macros {macros}, test_mode 1", "",
+    lines = [f"netlist {args.netlist}", f"flops {flops}, macros {macros}, spare cells left out {spares}, test_mode 1", "",
              f"{'clock of':<6} {'pin':<10} {'edge':<5} {'gated':<6} {'count':>6}  test-mode mux"]
     for (kind, pin, edge, muxes, gated), count in sorted(clocks.items()):
         lines.append(f"{kind:<8} {pin:<10} {edge:<5} {gated:<6} {count:>6}  {muxes}")

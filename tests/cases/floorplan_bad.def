@@ -6,7 +6,7 @@ UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 1500000 1958040 ) ;
 ROW ROW_0 CoreSite 0 0 N DO 3125 BY 1 STEP 480 0 ;
 ROW ROW_517 CoreSite 0 1954260 FS DO 3125 BY 1 STEP 480 0 ;
-COMPONENTS 12 ;
+COMPONENTS 17 ;
 - u_rec3 RM_IHPSG13_1P_512x32_c2_bm_bist + FIXED ( 280260 298620 ) FS ;
 - u_rec2 RM_IHPSG13_1P_512x32_c2_bm_bist + FIXED ( 280260 570780 ) N ;
 - u_rec1 RM_IHPSG13_1P_512x32_c2_bm_bist + FIXED ( 280260 801360 ) FS ;
@@ -19,6 +19,11 @@ COMPONENTS 12 ;
 - chain_first sg13g2_sdfrbp_1 + PLACED ( 100320 400680 ) N ;
 - chain_second sg13g2_sdfrbp_1 + PLACED ( 120480 400680 ) N ;
 - chain_lone sg13g2_sdfrbp_1 + PLACED ( 100320 600900 ) N ;
+- u_regs.ctrl_reg sg13g2_sdfrbp_1 + PLACED ( 100320 1304100 ) N ;
+- spare_regs_0_sdfrbpq_1_0 sg13g2_sdfrbpq_1 + PLACED ( 1200000 1500660 ) N ;
+- spare_regs_0_nand2_1_0 sg13g2_nand2_1 + FIXED ( 1216800 1500660 ) N ;
+- spare_regs_0_tielo_0 sg13g2_tielo + FIXED ( 1218720 1500660 ) N ;
+- spare_regs_0_tiehi_0 sg13g2_tiehi + FIXED ( 1220640 1500660 ) N ;
 
 END COMPONENTS
 PINS 42 ;
@@ -107,11 +112,15 @@ PINS 42 ;
 - scan_en + NET scan_en + DIRECTION INPUT + USE SIGNAL
   + PORT + LAYER Metal4 ( -150 -500 ) ( 150 500 ) + FIXED ( 860000 500 ) N ;
 END PINS
-NETS 5 ;
+NETS 7 ;
 - adc_data[0] ( PIN adc_data[0] ) ( chain_first SCD ) ;
-- chain_net0 ( chain_first Q ) ( chain_second SCD ) ;
+- chain_net0 ( chain_first Q ) ( chain_second SCD ) ( spare_regs_0_sdfrbpq_1_0 SCD ) ;
 - east_data[0] ( PIN east_data[0] ) ( chain_second Q ) ;
 - adc_data[1] ( PIN adc_data[1] ) ( chain_lone SCD ) ;
 - east_data[1] ( PIN east_data[1] ) ( chain_lone Q ) ;
+- spare_low ( spare_regs_0_tielo_0 L_LO ) ( spare_regs_0_nand2_1_0 A ) ( spare_regs_0_nand2_1_0 B )
+  ( spare_regs_0_sdfrbpq_1_0 D ) ( spare_regs_0_sdfrbpq_1_0 CLK ) ( spare_regs_0_sdfrbpq_1_0 SCE )
+  ( spare_regs_0_sdfrbpq_1_0 RESET_B ) ;
+- spare_used ( spare_regs_0_nand2_1_0 Y ) ( u_regs.ctrl_reg D ) ;
 END NETS
 END DESIGN
