@@ -212,4 +212,4 @@ include handoff.mk
 include fill_timing.mk
 include proofs.mk
 include eco.mk
-include eco_mutant_bench.mk
+include survivor_bench.mk

@@ -6,14 +6,13 @@ CI_CHIP_NETLIST ?= rtl/radome_fsi.v
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 CI_CHIP_FUNCTION_CHECKS ?= lock,design,bench
 
-.PHONY: ci ci-sources ci-function ci-bench ci-eco ci-layout ci-equiv ci-early ci-floorplan
+.PHONY: ci ci-sources ci-function ci-bench ci-layout ci-equiv ci-early ci-floorplan
 
-ci: ci-sources ci-function ci-bench ci-eco ci-layout ci-equiv ci-early ci-floorplan
+ci: ci-sources ci-function ci-bench ci-layout ci-equiv ci-early ci-floorplan
 
 ci-sources:
 	python3 scripts/design_files.py
-# the ECO's frozen table is a part that its configuration includes, validated with it
-	for config in $(filter-out %.frozen.toml,$(wildcard signoff/*.toml)); do signoff validate $$config || exit 1; done
+	for config in $(wildcard signoff/*.toml); do signoff validate $$config || exit 1; done
 	signoff lock
 
 # the chip bench tests the partition where it stands, so coverage and mutants run once, at the partition
@@ -21,17 +20,12 @@ ci-function:
 	signoff run signoff/fsi_core.toml --only $(CI_FUNCTION_CHECKS) -j $(CI_THREADS) --out $(CI_DIR)/function_core
 	signoff run signoff/radome_fsi.toml --only $(CI_CHIP_FUNCTION_CHECKS) -j $(CI_THREADS) --out $(CI_DIR)/function_chip
 
-# the bench runs of design review R18 and R19 outside the 12 of the bench configuration, and the
-# faulty case of the second
+# the bench runs of design review R18 and R19 outside the 12 of the bench configuration, the
+# faulty cases of the second and of the SPAN_BAD event, and the survivors of the second mutant draw
 ci-bench:
-	$(MAKE) restart_end restart_end_early start_edge_pop start_edge_pop_bad THREADS=$(CI_THREADS) RESTART_DIR=$(CI_DIR)/bench
-
-# the release 1.3 sources, with the ECO's patches applied, at the partition, and the survivors
-# of the second mutant draw on the patched bench
-ci-eco:
-	$(MAKE) eco_sources
-	signoff run signoff/fsi_core_eco.toml --only lock,design,bench -j $(CI_THREADS) --out $(CI_DIR)/eco_core
-	$(MAKE) eco_mutants THREADS=$(CI_THREADS) ECO_MUTANT_DIR=$(CI_DIR)/eco_mutants
+	$(MAKE) restart_end restart_end_early start_edge_pop start_edge_pop_bad span_bad_event_bad \
+	    THREADS=$(CI_THREADS) RESTART_DIR=$(CI_DIR)/bench
+	$(MAKE) survivor_mutants THREADS=$(CI_THREADS) SURVIVOR_DIR=$(CI_DIR)/survivors
 
 # The partition through detailed placement: global placement, then the scan
 # chains, which the early checks need stitched, since otherwise the scan

@@ -1,6 +1,6 @@
-# Release 1.3: the SPAN_BAD event as a functional ECO on the routed release 1.2 partition.
-# rtl/, the stage scripts and the constraints stay as in release 1.2; every change of
-# the RTL, the model and the bench is a patch in eco/, applied to a copy under build/.
+# The functional ECO stage, for the next change on the routed release 2.0 partition. rtl/,
+# the stage scripts and the constraints stay as released; every change of the RTL, the model
+# and the bench is a patch in eco/, applied to a copy under build/. Release 2.0 has none.
 
 ECO_SRC := build/eco_src
 ECO_DIR := build/$(DESIGN_TOP)_eco
@@ -11,13 +11,13 @@ ECO_RTL_SOURCES = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_SOURCES))
 
 .PHONY: eco_sources eco_synth eco_netlist eco_route eco_fill eco_final eco_gds eco_views
 
-# the release 1.2 sources with every patch applied
+# the released sources with every patch applied
 eco_sources:
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	cp -r rtl tb model tests $(ECO_SRC)/
 	@for patch in $(ECO_PATCHES); do \
 	    patch --quiet --batch --no-backup-if-mismatch -d $(ECO_SRC) -p1 < $$patch || { echo "eco_sources: $$patch does not apply"; exit 1; }; done
-	cd $(ECO_SRC) && python3 model/gen_cases.py --only span_bad window_end
+	cd $(ECO_SRC) && python3 model/gen_cases.py > /dev/null
 	sed -e 's|^rtl/|$(ECO_SRC)/rtl/|' rtl/files.f > $(ECO_RTL_LIST)
 	@echo "eco_sources: $(words $(ECO_PATCHES)) patches applied in $(ECO_SRC)"
 
@@ -36,7 +36,7 @@ eco_netlist: eco_synth
 	    --hold scan_en=0 test_mode=0 -o $(ECO_DIR)/eco_patch.tcl --report $(ECO_DIR)/reports/eco_patch.rpt
 	@sed -n '/^sinks/,/^cells copied/p' $(ECO_DIR)/reports/eco_patch.rpt
 
-# the routed release 1.2 partition with the patch placed and routed
+# the routed partition with the patch placed and routed
 eco_route: eco_netlist
 	@mkdir -p $(ECO_DIR)/reports
 	@cmp -s $(BUILD_DIR)/final.odb $(ECO_DIR)/eco_start.odb || cp $(BUILD_DIR)/final.odb $(ECO_DIR)/eco_start.odb
@@ -44,7 +44,7 @@ eco_route: eco_netlist
 	    env BUILD_DIR=$(ECO_DIR) ECO_PATCH=$(ECO_DIR)/eco_patch.tcl $(PNR) flow/eco_patch.tcl
 	@grep '^eco:' $(ECO_DIR)/logs/route.log
 
-# fill, final database, GDS and views of the ECO, by the release 1.2 stage scripts
+# fill, final database, GDS and views of the ECO, by the released stage scripts
 ECO_RUN = env BUILD_DIR=$(ECO_DIR) $(PNR)
 
 eco_fill: eco_route
@@ -82,7 +82,7 @@ $(ECO_VIEW_TARGETS): eco_views_%:
 	    $(ECO_RUN) flow/views.tcl
 .PHONY: $(ECO_VIEW_TARGETS)
 
-# The chip around the ECO partition: the release 1.2 chip database as it was
+# The chip around the ECO partition: the released chip database as it was
 # placed and routed, the ECO partition's abstract (which must equal the old one),
 # views and GDS, and the seal ring and fill drawn again over the new partition.
 CHIP_ECO_DIR := build/$(CHIP_TOP)_eco
@@ -99,15 +99,15 @@ chip_eco_start: eco_views
 	    test -s $(CHIP_DIR)/$$file || { echo "chip_eco: $(CHIP_DIR)/$$file is missing, run make chip_gds first"; exit 1; }; \
 	    cmp -s $(CHIP_DIR)/$$file $(CHIP_ECO_DIR)/$$file || cp $(CHIP_DIR)/$$file $(CHIP_ECO_DIR)/$$file; done
 	tclsh flow/chip/clip_lef.tcl $(ECO_DIR)/views/fsi_core.lef $(CHIP_ECO_DIR)/fsi_core.lef
-# The chip's DEF is release 1.2's with a line that names the revision. Sign-off
+# The chip's DEF is the released one with a line that names the revision. Sign-off
 # refuses a frozen start that is the same file as the final layout, and the
 # chip's own layout does not change.
-	{ head -1 $(CHIP_DIR)/final.def; echo "# release 1.3: the release 1.2 chip around the ECO partition"; \
+	{ head -1 $(CHIP_DIR)/final.def; echo "# the released chip around the ECO partition"; \
 	    tail -n +2 $(CHIP_DIR)/final.def; } > $(CHIP_ECO_DIR)/final.def.new
 	cmp -s $(CHIP_ECO_DIR)/final.def.new $(CHIP_ECO_DIR)/final.def && rm $(CHIP_ECO_DIR)/final.def.new \
 	    || mv $(CHIP_ECO_DIR)/final.def.new $(CHIP_ECO_DIR)/final.def
 	@cmp -s $(CHIP_DIR)/fsi_core.lef $(CHIP_ECO_DIR)/fsi_core.lef \
-	    || { echo "chip_eco: the ECO partition's abstract differs from release 1.2's"; exit 1; }
+	    || { echo "chip_eco: the ECO partition's abstract differs from the released one"; exit 1; }
 
 chip_eco: chip_eco_start
 	@$(CHIP_ECO_STAGE) timing $(CHIP_ECO_DIR)/reports/timing.rpt $(CHIP_ECO_DIR)/4_route.odb $(ECO_DIR)/views/fsi_core_func_slow.lib \
@@ -127,7 +127,8 @@ chip_eco: chip_eco_start
 	@$(CHIP_ECO_STAGE) fill $(CHIP_ECO_DIR)/final.gds $(CHIP_ECO_DIR)/sealed.gds flow/chip/fill.py -- \
 	    env IN=$(CHIP_ECO_DIR)/sealed.gds OUT=$(CHIP_ECO_DIR)/final.gds THREADS=$(CHIP_THREADS) $(PYTHON_EXE) flow/chip/fill.py
 
-# the committed [frozen] exceptions must be those of the ECO just built
+# the committed [frozen] exceptions must be those of the ECO just built; a change
+# commits them as signoff/fsi_core_eco.frozen.toml with its sign-off configuration
 ECO_FROZEN ?= signoff/fsi_core_eco.frozen.toml
 
 .PHONY: eco_frozen_check
@@ -138,50 +139,6 @@ eco_frozen_check:
 	@cmp -s $(ECO_DIR)/frozen.toml $(ECO_FROZEN) \
 	    || { diff $(ECO_DIR)/frozen.toml $(ECO_FROZEN) | head; echo "eco_frozen_check: $(ECO_FROZEN) differs from the ECO's report"; exit 1; }
 
-# results, power by mode and hand-off of the ECO revision, from its built layouts
-ECO_LEVELS = BUILD_DIR=$(ECO_DIR) CHIP_DIR=$(CHIP_ECO_DIR) PARTITION_DIR=$(ECO_DIR) RTL_LIST=$(ECO_RTL_LIST) \
-    CHECKS_TB=$(ECO_SRC)/tb CHECKS_DIR=build/checks_eco
-
-.PHONY: results_eco results_eco_bad power_modes_eco power_modes_eco_bad handoff_eco handoff_eco_bad
-
-results_eco:
-	$(MAKE) results $(ECO_LEVELS) RESULTS_DIR=build/results_eco RESULTS_CHIP_NETLIST=$(CHIP_ECO_DIR)/final.v
-
-results_eco_bad:
-	$(MAKE) results_bad $(ECO_LEVELS) RESULTS_DIR=build/results_eco RESULTS_CHIP_NETLIST=$(CHIP_ECO_DIR)/final.v
-
-power_modes_eco:
-	$(MAKE) power_modes $(ECO_LEVELS) POWER_DIR=build/power_modes_eco
-
-power_modes_eco_bad:
-	$(MAKE) power_modes_bad $(ECO_LEVELS) POWER_DIR=build/power_modes_eco
-
-handoff_eco:
-	$(MAKE) handoff_files handoff_open $(ECO_LEVELS) HANDOFF_DIR=build/handoff_eco
-
-handoff_eco_bad:
-	$(MAKE) handoff_bad $(ECO_LEVELS) HANDOFF_DIR=build/handoff_eco HANDOFF_BAD=build/handoff_eco_bad
-
-# The events run on a copy of the patched sources with a faulty SPAN_BAD event. It must fail at
-# a SPAN_BAD check.
-ECO_BAD_DIR := build/eco_bench_bad
-ECO_BAD_PATCH := tests/cases/span_bad_event_bad.patch
-
-.PHONY: eco_bench_bad
-
-eco_bench_bad: eco_sources
-	@rm -rf $(ECO_BAD_DIR) && mkdir -p $(ECO_BAD_DIR)
-	@cp -r $(ECO_SRC)/rtl $(ECO_BAD_DIR)/
-	@patch --quiet --batch --no-backup-if-mismatch -d $(ECO_BAD_DIR) -p1 < $(ECO_BAD_PATCH)
-	@printf '%s\n' $(patsubst rtl/%,$(ECO_BAD_DIR)/rtl/%,$(RTL_SOURCES)) $(KIT_CELL_MODELS) $(RESULTS_MODELS) \
-	    $(ECO_SRC)/tb/radome_fsi_tb.sv > $(ECO_BAD_DIR)/rtl.f
-	@echo "+test=events" > $(ECO_BAD_DIR)/run.args
-	@$(call sim_run,$(ECO_BAD_DIR)/rtl.f $(ECO_BAD_DIR)/run.args,radome_fsi_tb,$(SIM_KIT_DEFINES),$(ECO_BAD_DIR)/run.log); \
-	    grep -E '^(ERROR|BENCH)' $(ECO_BAD_DIR)/run.log | head -5; \
-	    if grep -q '^BENCH PASS' $(ECO_BAD_DIR)/run.log; then echo "eco_bench_bad: passed with the faulty event"; exit 1; fi; \
-	    if ! grep -q '^ERROR.*SPAN_BAD' $(ECO_BAD_DIR)/run.log; then echo "eco_bench_bad: failed, but at no SPAN_BAD check"; exit 1; fi; \
-	    echo "eco_bench_bad: the events run fails, as planned"
-
 # the ECO's routed netlist against the ECO's RTL, with the hints of its synthesis
 .PHONY: eco_equiv equiv_netlist
 
@@ -191,14 +148,14 @@ eco_equiv:
 equiv_netlist:
 	$(call equiv_job,$(EQUIV_NETLIST))
 
-# faulty cases: an exception list that lacks one removed cell, and the ECO's
-# routed netlist against release 1.2's RTL
+# faulty cases, on a built ECO: an exception list that lacks one removed cell, and the
+# ECO's routed netlist against the released RTL
 .PHONY: eco_frozen_check_bad eco_equiv_bad
 
 eco_frozen_check_bad:
 	@mkdir -p build/eco_bad
-	sed '/^except = \[/{n;d}' signoff/fsi_core_eco.frozen.toml > build/eco_bad/frozen.toml
-	@! cmp -s signoff/fsi_core_eco.frozen.toml build/eco_bad/frozen.toml || { echo "eco_frozen_check_bad: the fault did not apply"; exit 1; }
+	sed '/^except = \[/{n;d}' $(ECO_FROZEN) > build/eco_bad/frozen.toml
+	@! cmp -s $(ECO_FROZEN) build/eco_bad/frozen.toml || { echo "eco_frozen_check_bad: the fault did not apply"; exit 1; }
 	@if $(MAKE) --no-print-directory eco_frozen_check ECO_FROZEN=build/eco_bad/frozen.toml > build/eco_bad/frozen.log 2>&1; then \
 	    echo "eco_frozen_check_bad: an exception list without a removed cell passed"; exit 1; fi
 	@grep -q "differs from the ECO's report" build/eco_bad/frozen.log && echo "eco_frozen_check_bad: fails as planned"
@@ -207,5 +164,5 @@ eco_equiv_bad:
 	@mkdir -p build/eco_bad
 	@if $(MAKE) --no-print-directory equiv_netlist BUILD_DIR=$(ECO_DIR) RTL_LIST=rtl/files.f EQUIV_NETLIST=$(ECO_DIR)/final.v \
 	    EQUIV_DIR=$(realpath build/eco_bad)/equiv > build/eco_bad/equiv.log 2>&1; then \
-	    echo "eco_equiv_bad: the ECO's netlist passed against release 1.2's RTL"; exit 1; fi
+	    echo "eco_equiv_bad: the ECO's netlist passed against the released RTL"; exit 1; fi
 	@grep -q "Verdict: NOT-EQUIVALENT" build/eco_bad/equiv.log && echo "eco_equiv_bad: fails as planned"

@@ -3,8 +3,8 @@
 # for fft_engine.v:288 the pins of the work bank macro behind its register stage, and for
 # gas_lines.v:77 the stream path from the pops to the east port
 
-# The RTL folder stands for rtl/ in the units and mutants. The ECO's copy is
-# build/eco_src/rtl (make eco_sources), proved with its own FORMAL_DIR and CONE_DIR.
+# The RTL folder stands for rtl/ in the units and mutants. An ECO's copy is proved with
+# FORMAL_RTL=build/eco_src/rtl and its own FORMAL_DIR and CONE_DIR.
 FORMAL_RTL ?= rtl
 FORMAL_DIR ?= build/mutant_formal
 FORMAL_PROVED := phase_grid_82 adc_capture_28 slot_reader_24 gas_lines_140 fft_engine_288 gas_lines_77
@@ -96,6 +96,24 @@ start_edge_pop_bad:
 	    if grep -q '^BENCH PASS' $(START_BAD_DIR)/run.log; then echo "start_edge_pop_bad: passed on the faulty RTL"; exit 1; fi; \
 	    if ! grep -q '^ERROR.*watchdog' $(START_BAD_DIR)/run.log; then echo "start_edge_pop_bad: failed, but not at the watchdog"; exit 1; fi; \
 	    echo "start_edge_pop_bad: fails at the watchdog, as planned"
+
+# The events run on an RTL whose SPAN_BAD event is never set. It must fail at a SPAN_BAD check.
+SPAN_BAD_DIR = $(RESTART_DIR)/span_bad_event_bad
+
+.PHONY: span_bad_event_bad
+
+span_bad_event_bad:
+	@mkdir -p $(SPAN_BAD_DIR)
+	@sed -f tests/cases/span_bad_event_bad.sed rtl/reg_file.v > $(SPAN_BAD_DIR)/reg_file.v
+	@if cmp -s rtl/reg_file.v $(SPAN_BAD_DIR)/reg_file.v; then echo "span_bad_event_bad: the edit changed nothing"; exit 1; fi
+	@printf '%s\n' $(filter-out rtl/reg_file.v,$(RTL_SOURCES)) $(SPAN_BAD_DIR)/reg_file.v \
+	    $(KIT_CELL_MODELS) $(RESULTS_MODELS) tb/radome_fsi_tb.sv > $(SPAN_BAD_DIR)/rtl.f
+	@echo "+test=events" > $(SPAN_BAD_DIR)/run.args
+	@$(call sim_run,$(SPAN_BAD_DIR)/rtl.f $(SPAN_BAD_DIR)/run.args,radome_fsi_tb,$(SIM_KIT_DEFINES),$(SPAN_BAD_DIR)/run.log); \
+	    grep -E '^(ERROR|BENCH)' $(SPAN_BAD_DIR)/run.log | head -5; \
+	    if grep -q '^BENCH PASS' $(SPAN_BAD_DIR)/run.log; then echo "span_bad_event_bad: passed with the faulty event"; exit 1; fi; \
+	    if ! grep -q '^ERROR.*SPAN_BAD' $(SPAN_BAD_DIR)/run.log; then echo "span_bad_event_bad: failed, but at no SPAN_BAD check"; exit 1; fi; \
+	    echo "span_bad_event_bad: the events run fails, as planned"
 
 # The bench's workload on a mutant's RTL: gas_lines_77_bad must fail at a result check, and
 # gas_lines_77 pass as the RTL does.

@@ -6,9 +6,9 @@ SIGNOFF_RECORD ?= --record
 
 .PHONY: signoff signoff-core signoff-chip signoff-checks signoff-proofs release release-runs release-results
 
-signoff: signoff-core signoff-chip signoff-checks signoff-eco
+signoff: signoff-core signoff-chip signoff-checks
 
-# the partition, ECO stage included, with its hand-off views
+# the partition with its hand-off views
 signoff-core:
 	$(MAKE) gds views THREADS=$(SIGNOFF_THREADS)
 	signoff run signoff/fsi_core.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD)
@@ -27,43 +27,15 @@ signoff-checks: signoff-chip signoff-proofs
 	$(MAKE) view_flat
 	$(MAKE) fill_timing
 	$(MAKE) restart_end restart_end_early start_edge_pop THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) survivor_mutants THREADS=$(SIGNOFF_THREADS)
 	$(MAKE) checks_bad CHECKS_STAGE=final
 	$(MAKE) flat_timing_bad
 	$(MAKE) fill_timing_bad
-	$(MAKE) start_edge_pop_bad THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) start_edge_pop_bad span_bad_event_bad THREADS=$(SIGNOFF_THREADS)
 
-# the mutant proofs and their faulty cases on the release RTL, then on the ECO's copy
+# the mutant proofs and their faulty cases on the release RTL
 signoff-proofs:
 	$(MAKE) formal_proofs formal_proofs_bad
-	$(MAKE) eco_sources
-	$(MAKE) formal_proofs formal_proofs_bad FORMAL_RTL=$(ECO_SRC)/rtl \
-	    FORMAL_DIR=build/mutant_formal_eco CONE_DIR=build/mutant_cone_eco
-
-# Release 1.3: the ECO on the routed release 1.2 partition, the chip around it,
-# both signed off, and the project's checks on the ECO's routed design
-ECO_CHECKS = BUILD_DIR=$(ECO_DIR) CHIP_DIR=$(CHIP_ECO_DIR) RTL_LIST=$(ECO_RTL_LIST) CHECKS_TB=$(ECO_SRC)/tb \
-    CHECKS_DIR=build/checks_eco FLAT_DIR=build/flat_eco FILL_TIMING_DIR=build/fill_timing_eco \
-    VIEW_FLAT_TIMING=build/signoff/radome_fsi_eco/timing
-
-.PHONY: signoff-eco signoff-eco-core signoff-eco-chip signoff-eco-checks
-
-signoff-eco: signoff-eco-core signoff-eco-chip signoff-eco-checks
-
-signoff-eco-core: signoff-core
-	$(MAKE) eco_gds eco_views THREADS=$(SIGNOFF_THREADS)
-	$(MAKE) eco_frozen_check
-	signoff run signoff/fsi_core_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD)
-
-signoff-eco-chip: signoff-eco-core signoff-chip
-	$(MAKE) chip_eco
-	signoff run signoff/radome_fsi_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD)
-
-signoff-eco-checks: signoff-eco-chip signoff-checks
-	$(MAKE) checks CHECKS_STAGE=final $(ECO_CHECKS)
-	$(MAKE) flat_timing $(ECO_CHECKS)
-	$(MAKE) view_flat $(ECO_CHECKS)
-	$(MAKE) fill_timing $(ECO_CHECKS)
-	$(MAKE) checks_bad CHECKS_STAGE=final $(ECO_CHECKS)
 
 # A release: the build and sign-off above, then each level under the release
 # bars in a run of its own, beside the results of each mode and the hand-off
@@ -76,8 +48,6 @@ release: signoff
 release-runs:
 	signoff run signoff/fsi_core.toml --release -j $(SIGNOFF_THREADS) --out $(RELEASE_DIR)/release_fsi_core
 	signoff run signoff/radome_fsi.toml --release -j $(SIGNOFF_THREADS) --out $(RELEASE_DIR)/release_radome_fsi
-	signoff run signoff/fsi_core_eco.toml --release -j $(SIGNOFF_THREADS) --out $(RELEASE_DIR)/release_fsi_core_eco
-	signoff run signoff/radome_fsi_eco.toml --release -j $(SIGNOFF_THREADS) --out $(RELEASE_DIR)/release_radome_fsi_eco
 
 release-results:
 	$(MAKE) results
@@ -86,9 +56,3 @@ release-results:
 	$(MAKE) power_modes_bad
 	$(MAKE) handoff
 	$(MAKE) handoff_bad
-	$(MAKE) results_eco
-	$(MAKE) results_eco_bad
-	$(MAKE) power_modes_eco
-	$(MAKE) power_modes_eco_bad
-	$(MAKE) handoff_eco
-	$(MAKE) handoff_eco_bad
