@@ -19,8 +19,9 @@ set before_eco [instance_names]
 repair_design -max_utilization $max_utilization
 # The chip's metal fill over the partition adds about 15% of wire capacitance,
 # which these parasitics leave out. It cost the worst paths up to 0.25 ns
-# (make fill_timing), so setup is repaired here with that much to spare.
-set fill_setup_margin 0.3
+# (make fill_timing), so setup is repaired here with that much to spare, and
+# more since the area recovery before the tree left many paths near 0.3 ns.
+set fill_setup_margin 0.45
 run_hook eco_setup
 repair_timing -setup -setup_margin $fill_setup_margin -max_utilization $max_utilization
 set moved [repair_hold]

@@ -188,6 +188,8 @@ set setup_margin 0.0
 # area recovery after repair, and the setup slack that it leaves in hand (ns)
 set recover_power 20
 set recover_margin 0.5
+# outputs of the reset multiplexers, whose buffer trees the area recovery leaves as they are
+set reset_tree_roots {u_core_reset_mux.u_cell u_adc_reset_mux.u_cell u_spi_reset_mux.u_cell}
 set hold_margin 0.1
 
 # clock tree
