@@ -19,7 +19,7 @@ target          input                         report                            
 
 ``make checks`` runs the first four and ``view_delays``, ``make signoff`` runs ``flat_timing``, ``view_flat``, ``fill_timing`` and the bench runs ``restart_end``, ``restart_end_early`` and ``start_edge_pop`` (*radome-fsi testbench*), with the faulty cases of the first, of ``fill_timing`` and of ``start_edge_pop`` (``make start_edge_pop_bad``, the sweep controller of release 1.0, which must end at the watchdog), after the chip's sign-off run, and ``make checks_bad`` runs their faulty cases and that of the east launch phase (below). ``power_modes`` and its faulty case run on their own, or in ``make release``, since their simulations take about 30 minutes. A faulty case passes only when its check fails for the planted reason. The layout is named by ``CHECKS_STAGE`` (``8_place_detail`` until the flow is routed), or file by file by ``CHECKS_NETLIST``, ``CHECKS_DB`` and ``CHECKS_DEF``. The timing check reads each corner's extracted parasitics, ``CHECKS_STAGE`` followed by ``_slow.spef`` and ``_fast.spef`` when the stage has them, or the files named by ``CHECKS_SPEF_SLOW`` and ``CHECKS_SPEF_FAST`` (``CHECKS_SPEF`` names one file for both). It fails when a SPEF leaves a driver unannotated. The checks use three threads (``CHECKS_THREADS``). The tools that run each step are listed in *Tools*.
 
-Before these checks ``make signoff`` runs ``make signoff-proofs``, the proofs by induction that the mutant survivors change no output of their units (``make formal_proofs``, in ``proofs.mk``) with their faulty cases (``make formal_proofs_bad``), once on ``rtl/`` and once on the ECO's copy ``build/eco_src/rtl`` after ``make eco_sources``. ``FORMAL_RTL`` names the RTL folder that stands for ``rtl/`` in the units and mutants, and the ECO's proofs write to ``build/mutant_formal_eco`` and ``build/mutant_cone_eco`` (``FORMAL_DIR``, ``CONE_DIR``). The bench run of the faulty case ``gas_lines_77_bad`` reads ``rtl/`` in both, since the bench expects the release's ``ID``. A proof that ends other than proved, or a faulty case that ends proved, stops the sign-off. Both passes took 1,165 s with ``make -j2``.
+Before these checks ``make signoff`` runs ``make signoff-proofs``, the proofs by induction that the mutant survivors change no output of their units (``make formal_proofs``, in ``proofs.mk``) with their faulty cases (``make formal_proofs_bad``) on ``rtl/``. ``FORMAL_RTL`` names the RTL folder that stands for ``rtl/`` in the units and mutants, so that an ECO's copy in ``build/eco_src/rtl`` can be proved with its own ``FORMAL_DIR`` and ``CONE_DIR``. A proof that ends other than proved, or a faulty case that ends proved, stops the sign-off.
 
 Unknown outputs after reset
 ---------------------------
@@ -30,7 +30,7 @@ Unknown outputs after reset
 * ``irq``, ``bist_done`` and ``bist_fail``
 * ``spi_miso``
 
-The check fails on any X or Z among them, or when the ``ID`` read does not return 0x46534931. It shows that every register behind these outputs is reset or is loaded from reset values, and that synthesis dropped no reset. It does not cover ``east_data``, the X that a sweep or a BIST run could bring out of the memories, or a start from other than all X.
+The check fails on any X or Z among them, or when the ``ID`` read does not return 0x46534920. It shows that every register behind these outputs is reset or is loaded from reset values, and that synthesis dropped no reset. It does not cover ``east_data``, the X that a sweep or a BIST run could bring out of the memories, or a start from other than all X.
 
 The faulty case ``tests/cases/xcheck_bad.tie`` ties the reset pin of the BIST done flag high in a copy of the netlist. ``bist_done`` then stays X from the first cycle, and the check reports 500 of 500 cycles unknown.
 
@@ -76,9 +76,11 @@ The faulty case ``tests/cases/sram_paths_bad.sdc`` raises the setup uncertainty 
 Floorplan and chains
 --------------------
 
-The floorplan check (``scripts/check_floorplan.tcl``, ``make check_floorplan`` on ``8_place_detail.def``) holds the placed partition to its plan: the core outline and aspect ratio, the utilization, the place, orientation and halo of each macro, the pin sides, the routing layers and the scan chains. Utilization is the area of the cells and macros, without fill and decap cells, over the core. It must lie between 50% and 52%. The upper bound is the specification's 52% at RTL freeze, for which the outline was set. The lower bound lies 2 points below, since the change of synthesis effort in release 1.2 moved the placed figure by only 0.07 point, while 2 points are about 55,000 um2, some 8% of the cell area, which only a lost unit or an outline that no longer fits the design would explain. Its faulty case ``tests/cases/floorplan_bad.def`` (``make check_floorplan_bad``) must fail the utilization line, at 26.6%, among its other faults.
+The floorplan check (``scripts/check_floorplan.tcl``, ``make check_floorplan`` on ``8_place_detail.def``) holds the placed partition to its plan: the core outline and aspect ratio, the utilization, the place, orientation and halo of each macro, the pin sides, the routing layers, the scan chains, the spare cells and the revision ties. Utilization is the area of the cells and macros, spares included, without fill and decap cells, over the core. It must lie between 50% and 52%. The upper bound is the specification's 52% at RTL freeze, for which the outline was set. The lower bound lies 2 points below, since the change of synthesis effort in release 1.2 moved the placed figure by only 0.07 point, while 2 points are about 55,000 um2, some 8% of the cell area, which only a lost unit or an outline that no longer fits the design would explain. Its faulty case ``tests/cases/floorplan_bad.def`` (``make check_floorplan_bad``) must fail the utilization line, at 26.6%, among its other faults.
 
-The floorplan check also traces the chains from the layout. It requires eight chains within 5% of each other, each from ``adc_data[i]`` to ``east_data[i]``, with its falling-edge flops ahead of the rising-edge ones, no chain ending on a synchronizer's first stage (``u_stage1``) and every scan cell stitched. ``chains`` runs that check on the DEF of the latest layout and keeps its lines on the chains, so that the rule follows the layout past placement. The faulty case is the floorplan check's own ``tests/cases/floorplan_bad.def``, whose three flops form chains of 2, 1 and 0.
+The floorplan check also traces the chains from the layout. It requires eight chains within 5% of each other, each from ``adc_data[i]`` to ``east_data[i]``, with its falling-edge flops ahead of the rising-edge ones, no chain ending on a synchronizer's first stage (``u_stage1``) and every scan cell stitched. ``chains`` runs that check on the DEF of the latest layout and keeps its lines on the chains, the spares and the revision ties, so that these rules follow the layout past placement, where repair, the clock tree and the router must have left every spare as placed. The faulty case is the floorplan check's own ``tests/cases/floorplan_bad.def``, whose three flops form chains of 2, 1 and 0.
+
+The spare groups are held to the plan of *fsi_core layout*, *Spare cells*: the number of groups and the mix of each, every input of a spare on a tie cell of its own group with no more than eight pins on a tie, ``RESET_B`` of a spare flop on a high tie, no load on any output, no spare flop on a scan chain, every spare fixed in place and no group in a pin channel. The registers of each unit that the plan names must lie within its unit distance of a group, and every other cell within the cover distance, both measured from the centre of the group's cells. The spare flops are left out of the chains' count. Each of the four revision bits must have its low tie, which holds exactly one pin, and beside it in the same row its high tie, with no load. The faulty DEF holds one spare group that is short of cells, with an input on a scan cell's output, a gate output that drives a register, a flop that is not fixed and a reset on a low tie, a unit register far from it, and no revision ties. It must fail each of these rules.
 
 The floorplan check finds falling-edge flops through buffers and inverters only. The trace of ``scan_sim`` also passes clock gates and clock muxes, and its table gives the count for each chain.
 
@@ -167,12 +169,12 @@ The faulty case ``tests/cases/bist_faults_bad.txt`` expects a clean run for a st
 Scan chains on the final layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``scan_results`` runs ``chains`` on ``final.def`` and ``scan_sim`` on ``final.v``, with their reports in ``build/results``. Both are described above. ``scan_sim`` shifts at least 64 bits through the whole of every chain in each direction, so the order and connection of every cell are exercised, and checks that the capture edge leaves every cell known.
+``scan_results`` runs ``chains`` on ``final.def`` and ``scan_sim`` on ``final.v``, with their reports in ``build/results``. Both are described above. ``scan_sim`` shifts at least 64 bits through the whole of every chain in each direction, so the order and connection of every cell are exercised, and checks that the capture edge leaves every cell known. The spare flops (``spare_*``) are counted apart and must be in no chain.
 
 Test-mode clocks and resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``scripts/test_clocks.py`` traces the clock pin of every flop and every clock pin of the macros, and the reset pin of every flop, back through the netlist with ``test_mode`` at 1. A gate on the way is evaluated from its Liberty function with the constants that test mode sets, and the trace follows the one input that the gate then passes. A mux is followed on the input that its select takes in test mode, and a clock gate on its clock input, once its ``SCE`` has been traced to ``scan_en``. The check fails when a clock pin reaches anything but ``clk_core``, when a reset pin reaches anything but ``rst_n`` without inversion or a tie-high cell, and on a select that test mode does not fix. The report counts the pins by edge, clock gate, test-mode mux and reset source.
+``scripts/test_clocks.py`` traces the clock pin of every flop and every clock pin of the macros, and the reset pin of every flop, back through the netlist with ``test_mode`` at 1. A gate on the way is evaluated from its Liberty function with the constants that test mode sets, and the trace follows the one input that the gate then passes. A mux is followed on the input that its select takes in test mode, and a clock gate on its clock input, once its ``SCE`` has been traced to ``scan_en``. The spare cells (``spare_*``), whose clock and reset pins are tied, are counted and left out. The check fails when a clock pin reaches anything but ``clk_core``, when a reset pin reaches anything but ``rst_n`` without inversion or a tie-high cell, and on a select that test mode does not fix. The report counts the pins by edge, clock gate, test-mode mux and reset source.
 
 The faulty case ``tests/cases/test_clocks_bad.tie`` ties the selects of ``u_clk_adc_mux`` and ``u_core_reset_mux`` to 0 in a copy of the netlist. The ADC domain then reaches ``adc_clk`` and the core's resets the reset synchronizer.
 
@@ -211,23 +213,22 @@ The check fails on a drop above 1.5% of the supply on either rail (``POWER_LIMIT
 
 The faulty case replaces the BIST activity with ``tests/cases/power_modes_bad.saif``, which holds the chip's clock and reset pins alone, and lowers the limit to 0.06%, below the partition's drop at the workload. The partition's BIST session then fails on its activity and its ``func`` session on the drop.
 
-Checks of the ECO
------------------
+Checks of the ECO stage
+-----------------------
 
-``make signoff`` runs the project's checks on the routed ECO partition and the chip around it as well (``signoff-eco-checks``), with ``BUILD_DIR``, ``CHIP_DIR``, the RTL list and the bench folder pointed at the ECO's build and patched copy, and reports in ``build/checks_eco``, ``build/flat_eco`` and ``build/fill_timing_eco``. ``make release`` adds the ECO's results, power by mode and hand-off (``results_eco``, ``power_modes_eco``, ``handoff_eco``) with their faulty cases. Four checks belong to the ECO alone:
+The functional ECO stage stays in the flow for the next change (*fsi_core layout*, *Functional ECO*), with two checks of its own that run once a change is built. ``eco_frozen_check`` holds the exceptions of the change's ``[frozen]`` table to the removed cells and added registers of the ECO just built, and ``eco_equiv`` proves the ECO's routed netlist equal to the patched RTL, with ``scan_en`` and ``test_mode`` at 0. Their faulty cases, ``eco_frozen_check_bad`` (one removed cell left out of the table) and ``eco_equiv_bad`` (the ECO's netlist against the released RTL), need a built ECO too. Release 2.0 holds no change, so none of them was run on it.
 
-===================== ======================================================== ===========================================
-check                 what it shows                                            faulty case
-===================== ======================================================== ===========================================
-``eco_frozen_check``  the exceptions of ``signoff/fsi_core_eco.frozen.toml``   ``eco_frozen_check_bad``: one removed cell
-                      are the removed cells and added registers of the ECO     left out of the list
-                      just built
-``eco_equiv``         the ECO's routed netlist equals the patched RTL, with    ``eco_equiv_bad``: the same netlist against
-                      ``scan_en`` and ``test_mode`` at 0                       the RTL of revision 1.2
-``eco_bench_bad``     the bench's ``events`` run catches an ECO whose          the patch ``tests/cases/span_bad_event_bad.patch``
-                      ``SPAN_BAD`` event is never set                          on the patched copy
-``eco_mutants``       the patched bench passes the run of each survivor of     the survivors, sed edits in
-                      sign-off's second mutant draw outside ``reg_file.v``     ``tests/cases/mutants`` on the patched copy:
-                      on the unmutated copy (``eco_mutant_clean_NAME``, in     each run must fail at its named first error
-                      ``eco_mutant_bench.mk``)                                 (``eco_mutant_NAME``)
-===================== ======================================================== ===========================================
+Bench runs outside sign-off's twelve
+------------------------------------
+
+=========================== ============================================================ ===============================================
+target                      what it shows                                                faulty case
+=========================== ============================================================ ===============================================
+``span_bad_event_bad``      the bench's ``events`` run catches an RTL whose ``SPAN_BAD``  ``tests/cases/span_bad_event_bad.sed``; the run
+                            event is never set                                           must fail at a ``SPAN_BAD`` check
+``survivor_mutants``        the bench passes the run of each survivor of sign-off's      the survivors, sed edits in
+                            second mutant draw outside ``reg_file.v`` on the RTL          ``tests/cases/mutants``: each run must fail at
+                            (``survivor_clean_NAME``, in ``survivor_bench.mk``)          its named first error (``survivor_NAME``)
+=========================== ============================================================ ===============================================
+
+``make ci`` and ``make signoff`` run both.

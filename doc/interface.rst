@@ -3,7 +3,7 @@ radome-fsi interface
 
 This is what the host, the ADC and a tester see at the pins of ``radome_fsi`` and at the ports of ``fsi_core``, which has the same signal ports with the same names. The internal data path is described in *radome-fsi specification*.
 
-It describes revisions 1.2 and 1.3. Revision 1.3 adds the ``SPAN_BAD`` event (``EVENTS`` bit 7 and ``IRQ_EN`` bit 7) and reads a new ``ID``. Everything else is the same in both.
+It describes revision 2.0. Revision 1.2 lacked the ``SPAN_BAD`` event (``EVENTS`` bit 7 and ``IRQ_EN`` bit 7), which revision 1.3 added, and each revision reads its own ``ID``. Everything else is the same in all three.
 
 Ports
 -----
@@ -108,7 +108,9 @@ Registers
 ======= ============== ====== ============ ===================================================================
 address name           access reset        fields
 ======= ============== ====== ============ ===================================================================
-0x00    ``ID``         RO     see below    identification: 0x46534931 in revision 1.2, 0x46534932 in 1.3
+0x00    ``ID``         RO     0x46534920   bits 31:8 product code 0x465349, bits 7:4 base revision (2),
+                                           bits 3:0 metal revision (0); 0x46534931 in revision 1.2,
+                                           0x46534932 in 1.3
 0x01    ``CTRL``       RW     0            bit 0 ``ACQ_EN``, bit 1 ``FREEZE``, bit 2 ``ADC_RESET``;
                                            bit 8 ``BIST_START`` (write 1 to start a run, reads 0)
 0x02    ``STATUS``     RO     0            bits 1:0 state (0 idle, 1 acquisition, 2 processing, 3 BIST),
@@ -117,9 +119,9 @@ address name           access reset        fields
 0x03    ``EVENTS``     RW1C   0            bit 0 ``SWEEP_DONE``, bit 1 ``BIST_END``, bit 2 ``FIFO_OVERFLOW``,
                                            bit 3 ``SHORT_SWEEP``, bit 4 ``SWEEP_REFUSED``,
                                            bit 5 ``BIST_REFUSED``, bit 6 ``GRID_ERROR``,
-                                           bit 7 ``SPAN_BAD`` (revision 1.3)
-0x04    ``IRQ_EN``     RW     see below    one enable for each ``EVENTS`` bit; resets to 0x7F in
-                                           revision 1.2 and to 0xFF in 1.3
+                                           bit 7 ``SPAN_BAD`` (since revision 1.3)
+0x04    ``IRQ_EN``     RW     0xFF         one enable for each ``EVENTS`` bit; resets to 0x7F in
+                                           revision 1.2
 0x05    ``GRID_STEP``  RW     0x4000       bits 15:0 grid step in 1/65536 turn, nonzero
 0x06    ``GAS_WIN0``   RW     0x00C80064   bits 9:0 first point, bits 25:16 length in points
 0x07    ``GAS_WIN1``   RW     0x00C80258   as ``GAS_WIN0``
@@ -148,7 +150,7 @@ address name           access reset        fields
 
 ``SWEEP_DONE`` is set when the trailer of a processed sweep has been sent, and ``BIST_END`` when a BIST run ends. ``DIST_VALID`` and the ``SPAN`` and ``DIST`` registers describe the last processed sweep.
 
-In revision 1.3, ``SPAN_BAD`` is set in the same cycle as ``SWEEP_DONE`` when the trailer just sent has its ``SPAN_BAD`` bit set, that is, when the gas-cell result of that processed sweep failed. The host can then take the interrupt instead of reading ``SPAN`` after every sweep. It is cleared like the other bits, and a ``SPAN_BAD`` event in the cycle of a write that clears the bit leaves it set. These cases meet the event:
+``SPAN_BAD`` is set in the same cycle as ``SWEEP_DONE`` when the trailer just sent has its ``SPAN_BAD`` bit set, that is, when the gas-cell result of that processed sweep failed. The host can then take the interrupt instead of reading ``SPAN`` after every sweep. It is cleared like the other bits, and a ``SPAN_BAD`` event in the cycle of a write that clears the bit leaves it set. These cases meet the event:
 
 =========================================== ==========================================================
 case                                        outcome

@@ -135,28 +135,85 @@ file (``build/fsi_core``)           contents
 ``final_views_MODE.sdc``            constraints the views of a mode are written from
 =================================== ================================================
 
+Spare cells
+-----------
+
+Release 2.0 carries spare cells, so that its next small change can be made in the metal layers alone. A metal change can only use what the spares offer, so the mix is sized from the smallest patch of the last change and from the changes that the register file, the event logic, the sweep control and the east port are most likely to take.
+
+The patch of release 1.3, counted by hand on its function, needs two scan flops (``EVENTS`` bit 7 and ``IRQ_EN`` bit 7) and ten gates: four NAND gates for the set, clear and hold of the event bit, a multiplexer to load the enable bit, a NAND gate, an inverter and a second NAND gate to add the new term to ``irq``, and an AND-OR-invert gate with a NAND gate to read both bits back. The new ``ID`` is a change of the metal revision field, which the revision ties make without a gate. Likely later changes are of the same kinds: a control bit or an event, which takes a flop, a load multiplexer, a read-back term and a few NAND and NOR gates, or a changed condition in the sweep control or the east port, which takes a few gates and at most one flop.
+
+One group holds one change of each kind:
+
+================== ===== ==============
+cell               count area (um2)
+================== ===== ==============
+``sdfrbpq_1``      1     63.5
+``mux2_1``         1     18.1
+``a22oi_1``        1     10.9
+``o21ai_1``        1     9.1
+``nand2_1``        2     14.5
+``nor2_1``         2     14.5
+``inv_1``          2     10.9
+``tielo``          3     21.8
+``tiehi``          1     7.3
+group              14    170.6
+================== ===== ==============
+
+The gates' 20 inputs and the flop's four low inputs share three low ties, eight pins at most a tie, the kit's fanout limit. The flop's ``RESET_B`` has a high tie of its own. An ``o21ai_1`` whose ``A2`` stays on its tie serves as a NAND gate, so the ten gates of the 1.3 patch fit in the gates of two groups, and its two flops take the flops of two groups.
+
+Groups are placed in the ``spares`` stage, after global placement and scan stitching and ahead of repair (``flow/spares.tcl``). The register file and its event logic (``u_regs``), the sweep control (``u_stream.u_control``) and the east port (``u_east``) get a group at the centre of their registers, then one at the register farthest from any group, until every register lies within 230 um. The remaining groups go, one by one, to the cell that lies farthest from any group. A group's two rows stand at the free place nearest to its target, found on Manhattan rings of sites and rows, outside the macros and their halos, the pin channels between facing macros, and a strip 20 um either side of the ``clk_core`` pin from the core's south edge to its middle, where the clock tree enters. Every spare cell and tie is fixed in place (``FIRM``). The gates, the ties and the tie nets are under ``dont_touch``, so repair and sizing leave them alone. The flops are not, since the tree builder stops on a flop under ``dont_touch``. Their clock pins are tied low, so the tree builder has no sink there, and with tied inputs and a free output they lie on no timing path that repair reads.
+
+The plan, which the floorplan check holds the placed partition to (*radome-fsi project checks*, *Floorplan and chains*):
+
+=============================================== =================
+figure                                          plan
+=============================================== =================
+groups                                          20
+spare cells, without ties                       200 (20 flops)
+tie cells of the spares                         80
+area with the ties                              3,411 um2 (0.12%)
+register of a named unit to its nearest group   250 um at most
+any cell to its nearest group                   500 um at most
+=============================================== =================
+
+The stage places to 20 um less than these distances, for the legalizer's moves. The distances reached are given in the run record.
+
+The spare flops are ``sg13g2_sdfrbpq_1``, the design's own scan flop. In release 2.0 they take no clock and no reset: ``CLK``, ``D``, ``SCD`` and ``SCE`` are on a low tie and ``RESET_B`` on a high tie. A metal change that uses one cuts it from its ties and connects ``CLK`` and ``RESET_B`` to the nearest leaf nets of the clock and reset of the logic that it joins, with fewer than eight loads, and ``SCE`` to the nearest net of the ``scan_en`` tree. It then joins the chain of its nearest neighbour of the same clock edge, right after it: the neighbour's ``Q`` net gains the spare's ``SCD``, and the spare's ``Q`` takes over the neighbour's next ``SCD``. The chain grows by one flop, as the ECO stage's added registers do. The chains hold 736 and 737 flops, so all 20 spares on one chain would still leave them within 2.8% of each other.
+
+The spares count in the placed utilization, which must stay between 50% and 52% on the unchanged outline. The 1.3 function and the spares did not fit at first, and room was made where the area went:
+
+* Repair gave the design's constant pins, most of them the ``RESET_B`` pins of flops without a reset, 901 tie cells, about three pins each. The ``spares`` stage now shares a tie among the pins of a strip 80 um tall, walked east and west in turn, up to 8 pins and 80 um apart, with the tie at their centre. 3,065 pins take 408 ties, and the tie nets are kept from repair.
+* After repair, cells on paths with more than 0.5 ns of setup slack are made smaller, down to that slack, before the tree is built (``repair_timing -recover_power``). The buffer trees behind the three reset multiplexers are held out, since their recovery checks into the east port's half-cycle flops lose about 0.7 ns to clock skew once the tree is built.
+
+The cell count that the size target reads stays that of synthesis. The spares, the revision ties and the shared ties are given beside it.
+
+Revision ties
+~~~~~~~~~~~~~
+
+The four bits of ``ID``'s metal revision field come from ``rtl/metal_revision.v``, one ``sg13g2_tielo`` and one ``sg13g2_tiehi`` a bit, which synthesis keeps. Each bit's net runs from its low tie to one input of the ``ID`` read multiplexer. The ``spares`` stage fixes each pair side by side in one row near that input, with both cells and the bit's net under ``dont_touch``. A metal revision moves a bit's wire from the low tie's output to the high tie's beside it, and changes no other bit of ``ID``.
+
 Functional ECO
 --------------
 
-Revision 1.3 is made on the routed revision 1.2 database, whose stages and sources stay as they are. ``make eco_sources`` copies ``rtl/``, ``tb/``, ``model/`` and ``tests/`` to ``build/eco_src`` and applies the patches in ``eco/``. The stages below then run in ``build/fsi_core_eco``, starting from ``build/fsi_core/final.odb``.
+The functional ECO stage makes a change on the routed database of the last release, whose stages and sources stay as they are. Revision 1.3 was made so on the routed revision 1.2 database. Release 2.0 holds no patch, and the stage is kept for the next change. ``make eco_sources`` copies ``rtl/``, ``tb/``, ``model/`` and ``tests/`` to ``build/eco_src`` and applies the patches in ``eco/``. The stages below then run in ``build/fsi_core_eco``, starting from ``build/fsi_core/final.odb``. A change that fits the spare cells uses them in place of new cells, so that only the metal layers change.
 
 =================== ==================== ===============================================================
 make target         output               work
 =================== ==================== ===============================================================
-``eco_synth``       ``1_synth.v``        the patched RTL synthesized by the script of revision 1.2
+``eco_synth``       ``1_synth.v``        the patched RTL synthesized by the release's script
 ``eco_netlist``     ``eco_patch.tcl``    the gates that the new netlist needs beyond the routed one
 ``eco_route``       ``13_eco``           the patch placed, the dead gates swept, repair of the new
                                          cells, the touched nets routed again
 ``eco_gds``         ``final.gds``        fill, final database and GDS by the stage scripts above
 ``eco_views``       ``views/``           the timing views of each mode and corner, abstract, SPEF
-``chip_eco``        the chip's GDS       the revision 1.2 chip database around the new partition
+``chip_eco``        the chip's GDS       the released chip database around the new partition
 =================== ==================== ===============================================================
 
 Synthesis of a changed RTL draws most gates anew, so the patch is found by function rather than by name. ``scripts/eco_patch.py`` names every net of both netlists by what it computes from registers, macros, clock gates and ports, which keep their names, and looks through buffers, delay cells and inverter pairs, so that repair and the clock tree do not change a name. A register or macro input whose net has a new name in the new netlist is simulated on 4,096 random patterns in both, with ``scan_en`` and ``test_mode`` at 0. Where the values differ, the input is a changed sink, and the gates of its new cone that the routed netlist lacks are copied. Registers that only the new netlist has are added as scan flops.
 
-``flow/eco_patch.tcl`` reads the patch into the routed database. It removes the fillers, creates the cells and nets, connects the changed sinks to their new cones and removes every gate, buffer and antenna diode that then drives nothing. An added register joins the scan chain of the register whose name is nearest, right after it, so that the chain keeps one clock edge and grows by one. Its clock and reset pins go to the nearest leaf net of the same function with fewer than eight loads. The new cells start at the middle of the cells they connect to and are legalized with every other cell locked, so no cell of revision 1.2 moves. Repair of slew, load and hold then runs with every old cell held (``set_dont_touch``), and the touched nets lose their wires and are routed again incrementally.
+``flow/eco_patch.tcl`` reads the patch into the routed database. It removes the fillers, creates the cells and nets, connects the changed sinks to their new cones and removes every gate, buffer and antenna diode that then drives nothing. An added register joins the scan chain of the register whose name is nearest, right after it, so that the chain keeps one clock edge and grows by one. Its clock and reset pins go to the nearest leaf net of the same function with fewer than eight loads. The new cells start at the middle of the cells they connect to and are legalized with every other cell locked, so no cell of the release moves. Repair of slew, load and hold then runs with every old cell held (``set_dont_touch``), and the touched nets lose their wires and are routed again incrementally.
 
-The chip keeps its revision 1.2 database, placement and wires. ``make chip_eco`` checks that the partition's abstract is unchanged, times the chip with the new views, and merges, seals and fills the GDS again. The fill is drawn from the merged layout, so it keeps clear of the partition's new wires. The chip's DEF is that of revision 1.2 with one comment line that names the revision, since sign-off refuses a frozen start that is the same file as the final layout.
+The chip keeps its released database, placement and wires. ``make chip_eco`` checks that the partition's abstract is unchanged, times the chip with the new views, and merges, seals and fills the GDS again. The fill is drawn from the merged layout, so it keeps clear of the partition's new wires. The chip's DEF is the released one with one comment line that names the revision, since sign-off refuses a frozen start that is the same file as the final layout.
 
 Results
 -------

@@ -21,17 +21,20 @@ The partition is hardened once and placed in the middle of the pad ring. Its out
 Revisions
 ---------
 
-Revision 1.2 is the design as hardened and handed off. Revision 1.3 adds one event for the host: ``EVENTS.SPAN_BAD`` is set with ``SWEEP_DONE`` when a processed sweep's span is bad, ``IRQ_EN`` grows to eight bits and resets to 0xFF, and ``ID`` reads 0x46534932 (*radome-fsi interface*, *Registers*). The change lies in ``reg_file`` alone and is made as a functional ECO on the routed revision 1.2 partition.
+Revision 2.0 is the design as hardened and handed off. It carries the function of revision 1.3, spare cells placed in its layout and a metal revision field in ``ID``, so that its next small change can be made in the metal layers alone (*fsi_core layout*, *Spare cells*). Revision 1.2 was the first hand-off. Revision 1.3 added one event for the host as a functional ECO on the routed revision 1.2 partition: ``EVENTS.SPAN_BAD`` is set with ``SWEEP_DONE`` when a processed sweep's span is bad, ``IRQ_EN`` grows to eight bits and resets to 0xFF (*radome-fsi interface*, *Registers*).
 
-============== ============================================ ======================================= ===============================
-revision       sources                                      layout                                  sign-off configurations
-============== ============================================ ======================================= ===============================
-1.2            ``rtl/``, ``tb/``, ``model/``                the full flow                           ``fsi_core``, ``radome_fsi``
-1.3            the same with the patches in ``eco/``         the ECO stage on the routed 1.2         ``fsi_core_eco``,
-                                                            partition; the 1.2 chip around it       ``radome_fsi_eco``
-============== ============================================ ======================================= ===============================
+``ID`` holds the product code in bits 31:8 (0x465349, "FSI"), the base layout's revision in bits 7:4 and the metal revision in bits 3:0. Revision 2.0 reads 0x46534920. Each metal revision bit comes from a pair of tie cells that stand side by side in the layout, and the bit is wired to the low one. A metal revision rewires bits 3:0 and changes no other bit of ``ID``. A change that needs new base layers starts a new base revision, which sets bits 7:4 in the RTL. The IDs of revisions 1.2 (0x46534931) and 1.3 (0x46534932) predate the fields.
 
-The sources, stage scripts and constraints of revision 1.2 are kept as they are, so that both revisions are rebuilt from one checkout. The ECO keeps every port, pin, the outline, the placement of every remaining cell and the clock tree of revision 1.2. Its two new registers are scan flops that join the chains of their neighbours, so every flop stays on a chain and the chains stay within 5% of each other.
+============== =========== ============================================ ======================================= ===============================
+revision       ``ID``      sources                                      layout                                  sign-off configurations
+============== =========== ============================================ ======================================= ===============================
+1.2            0x46534931  commit e766564                               the full flow                           ``fsi_core``, ``radome_fsi``
+1.3            0x46534932  commit 84251fa, with the patches in          the ECO stage on the routed 1.2         ``fsi_core_eco``,
+                           ``eco/``                                     partition; the 1.2 chip around it       ``radome_fsi_eco``
+2.0            0x46534920  ``rtl/``, ``tb/``, ``model/``                the full flow, with spare cells         ``fsi_core``, ``radome_fsi``
+============== =========== ============================================ ======================================= ===============================
+
+Revisions 1.2 and 1.3 are built again from a checkout of their commits with ``make release``. In revision 2.0 the ECO stage stays in the flow for the next change, started from the routed revision 2.0 partition. A change in the metal layers alone uses only the spare cells and the revision ties, so it keeps every port, pin, the outline, the placement of every cell and the clock tree. A spare flop that is put to use joins the scan chain of its neighbours, and the chains stay within 5% of each other.
 
 Clocks
 ------
@@ -209,7 +212,7 @@ Gas lines and span
 
     pos = 256 * m + delta,  delta = three_point(-a, -b, -c)
 
-where three_point(a, b, c) = 0 if den = 0, else sign(num) * floor(|num| * 256 / den) clamped to -128 to 128, with num = c - a and den = 2 * (2b - a - c). The span is span = pos1 - pos0, in 1/256 grid points (18 bits unsigned). If pos1 <= pos0 the span is 0 and the trailer's ``SPAN_BAD`` bit is set. In revision 1.3 the trailer of such a sweep also sets ``EVENTS.SPAN_BAD``.
+where three_point(a, b, c) = 0 if den = 0, else sign(num) * floor(|num| * 256 / den) clamped to -128 to 128, with num = c - a and den = 2 * (2b - a - c). The span is span = pos1 - pos0, in 1/256 grid points (18 bits unsigned). If pos1 <= pos0 the span is 0 and the trailer's ``SPAN_BAD`` bit is set. Since revision 1.3 the trailer of such a sweep also sets ``EVENTS.SPAN_BAD``.
 
 Transform
 ~~~~~~~~~

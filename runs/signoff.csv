@@ -18,25 +18,6 @@ fsi_core,setup_slack_ns,0.757046
 fsi_core,synth_cells,31535
 fsi_core,timed_endpoints,54626
 fsi_core,wire_length_um,1.95043e+06
-fsi_core_eco,bench_bist_cycles,10253
-fsi_core_eco,bench_distance_cycles,12766
-fsi_core_eco,bench_frame_cycles,16
-fsi_core_eco,bench_power_from_ns,17879
-fsi_core_eco,bench_power_to_ns,968122
-fsi_core_eco,bench_resample_latency_cycles,32
-fsi_core_eco,cell_area_um2,669664
-fsi_core_eco,core_area_um2,2.73608e+06
-fsi_core_eco,die_area_um2,2.73608e+06
-fsi_core_eco,excepted_endpoints,20282
-fsi_core_eco,exceptions,25
-fsi_core_eco,hold_slack_ns,0.13703
-fsi_core_eco,max_delays_ns,63.34
-fsi_core_eco,period_ns,8.68
-fsi_core_eco,power_mw,27.437
-fsi_core_eco,setup_slack_ns,0.75711
-fsi_core_eco,synth_cells,31609
-fsi_core_eco,timed_endpoints,54646
-fsi_core_eco,wire_length_um,1.96804e+06
 radome_fsi,bench_bist_cycles,10253
 radome_fsi,bench_distance_cycles,12766
 radome_fsi,bench_frame_cycles,16
@@ -58,24 +39,3 @@ radome_fsi,setup_slack_ns,2.04637
 radome_fsi,synth_cells,0
 radome_fsi,timed_endpoints,124
 radome_fsi,wire_length_um,7155.82
-radome_fsi_eco,bench_bist_cycles,10253
-radome_fsi_eco,bench_distance_cycles,12766
-radome_fsi_eco,bench_frame_cycles,16
-radome_fsi_eco,bench_power_from_ns,17879
-radome_fsi_eco,bench_power_to_ns,968122
-radome_fsi_eco,bench_resample_latency_cycles,32
-radome_fsi_eco,cell_area_um2,228.614
-radome_fsi_eco,core_area_um2,2.96985e+06
-radome_fsi_eco,die_area_um2,6.24906e+06
-radome_fsi_eco,excepted_endpoints,160
-radome_fsi_eco,exceptions,19
-radome_fsi_eco,hold_slack_ns,0.483611
-radome_fsi_eco,max_delays_ns,80.3
-radome_fsi_eco,multicycles,3
-radome_fsi_eco,period_ns,8.68
-radome_fsi_eco,power_mw,44.163
-radome_fsi_eco,resample_latency_spread_cycles,0
-radome_fsi_eco,setup_slack_ns,2.04638
-radome_fsi_eco,synth_cells,0
-radome_fsi_eco,timed_endpoints,124
-radome_fsi_eco,wire_length_um,7155.82
