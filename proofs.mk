@@ -1,13 +1,14 @@
 # proofs by induction that a mutant changes no output of its unit (tests/cases/mutants/NAME.unit),
 # for the mutants that the equivalence checker left undecided, for gas_lines.v:140 a second proof,
-# for fft_engine.v:288 the pins of the work bank macro behind its register stage, and for
-# gas_lines.v:77 the stream path from the pops to the east port
+# for fft_engine.v:288 the pins of the work bank macro behind its register stage, for
+# gas_lines.v:77 the stream path from the pops to the east port, and for sync_2ff.v:13 the SPI
+# slave and register file with resets between clock edges in either mode
 
 # The RTL folder stands for rtl/ in the units and mutants. An ECO's copy is proved with
 # FORMAL_RTL=build/eco_src/rtl and its own FORMAL_DIR and CONE_DIR.
 FORMAL_RTL ?= rtl
 FORMAL_DIR ?= build/mutant_formal
-FORMAL_PROVED := phase_grid_82 adc_capture_28 slot_reader_24 gas_lines_140 fft_engine_288 gas_lines_77
+FORMAL_PROVED := phase_grid_82 adc_capture_28 slot_reader_24 gas_lines_140 fft_engine_288 gas_lines_77 sync_2ff_13
 FORMAL_WALL ?= 600
 export FORMAL_WALL FORMAL_RTL
 
