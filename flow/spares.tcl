@@ -31,9 +31,10 @@ proc pin_xy {iterm} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# a net may not take its driver's name, which Verilog readers refuse
 proc tie_with_net {master_name name} {
     set inst [odb::dbInst_create $::block [master $master_name] $name]
-    set net [odb::dbNet_create $::block $name]
+    set net [odb::dbNet_create $::block "${name}_net"]
     [output_pin $inst] connect $net
     return [list $inst $net]
 }
