@@ -366,6 +366,13 @@ module radome_fsi_tb;
   int     fifo_peak = 0;
   bit     overflow_expected = 0;
 
+  // Waits loop on a change that every call shares (presented_sample, monitor_run and run_total,
+  // words_monitored, fifo_model_updates) rather than on an expression of a task's own variables.
+  // The simulator gives each call of such a wait a trigger of its own and evaluates every one of
+  // them at every step of a run.
+  int     fifo_model_updates = 0;
+  int     words_monitored = 0;
+
   initial begin
     for (int i = 0; i < MAX_WORDS; i++)
       pop_edge[i] = -1;
@@ -376,6 +383,7 @@ module radome_fsi_tb;
     if (captured_valid && !adc_held && adc_release_edges == 0) begin
       fifo_sample.push_back(captured_sample);
       fifo_avail.push_back(first_edge_after($time) + 2);
+      fifo_model_updates++;
       if (fifo_sample.size() > fifo_peak)
         fifo_peak = fifo_sample.size();
       if (fifo_sample.size() > 32 && !overflow_expected)
@@ -418,7 +426,8 @@ module radome_fsi_tb;
   task automatic play_from(input int frame);
     jump_position = -1;
     jump_target = 8 * frame;
-    wait (presented_sample == 8 * frame);
+    while (presented_sample != 8 * frame)
+      @(presented_sample);
   endtask
 
   // idle frames from the next word on
@@ -479,6 +488,7 @@ module radome_fsi_tb;
       if (pop) begin
         sample = fifo_sample.pop_front();
         void'(fifo_avail.pop_front());
+        fifo_model_updates++;
         if (sample >= 0)
           pop_edge[sample] = int'(cycle);
         if (start_armed && cycle >= armed_from && sample >= 0 && sample % 8 == 0) begin
@@ -524,7 +534,8 @@ module radome_fsi_tb;
     frame = sweep_frame0[index];
     if (adc_ppm != 0.0)
       align_adc_phase();
-    wait (presented_sample == 8 * frame);
+    while (presented_sample != 8 * frame)
+      @(presented_sample);
     #1_000;
     sweep_start = 1;
     sweeps_started++;
@@ -602,6 +613,7 @@ module radome_fsi_tb;
     int sample;
     int latency;
     logic [13:0] expected;
+    words_monitored++;
     if (monitor_run >= run_total) begin
       report_error($sformatf("stream word 0x%04x with no sweep started", value));
       return;
@@ -1039,7 +1051,8 @@ module radome_fsi_tb;
   endtask
 
   task automatic wait_run(input int run);
-    wait (run < run_total && run_done[run]);
+    while (!(run < run_total && run_done[run]))
+      @(monitor_run or run_total);
   endtask
 
   task automatic check_spectrum(input int processed, input int first, input int count, input logic [31:0] words [$],
@@ -1308,7 +1321,8 @@ module radome_fsi_tb;
       // The ADC clock at 36% of its rate leaves the FIFO empty for one or two slots after
       // each word, so a point's words are popped far apart and still leave 32 cycles later.
       if (ppm < 0.0 && c == 0) begin
-        wait (run_words[first_run] >= 2000);
+        while (run_words[first_run] < 2000)
+          @(words_monitored);
         set_adc_ppm(-640_000.0);
         repeat (400) @(posedge adc_clk);
         set_adc_ppm(ppm);
@@ -1505,7 +1519,8 @@ module radome_fsi_tb;
     play_case(0);
     run = run_total;
     start_sweep(case_sweep_first[0]);
-    wait (run_words[run] >= 2500);
+    while (run_words[run] < 2500)
+      @(words_monitored);
     fork
       burst_read(SPEC0_BASE, 8, words);
     join_none
@@ -1573,7 +1588,8 @@ module radome_fsi_tb;
     play_case(1);
     run = run_total;
     start_sweep(case_sweep_first[1]);
-    wait (run_words[run] >= 2000);
+    while (run_words[run] < 2000)
+      @(words_monitored);
     reg_write(REG_CTRL, CTRL_ACQ_EN | CTRL_ADC_RESET);
     hold_adc_domain();
     run_cut[run] = 1;
@@ -1606,7 +1622,8 @@ module radome_fsi_tb;
     start_sweep(case_sweep_first[2]);
 
     // a frame cut by spi_cs_n mid-word is dropped, the frame right after it works
-    wait (run_words[run] >= 1000);
+    while (run_words[run] < 1000)
+      @(words_monitored);
     spi_gap_ps = spi_half_ps;
     one.delete();
     one.push_back(32'h0000_0055);
@@ -1663,7 +1680,8 @@ module radome_fsi_tb;
     processed = sweep_processed[case_sweep_first[0]];
 
     // freeze requested during processing, host reads while the split passes write
-    wait (run_words[run] == 5 * sweep_points[case_sweep_first[0]]);
+    while (run_words[run] != 5 * sweep_points[case_sweep_first[0]])
+      @(words_monitored);
     wait_state(STATE_PROCESSING, 200);
     reg_write(REG_CTRL, CTRL_ACQ_EN | CTRL_FREEZE);
     reg_read(REG_STATUS, value);
@@ -1768,7 +1786,8 @@ module radome_fsi_tb;
     play_case(0);
     first_run = run_total;
     start_case_sweeps(0);
-    wait (run_words[first_run] >= 5);
+    while (run_words[first_run] < 5)
+      @(words_monitored);
     reg_write(REG_CTRL, CTRL_ACQ_EN | CTRL_BIST_START);
     expect_state(STATE_ACQUISITION);
     expect_reg(REG_EVENTS, EVENT_BIST_REFUSED, '1);
@@ -1787,7 +1806,8 @@ module radome_fsi_tb;
     expect_state(STATE_ACQUISITION);
 
     // BIST start and sweep_start during processing are refused
-    wait (run_words[first_run + 1] == 5 * sweep_points[case_sweep_first[0] + 1]);
+    while (run_words[first_run + 1] != 5 * sweep_points[case_sweep_first[0] + 1])
+      @(words_monitored);
     wait_state(STATE_PROCESSING, 200);
     reg_write(REG_CTRL, CTRL_ACQ_EN | CTRL_BIST_START);
     pulse_sweep_start();
@@ -1823,7 +1843,8 @@ module radome_fsi_tb;
     overflow_expected = 1;
     start_sweep(case_sweep_first[0] + 1);
     run_unchecked[first_run + 2] = 1;
-    wait (run_words[first_run + 2] >= 5);
+    while (run_words[first_run + 2] < 5)
+      @(words_monitored);
     if (irq !== 1'b0)
       report_error("irq high before the overflow");
     set_adc_ppm(200_000.0);
@@ -1900,7 +1921,8 @@ module radome_fsi_tb;
     play_case(1);
     run = run_total;
     start_sweep(index);
-    wait (run_words[run] >= 5);
+    while (run_words[run] < 5)
+      @(words_monitored);
     if (irq !== 1'b0)
       report_error("irq high during a sweep with only SPAN_BAD enabled");
     rises = irq_rises;
@@ -1959,7 +1981,8 @@ module radome_fsi_tb;
     play_from(sweep_frame0[index] - 8);
     run = run_total;
     start_sweep(index);
-    wait (run_words[run] == 5 * sweep_points[index]);
+    while (run_words[run] != 5 * sweep_points[index])
+      @(words_monitored);
     wait_state(STATE_PROCESSING, 200);
     pulse_sweep_start();
     #200_000;
@@ -2140,7 +2163,8 @@ module radome_fsi_tb;
     frame_sample = end_sample + 9;
 
     // the sweep runs on after its last pop, so the prediction keeps the slot rule
-    wait (presented_sample == end_sample + 2);
+    while (presented_sample != end_sample + 2)
+      @(presented_sample);
     sweep_end_sample = -1;
     if (slow_cycles > 0) begin
       set_adc_ppm(-640_000.0);
@@ -2148,7 +2172,8 @@ module radome_fsi_tb;
       set_adc_ppm(0.0);
     end
 
-    wait (presented_sample == end_sample + 6);
+    while (presented_sample != end_sample + 6)
+      @(presented_sample);
     #1_000;
     sweep_start = 1;
     run_cut[first_run] = 1;
@@ -2165,7 +2190,8 @@ module radome_fsi_tb;
     #200_000;
     sweep_start = 0;
 
-    wait (pop_edge[frame_sample] >= 0);
+    while (pop_edge[frame_sample] < 0)
+      @(fifo_model_updates);
     if (pop_edge[frame_sample] - pop_edge[end_sample] != gap)
       report_error($sformatf("the new sweep's frame word was popped %0d cycles after the last completing pop, not %0d",
                              pop_edge[frame_sample] - pop_edge[end_sample], gap));
@@ -2207,7 +2233,8 @@ module radome_fsi_tb;
     // The idle rule pops the oldest word once three are visible. As the word two behind the frame
     // word enters the FIFO, the word ahead of the frame word is still in, and leaves when the next
     // word becomes visible, so the frame word would leave when this one becomes visible.
-    wait (fifo_sample.size() > 0 && fifo_sample[fifo_sample.size() - 1] == sample + 2);
+    while (!(fifo_sample.size() > 0 && fifo_sample[fifo_sample.size() - 1] == sample + 2))
+      @(fifo_model_updates);
     avail = fifo_avail[fifo_avail.size() - 1];
     if (fifo_sample.size() != 4 || fifo_sample[1] != sample || fifo_avail[2] != avail - 2)
       report_error($sformatf("the FIFO model holds %0d words with sample %0d second, not the frame word with one ahead and two behind",
