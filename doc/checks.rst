@@ -21,6 +21,8 @@ target          input                         report                            
 
 Before these checks ``make signoff`` runs ``make signoff-proofs``, the proofs by induction that the mutant survivors change no output of their units (``make formal_proofs``, in ``proofs.mk``) with their faulty cases (``make formal_proofs_bad``), once on ``rtl/`` and once on the ECO's copy ``build/eco_src/rtl`` after ``make eco_sources``. ``FORMAL_RTL`` names the RTL folder that stands for ``rtl/`` in the units and mutants, and the ECO's proofs write to ``build/mutant_formal_eco`` and ``build/mutant_cone_eco`` (``FORMAL_DIR``, ``CONE_DIR``). The bench run of the faulty case ``gas_lines_77_bad`` reads ``rtl/`` in both, since the bench expects the release's ``ID``. A proof that ends other than proved, or a faulty case that ends proved, stops the sign-off. Both passes took 1,165 s with ``make -j2``.
 
+Sign-off's own bench check does not read the bench's ``seconds`` in the design files. It adds up the runs' processor time as ``rtl_simulation_s`` and notes a total over 40 s without failing, and it stops a run only after 10 minutes of wall time, or 20 in coverage and gate-level simulation, so a loaded machine makes no run time out. The 12 runs took 25.1 s of processor time together in sign-off run ``cov_after``, and 40.6 s with the previous bench in ``cov_before``. *radome-fsi testbench*, *Run time*, gives the experiments and the times of each run under load.
+
 Unknown outputs after reset
 ---------------------------
 
