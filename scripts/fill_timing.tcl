@@ -29,10 +29,8 @@ set rows [open $::env(FILL_ROWS) w]
 puts $rows "# $label: $::env(FILL_DB) with $::env(FILL_SPEF_SLOW) and $::env(FILL_SPEF_FAST)"
 
 # every driver must carry its extracted net
-sta::with_output_to_variable annotation { report_parasitic_annotation }
-if {![regexp {Found ([0-9]+) unannotated.*Found ([0-9]+) partially} $annotation -> unannotated partial]} {
-    error "no annotation summary: $annotation"
-}
+source scripts/annotation.tcl
+lassign [unannotated_drivers] unannotated partial free
 puts $rows [join [list annotation $label $unannotated $partial] \t]
 
 # worst setup and hold of each scene, with the ends of its worst path

@@ -53,14 +53,11 @@ proc add_row {item check slack detail} {
 }
 
 # parasitics
-sta::with_output_to_variable annotation { report_parasitic_annotation }
-puts $annotation
-foreach {pattern item} {{Found ([0-9]+) unannotated} unannotated {Found ([0-9]+) partially} partially_annotated} {
-    if {![regexp $pattern $annotation -> count]} {
-        error "no count of $item drivers in the annotation report"
-    }
-    add_row parasitics $item $count drivers
-}
+source scripts/annotation.tcl
+lassign [unannotated_drivers] unannotated partial free
+puts "parasitics: $unannotated unannotated, $partial partially annotated, $free drivers of no load left out"
+add_row parasitics unannotated $unannotated drivers
+add_row parasitics partially_annotated $partial drivers
 
 # whole design
 foreach check {max min} {

@@ -41,9 +41,10 @@ if {[info exists ::env(CHECK_SDC)] && $::env(CHECK_SDC) ne ""} {
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
     read_spef $::env(CHECK_SPEF)
-    sta::with_output_to_variable annotation { report_parasitic_annotation }
-    if {![regexp {Found ([0-9]+) unannotated.*Found ([0-9]+) partially} $annotation -> unannotated partial] || $unannotated + $partial > 0} {
-        error "$::env(CHECK_SPEF) leaves drivers unannotated: $annotation"
+    source scripts/annotation.tcl
+    lassign [unannotated_drivers] unannotated partial free
+    if {$unannotated + $partial > 0} {
+        error "$::env(CHECK_SPEF) leaves drivers unannotated: $unannotated unannotated, $partial partially annotated"
     }
     set parasitics "extracted ([file tail $::env(CHECK_SPEF)])"
 } else {
