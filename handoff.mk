@@ -125,8 +125,8 @@ define handoff_open_session
 	        || { echo "handoff_open: $$master has no Liberty view"; exit 1; }; done
 	@! grep -v '^\[WARNING ORD-2011\]' $(HANDOFF_WORK)/open_$(1)_$(2).log | grep -vP '$(HANDOFF_OTHER_MODE)' | grep -q '^\[\(WARNING\|ERROR\)' \
 	    || { grep -v '^\[WARNING ORD-2011\]' $(HANDOFF_WORK)/open_$(1)_$(2).log | grep -vP '$(HANDOFF_OTHER_MODE)' | grep '^\[\(WARNING\|ERROR\)' | head -5; echo "handoff_open: $(1) $(2) gave warnings"; exit 1; }
-	$(if $(filter timing,$(2)),@test $$(grep -c '^Found 0 unannotated drivers\.$$' $(HANDOFF_WORK)/open_$(1)_$(2).log) -eq $(words $(VIEW_CORNERS)) \
-	    && ! grep -q '^Found [1-9]' $(HANDOFF_WORK)/open_$(1)_$(2).log || { echo "handoff_open: $(1) has drivers without parasitics"; exit 1; })
+	$(if $(filter timing,$(2)),@test $$(grep -c '^handoff_open: [a-z]* parasitics, 0 unannotated and 0 partially' $(HANDOFF_WORK)/open_$(1)_$(2).log) -eq $(words $(VIEW_CORNERS)) \
+	    || { echo "handoff_open: $(1) has drivers without parasitics"; exit 1; })
 endef
 
 handoff_open:

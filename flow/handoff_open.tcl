@@ -1,4 +1,5 @@
 # opens one level's hand-off files as an integrator would
+source scripts/annotation.tcl
 set folder $::env(HANDOFF_OPEN_DIR)
 set top $::env(HANDOFF_OPEN_TOP)
 set corners $::env(HANDOFF_OPEN_CORNERS)
@@ -71,7 +72,8 @@ proc open_netlist {} {
 proc open_timing {} {
     foreach corner $::corners {
         read_spef -name $corner [file join $::folder ${::top}_$corner.spef]
-        report_parasitic_annotation -name $corner
+        lassign [unannotated_drivers -name $corner] unannotated partial free
+        puts "handoff_open: $corner parasitics, $unannotated unannotated and $partial partially annotated drivers, $free drivers of no load"
     }
     set ::clock_tree_built 1
     foreach mode $::modes {

@@ -1,7 +1,7 @@
 # Drivers without extracted parasitics, as {unannotated partial free}. An output
 # that drives nothing, such as a spare cell's, has nothing to annotate and counts as free.
-proc unannotated_drivers {} {
-    sta::with_output_to_variable report { report_parasitic_annotation -report_unannotated }
+proc unannotated_drivers {args} {
+    sta::with_output_to_variable report { report_parasitic_annotation -report_unannotated {*}$args }
     if {![regexp {Found ([0-9]+) unannotated.*Found ([0-9]+) partially} $report -> listed partial]} {
         error "no annotation summary: $report"
     }
