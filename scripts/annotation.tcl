@@ -1,7 +1,9 @@
 # Drivers without extracted parasitics, as {unannotated partial free}. An output
 # that drives nothing, such as a spare cell's, has nothing to annotate and counts as free.
 proc unannotated_drivers {args} {
-    sta::with_output_to_variable report { report_parasitic_annotation -report_unannotated {*}$args }
+    # the capture runs its script at the global level
+    set ::annotation_command [concat [list report_parasitic_annotation -report_unannotated] $args]
+    sta::with_output_to_variable report { eval $::annotation_command }
     if {![regexp {Found ([0-9]+) unannotated.*Found ([0-9]+) partially} $report -> listed partial]} {
         error "no annotation summary: $report"
     }
