@@ -31,7 +31,7 @@ proc unannotated_drivers {args} {
             error "annotation report: $name is no pin or port"
         }
         set net [get_nets -quiet -of_objects $pin]
-        if {$net eq "" || ([llength [get_pins -quiet -of_objects $net]] <= 1 && [llength [get_ports -quiet -of_objects $net]] == 0)} {
+        if {$net eq "" || $net eq "NULL" || ([llength [get_pins -quiet -of_objects $net]] <= 1 && [llength [get_ports -quiet -of_objects $net]] == 0)} {
             incr free
         } else {
             incr unannotated
