@@ -6,7 +6,7 @@ The partition ``fsi_core`` is placed and routed from the synthesized netlist by 
 .. image:: fsi_core_layout.png
    :width: 60%
 
-The picture is drawn from ``build/fsi_core/final.def`` by ``make picture`` (release 1.2, commit e766564, run fsi_core_15).
+The picture is drawn from ``build/fsi_core/final.def`` by ``make picture`` (release 2.0, commit 38a3680, run fsi_core_18). The spare groups are too small to show at this scale.
 
 Stages
 ------

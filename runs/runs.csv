@@ -40,3 +40,5 @@ radome_fsi_23,2026-12-23,84251fa,release 1.3 ECO,2.046,0.000,0.484,0,0,6249060,r
 radome_fsi_24,2026-12-23,66109f3,release 1.2 from a clean build; ECO stages,2.046,0.000,0.484,0,0,6249060,make release from a clean checkout: release 1.2 SIGNOFF PASS at both levels (29 and 30 checks) with every check and proof; stopped at the ECO netlist stage (no report folder); mended in 42da2ad; ECO stages then reproduce 198 added 79 removed; patched bench on 1531bc7 kills 4 more seed-2 survivors; ECO partition function checks pass; CI 1617 s
 fsi_core_17,2026-12-23,42da2ad,release 1.3 make signoff,0.757,0.000,0.137,0,0,2736075,make signoff from a clean checkout: fsi_core and fsi_core_eco SIGNOFF PASS (29 and 30 checks); ECO patch 198 added 79 removed 543 rerouted; power 27.437 mW with the patched bench
 radome_fsi_25,2026-12-23,42da2ad,release 1.3 make signoff,2.046,0.000,0.484,0,0,6249060,make signoff from a clean checkout ended with exit status 0 in 3 h 22 min: radome_fsi and radome_fsi_eco SIGNOFF PASS (30 and 31 checks); flat 0.718/0.121 ns; fill-aware 0.543/0.127 ns; every project check and proof as planned
+fsi_core_18,2026-12-23,38a3680,release 2.0,0.787,0.000,0.136,0,0,2736075,release 2.0 base with the 1.3 function in the RTL; 20 spare groups (200 cells and 80 ties; 3411 um2); 408 shared ties in place of 901; area recovery after repair with the reset trees held; placed 51.96% (52.02% without); ID 0x46534920 with a metal revision field from 4 tie pairs; SIGNOFF PASS in the whole run (29) and the release run (30)
+radome_fsi_26,2026-12-23,38a3680,release 2.0,1.504,0.000,0.403,0,0,6249060,make release from a clean checkout stopped at sram_paths on the spares' free outputs; checks fixed in da36aac 82d7048 9f959b6 and the rest run by hand; SIGNOFF PASS whole (30) and release (31); flat 0.439/0.133; fill-aware 0.303/0.131; worst drop 0.2306% VSS bist; sync_2ff.v:13 proved; bench 21.7 s in place of 40.6 s; CI 2053 s on 6fd0df2
