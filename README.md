@@ -17,7 +17,7 @@ Twenty groups of spare cells are placed after global placement, each one scan fl
 - `signoff/pending` holds one row: the locked limit of 64,000 cells is twice the specification's planned 32,000, so sign-off's size check would pass up to 96,000 cells. The project's own count holds synthesis to 1.5 times 32,000.
 - `make release` did not run in one invocation (above). The design, the flow and the sign-off configurations are the same at 38a3680 and 9f959b6; the later commits change the bench's waits, the project's checks and the documents.
 - The bench's waits were made cheaper after the release commit (commit 43f045c): the twelve runs take 21 to 25 s of processor time in place of 37 to 41 s, with the same lines printed and the same coverage. The whole runs used the earlier bench, the release runs the new one, and on commit 6fd0df2 the function checks were repeated on the release's build (the partition's bench, coverage, mutants, gate-level simulation and power, and the chip's bench, gate-level simulation and power, all passing). With the new bench sign-off's draw leaves `adc_capture.v:28` alive, which the earlier bench had caught; its proof by induction (`adc_capture_28`) shows that it changes no output of its unit.
-- The setup margin at the partition came from the area recovery, which leaves many paths near the ECO stage's 0.45 ns margin after routing, against about 0.7 ns in release 1.2's flow before it.
+- The area recovery that made room for the spares leaves many partition paths near the ECO stage's 0.45 ns margin after routing (+0.439 ns in the flow's extraction, against +0.709 ns for release 1.3 and +1.073 ns for the same RTL without spares). Sign-off reads +0.787 ns on its own extraction, the flat chip +0.439 ns, and the partition under the chip's fill +0.303 ns.
 - The proof of `gas_lines.v:77` holds one copy of the front of its unit and rests on an argument outside the tool that one copy serves for both (run radome_fsi_22). `fft_engine.v:288` is proved at the macro pins and rests on the macro ignoring its address while `MEN` is low, which only the macro models show. Sign-off's own mutation check still lists both, with `slot_reader.v:24` and `phase_grid.v:82`, whose proofs run in `make signoff`. The miters' lists of registers held equal in both copies are kept by hand, and `make ci` runs no proofs.
 - The kit's extra DRC rules are left out of the partition's release run, which is above 10,000 cells. The whole runs at both levels and the chip's release run ran them. Sign-off checks density at the chip, whose locked limits set `[decks] density`. The partition's runs leave density out, since it carries no metal fill of its own. The kit's own run of the full rule deck on the final GDS was not made. What an integrator must know that was not analyzed (simultaneous switching on the east port, crosstalk, dynamic drop and more) is listed in *radome-fsi chip integration*, *Not analyzed*.
 - The ECO stage stays in the flow for the next change, but it was not run on release 2.0, which holds no change. Its checks `eco_frozen_check` and `eco_equiv` and their faulty cases need a built change.
