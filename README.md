@@ -12,6 +12,8 @@ Version 2.0 is a new base revision. It carries the function of release 1.3 in th
 
 Twenty groups of spare cells are placed after global placement, each one scan flop and nine gates with every input on a tie cell of the group and every output free: three at the register file and its event logic, two at the sweep control, five at the east port and ten over the rest of the partition (*fsi_core layout*, *Spare cells*). The mix is sized from the hand count of the 1.3 patch, two flops and ten gates, which two groups hold. The spares take 3,411 um2 with their ties. To fit them in the 52% outline, the design's constant pins share 408 tie cells where repair had given them 901, and cells with more than 0.5 ns of setup slack are sized down before the clock tree. The partition places at 51.96%, against 52.02% for the same RTL without these changes. The floorplan check in CI holds the spares to the plan, and the `chains` check holds them on the final layout.
 
+The survivor `sync_2ff.v:13`, a synchronizer's first stage without reset, is now proved by induction over the SPI slave and the register file with the reset free to start and end between clock edges in either mode (`make formal_proofs`, run radome_fsi_26). The bench's twelve runs take 21 to 25 s of processor time in place of 37 to 41 s, and sign-off reads no time limit from the design files (*radome-fsi testbench*, *Run time*).
+
 ## What is open
 
 - `signoff/pending` holds one row: the locked limit of 64,000 cells is twice the specification's planned 32,000, so sign-off's size check would pass up to 96,000 cells. The project's own count holds synthesis to 1.5 times 32,000.
