@@ -3,8 +3,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# ceiling: twice the planned 32,000 cells
-cells = 64000
+# about 32,000 cells; sign-off allows synthesis up to 1.5 times this
+cells = 32000
 
 # the chip takes the other 1.5% of the 3% per rail
 [limits]

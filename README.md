@@ -16,7 +16,6 @@ The survivor `sync_2ff.v:13`, a synchronizer's first stage without reset, is now
 
 ## What is open
 
-- `signoff/pending` holds one row: the locked limit of 64,000 cells is twice the specification's planned 32,000, so sign-off's size check would pass up to 96,000 cells. The project's own count holds synthesis to 1.5 times 32,000.
 - `make release` did not run in one invocation (above). The design, the flow and the sign-off configurations are the same at 38a3680 and 9f959b6; the later commits change the bench's waits, the project's checks and the documents.
 - The bench's waits were made cheaper after the release commit (commit 43f045c): the twelve runs take 21 to 25 s of processor time in place of 37 to 41 s, with the same lines printed and the same coverage. The whole runs used the earlier bench, the release runs the new one, and on commit 6fd0df2 the function checks were repeated on the release's build (the partition's bench, coverage, mutants, gate-level simulation and power, and the chip's bench, gate-level simulation and power, all passing). With the new bench sign-off's draw leaves `adc_capture.v:28` alive, which the earlier bench had caught; its proof by induction (`adc_capture_28`) shows that it changes no output of its unit.
 - The area recovery that made room for the spares leaves many partition paths near the ECO stage's 0.45 ns margin after routing (+0.439 ns in the flow's extraction, against +0.709 ns for release 1.3 and +1.073 ns for the same RTL without spares). Sign-off reads +0.787 ns on its own extraction, the flat chip +0.439 ns, and the partition under the chip's fill +0.303 ns.
@@ -93,6 +92,6 @@ The project needs the `signoff` command, which is its sign-off, and the synthesi
 | `flow/`, `Makefile`, `*.mk` | the layout flow, one script a stage, and the checks |
 | `scripts/` | the project's own checks and report tables |
 | `tools/` | synthesis script, tool include, hooks and tool notes |
-| `signoff/` | sign-off configuration, locked limits and open items |
+| `signoff/` | sign-off configuration and locked limits |
 | `doc/` | specification, interface, design review, pads, layout, integration, checks |
 | `runs/` | run table, run records and `signoff.csv`, the figures of the last recorded build |
