@@ -105,44 +105,44 @@ Other addresses read 0 and ignore writes. A spectrum read while BIST runs return
 Registers
 ~~~~~~~~~
 
-======= ============== ====== ============ ===================================================================
-address name           access reset        fields
-======= ============== ====== ============ ===================================================================
-0x00    ``ID``         RO     0x46534920   bits 31:8 product code 0x465349, bits 7:4 base revision (2),
-                                           bits 3:0 metal revision (0); 0x46534931 in revision 1.2,
-                                           0x46534932 in 1.3
-0x01    ``CTRL``       RW     0            bit 0 ``ACQ_EN``, bit 1 ``FREEZE``, bit 2 ``ADC_RESET``;
-                                           bit 8 ``BIST_START`` (write 1 to start a run, reads 0)
-0x02    ``STATUS``     RO     0            bits 1:0 state (0 idle, 1 acquisition, 2 processing, 3 BIST),
-                                           bit 4 ``FROZEN``, bit 5 ``BIST_DONE``, bit 6 ``BIST_FAIL``,
-                                           bit 7 ``DIST_VALID``
-0x03    ``EVENTS``     RW1C   0            bit 0 ``SWEEP_DONE``, bit 1 ``BIST_END``, bit 2 ``FIFO_OVERFLOW``,
-                                           bit 3 ``SHORT_SWEEP``, bit 4 ``SWEEP_REFUSED``,
-                                           bit 5 ``BIST_REFUSED``, bit 6 ``GRID_ERROR``,
-                                           bit 7 ``SPAN_BAD`` (since revision 1.3)
-0x04    ``IRQ_EN``     RW     0xFF         one enable for each ``EVENTS`` bit; resets to 0x7F in
-                                           revision 1.2
-0x05    ``GRID_STEP``  RW     0x4000       bits 15:0 grid step in 1/65536 turn, nonzero
-0x06    ``GAS_WIN0``   RW     0x00C80064   bits 9:0 first point, bits 25:16 length in points
-0x07    ``GAS_WIN1``   RW     0x00C80258   as ``GAS_WIN0``
-0x08    ``PEAK_WIN``   RW     0x01F40004   bits 8:0 first bin, bits 24:16 last bin
-0x09    ``SCALE``      RW     0x1000       bits 15:0 distance scale
-0x0A    ``SWEEP_COUNT`` RO    0            bits 15:0 sweeps started since reset; a sweep's number is
-                                           this count after its start
-0x0B    ``SPEC_SWEEP`` RO     0            bits 15:0 number of the sweep whose magnitudes the spectrum
-                                           buffers hold
-0x0C    ``SPAN``       RO     0            bits 17:0 span of the last processed sweep, bit 31 ``SPAN_BAD``
-0x0D    ``DIST0``      RO     0            bits 27:0 distance of channel 0, bit 31 valid
-0x0E    ``DIST1``      RO     0            channel 1, as ``DIST0``
-0x0F    ``DIST2``      RO     0            channel 2, as ``DIST0``
-0x10    ``DIST3``      RO     0            channel 3, as ``DIST0``
-0x11    ``BIST_FAIL``  RO     0            bits 7:0 one bit a macro: 0 to 3 ``u_rec0`` to ``u_rec3``,
-                                           4 and 5 ``u_wb0`` and ``u_wb1``, 6 and 7 ``u_spec0`` and ``u_spec1``
-0x12    ``BIST_ADDR0`` RO     0            macro 0: bits 8:0 first failing address, bit 9 port (0 A, 1 B),
-                                           bit 31 set when the macro failed
-0x13-19 ``BIST_ADDR1``  RO    0            macros 1 to 7, as ``BIST_ADDR0``
+======= =============== ====== ============ ===================================================================
+address name            access reset        fields
+======= =============== ====== ============ ===================================================================
+0x00    ``ID``          RO     0x46534920   bits 31:8 product code 0x465349, bits 7:4 base revision (2),
+                                            bits 3:0 metal revision (0); 0x46534931 in revision 1.2,
+                                            0x46534932 in 1.3
+0x01    ``CTRL``        RW     0            bit 0 ``ACQ_EN``, bit 1 ``FREEZE``, bit 2 ``ADC_RESET``;
+                                            bit 8 ``BIST_START`` (write 1 to start a run, reads 0)
+0x02    ``STATUS``      RO     0            bits 1:0 state (0 idle, 1 acquisition, 2 processing, 3 BIST),
+                                            bit 4 ``FROZEN``, bit 5 ``BIST_DONE``, bit 6 ``BIST_FAIL``,
+                                            bit 7 ``DIST_VALID``
+0x03    ``EVENTS``      RW1C   0            bit 0 ``SWEEP_DONE``, bit 1 ``BIST_END``, bit 2 ``FIFO_OVERFLOW``,
+                                            bit 3 ``SHORT_SWEEP``, bit 4 ``SWEEP_REFUSED``,
+                                            bit 5 ``BIST_REFUSED``, bit 6 ``GRID_ERROR``,
+                                            bit 7 ``SPAN_BAD`` (since revision 1.3)
+0x04    ``IRQ_EN``      RW     0xFF         one enable for each ``EVENTS`` bit; resets to 0x7F in
+                                            revision 1.2
+0x05    ``GRID_STEP``   RW     0x4000       bits 15:0 grid step in 1/65536 turn, nonzero
+0x06    ``GAS_WIN0``    RW     0x00C80064   bits 9:0 first point, bits 25:16 length in points
+0x07    ``GAS_WIN1``    RW     0x00C80258   as ``GAS_WIN0``
+0x08    ``PEAK_WIN``    RW     0x01F40004   bits 8:0 first bin, bits 24:16 last bin
+0x09    ``SCALE``       RW     0x1000       bits 15:0 distance scale
+0x0A    ``SWEEP_COUNT`` RO     0            bits 15:0 sweeps started since reset; a sweep's number is
+                                            this count after its start
+0x0B    ``SPEC_SWEEP``  RO     0            bits 15:0 number of the sweep whose magnitudes the spectrum
+                                            buffers hold
+0x0C    ``SPAN``        RO     0            bits 17:0 span of the last processed sweep, bit 31 ``SPAN_BAD``
+0x0D    ``DIST0``       RO     0            bits 27:0 distance of channel 0, bit 31 valid
+0x0E    ``DIST1``       RO     0            channel 1, as ``DIST0``
+0x0F    ``DIST2``       RO     0            channel 2, as ``DIST0``
+0x10    ``DIST3``       RO     0            channel 3, as ``DIST0``
+0x11    ``BIST_FAIL``   RO     0            bits 7:0 one bit a macro: 0 to 3 ``u_rec0`` to ``u_rec3``,
+                                            4 and 5 ``u_wb0`` and ``u_wb1``, 6 and 7 ``u_spec0`` and ``u_spec1``
+0x12    ``BIST_ADDR0``  RO     0            macro 0: bits 8:0 first failing address, bit 9 port (0 A, 1 B),
+                                            bit 31 set when the macro failed
+0x13-19 ``BIST_ADDR1``   RO    0            macros 1 to 7, as ``BIST_ADDR0``
         to ``7``
-======= ============== ====== ============ ===================================================================
+======= =============== ====== ============ ===================================================================
 
 ``irq`` is high while any bit of ``EVENTS`` and ``IRQ_EN`` is set in both. Writing 1 to an ``EVENTS`` bit clears it. An event that occurs in the same cycle as the write that clears it stays set.
 

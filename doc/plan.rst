@@ -106,7 +106,7 @@ core         ``rst_n``                          every core register, the east re
                                                 return to their reset values; ``east_clk`` stays low
 ADC          ``rst_n`` or ``CTRL.ADC_RESET``    capture registers and FIFO write side cleared; no word is
                                                 written while the reset is held
-SPI          core reset or ``spi_cs_n`` high     shift register and bit counter cleared; a frame that begins
+SPI          core reset or ``spi_cs_n`` high    shift register and bit counter cleared; a frame that begins
                                                 while the core is in reset is ignored until ``spi_cs_n`` rises
 ============ ================================== ==============================================================
 
@@ -212,7 +212,7 @@ Gas lines and span
 
     pos = 256 * m + delta,  delta = three_point(-a, -b, -c)
 
-where three_point(a, b, c) = 0 if den = 0, else sign(num) * floor(|num| * 256 / den) clamped to -128 to 128, with num = c - a and den = 2 * (2b - a - c). The span is span = pos1 - pos0, in 1/256 grid points (18 bits unsigned). If pos1 <= pos0 the span is 0 and the trailer's ``SPAN_BAD`` bit is set. Since revision 1.3 the trailer of such a sweep also sets ``EVENTS.SPAN_BAD``.
+where three_point(a, b, c) = 0 if den = 0, else sign(num) * floor(\|num\| * 256 / den) clamped to -128 to 128, with num = c - a and den = 2 * (2b - a - c). The span is span = pos1 - pos0, in 1/256 grid points (18 bits unsigned). If pos1 <= pos0 the span is 0 and the trailer's ``SPAN_BAD`` bit is set. Since revision 1.3 the trailer of such a sweep also sets ``EVENTS.SPAN_BAD``.
 
 Transform
 ~~~~~~~~~
@@ -224,7 +224,7 @@ After a full sweep, ``fft_engine`` transforms each channel's record in turn (cha
    Fe = (Zr[k] + Zr[m], Zi[k] - Zi[m]), Fo = (Zr[k] - Zr[m], Zi[k] + Zi[m]), P = Fo * W(k, 1024),
    Xr[k] = (Fe_r + P_i) >>> 1, Xi[k] = (Fe_i - P_r) >>> 1.
    Xr and Xi are 17-bit signed values.
-3. The magnitude is M[k] = min(65535, max(|Xr|, |Xi|) + (min(|Xr|, |Xi|) >> 2) + (min(|Xr|, |Xi|) >> 3)).
+3. The magnitude is M[k] = min(65535, max(\|Xr\|, \|Xi\|) + (min(\|Xr\|, \|Xi\|) >> 2) + (min(\|Xr\|, \|Xi\|) >> 3)).
 
 The first stage reads the single-port record buffer and the split pass writes the single-port spectrum buffer, so both run at half rate. The other eight stages run one butterfly a cycle between the two-port work banks ``u_wb0`` and ``u_wb1``, reading one bank on both ports and writing the other on both ports.
 
