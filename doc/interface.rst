@@ -42,10 +42,13 @@ interface                              budget
 ADC, against ``adc_clk`` at its pin    input delay 6.9 ns max, 1.0 ns min
 east, against ``east_clk`` at its pin  output delay 8.7 ns max, 1.0 ns hold at the FPGA,
                                        10 pF on every east pin
-SPI mode 0, against ``spi_sclk``       input and output delay 10 ns (40% of the half-period)
+SPI mode 0, against ``spi_sclk``       input and output delay 10 ns (40% of the half-period),
+                                       ``spi_cs_n`` timed as ``spi_mosi`` (at most 10 ns after
+                                       a falling edge of ``spi_sclk``) and high for at least
+                                       25 ns between frames
 ====================================== ====================================================
 
-``sweep_start``, ``rst_n``, ``test_mode`` and ``scan_en`` are asynchronous.
+``sweep_start``, ``rst_n``, ``test_mode`` and ``scan_en`` are asynchronous. ``sweep_start`` must stay high and low for at least three ``clk_core`` cycles each.
 
 ADC port
 --------
@@ -130,7 +133,7 @@ address name            access reset        fields
 0x0A    ``SWEEP_COUNT`` RO     0            bits 15:0 sweeps started since reset; a sweep's number is
                                             this count after its start
 0x0B    ``SPEC_SWEEP``  RO     0            bits 15:0 number of the sweep whose magnitudes the spectrum
-                                            buffers hold
+                                            buffers hold; a BIST run leaves it unchanged
 0x0C    ``SPAN``        RO     0            bits 17:0 span of the last processed sweep, bit 31 ``SPAN_BAD``
 0x0D    ``DIST0``       RO     0            bits 27:0 distance of channel 0, bit 31 valid
 0x0E    ``DIST1``       RO     0            channel 1, as ``DIST0``
@@ -143,6 +146,8 @@ address name            access reset        fields
 0x13-19 ``BIST_ADDR1``   RO    0            macros 1 to 7, as ``BIST_ADDR0``
         to ``7``
 ======= =============== ====== ============ ===================================================================
+
+Bits that the table does not list read 0 and ignore writes.
 
 ``irq`` is high while any bit of ``EVENTS`` and ``IRQ_EN`` is set in both. Writing 1 to an ``EVENTS`` bit clears it. An event that occurs in the same cycle as the write that clears it stays set.
 

@@ -163,7 +163,7 @@ Gas normalization
 Interpolation
 ~~~~~~~~~~~~~
 
-``interpolator`` resamples the normalized gas channel and channels 0 to 3 with ``TAPS`` taps (a parameter, 2 to 6, planned at 4). Channel samples are first widened to 14 bits: x[n] = 4 * sample[n]. The gas channel uses g[n] as it is. For a crossing in (n-1, n) with fraction mu, the taps sit at the sample indices n - 1 + o_t for t = 0 to TAPS - 1, where o_t = t - floor((TAPS - 1) / 2). With four taps these are samples n - 2, n - 1, n and n + 1.
+``interpolator`` resamples the normalized gas channel and channels 0 to 3 with ``TAPS`` taps (a parameter from 2 to 6, and the chip is built with 4). Channel samples are first widened to 14 bits: x[n] = 4 * sample[n]. The gas channel uses g[n] as it is. For a crossing in (n-1, n) with fraction mu, the taps sit at the sample indices n - 1 + o_t for t = 0 to TAPS - 1, where o_t = t - floor((TAPS - 1) / 2). With four taps these are samples n - 2, n - 1, n and n + 1.
 
 The coefficients are Lagrange weights for the nodes o_t evaluated at u = mu / 64:
 
@@ -245,14 +245,19 @@ Sweep control
 ================================================ ====================================================================
 event                                            outcome
 ================================================ ====================================================================
-``sweep_start`` during acquisition               the current sweep ends short: sticky ``SHORT_SWEEP``, no transform,
-                                                 trailer marked invalid; the new sweep starts at the next frame
+``sweep_start`` during acquisition               the current sweep ends short at the next frame, where the new sweep
+                                                 starts: sticky ``SHORT_SWEEP`` set as it ends, no transform, trailer
+                                                 marked invalid, and ``STATUS`` reads acquisition until that trailer
+                                                 has been sent
 ``ACQ_EN`` cleared or ``ADC_RESET`` set during   the sweep ends short as above, and no new sweep starts
 acquisition
+``ACQ_EN`` cleared or ``ADC_RESET`` set during   processing goes on and sends its trailer
+processing
 ``sweep_start`` during processing or BIST        refused, sticky ``SWEEP_REFUSED``
 ``sweep_start`` with ``ACQ_EN`` clear            ignored
-BIST start during acquisition, processing, or    refused, sticky ``BIST_REFUSED``
-with ``ACQ_EN`` set
+BIST start during acquisition, processing or     refused, sticky ``BIST_REFUSED``, and a BIST run in progress goes
+BIST, or with ``ACQ_EN`` set                     on. The request is judged with the ``ACQ_EN`` of the same ``CTRL``
+                                                 write
 host read of a spectrum buffer while the split   the read goes first; the write waits in a four-entry buffer
 pass writes it
 ``CTRL.FREEZE`` changed during processing        the change takes effect when processing ends; ``STATUS.FROZEN``
@@ -263,7 +268,7 @@ FIFO full at a write                             the word is dropped, sticky ``F
 FIFO empty at a slot during a sweep              the slot is skipped
 ================================================ ====================================================================
 
-A sweep that ends short still sends every word whose completing sample was popped before the end, so its last point can be cut after any of its five words, while record writes and gas points stop at once. A ``sweep_start`` during processing or BIST sets ``SWEEP_REFUSED`` only when ``ACQ_EN`` is set, and is ignored otherwise. The gas windows are taken at the start of a sweep, and ``PEAK_WIN``, ``SCALE`` and the sweep number when processing starts. Span, distances, their validity and ``SPEC_SWEEP`` change together when processing ends.
+A sweep that ends short still sends every word whose completing sample was popped before the end, so its last point can be cut after any of its five words, while record writes and gas points stop at once. A ``sweep_start`` during processing or BIST sets ``SWEEP_REFUSED`` only when ``ACQ_EN`` is set, and is ignored otherwise. The gas windows are taken at the start of a sweep, and ``PEAK_WIN``, ``SCALE`` and the sweep number when processing starts. A ``GRID_STEP`` write applies from the next crossing on, also during a sweep, and the grid point already due keeps its place. Span, distances, their validity and ``SPEC_SWEEP`` change together when processing ends.
 
 A freeze request is applied only while no sweep is processed, because a freeze in the middle of processing would hold channels of two sweeps, and during a split pass even bins of two sweeps. The trailer of a short sweep is sent once the stream pipeline has drained, before any word of the new sweep can reach the east port (the new sweep's first point needs at least three frames).
 
