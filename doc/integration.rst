@@ -415,7 +415,7 @@ The following were not analyzed for the hand-off or by sign-off, and an integrat
 
 - Simultaneous switching of the east port. Its 15 data outputs and ``east_clk`` drive 10 pF each from 30 mA pads on the same edges, and no ground bounce or supply noise analysis was run on the pad ring's four I/O supply pairs.
 - The kit's full rule deck outside sign-off. Sign-off's DRC ran with the kit's extra rules and found no marker, but ``make chip_drc`` runs the deck without them, and the kit's own run of the full deck was not made on the final GDS.
-- Metal fill in the sign-off parasitics. The chip's fill covers the partition, but the partition's SPEF, its views and the chip's SPEF are all extracted before fill. ``fill_timing`` times the partition with the fill over it, taken as grounded, which bounds its effect: every mode keeps positive slack at both corners, at least +0.093 ns for setup and for hold in release 1.0 (run radome_fsi_19), since the partition's ECO repairs setup with 0.3 ns to spare for it. The chip's own wires under the fill were not extracted again.
+- Metal fill in the sign-off parasitics. The chip's fill covers the partition, but the partition's SPEF, its views and the chip's SPEF are all extracted before fill. ``fill_timing`` times the partition with the fill over it, taken as grounded, which bounds its effect: every mode keeps positive slack at both corners, at least +0.093 ns for setup and for hold in release 1.0 (run radome_fsi_19), since the partition's ECO repairs setup with 0.45 ns to spare for it. The chip's own wires under the fill were not extracted again.
 - Crosstalk. The flow's timing and the project's checks read the SPEF's coupling capacitance as capacitance to ground, and sign-off's checks name no crosstalk delay or glitch analysis.
 - Dynamic drop and electromigration. Only static drop was analyzed, at both levels: by sign-off at the workload, and by ``make power_modes`` with the activity of each mode (run radome_fsi_12).
 - The partition's input drivers and output loads at its pins against the pads and the top's wires, as noted under *Port budgets*.

@@ -93,7 +93,7 @@ Metal5   15 %
 
 The partition's abstract carries no antenna figures, so a chip wire to an input pin would meet the gates inside without protection. An ``sg13g2_antennanp`` therefore sits beside each of the 22 input pins. Antennas on the partition's own nets are repaired after global routing with a ratio margin of 10%, and the detailed router repairs what remains.
 
-The ``eco`` stage extracts the routed layout, repairs setup and hold on those parasitics under the same rules, and routes the changed nets again. Its setup repair aims at 0.3 ns of slack, because the chip's metal fill over the partition adds about 15% of wire capacitance that these parasitics leave out, and it cost the worst paths up to 0.25 ns (``make fill_timing``, run radome_fsi_17).
+The ``eco`` stage extracts the routed layout, repairs setup and hold on those parasitics under the same rules, and routes the changed nets again. Its setup repair aims at 0.45 ns of slack, because the chip's metal fill over the partition adds about 15% of wire capacitance that these parasitics leave out, and it cost the worst paths up to 0.25 ns (``make fill_timing``, run radome_fsi_17).
 
 Power grid
 ----------
