@@ -48,7 +48,7 @@ SPI mode 0, against ``spi_sclk``       input and output delay 10 ns (40% of the 
                                        25 ns between frames
 ====================================== ====================================================
 
-``sweep_start``, ``rst_n``, ``test_mode`` and ``scan_en`` are asynchronous. ``sweep_start`` must stay high and low for at least three ``clk_core`` cycles each.
+``sweep_start``, ``rst_n``, ``test_mode`` and ``scan_en`` are asynchronous. ``sweep_start`` stays high and low for at least three ``clk_core`` cycles each.
 
 ADC port
 --------

@@ -268,7 +268,7 @@ FIFO full at a write                             the word is dropped, sticky ``F
 FIFO empty at a slot during a sweep              the slot is skipped
 ================================================ ====================================================================
 
-A sweep that ends short still sends every word whose completing sample was popped before the end, so its last point can be cut after any of its five words, while record writes and gas points stop at once. A ``sweep_start`` during processing or BIST sets ``SWEEP_REFUSED`` only when ``ACQ_EN`` is set, and is ignored otherwise. The gas windows are taken at the start of a sweep, and ``PEAK_WIN``, ``SCALE`` and the sweep number when processing starts. A ``GRID_STEP`` write applies from the next crossing on, also during a sweep, and the grid point already due keeps its place. Span, distances, their validity and ``SPEC_SWEEP`` change together when processing ends.
+A sweep that ends short still sends every word whose completing sample was popped before the end, so its last point can be cut after any of its five words, while record writes and gas points stop at once. A ``sweep_start`` during processing or BIST sets ``SWEEP_REFUSED`` only when ``ACQ_EN`` is set, and is ignored otherwise. The gas windows are taken at the start of a sweep, and ``PEAK_WIN``, ``SCALE`` and the sweep number when processing starts. A ``GRID_STEP`` write applies from the next grid point on, also during a sweep. Span, distances, their validity and ``SPEC_SWEEP`` change together when processing ends.
 
 A freeze request is applied only while no sweep is processed, because a freeze in the middle of processing would hold channels of two sweeps, and during a split pass even bins of two sweeps. The trailer of a short sweep is sent once the stream pipeline has drained, before any word of the new sweep can reach the east port (the new sweep's first point needs at least three frames).
 
