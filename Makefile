@@ -45,9 +45,14 @@ EQUIV_CONSTANTS := scan_en: 0, test_mode: 0
 EQUIV_RESET ?= rst_n: 0
 
 STAGE = scripts/stage.sh $(BUILD_DIR)
-FLOW_COMMON = flow/settings.tcl flow/load.tcl $(FUNC_SDC)
-MODE_SDCS = $(FUNC_SDC) $(BIST_SDC) $(SHIFT_SDC) sdc/fsi_core_operating.sdc sdc/derate.sdc
-ROUTE_COMMON = flow/settings.tcl flow/load.tcl $(MODE_SDCS)
+MODE_SDCS = $(FUNC_SDC) $(BIST_SDC) $(SHIFT_SDC)
+
+# A stage lists its scripts and constraints with every file that they source or read as
+# constraints, hooks and the kit's RC settings included. Where the list cannot be
+# found, the stage gets an input that does not exist and fails.
+stage_inputs = $(or $(shell python3 scripts/stage_inputs.py $(1)),stage-inputs-unresolved)
+flow_inputs = $(call stage_inputs,$(1) $(FUNC_SDC))
+route_inputs = $(call stage_inputs,$(1) $(MODE_SDCS))
 
 .PHONY: all place gpl synth floorplan scan_swap pdn place_global scan_stitch spares repair place_detail \
         cts repair_cts route_global route_detail eco route fill final gds views picture \
@@ -60,69 +65,69 @@ place: place_detail check_floorplan
 gpl: place_global
 
 synth:
-	@$(STAGE) synth $(BUILD_DIR)/1_synth.v $(RTL_LIST) $(RTL_SOURCES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk -- \
+	@$(STAGE) synth $(BUILD_DIR)/1_synth.v $(RTL_LIST) $(RTL_SOURCES) $(call stage_inputs,tools/synth.tcl $(FUNC_SDC)) tools/tools.mk -- \
 	    $(SYNTH) $(RTL_LIST) $(FUNC_SDC) $(BUILD_DIR)
 
 floorplan: synth
-	@$(STAGE) floorplan $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/1_synth.v flow/floorplan.tcl $(FLOW_COMMON) -- \
+	@$(STAGE) floorplan $(BUILD_DIR)/2_floorplan.odb $(BUILD_DIR)/1_synth.v $(call flow_inputs,flow/floorplan.tcl) -- \
 	    $(PNR) flow/floorplan.tcl
 
 scan_swap: floorplan
-	@$(STAGE) scan_swap $(BUILD_DIR)/3_scan_swap.odb $(BUILD_DIR)/2_floorplan.odb flow/scan_swap.tcl $(FLOW_COMMON) -- \
+	@$(STAGE) scan_swap $(BUILD_DIR)/3_scan_swap.odb $(BUILD_DIR)/2_floorplan.odb $(call flow_inputs,flow/scan_swap.tcl) -- \
 	    $(PNR) flow/scan_swap.tcl
 
 pdn: scan_swap
-	@$(STAGE) pdn $(BUILD_DIR)/4_pdn.odb $(BUILD_DIR)/3_scan_swap.odb flow/pdn.tcl $(FLOW_COMMON) -- \
+	@$(STAGE) pdn $(BUILD_DIR)/4_pdn.odb $(BUILD_DIR)/3_scan_swap.odb $(call flow_inputs,flow/pdn.tcl) -- \
 	    $(PNR) flow/pdn.tcl
 
 place_global: pdn
-	@$(STAGE) place_global $(BUILD_DIR)/5_place_global.odb $(BUILD_DIR)/4_pdn.odb flow/place_global.tcl $(FLOW_COMMON) -- \
+	@$(STAGE) place_global $(BUILD_DIR)/5_place_global.odb $(BUILD_DIR)/4_pdn.odb $(call flow_inputs,flow/place_global.tcl) -- \
 	    $(PNR) flow/place_global.tcl
 
 scan_stitch: place_global
-	@$(STAGE) scan_stitch $(BUILD_DIR)/6_scan_stitch.odb $(BUILD_DIR)/5_place_global.odb flow/scan_stitch.tcl $(FLOW_COMMON) -- \
+	@$(STAGE) scan_stitch $(BUILD_DIR)/6_scan_stitch.odb $(BUILD_DIR)/5_place_global.odb $(call flow_inputs,flow/scan_stitch.tcl) -- \
 	    $(PNR) flow/scan_stitch.tcl
 
 spares: scan_stitch
-	@$(STAGE) spares $(BUILD_DIR)/6_spares.odb $(BUILD_DIR)/6_scan_stitch.odb flow/spares.tcl $(FLOW_COMMON) -- \
+	@$(STAGE) spares $(BUILD_DIR)/6_spares.odb $(BUILD_DIR)/6_scan_stitch.odb $(call flow_inputs,flow/spares.tcl) -- \
 	    $(PNR) flow/spares.tcl
 
 repair: spares
-	@$(STAGE) repair $(BUILD_DIR)/7_repair.odb $(BUILD_DIR)/6_spares.odb flow/repair.tcl $(FLOW_COMMON) -- \
+	@$(STAGE) repair $(BUILD_DIR)/7_repair.odb $(BUILD_DIR)/6_spares.odb $(call flow_inputs,flow/repair.tcl) -- \
 	    $(PNR) flow/repair.tcl
 
 place_detail: repair
-	@$(STAGE) place_detail $(BUILD_DIR)/8_place_detail.odb $(BUILD_DIR)/7_repair.odb flow/place_detail.tcl $(FLOW_COMMON) -- \
+	@$(STAGE) place_detail $(BUILD_DIR)/8_place_detail.odb $(BUILD_DIR)/7_repair.odb $(call flow_inputs,flow/place_detail.tcl) -- \
 	    $(PNR) flow/place_detail.tcl
 
 cts: place_detail
-	@$(STAGE) cts $(BUILD_DIR)/9_cts.odb $(BUILD_DIR)/8_place_detail.odb flow/cts.tcl $(ROUTE_COMMON) -- \
+	@$(STAGE) cts $(BUILD_DIR)/9_cts.odb $(BUILD_DIR)/8_place_detail.odb $(call route_inputs,flow/cts.tcl) -- \
 	    $(PNR) flow/cts.tcl
 
 repair_cts: cts
-	@$(STAGE) repair_cts $(BUILD_DIR)/10_repair_cts.odb $(BUILD_DIR)/9_cts.odb flow/repair_cts.tcl $(ROUTE_COMMON) -- \
+	@$(STAGE) repair_cts $(BUILD_DIR)/10_repair_cts.odb $(BUILD_DIR)/9_cts.odb $(call route_inputs,flow/repair_cts.tcl) -- \
 	    $(PNR) flow/repair_cts.tcl
 
 route_global: repair_cts
-	@$(STAGE) route_global $(BUILD_DIR)/11_route_global.odb $(BUILD_DIR)/10_repair_cts.odb flow/route_global.tcl $(ROUTE_COMMON) -- \
+	@$(STAGE) route_global $(BUILD_DIR)/11_route_global.odb $(BUILD_DIR)/10_repair_cts.odb $(call route_inputs,flow/route_global.tcl) -- \
 	    $(PNR) flow/route_global.tcl
 
 route_detail: route_global
-	@$(STAGE) route_detail $(BUILD_DIR)/12_route_detail.odb $(BUILD_DIR)/11_route_global.odb flow/route_detail.tcl $(ROUTE_COMMON) -- \
+	@$(STAGE) route_detail $(BUILD_DIR)/12_route_detail.odb $(BUILD_DIR)/11_route_global.odb $(call route_inputs,flow/route_detail.tcl) -- \
 	    $(PNR) flow/route_detail.tcl
 
 eco: route_detail
-	@$(STAGE) eco $(BUILD_DIR)/13_eco.odb $(BUILD_DIR)/12_route_detail.odb flow/eco.tcl $(ROUTE_COMMON) -- \
+	@$(STAGE) eco $(BUILD_DIR)/13_eco.odb $(BUILD_DIR)/12_route_detail.odb $(call route_inputs,flow/eco.tcl) -- \
 	    $(PNR) flow/eco.tcl
 
 route: eco
 
 fill: eco
-	@$(STAGE) fill $(BUILD_DIR)/14_fill.odb $(BUILD_DIR)/13_eco.odb flow/fill.tcl $(ROUTE_COMMON) -- \
+	@$(STAGE) fill $(BUILD_DIR)/14_fill.odb $(BUILD_DIR)/13_eco.odb $(call route_inputs,flow/fill.tcl) -- \
 	    $(PNR) flow/fill.tcl
 
 final: fill
-	@$(STAGE) final $(BUILD_DIR)/final.odb $(BUILD_DIR)/14_fill.odb flow/final.tcl $(ROUTE_COMMON) -- \
+	@$(STAGE) final $(BUILD_DIR)/final.odb $(BUILD_DIR)/14_fill.odb $(call route_inputs,flow/final.tcl) -- \
 	    $(PNR) flow/final.tcl
 
 # the kit's layer map, copied beside the layout
@@ -148,7 +153,7 @@ views: $(VIEW_TARGETS)
 # each mode's constraints as the flow reads them, without the driving cells
 views_sdc_%: final
 	@VIEW_MODE=$* $(STAGE) views_sdc_$* $(BUILD_DIR)/final_views_$*.sdc $(BUILD_DIR)/final.odb \
-	    $(MODE_SDCS) flow/views_sdc.tcl flow/settings.tcl flow/load.tcl -- \
+	    $(call route_inputs,flow/views_sdc.tcl) -- \
 	    $(PNR) flow/views_sdc.tcl
 
 $(foreach mode,$(VIEW_MODES),$(eval $(addprefix views_$(mode)_,$(VIEW_CORNERS)): views_sdc_$(mode)))
@@ -162,7 +167,7 @@ $(VIEW_TARGETS): views_%:
 	@VIEW_MODE=$(view_mode) VIEW_CORNER=$(view_corner) \
 	    $(STAGE) views_$* $(BUILD_DIR)/views/$(DESIGN_TOP)_$*.lib $(BUILD_DIR)/final.odb \
 	    $(BUILD_DIR)/final_views_$(view_mode).sdc $(BUILD_DIR)/final_$(view_corner).spef \
-	    flow/views.tcl flow/clock_arcs.tcl flow/settings.tcl flow/load.tcl -- \
+	    $(call route_inputs,flow/views.tcl) -- \
 	    $(PNR) flow/views.tcl
 
 # the layout drawn by OpenROAD's own viewer from the DEF, since the router draws none
@@ -195,6 +200,35 @@ check_floorplan_bad:
 	        grep -q "^FAIL  spares: .*$$rule" $(BUILD_DIR)/logs/check_floorplan_bad.log || { echo "the spare rule '$$rule' passed"; exit 1; }; done; \
 	    grep -q '^FAIL  revision ties' $(BUILD_DIR)/logs/check_floorplan_bad.log || { echo "the revision ties passed"; exit 1; }; \
 	    grep -q '^floorplan check: [0-9]* failures' $(BUILD_DIR)/logs/check_floorplan_bad.log
+
+# every stage of both levels and of the ECO lists all that its scripts and constraints source,
+# judged on a dry run of make
+STAGE_TARGETS := gds views chip_gds eco_gds eco_views chip_eco
+
+.PHONY: stage_inputs_check stage_inputs_bad
+
+stage_inputs_check:
+	@mkdir -p $(BUILD_DIR)/logs
+	@mkdir -p $(BUILD_DIR)/stage_inputs && touch $(BUILD_DIR)/stage_inputs/fsi_core.lef
+	$(MAKE) --no-print-directory -n -B -k $(STAGE_TARGETS) PARTITION_VIEWS=$(BUILD_DIR)/stage_inputs \
+	    > $(BUILD_DIR)/logs/stage_inputs_dry.log 2> /dev/null || true
+	python3 scripts/stage_inputs.py --check $(BUILD_DIR)/logs/stage_inputs_dry.log $(BUILD_DIR) build/radome_fsi \
+	    build/fsi_core_eco build/radome_fsi_eco > $(BUILD_DIR)/logs/stage_inputs.log; \
+	    status=$$?; grep -v '^ok' $(BUILD_DIR)/logs/stage_inputs.log; exit $$status
+
+# stage lines of release 2.0, whose constraints and scripts source files that they leave out, a
+# script that sources a file by a name that cannot be resolved, and a build folder with no stage
+stage_inputs_bad:
+	@mkdir -p $(BUILD_DIR)/logs
+	@python3 scripts/stage_inputs.py --check tests/cases/stage_inputs_bad.log build/fsi_core build/fsi_core_eco \
+	    > $(BUILD_DIR)/logs/stage_inputs_bad.log; \
+	    status=$$?; cat $(BUILD_DIR)/logs/stage_inputs_bad.log; \
+	    if [ $$status -eq 0 ]; then echo "stage_inputs_bad: the check passed lists that leave files out"; exit 1; fi; \
+	    for line in 'synth: not listed: sdc/fsi_core_operating.sdc sdc/derate.sdc' 'place_detail: not listed:.* tools/pnr_hooks.tcl' \
+	        'timing: not listed: sdc/radome_fsi_operating.sdc' 'unresolved: tests/cases/stage_inputs_bad.tcl:2: cannot resolve' \
+	        'build/fsi_core_eco: no stage line'; do \
+	        grep -q "^FAIL .*$$line" $(BUILD_DIR)/logs/stage_inputs_bad.log || { echo "stage_inputs_bad: no failure for '$$line'"; exit 1; }; done; \
+	    echo "stage_inputs_bad: fails as planned"
 
 equiv: synth
 	$(call equiv_job,$(BUILD_DIR)/1_synth.v)

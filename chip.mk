@@ -4,7 +4,6 @@ CHIP_TOP := radome_fsi
 CHIP_DIR ?= build/$(CHIP_TOP)
 CHIP_THREADS ?= 4
 CHIP_STAGE = scripts/stage.sh $(CHIP_DIR)
-CHIP_FLOW = flow/chip/settings.tcl flow/chip/load.tcl
 
 IO_LEF := $(KIT)/sg13g2_io/lef/sg13g2_io.lef
 IO_GDS := $(KIT)/sg13g2_io/gds/sg13g2_io.gds
@@ -42,17 +41,17 @@ chip_synth: chip_views
 	    $(SYNTH_EXE) tools/synth_chip.tcl rtl/radome_fsi.v $(CHIP_DIR)
 
 chip_floorplan: chip_synth
-	@$(CHIP_STAGE) floorplan $(CHIP_DIR)/2_floorplan.odb $(CHIP_DIR)/1_synth.v $(PARTITION_LEF) flow/chip/floorplan.tcl $(CHIP_FLOW) -- \
+	@$(CHIP_STAGE) floorplan $(CHIP_DIR)/2_floorplan.odb $(CHIP_DIR)/1_synth.v $(PARTITION_LEF) $(call stage_inputs,flow/chip/floorplan.tcl) -- \
 	    $(PNR) flow/chip/floorplan.tcl
-	@$(CHIP_STAGE) pdn $(CHIP_DIR)/3_pdn.odb $(CHIP_DIR)/2_floorplan.odb flow/chip/pdn.tcl $(CHIP_FLOW) -- \
+	@$(CHIP_STAGE) pdn $(CHIP_DIR)/3_pdn.odb $(CHIP_DIR)/2_floorplan.odb $(call stage_inputs,flow/chip/pdn.tcl) -- \
 	    $(PNR) flow/chip/pdn.tcl
 
 chip_route: chip_floorplan
-	@$(CHIP_STAGE) route $(CHIP_DIR)/4_route.odb $(CHIP_DIR)/3_pdn.odb flow/chip/route.tcl $(CHIP_FLOW) -- \
+	@$(CHIP_STAGE) route $(CHIP_DIR)/4_route.odb $(CHIP_DIR)/3_pdn.odb $(call stage_inputs,flow/chip/route.tcl) -- \
 	    $(PNR) flow/chip/route.tcl
-	@$(CHIP_STAGE) timing $(CHIP_DIR)/reports/timing.rpt $(CHIP_DIR)/4_route.odb $(PARTITION_SLOW_LIB) flow/chip/timing.tcl $(CHIP_FLOW) sdc/radome_fsi_func.sdc -- \
+	@$(CHIP_STAGE) timing $(CHIP_DIR)/reports/timing.rpt $(CHIP_DIR)/4_route.odb $(PARTITION_SLOW_LIB) $(call stage_inputs,flow/chip/timing.tcl) -- \
 	    $(PNR) flow/chip/timing.tcl
-	@$(CHIP_STAGE) ir $(CHIP_DIR)/ir/VDD.voltage.csv $(CHIP_DIR)/4_route.odb flow/chip/ir.tcl $(CHIP_FLOW) -- \
+	@$(CHIP_STAGE) ir $(CHIP_DIR)/ir/VDD.voltage.csv $(CHIP_DIR)/4_route.odb $(call stage_inputs,flow/chip/ir.tcl) -- \
 	    $(PNR) flow/chip/ir.tcl
 	@grep -E '^(wns|tns)' $(CHIP_DIR)/reports/timing.rpt
 	@grep -E 'Percentage drop' $(CHIP_DIR)/logs/ir.log

@@ -14,6 +14,7 @@ ci-sources:
 	python3 scripts/design_files.py
 	for config in $(wildcard signoff/*.toml); do signoff validate $$config || exit 1; done
 	signoff lock
+	$(MAKE) stage_inputs_check stage_inputs_bad
 
 # the chip bench tests the partition where it stands, so coverage and mutants run once, at the partition
 ci-function:

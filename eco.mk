@@ -22,7 +22,7 @@ eco_sources:
 	@echo "eco_sources: $(words $(ECO_PATCHES)) patches applied in $(ECO_SRC)"
 
 eco_synth: eco_sources
-	@$(ECO_STAGE) synth $(ECO_DIR)/1_synth.v $(ECO_RTL_LIST) $(ECO_RTL_SOURCES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk -- \
+	@$(ECO_STAGE) synth $(ECO_DIR)/1_synth.v $(ECO_RTL_LIST) $(ECO_RTL_SOURCES) $(call stage_inputs,tools/synth.tcl $(FUNC_SDC)) tools/tools.mk -- \
 	    $(SYNTH) $(ECO_RTL_LIST) $(FUNC_SDC) $(ECO_DIR)
 
 # The patch: the gates that the new netlist needs beyond the routed one, found by
@@ -40,7 +40,7 @@ eco_netlist: eco_synth
 eco_route: eco_netlist
 	@mkdir -p $(ECO_DIR)/reports
 	@cmp -s $(BUILD_DIR)/final.odb $(ECO_DIR)/eco_start.odb || cp $(BUILD_DIR)/final.odb $(ECO_DIR)/eco_start.odb
-	@$(ECO_STAGE) route $(ECO_DIR)/13_eco.odb $(ECO_DIR)/eco_start.odb $(ECO_DIR)/eco_patch.tcl flow/eco_patch.tcl $(ROUTE_COMMON) -- \
+	@$(ECO_STAGE) route $(ECO_DIR)/13_eco.odb $(ECO_DIR)/eco_start.odb $(ECO_DIR)/eco_patch.tcl $(call route_inputs,flow/eco_patch.tcl) -- \
 	    env BUILD_DIR=$(ECO_DIR) ECO_PATCH=$(ECO_DIR)/eco_patch.tcl $(PNR) flow/eco_patch.tcl
 	@grep '^eco:' $(ECO_DIR)/logs/route.log
 
@@ -48,11 +48,11 @@ eco_route: eco_netlist
 ECO_RUN = env BUILD_DIR=$(ECO_DIR) $(PNR)
 
 eco_fill: eco_route
-	@$(ECO_STAGE) fill $(ECO_DIR)/14_fill.odb $(ECO_DIR)/13_eco.odb flow/fill.tcl $(ROUTE_COMMON) -- \
+	@$(ECO_STAGE) fill $(ECO_DIR)/14_fill.odb $(ECO_DIR)/13_eco.odb $(call route_inputs,flow/fill.tcl) -- \
 	    $(ECO_RUN) flow/fill.tcl
 
 eco_final: eco_fill
-	@$(ECO_STAGE) final $(ECO_DIR)/final.odb $(ECO_DIR)/14_fill.odb flow/final.tcl $(ROUTE_COMMON) -- \
+	@$(ECO_STAGE) final $(ECO_DIR)/final.odb $(ECO_DIR)/14_fill.odb $(call route_inputs,flow/final.tcl) -- \
 	    $(ECO_RUN) flow/final.tcl
 
 eco_gds: eco_final
@@ -68,7 +68,7 @@ eco_views: $(ECO_VIEW_TARGETS)
 
 eco_views_sdc_%: eco_final
 	@VIEW_MODE=$* $(ECO_STAGE) views_sdc_$* $(ECO_DIR)/final_views_$*.sdc $(ECO_DIR)/final.odb \
-	    $(MODE_SDCS) flow/views_sdc.tcl flow/settings.tcl flow/load.tcl -- \
+	    $(call route_inputs,flow/views_sdc.tcl) -- \
 	    $(ECO_RUN) flow/views_sdc.tcl
 
 $(foreach mode,$(VIEW_MODES),$(eval $(addprefix eco_views_$(mode)_,$(VIEW_CORNERS)): eco_views_sdc_$(mode)))
@@ -78,7 +78,7 @@ $(ECO_VIEW_TARGETS): eco_views_%:
 	@VIEW_MODE=$(view_mode) VIEW_CORNER=$(view_corner) \
 	    $(ECO_STAGE) views_$* $(ECO_DIR)/views/$(DESIGN_TOP)_$*.lib $(ECO_DIR)/final.odb \
 	    $(ECO_DIR)/final_views_$(view_mode).sdc $(ECO_DIR)/final_$(view_corner).spef \
-	    flow/views.tcl flow/clock_arcs.tcl flow/settings.tcl flow/load.tcl -- \
+	    $(call route_inputs,flow/views.tcl) -- \
 	    $(ECO_RUN) flow/views.tcl
 .PHONY: $(ECO_VIEW_TARGETS)
 
@@ -111,9 +111,9 @@ chip_eco_start: eco_views
 
 chip_eco: chip_eco_start
 	@$(CHIP_ECO_STAGE) timing $(CHIP_ECO_DIR)/reports/timing.rpt $(CHIP_ECO_DIR)/4_route.odb $(ECO_DIR)/views/fsi_core_func_slow.lib \
-	    flow/chip/timing.tcl $(CHIP_FLOW) sdc/radome_fsi_func.sdc -- \
+	    $(call stage_inputs,flow/chip/timing.tcl) -- \
 	    $(CHIP_ECO_ENV) $(PNR) flow/chip/timing.tcl
-	@$(CHIP_ECO_STAGE) ir $(CHIP_ECO_DIR)/ir/VDD.voltage.csv $(CHIP_ECO_DIR)/4_route.odb flow/chip/ir.tcl $(CHIP_FLOW) -- \
+	@$(CHIP_ECO_STAGE) ir $(CHIP_ECO_DIR)/ir/VDD.voltage.csv $(CHIP_ECO_DIR)/4_route.odb $(call stage_inputs,flow/chip/ir.tcl) -- \
 	    $(CHIP_ECO_ENV) $(PNR) flow/chip/ir.tcl
 	@grep -E '^(wns|tns)' $(CHIP_ECO_DIR)/reports/timing.rpt
 	@$(CHIP_ECO_STAGE) merge $(CHIP_ECO_DIR)/merged.gds $(CHIP_ECO_DIR)/final.def flow/chip/merge.py $(ECO_DIR)/final.gds -- \

@@ -20,8 +20,10 @@ signoff-chip: signoff-core
 
 # scan, four-state, SRAM path, chain, view and flat timing checks on the routed
 # design, the partition timed under the chip's fill, the bench's runs outside the
-# sign-off configuration, the mutant proofs, and each check's faulty case
+# sign-off configuration, the stages' input lists, the mutant proofs, and each
+# check's faulty case
 signoff-checks: signoff-chip signoff-proofs
+	$(MAKE) stage_inputs_check stage_inputs_bad
 	$(MAKE) checks CHECKS_STAGE=final
 	$(MAKE) flat_timing
 	$(MAKE) view_flat

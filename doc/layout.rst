@@ -1,7 +1,7 @@
 fsi_core layout
 ===============
 
-The partition ``fsi_core`` is placed and routed from the synthesized netlist by the scripts in ``flow/``, one script a stage. Each stage saves its database and DEF under ``build/fsi_core`` and runs again only when the content of one of its inputs has changed. The outline, macro places, pins and scan chains are those of the floorplan stages (*radome-fsi specification*, *Floorplan*, *Memories* and *Test*). This document covers the stages from the clock tree to the hand-off views. The tools that run each step are named in the tool notes of the ``tools`` folder.
+The partition ``fsi_core`` is placed and routed from the synthesized netlist by the scripts in ``flow/``, one script a stage. Each stage saves its database and DEF under ``build/fsi_core`` and runs again only when the content of one of its inputs has changed. A stage's inputs are its script and constraints with every file that they source or read as constraints, found from the scripts by ``scripts/stage_inputs.py``, so that the hooks, the kit's RC settings and the constraints of every mode that its script can load are among them. ``make stage_inputs_check`` holds every stage of both levels and of the functional ECO to this on a dry run of make, and its faulty case, the stage lists of release 2.0, fails on the operating constraints and hooks that they left out. The outline, macro places, pins and scan chains are those of the floorplan stages (*radome-fsi specification*, *Floorplan*, *Memories* and *Test*). This document covers the stages from the clock tree to the hand-off views. The tools that run each step are named in the tool notes of the ``tools`` folder.
 
 .. image:: fsi_core_layout.png
    :width: 60%

@@ -1,0 +1,2 @@
+source flow/settings.tcl
+source [file join $hook_dir hooks.tcl]
