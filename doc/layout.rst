@@ -69,11 +69,12 @@ The tree is repaired in the six scenes with a setup margin of 0 and a hold margi
 
 Hold cells never stay in the pin channels between face-to-face macros (``u_rec3``/``u_rec2``, ``u_rec1``/``u_rec0``, ``u_wb1``/``u_wb0``), which the wrapper registers fill. A new hold cell that lands in a channel is moved 5 um past the nearer end of the channel, and slew and load are repaired again afterwards. The detour only adds delay to paths that have setup slack to spare.
 
-Three kinds of fixed cell are added ahead of the repair:
+Two kinds of fixed cell are added ahead of the repair:
 
 * an ``sg13g2_buf_2`` on each input that meets logic directly (``sweep_start`` and others), so that every port has a buffer;
-* an ``sg13g2_buf_4`` on each output that a register or gate drives directly. The east output registers stand at their own pins, where placement adds no buffer of its own;
-* an ``sg13g2_dlygate4sd3_1`` ahead of ``u_east_clk_buf``. The shift constraints time ``east_clk`` as data against the scan clock at its pin, with a hold requirement of 1.05 ns that the divider's path misses by 0.15 ns at the fast corner. In functional mode the cell makes the forwarded clock later, which only adds setup slack to the east outputs.
+* an ``sg13g2_buf_4`` on each output that a register or gate drives directly. The east output registers stand at their own pins, where placement adds no buffer of its own.
+
+``east_clk`` leaves through ``u_east_div_buf`` and ``u_east_clk_buf`` alone. The shift constraints time it as data against the scan clock with a minimum output delay of 0 ns, which the divider's path meets by 0.87 ns at the fast corner on the flow's extraction.
 
 Routing
 -------

@@ -16,8 +16,7 @@ close $channel
 report_scenes $report
 
 set before_repair [instance_names]
-set fixed_cells [insert_buffer -buffer_cell $east_clk_delay_cell \
-    -load_pins [get_pins u_east_clk_buf.u_cell/A] -buffer_name east_clk_delay -net_name east_clk_delayed]
+set fixed_cells {}
 
 # a buffer at each input that meets logic directly
 set block [ord::get_db_block]

@@ -215,11 +215,6 @@ set sram_clock_hold_margin 0.15
 # repair after the tree
 set repair_modes {func bist shift}
 set repair_corners {slow fast}
-# Shift mode times the east_clk port as data against the scan clock at its
-# pin, which the divider's path misses at the fast corner. A delay cell ahead
-# of the port buffer covers it; in functional mode it only makes the
-# forwarded clock later, within the east port's budget.
-set east_clk_delay_cell sg13g2_dlygate4sd3_1
 set input_buffer sg13g2_buf_2
 set output_buffer sg13g2_buf_4
 # hold cells leave the pin channels by this much beyond the channel's end (um)
