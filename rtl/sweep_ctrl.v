@@ -70,6 +70,11 @@ module sweep_ctrl (
     wire stop_now = running && !start_allowed && !full_end;
     wire short_end = stop_now || (begin_now && running);
 
+    // An edge is taken only when it can start a sweep of its own. While a start is pending
+    // and in the cycle of a full end it is refused, so that every edge is either taken or
+    // reported.
+    wire start_refused = start_edge && (armed || full_end || !start_allowed || !start_state);
+
     // A frame word popped in the cycle of the start edge begins the sweep in the next
     // cycle, before armed is set, so the slot rule already holds in that cycle.
     assign slot_mode = armed || running || start_edge;
@@ -88,7 +93,7 @@ module sweep_ctrl (
             short_recent <= {short_recent[0], short_end};
             if (begin_now || full_end || !start_allowed || !start_state)
                 armed <= 1'b0;
-            else if (start_edge)
+            else if (start_edge && !start_refused)
                 armed <= 1'b1;
             if (begin_now)
                 running <= 1'b1;
@@ -210,7 +215,7 @@ module sweep_ctrl (
         end else begin
             sweep_abort <= short_end;
             evt_short_sweep <= short_end;
-            evt_sweep_refused <= (start_edge && !start_state && acq_en) || (armed && full_end);
+            evt_sweep_refused <= (start_refused && acq_en) || (armed && (full_end || (adc_reset && acq_en)));
             evt_sweep_done <= trailer_sent && trailer_busy && !trailer_short;
             evt_bist_refused <= bist_start_req && !bist_allowed;
         end
