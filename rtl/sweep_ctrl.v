@@ -52,6 +52,10 @@ module sweep_ctrl (
     reg        result_owed;
     reg        short_owed;
     reg  [5:0] drain_count;
+    reg [15:0] short_number;
+    reg        second_owed;
+    reg  [5:0] second_drain;
+    reg [15:0] second_number;
     reg  [5:0] live_count;
     reg        trailer_busy;
     reg        bist_active;
@@ -69,11 +73,12 @@ module sweep_ctrl (
     wire begin_now = armed && word_valid && word_frame && start_allowed && !full_end;
     wire stop_now = running && !start_allowed && !full_end;
     wire short_end = stop_now || (begin_now && running);
+    wire trailer_owed = short_owed || second_owed || (trailer_busy && trailer_short);
 
-    // An edge is taken only when it can start a sweep of its own. While a start is pending
-    // and in the cycle of a full end it is refused, so that every edge is either taken or
-    // reported.
-    wire start_refused = start_edge && (armed || full_end || !start_allowed || !start_state);
+    // An edge is taken only when it can start a sweep of its own. While a start is pending, in
+    // the cycle of a full end and until a short trailer has left it is refused, so that every
+    // edge is either taken or reported and at most one short trailer is owed when a sweep begins.
+    wire start_refused = start_edge && (armed || full_end || !start_allowed || !start_state || trailer_owed);
 
     // A frame word popped in the cycle of the start edge begins the sweep in the next
     // cycle, before armed is set, so the slot rule already holds in that cycle.
@@ -126,36 +131,60 @@ module sweep_ctrl (
     end
 
     // trailers
-    // a short trailer waits until the last word of its sweep has passed the east port
+    // A short trailer waits until the last word of its sweep has passed the east port. A sweep
+    // that began with one owed can end short before that one has left, so a second is held with
+    // its own number and drain, and leaves after the first.
+    wire trailer_free = !trailer_busy && !trailer_req;
+    wire first_request = trailer_free && short_owed && drain_count == 6'd0;
+    wire second_request = trailer_free && !short_owed && second_owed && second_drain == 6'd0;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             short_owed <= 1'b0;
             drain_count <= 6'd0;
+            short_number <= 16'd0;
+            second_owed <= 1'b0;
+            second_drain <= 6'd0;
+            second_number <= 16'd0;
             trailer_busy <= 1'b0;
             trailer_req <= 1'b0;
             trailer_short <= 1'b0;
             trailer_number <= 16'd0;
         end else begin
             trailer_req <= 1'b0;
-            if (short_end) begin
+            if (short_end && !short_owed) begin
                 short_owed <= 1'b1;
                 drain_count <= DRAIN_CYCLES;
+                short_number <= sweep_number;
             end else if (drain_count != 6'd0) begin
                 drain_count <= drain_count - 6'd1;
             end
-            if (short_end || full_end)
-                trailer_number <= sweep_number;
+            if (short_end && short_owed) begin
+                second_owed <= 1'b1;
+                second_drain <= DRAIN_CYCLES;
+                second_number <= sweep_number;
+            end else if (second_drain != 6'd0) begin
+                second_drain <= second_drain - 6'd1;
+            end
             if (trailer_sent)
                 trailer_busy <= 1'b0;
-            if (!trailer_busy && !trailer_req && short_owed && drain_count == 6'd0 && !short_end) begin
+            if (first_request) begin
                 trailer_req <= 1'b1;
                 trailer_short <= 1'b1;
                 trailer_busy <= 1'b1;
+                trailer_number <= short_number;
                 short_owed <= 1'b0;
-            end else if (!trailer_busy && !trailer_req && result_owed && !short_owed) begin
+            end else if (second_request) begin
+                trailer_req <= 1'b1;
+                trailer_short <= 1'b1;
+                trailer_busy <= 1'b1;
+                trailer_number <= second_number;
+                second_owed <= 1'b0;
+            end else if (trailer_free && result_owed && !short_owed && !second_owed) begin
                 trailer_req <= 1'b1;
                 trailer_short <= 1'b0;
                 trailer_busy <= 1'b1;
+                trailer_number <= sweep_number;
             end
         end
     end
@@ -191,7 +220,7 @@ module sweep_ctrl (
                 state <= BIST;
             else if (processing || full_end)
                 state <= PROCESSING;
-            else if (running || begin_now || short_owed || short_end || (trailer_busy && trailer_short))
+            else if (running || begin_now || short_end || trailer_owed)
                 state <= ACQUISITION;
             else
                 state <= IDLE;
