@@ -33,6 +33,7 @@
     "rtl/stream_path.v",
     "rtl/sweep_ctrl.v",
     "rtl/sync_2ff.v",
+    "rtl/sync_clear.v",
     "rtl/three_point.v",
     "rtl/twiddle_rom.v"
   ],

@@ -30,5 +30,6 @@ rtl/stream_delay.v
 rtl/stream_path.v
 rtl/sweep_ctrl.v
 rtl/sync_2ff.v
+rtl/sync_clear.v
 rtl/three_point.v
 rtl/twiddle_rom.v

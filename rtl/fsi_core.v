@@ -38,6 +38,8 @@ module fsi_core (
     wire        adc_reset_in_n;
     wire        rst_n_adc_sync;
     wire        rst_n_adc;
+    wire        rst_n_spi_cs_func;
+    wire        rst_n_spi_cs;
     wire        spi_cs_n_sync;
     reg         spi_ready;
     wire        rst_n_spi_func;
@@ -261,12 +263,25 @@ module fsi_core (
     // the spi domain leaves reset as spi_cs_n falls, with no synchronizer,
     // because spi_sclk is low then and a synchronizer on it would lose the
     // first bits. spi_ready holds off a frame that began during the core
-    // reset until spi_cs_n has been seen high.
-    sync_2ff u_spi_cs_sync (
-        .clk   (clk_core),
-        .rst_n (rst_n_core),
-        .d     (spi_cs_n),
-        .q     (spi_cs_n_sync)
+    // reset until spi_cs_n has been seen high. spi_cs_n low clears the first
+    // stage of its synchronizer at once, so spi_ready rises only at an edge
+    // after one at which spi_cs_n was still high, and releases a frame at most
+    // one core cycle after spi_cs_n falls, ahead of its first spi_sclk edge.
+    assign rst_n_spi_cs_func = rst_n_core && spi_cs_n;
+
+    reset_mux u_spi_cs_reset_mux (
+        .rst_n_func (rst_n_spi_cs_func),
+        .rst_n_test (rst_n),
+        .test_mode  (test_mode),
+        .rst_n_out  (rst_n_spi_cs)
+    );
+
+    sync_clear u_spi_cs_sync (
+        .clk     (clk_core),
+        .rst_n   (rst_n_core),
+        .clear_n (rst_n_spi_cs),
+        .d       (spi_cs_n),
+        .q       (spi_cs_n_sync)
     );
 
     always @(posedge clk_core or negedge rst_n_core) begin

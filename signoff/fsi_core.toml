@@ -112,6 +112,13 @@ to = ["u_spi_cs_sync.u_stage1"]
 reason = "an outside pin; the core sees the chip select only through its two-flop synchronizer"
 
 [[crossing]]
+scheme = "reset"
+from = ["spi_cs_n"]
+to = ["u_spi_cs_sync.u_stage1"]
+modes = ["func", "bist"]
+reason = "spi_cs_n low clears the synchronizer's first stage at once; its rise releases that stage between clock edges, which the second stage absorbs as it does any change of the first"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_stream.u_capture.u_fifo.wr_gray", "u_stream.u_capture.u_fifo.rd_gray"]
 reason = "Gray-coded FIFO pointers, one bit changing at a time, each into a two-flop synchronizer of the other domain"
@@ -162,7 +169,7 @@ reason = "the core reset clears the SPI write holding registers; while it is rel
 scheme = "other"
 from = ["spi_ready"]
 modes = ["func", "bist"]
-reason = "spi_ready joins spi_cs_n in the SPI domain's asynchronous reset; it rises only after spi_cs_n has been seen high, while that reset is held and the SPI clock is idle, and falls only with the core reset"
+reason = "spi_ready joins spi_cs_n in the SPI domain's asynchronous reset; spi_cs_n low clears the first stage of its synchronizer, so it rises only at a core edge that follows one at which spi_cs_n was still high, and releases that reset at most one core cycle after spi_cs_n falls, while the SPI clock is idle ahead of the frame's first edge 15 ns after the fall; it falls only with the core reset"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -246,7 +246,7 @@ reason = "outside pins through their pads to the partition, which ends sweep_sta
 scheme = "other"
 from = ["spi_cs_n", "adc_data"]
 to = ["u_core.spi_cs_n", "u_core.adc_data"]
-reason = "the chip select reaches the core only through the partition's synchronizer, and the scan inputs among the ADC pins reach scan-data pins in the core and SPI domains that scan_en holds idle in this mode"
+reason = "the chip select reaches the core only through the partition's synchronizer, whose first stage it also clears, and the scan inputs among the ADC pins reach scan-data pins in the core and SPI domains that scan_en holds idle in this mode"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -64,6 +64,7 @@ module host_interface_unit (
     wire clk_spi;
     wire rst_n_core_sync;
     wire rst_n_core;
+    wire rst_n_spi_cs;
     wire spi_cs_n_sync;
     reg  spi_ready;
     wire rst_n_spi;
@@ -88,11 +89,19 @@ module host_interface_unit (
         .rst_n_out  (rst_n_core)
     );
 
-    sync_2ff u_spi_cs_sync (
-        .clk   (clk_core),
-        .rst_n (rst_n_core),
-        .d     (spi_cs_n),
-        .q     (spi_cs_n_sync)
+    reset_mux u_spi_cs_reset_mux (
+        .rst_n_func (rst_n_core && spi_cs_n),
+        .rst_n_test (rst_n),
+        .test_mode  (test_mode),
+        .rst_n_out  (rst_n_spi_cs)
+    );
+
+    sync_clear u_spi_cs_sync (
+        .clk     (clk_core),
+        .rst_n   (rst_n_core),
+        .clear_n (rst_n_spi_cs),
+        .d       (spi_cs_n),
+        .q       (spi_cs_n_sync)
     );
 
     always @(posedge clk_core or negedge rst_n_core) begin
