@@ -62,7 +62,9 @@ define restart_run
 	@printf '%s\n' $(RTL_SOURCES) $(KIT_CELL_MODELS) $(RESULTS_MODELS) tb/radome_fsi_tb.sv > $(RESTART_DIR)/rtl.f
 	@echo "$(2)" > $(RESTART_DIR)/$(1).args
 	@$(call sim_run,$(RESTART_DIR)/rtl.f $(RESTART_DIR)/$(1).args,radome_fsi_tb,$(SIM_KIT_DEFINES),$(RESTART_DIR)/$(1).log); \
-	    grep -E '^(ERROR|BENCH)' $(RESTART_DIR)/$(1).log | head -10; grep -q '^BENCH PASS' $(RESTART_DIR)/$(1).log
+	    status=$$?; grep -E '^(ERROR|BENCH)' $(RESTART_DIR)/$(1).log | head -10; \
+	    if [ $$status -ne 0 ]; then echo "$(1): the simulator ended with status $$status"; exit 1; fi; \
+	    grep -q '^BENCH PASS' $(RESTART_DIR)/$(1).log
 endef
 
 .PHONY: restart_end restart_end_early start_edge_pop
