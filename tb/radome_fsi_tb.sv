@@ -518,6 +518,8 @@ module radome_fsi_tb;
   bit     run_done [MAX_RUN_SWEEPS];
   bit     run_frozen [MAX_RUN_SWEEPS];
   bit     run_unchecked [MAX_RUN_SWEEPS];
+  // the trailer's SHORT bit decides whether the run ended short
+  bit     run_open [MAX_RUN_SWEEPS];
   int     run_words [MAX_RUN_SWEEPS];
   longint run_first_point_edge [MAX_RUN_SWEEPS];
   longint run_last_word_edge [MAX_RUN_SWEEPS];
@@ -677,6 +679,8 @@ module radome_fsi_tb;
     index = run_sweep[monitor_run];
     processed = sweep_processed[index];
     points = run_words[monitor_run] / 5;
+    if (run_open[monitor_run])
+      run_cut[monitor_run] = trailer_seen[1][1];
 
     if (run_cut[monitor_run]) begin
       foreach (expected[i])
@@ -2272,6 +2276,147 @@ module radome_fsi_tb;
     check_results(first_run);
   endtask
 
+  // a run that the bench adds for a sweep it did not start with start_sweep
+  task automatic add_run(input int index, input bit cut, input bit unchecked);
+    sweeps_started++;
+    run_sweep[run_total] = index;
+    run_number[run_total] = sweeps_started;
+    run_cut[run_total] = cut;
+    run_open[run_total] = 0;
+    run_lost[run_total] = 0;
+    run_done[run_total] = 0;
+    run_frozen[run_total] = freeze_effective;
+    run_unchecked[run_total] = unchecked;
+    run_words[run_total] = 0;
+    run_total++;
+  endtask
+
+  // a choice of text that no simulator pads to the longer literal
+  function automatic string choose(input bit condition, input string if_true, input string if_false);
+    return condition ? if_true : if_false;
+  endfunction
+
+  // cycles as given on the command line, separated by commas
+  function automatic void parse_cycles(input string text, ref real values [$]);
+    int start;
+    values.delete();
+    start = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == ",") begin
+        values.push_back(text.substr(start, i - 1).atoreal());
+        start = i + 1;
+      end
+    end
+  endfunction
+
+  // A sweep_start edge near the full end of a sweep at the fastest rate, placed in half core
+  // cycles after the ADC edge that samples the word completing point 1,023. Every edge must be
+  // taken (short trailer, SHORT_SWEEP, a new sweep) or refused (SWEEP_REFUSED, the sweep processed
+  // with its full trailer), and no edge may be taken after an earlier one was refused. The last
+  // word of point 1,023 is saturated 23 cycles after its completing pop, so the point cannot be
+  // written before the next cycle, and an edge that holds by the last frame word popped up to
+  // then must be taken. One sweep is played for each step, after a reset.
+  task automatic run_full_end_edge();
+    string  steps_text = "22,24,26,28,29,29.5,30,30.5,31,31.5,32,34,36";
+    real    steps [$];
+    int     index;
+    int     end_sample;
+    int     run;
+    int     next_run;
+    int     refused_step = -1;
+    longint sample_time;
+    longint rise;
+    longint start_edge;
+    longint restart_pop;
+    logic [31:0] value;
+    void'($value$plusargs("edge_cycles=%s", steps_text));
+    parse_cycles(steps_text, steps);
+    foreach (steps[step])
+      if (steps[step] < 1.0) begin
+        report_error({"cannot read +edge_cycles=", steps_text});
+        return;
+      end
+    watchdog_ns = 600_000 * steps.size();
+    load_case("smoke");
+    index = case_sweep_first[0];
+    end_sample = 8 * complete_frames[sweep_point_base[index] + POINTS - 1] + 7;
+
+    foreach (steps[step]) begin
+      begin_run();
+      configure_case(0);
+      play_case(0);
+      run = run_total;
+      start_sweep(index);
+      run_open[run] = 1;
+
+      // the rise, counted from the ADC edge that samples the last completing word
+      while (presented_sample != end_sample)
+        @(presented_sample);
+      @(posedge adc_clk);
+      sample_time = $time;
+      rise = sample_time + longint'($rtoi(2.0 * steps[step] + 0.5)) * core_half_ps;
+      #(rise - $time);
+      sweep_start = 1;
+      start_edge = first_edge_after($time) + 2;
+      #200_000;
+      sweep_start = 0;
+
+      wait_run(run);
+      restart_pop = -1;
+      for (int frame = end_sample / 8 + 1; frame <= end_sample / 8 + 3; frame++)
+        if (pop_edge[8 * frame] >= 0 && pop_edge[8 * frame] <= pop_edge[end_sample] + 23)
+          restart_pop = pop_edge[8 * frame];
+      if (pop_edge[end_sample] < 0 || restart_pop < 0)
+        report_error("bench: the prediction popped neither the last completing sample nor a frame word after it");
+      $display("edge %0.1f cycles after the last completing sample: synchronized %0d cycles after its pop, %s",
+               steps[step], start_edge - pop_edge[end_sample], choose(run_cut[run], "short trailer", "full trailer"));
+      if (run_words[run] != 5 * POINTS)
+        report_error($sformatf("edge at %0.1f cycles: %0d stream words before the trailer, expected %0d",
+                               steps[step], run_words[run], 5 * POINTS));
+
+      if (run_cut[run]) begin
+        // taken: the sweep ended short and the next one acquires
+        next_run = run_total;
+        add_run(index, 1, 1);
+        if (refused_step >= 0)
+          report_error($sformatf("edge at %0.1f cycles taken, after the edge at %0.1f cycles was refused",
+                                 steps[step], steps[refused_step]));
+        expect_reg(REG_EVENTS, EVENT_SHORT_SWEEP, '1);
+        expect_reg(REG_SWEEP_COUNT, 2, '1);
+        expect_state(STATE_ACQUISITION);
+        expect_reg(REG_SPAN, 0, '1);
+
+        // the new sweep ends short in the flyback, where no point is made
+        while (presented_sample >= 0 && presented_sample < end_sample + 800)
+          @(presented_sample);
+        reg_write(REG_CTRL, 0);
+        wait_run(next_run);
+        expect_reg(REG_EVENTS, EVENT_SHORT_SWEEP, '1);
+        expect_reg(REG_SWEEP_COUNT, 2, '1);
+        expect_state(STATE_IDLE);
+      end
+      else begin
+        // refused: the sweep was processed and no sweep follows
+        reg_read(REG_EVENTS, value);
+        if (!value[4])
+          report_error($sformatf("edge at %0.1f cycles neither taken nor refused: full trailer, EVENTS 0x%02x",
+                                 steps[step], value));
+        else if (start_edge <= restart_pop)
+          report_error($sformatf("edge at %0.1f cycles refused, although it held by the frame word popped %0d cycles after the last completing sample",
+                                 steps[step], restart_pop - pop_edge[end_sample]));
+        else if (refused_step < 0)
+          refused_step = step;
+        if ((value & ~EVENT_SWEEP_REFUSED) != EVENT_SWEEP_DONE)
+          report_error($sformatf("EVENTS 0x%02x after a refused edge at %0.1f cycles, expected 0x%02x",
+                                 value, steps[step], EVENT_SWEEP_DONE | EVENT_SWEEP_REFUSED));
+        check_results(run);
+        #5_000_000;
+        expect_state(STATE_IDLE);
+        expect_reg(REG_SWEEP_COUNT, 1, '1);
+      end
+    end
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": run_workload();
@@ -2285,6 +2430,7 @@ module radome_fsi_tb;
       "spi": run_spi();
       "restart_end": run_restart_end();
       "start_edge_pop": run_start_edge_pop();
+      "full_end_edge": run_full_end_edge();
       default: report_error({"unknown test ", test_name});
     endcase
   endtask
