@@ -10,7 +10,7 @@ module radome_fsi_tb;
   localparam int     MAX_WORDS = 1 << 19;
   localparam int     MAX_CASES = 6;
   localparam int     MAX_SWEEPS = 12;
-  localparam int     MAX_RUN_SWEEPS = 80;
+  localparam int     MAX_RUN_SWEEPS = 256;
   localparam int     MAX_SETTINGS = 8;
   localparam logic [13:0] TRAILER_HEADER = 14'h2000;
   // the release 1.3 cases, generated into the patched copy, which runs from the repository root
@@ -358,10 +358,10 @@ module radome_fsi_tb;
   int     sweep_end_sample = -1;
   int     predicted_start [$];
   // The slot rule holds from the synchronized start edge. The prediction takes it from there only
-  // in the run start_edge_pop, whose idle pops fall off the slots. In the other runs idle pops land
-  // on slots, where both rules pop alike while two words wait, and the prediction keeps the idle
-  // rule up to the frame word: after an ADC-domain release it does not hold the FIFO's level to
-  // the word, and only the idle rule brings it back to two.
+  // where idle pops fall off the slots (start_edge_pop, short_trailers). In the other runs idle
+  // pops land on slots, where both rules pop alike while two words wait, and the prediction keeps
+  // the idle rule up to the frame word: after an ADC-domain release it does not hold the FIFO's
+  // level to the word, and only the idle rule brings it back to two.
   bit     slot_rule_at_start = 0;
   int     fifo_peak = 0;
   bit     overflow_expected = 0;
@@ -2417,6 +2417,180 @@ module radome_fsi_tb;
     end
   endtask
 
+  // One trial of short_trailers. Sweep 1 runs on the case short_sweep until frame cut, where the
+  // ADC stream jumps into the laser's flyback, so that the restarts make no point. The first
+  // restart's edge comes 1 ns after the first word of its frame reaches the pins, the others lead
+  // their frame by lead cycles more, spacing frames apart. The trial ends with ACQ_EN cleared 200
+  // cycles after the last edge (ending 0), or with ACQ_EN cleared (1) or ADC_RESET set (2)
+  // end_frames frames after the last restart. Every edge must be taken or refused, and one that
+  // comes bound cycles or more after the previous restart must be taken.
+  task automatic short_trailer_trial(input int spacing, input int lead, input int restarts, input bit off_phase,
+                                     input int ending, input int end_frames, input int bound);
+    int     index;
+    int     first_run;
+    int     cut;
+    int     flyback;
+    int     points;
+    int     position;
+    int     count;
+    int     refused;
+    int     first_refused;
+    int     must_after;
+    int     rises_before;
+    int     frames [$];
+    bit     must [$];
+    longint rises [$];
+    longint sync_edges [$];
+    longint last_rise;
+    logic [31:0] value;
+    string  outcome;
+
+    begin_run();
+    if (off_phase) begin
+      @(posedge adc_clk);
+      #1;
+      adc_base_ps += core_period_ps;
+    end
+    slot_rule_at_start = off_phase;
+    configure_case(0);
+    reg_write(REG_IRQ_EN, EVENT_SWEEP_REFUSED);
+    index = case_sweep_first[0];
+
+    // the cut leaves no point completing in the frame before it
+    cut = sweep_frame0[index] + 60;
+    for (int p = 0; p < sweep_points[index]; p++)
+      if (complete_frames[sweep_point_base[index] + p] == cut - 1)
+        cut++;
+    points = 0;
+    for (int p = 0; p < sweep_points[index]; p++)
+      if (complete_frames[sweep_point_base[index] + p] < cut)
+        points++;
+    // frame 1100 of short_sweep lies in the middle of the flyback, where the phase falls by about
+    // a fifth of a turn a frame
+    flyback = case_frame_base[0] + 1100;
+
+    play_case(0);
+    first_run = run_total;
+    start_sweep(index);
+    rises_before = irq_rises;
+
+    while (presented_sample != 8 * (cut - 24))
+      @(presented_sample);
+    position = adc_position + 8 * 24;
+    jump_position = position;
+    jump_target = 8 * flyback;
+    for (int k = 0; k < restarts; k++) begin
+      frames.push_back(flyback + k * spacing);
+      rises.push_back(presentation_time(position + 8 * k * spacing) + 1_000 - (k == 0 ? 0 : lead) * core_period_ps);
+      sync_edges.push_back(first_edge_after(rises[k]) + 2);
+      if (k > 0 && rises[k] - rises[k - 1] < 7 * core_period_ps)
+        report_error($sformatf("bench: sweep_start edges %0d ps apart", rises[k] - rises[k - 1]));
+      add_run(index, 1, 1);
+    end
+    run_cut[first_run] = 1;
+
+    fork
+      foreach (rises[k]) begin
+        #(rises[k] - $time);
+        sweep_start = 1;
+        #30_000;
+        sweep_start = 0;
+      end
+    join_none
+
+    if (ending == 0)
+      last_rise = rises[restarts - 1] + 200 * core_period_ps;
+    else
+      last_rise = presentation_time(position + 8 * (restarts - 1) * spacing) + (3 + 16 * end_frames) * core_period_ps;
+    timed_write(REG_CTRL, ending == 2 ? CTRL_ACQ_EN | CTRL_ADC_RESET : 0, last_rise);
+    if (ending == 2)
+      hold_adc_domain();
+    predict_sweep = 0;
+    #13_000_000;
+    expect_state(STATE_IDLE);
+
+    // which edges must be taken, from the predicted pops of the restarts' frame words
+    foreach (frames[k]) begin
+      if (pop_edge[8 * frames[k]] < 0)
+        report_error($sformatf("bench: the frame word of frame %0d was not popped in the prediction", frames[k]));
+      must.push_back(k == 0 || sync_edges[k] - pop_edge[8 * frames[k - 1]] >= bound);
+    end
+
+    reg_read(REG_SWEEP_COUNT, value);
+    count = int'(value[15:0]);
+    refused = restarts + 1 - count;
+    if (count < 1 || refused < 0)
+      report_error($sformatf("SWEEP_COUNT %0d after %0d sweep_start edges", count, restarts + 1));
+    if (monitor_run - first_run != count)
+      report_error($sformatf("%0d trailers for SWEEP_COUNT %0d", monitor_run - first_run, count));
+    if (run_words[first_run] != 5 * points)
+      report_error($sformatf("sweep 1: %0d stream words before its trailer, expected %0d", run_words[first_run], 5 * points));
+    for (int r = first_run + 1; r < run_total; r++)
+      if (run_words[r] != 0)
+        report_error($sformatf("sweep %0d, in the flyback: %0d stream words", run_number[r], run_words[r]));
+
+    // the first refusal raises irq, which tells its edge
+    first_refused = -1;
+    if (irq_rises - rises_before != (refused > 0 ? 1 : 0))
+      report_error($sformatf("irq rose %0d times with SWEEP_REFUSED enabled, for %0d refused edges",
+                             irq_rises - rises_before, refused));
+    if (refused > 0 && irq_rises > rises_before) begin
+      foreach (sync_edges[k])
+        if (sync_edges[k] <= irq_rise_edge)
+          first_refused = k;
+      must_after = 0;
+      foreach (must[k])
+        if (k > first_refused && must[k])
+          must_after++;
+      if (first_refused < 0)
+        report_error("irq rose for SWEEP_REFUSED before the first restart");
+      else if (must[first_refused])
+        report_error($sformatf("the restart edge for frame %0d, %0d cycles after the previous restart, was refused",
+                               frames[first_refused], first_refused == 0 ? 0 : sync_edges[first_refused] - pop_edge[8 * frames[first_refused - 1]]));
+      else if (count < first_refused + 1 + must_after)
+        report_error($sformatf("SWEEP_COUNT %0d, but the first %0d edges were taken and %0d later ones must be",
+                               count, first_refused + 1, must_after));
+    end
+
+    reg_read(REG_EVENTS, value);
+    if (value != (EVENT_SHORT_SWEEP | (refused > 0 ? EVENT_SWEEP_REFUSED : 0)))
+      report_error($sformatf("EVENTS 0x%02x with %0d of %0d edges refused", value, refused, restarts + 1));
+    expect_reg(REG_SPAN, 0, '1);
+
+    outcome = $sformatf("%0d cycles before its frame word", pop_edge[8 * frames[0]] - sync_edges[0]);
+    for (int k = 1; k < restarts; k++)
+      outcome = {outcome, choose(k == 1, ", then ", ", "), $sformatf("%0d", sync_edges[k] - pop_edge[8 * frames[k - 1]])};
+    if (restarts > 1)
+      outcome = {outcome, " after the previous one's"};
+    $display("spacing %0d, lead %0d, %s phase, %s: restart edges %s; %0d sweeps, %0d refused%s",
+             spacing, lead, choose(off_phase, "off-slot", "aligned"),
+             choose(ending == 0, "ACQ_EN cleared after 200 cycles",
+                    $sformatf("%s %0d frame%s after the last restart", choose(ending == 1, "ACQ_EN cleared", "ADC_RESET set"),
+                              end_frames, choose(end_frames == 1, "", "s"))),
+             outcome, count, refused, choose(first_refused >= 0, $sformatf(", the first at restart %0d", first_refused + 1), ""));
+
+    if (count >= 1 && run_total > first_run + count) begin
+      run_total = first_run + count;
+      sweeps_started = count;
+    end
+    slot_rule_at_start = 0;
+  endtask
+
+  task automatic run_short_trailers();
+    int bound = 96;
+    int spacing    [20] = '{1, 2, 3, 4, 5, 6, 1, 2, 3, 1, 2, 7, 7, 1, 2, 1, 3, 1, 2, 1};
+    int lead       [20] = '{0, 0, 0, 0, 0, 0, 4, 4, 4, 8, 8, 9, 0, 4, 0, 0, 8, 0, 0, 0};
+    int restarts   [20] = '{3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 1, 1, 1};
+    int ending     [20] = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 1, 2, 2, 1, 2, 2};
+    int end_frames [20] = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 2, 1, 2, 1, 2, 1};
+    void'($value$plusargs("short_end_bound=%d", bound));
+    watchdog_ns = 4_000_000;
+    load_case("short_sweep");
+    for (int phase = 0; phase < 2; phase++)
+      foreach (spacing[t])
+        short_trailer_trial(spacing[t], lead[t], restarts[t], phase == 1, ending[t], end_frames[t], bound);
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": run_workload();
@@ -2431,6 +2605,7 @@ module radome_fsi_tb;
       "restart_end": run_restart_end();
       "start_edge_pop": run_start_edge_pop();
       "full_end_edge": run_full_end_edge();
+      "short_trailers": run_short_trailers();
       default: report_error({"unknown test ", test_name});
     endcase
   endtask
