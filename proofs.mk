@@ -100,15 +100,19 @@ start_edge_pop_bad:
 	    if ! grep -q '^ERROR.*watchdog' $(START_BAD_DIR)/run.log; then echo "start_edge_pop_bad: failed, but not at the watchdog"; exit 1; fi; \
 	    echo "start_edge_pop_bad: fails at the watchdog, as planned"
 
-# The bench's runs full_end_edge and short_trailers: a sweep_start edge stepped across the full
-# end of a sweep, and short sweeps that end one to seven frames apart.
-.PHONY: full_end_edge short_trailers
+# The bench's runs full_end_edge, short_trailers and spi_reset_frame: a sweep_start edge stepped
+# across the full end of a sweep, short sweeps that end one to seven frames apart, and SPI frames
+# that begin while the port leaves reset.
+.PHONY: full_end_edge short_trailers spi_reset_frame
 
 full_end_edge:
 	$(call restart_run,full_end_edge,+test=full_end_edge)
 
 short_trailers:
 	$(call restart_run,short_trailers,+test=short_trailers)
+
+spi_reset_frame:
+	$(call restart_run,spi_reset_frame,+test=spi_reset_frame)
 
 # The events run on an RTL whose SPAN_BAD event is never set. It must fail at a SPAN_BAD check.
 SPAN_BAD_DIR = $(RESTART_DIR)/span_bad_event_bad

@@ -812,6 +812,10 @@ module radome_fsi_tb;
   longint spi_last_rise_ps = 0;
   longint spi_frame_end_ps = 0;
   bit     spi_busy = 0;
+  // a read's dummy and data bits on spi_mosi (0 beyond the queue), and the time from spi_cs_n
+  // falling to the first rising edge (half a period when 0)
+  bit     spi_read_fill [$];
+  longint spi_lead_ps = 0;
 
   // One process drives every frame, so that the frame code is built once. A request gives the
   // frame; stop_after cuts it after that many rising edges, and cs_rise_ps places the chip select
@@ -857,7 +861,7 @@ module radome_fsi_tb;
         bits.push_back(request_address[i]);
       if (request_read) begin
         for (int i = 0; i < 8 + 32 * request_count; i++)
-          bits.push_back(0);
+          bits.push_back(i < spi_read_fill.size() ? spi_read_fill[i] : 1'b0);
       end
       else begin
         foreach (request_words[w])
@@ -883,7 +887,7 @@ module radome_fsi_tb;
       spi_cs_n = 0;
       for (int i = 0; i < total; i++) begin
         spi_mosi = bits[i];
-        #(spi_half_ps);
+        #(i == 0 && spi_lead_ps > 0 ? spi_lead_ps : spi_half_ps);
         if (request_read && i >= 24) begin
           word = {word[30:0], spi_miso};
           if ((i - 24) % 32 == 31)
@@ -2591,6 +2595,119 @@ module radome_fsi_tb;
         short_trailer_trial(spacing[t], lead[t], restarts[t], phase == 1, ending[t], end_frames[t], bound);
   endtask
 
+  // One SPI frame whose chip select falls fall_ps after rst_n rises, 1 ns before a core edge, with
+  // the first rising edge of spi_sclk 15 ns later: a read of ID with random dummy and data bits
+  // (kind 0), a two-word write to STATUS and EVENTS (1), which changes nothing, or a two-word write
+  // to IRQ_EN and GRID_STEP (2). The frame must be ignored or served whole, and served when it
+  // begins after the given core edge.
+  task automatic reset_frame(input int kind, input longint fall_ps, input int served_edges, output bit served);
+    string       names [3];
+    int          addresses [3];
+    logic [31:0] words [$];
+    logic [31:0] none [$];
+    logic [31:0] expected [9];
+    longint      first_edge;
+    longint      release_time;
+    longint      fall;
+    bit          required;
+    string       what;
+    names = '{"read of ID", "write to 0x0002", "write of IRQ_EN and GRID_STEP"};
+    addresses = '{REG_ID, REG_STATUS, REG_IRQ_EN};
+    expected = '{0, 0, 0, IRQ_EN_RESET, 32'h4000, 32'h00C8_0064, 32'h00C8_0258, 32'h01F4_0004, 32'h1000};
+
+    assert_reset();
+    repeat (4) @(posedge clk_core);
+    first_edge = CORE_START_PS + (now_edge() + 3) * core_period_ps;
+    release_time = first_edge - 999;
+    fall = release_time + fall_ps;
+    required = kind != 1 && fall > first_edge + (served_edges - 1) * core_period_ps;
+    what = $sformatf("%s beginning %0.3f cycles after rst_n rose", names[kind], real'(fall_ps) / real'(core_period_ps));
+    words.delete();
+    if (kind == 0) begin
+      spi_read_fill.delete();
+      repeat (40)
+        spi_read_fill.push_back(1'($urandom));
+    end
+    else if (kind == 1)
+      words = '{32'hC58C_5699, 32'hAC7D_5A3F};
+    else
+      words = '{32'hA5, 32'h3C5A};
+
+    fork
+      begin
+        #(release_time - 1 - $time);
+        release_reset();
+      end
+      begin
+        #(fall - core_half_ps - $time);
+        spi_phase_ps = (fall - CORE_START_PS) % core_period_ps;
+        spi_lead_ps = 15_000;
+        if (kind == 0)
+          spi_frame(1, REG_ID, none, 1, words, -1, spi_cs_rise_ps);
+        else
+          spi_frame(0, addresses[kind], words, 0, none, -1, spi_cs_rise_ps);
+        spi_lead_ps = 0;
+        spi_phase_ps = 1_001;
+        spi_read_fill.delete();
+      end
+    join
+
+    // served or ignored, from the read's data or the written register
+    served = 0;
+    if (kind == 0) begin
+      served = words[0] === CHIP_ID;
+      if (!served && words[0] !== 32'h0)
+        report_error($sformatf("%s: 0x%08x on spi_miso, neither ID nor 0", what, words[0]));
+    end
+    #200_000;
+    burst_read(REG_CTRL, REG_SCALE - REG_CTRL + 1, words);
+    if (kind == 2) begin
+      served = words[REG_IRQ_EN - REG_CTRL] === 32'hA5 && words[REG_GRID_STEP - REG_CTRL] === 32'h3C5A;
+      if (served) begin
+        expected[REG_IRQ_EN - REG_CTRL] = 32'hA5;
+        expected[REG_GRID_STEP - REG_CTRL] = 32'h3C5A;
+      end
+    end
+    if (required && !served)
+      report_error($sformatf("%s, after core edge %0d: ignored", what, served_edges));
+
+    foreach (expected[i])
+      check_equal($sformatf("%s: register 0x%02x", what, REG_CTRL + i), words[i], expected[i]);
+  endtask
+
+  // Frames whose chip select falls in eighths of a core cycle from the release of rst_n to three
+  // cycles past the core edge from which a frame is served (+spi_served_edges, counted from the
+  // first core edge after the release). The step is 1,086 ps, so that every SPI edge stays on an
+  // odd picosecond.
+  task automatic run_spi_reset_frame();
+    int served_edges = 5;
+    int steps;
+    bit served;
+    longint step_ps;
+    longint last_ignored;
+    longint first_served;
+    void'($value$plusargs("spi_served_edges=%d", served_edges));
+    steps = 8 * (served_edges + 3);
+    watchdog_ns = 3 * (steps + 1) * 40_000;
+    begin_run();
+    for (int kind = 0; kind < 3; kind++) begin
+      last_ignored = -1;
+      first_served = -1;
+      for (int step = 0; step <= steps; step++) begin
+        step_ps = 2 + step * (core_period_ps / 8 + 1);
+        reset_frame(kind, step_ps, served_edges, served);
+        if (served && first_served < 0)
+          first_served = step_ps;
+        if (!served)
+          last_ignored = step_ps;
+      end
+      if (kind != 1)
+        $display("%s: last ignored %0.3f cycles after rst_n rose, first served %0.3f cycles after",
+                 choose(kind == 0, "read of ID", "write of IRQ_EN and GRID_STEP"),
+                 real'(last_ignored) / real'(core_period_ps), real'(first_served) / real'(core_period_ps));
+    end
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": run_workload();
@@ -2606,6 +2723,7 @@ module radome_fsi_tb;
       "start_edge_pop": run_start_edge_pop();
       "full_end_edge": run_full_end_edge();
       "short_trailers": run_short_trailers();
+      "spi_reset_frame": run_spi_reset_frame();
       default: report_error({"unknown test ", test_name});
     endcase
   endtask
