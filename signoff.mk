@@ -26,7 +26,8 @@ signoff-checks: signoff-chip signoff-proofs
 	$(MAKE) flat_timing
 	$(MAKE) view_flat
 	$(MAKE) fill_timing
-	$(MAKE) restart_end restart_end_early start_edge_pop THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) restart_end restart_end_early start_edge_pop full_end_edge short_trailers spi_reset_frame \
+	    THREADS=$(SIGNOFF_THREADS)
 	$(MAKE) survivor_mutants THREADS=$(SIGNOFF_THREADS)
 	$(MAKE) checks_bad CHECKS_STAGE=final
 	$(MAKE) flat_timing_bad
