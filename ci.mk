@@ -22,11 +22,12 @@ ci-function:
 
 # the bench runs outside the 12 of the bench configuration (design review R18 and R19, an edge at
 # the full end of a sweep, short sweeps that end close together, SPI frames at the release of
-# rst_n), the faulty cases of R19 and of the SPAN_BAD event, and the survivors of the second
-# mutant draw
+# rst_n), the faulty cases of R19, of the SPAN_BAD event and of the last three runs, and the
+# survivors of the second mutant draw
 ci-bench:
 	$(MAKE) restart_end restart_end_early start_edge_pop start_edge_pop_bad span_bad_event_bad \
-	    full_end_edge short_trailers spi_reset_frame THREADS=$(CI_THREADS) RESTART_DIR=$(CI_DIR)/bench
+	    full_end_edge short_trailers spi_reset_frame full_end_edge_bad short_trailers_bad spi_reset_frame_bad \
+	    THREADS=$(CI_THREADS) RESTART_DIR=$(CI_DIR)/bench
 	$(MAKE) survivor_mutants THREADS=$(CI_THREADS) SURVIVOR_DIR=$(CI_DIR)/survivors
 
 # The partition through detailed placement: global placement, then the scan

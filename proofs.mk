@@ -114,6 +114,39 @@ short_trailers:
 spi_reset_frame:
 	$(call restart_run,spi_reset_frame,+test=spi_reset_frame)
 
+# Their faulty cases: each script turns one file of the RTL back to a fault that its run must
+# find, and the run must fail at the named check. The file is taken from the RTL list, so that a
+# copy of the RTL can stand for rtl/.
+define bench_bad
+	@mkdir -p $(RESTART_DIR)/$(1)
+	@sed -f tests/cases/$(1).sed $(filter %/$(2),$(RTL_SOURCES)) > $(RESTART_DIR)/$(1)/$(2)
+	@if cmp -s $(filter %/$(2),$(RTL_SOURCES)) $(RESTART_DIR)/$(1)/$(2); then echo "$(1): the edit changed nothing"; exit 1; fi
+	@printf '%s\n' $(filter-out %/$(2),$(RTL_SOURCES)) $(RESTART_DIR)/$(1)/$(2) \
+	    $(KIT_CELL_MODELS) $(RESULTS_MODELS) tb/radome_fsi_tb.sv > $(RESTART_DIR)/$(1)/rtl.f
+	@echo "+test=$(3)" > $(RESTART_DIR)/$(1)/run.args
+	@$(call sim_run,$(RESTART_DIR)/$(1)/rtl.f $(RESTART_DIR)/$(1)/run.args,radome_fsi_tb,$(SIM_KIT_DEFINES),$(RESTART_DIR)/$(1)/run.log); \
+	    status=$$?; grep -E '^(ERROR|BENCH)' $(RESTART_DIR)/$(1)/run.log | head -5; \
+	    if [ $$status -ne 0 ]; then echo "$(1): the simulator ended with status $$status"; exit 1; fi; \
+	    if grep -q '^BENCH PASS' $(RESTART_DIR)/$(1)/run.log; then echo "$(1): passed on the faulty RTL"; exit 1; fi; \
+	    if ! grep -q '^ERROR.*$(4)' $(RESTART_DIR)/$(1)/run.log; then echo "$(1): failed, but not at '$(4)'"; exit 1; fi; \
+	    echo "$(1): fails at '$(4)', as planned"
+endef
+
+.PHONY: full_end_edge_bad short_trailers_bad spi_reset_frame_bad
+
+# an edge in the cycle of the full end is lost
+full_end_edge_bad:
+	$(call bench_bad,full_end_edge_bad,sweep_ctrl.v,full_end_edge,neither taken nor refused)
+
+# a short trailer carries the number of the sweep running when it leaves
+short_trailers_bad:
+	$(call bench_bad,short_trailers_bad,sweep_ctrl.v,short_trailers,trailer word 1 is)
+
+# only the core reset clears the chip select's synchronizer, so a frame begun just after the
+# release is decoded one bit late
+spi_reset_frame_bad:
+	$(call bench_bad,spi_reset_frame_bad,fsi_core.v,spi_reset_frame,rst_n rose: register)
+
 # The events run on an RTL whose SPAN_BAD event is never set. It must fail at a SPAN_BAD check.
 SPAN_BAD_DIR = $(RESTART_DIR)/span_bad_event_bad
 

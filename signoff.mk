@@ -32,7 +32,8 @@ signoff-checks: signoff-chip signoff-proofs
 	$(MAKE) checks_bad CHECKS_STAGE=final
 	$(MAKE) flat_timing_bad
 	$(MAKE) fill_timing_bad
-	$(MAKE) start_edge_pop_bad span_bad_event_bad THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) start_edge_pop_bad span_bad_event_bad full_end_edge_bad short_trailers_bad spi_reset_frame_bad \
+	    THREADS=$(SIGNOFF_THREADS)
 
 # the mutant proofs and their faulty cases on the release RTL
 signoff-proofs:

@@ -17,7 +17,7 @@ target          input                         report                            
 ``power_modes`` routed chip and partition     ``build/checks/power_modes.rpt``  ``power_modes_bad``
 =============== ============================= ================================= ====================
 
-``make checks`` runs the first four and ``view_delays``, ``make signoff`` runs ``flat_timing``, ``view_flat``, ``fill_timing`` and the bench runs ``restart_end``, ``restart_end_early``, ``start_edge_pop``, ``full_end_edge``, ``short_trailers`` and ``spi_reset_frame`` (*radome-fsi testbench*), with the faulty cases of the first, of ``fill_timing`` and of ``start_edge_pop`` (``make start_edge_pop_bad``, the sweep controller of release 1.0, which must end at the watchdog), after the chip's sign-off run, and ``make checks_bad`` runs their faulty cases and that of the east launch phase (below). ``power_modes`` and its faulty case run on their own, or in ``make release``, since their simulations take about 30 minutes. A faulty case passes only when its check fails for the planted reason. The layout is named by ``CHECKS_STAGE`` (``8_place_detail`` until the flow is routed), or file by file by ``CHECKS_NETLIST``, ``CHECKS_DB`` and ``CHECKS_DEF``. The timing check reads each corner's extracted parasitics, ``CHECKS_STAGE`` followed by ``_slow.spef`` and ``_fast.spef`` when the stage has them, or the files named by ``CHECKS_SPEF_SLOW`` and ``CHECKS_SPEF_FAST`` (``CHECKS_SPEF`` names one file for both). It fails when a SPEF leaves a driver unannotated. A driver with no load, such as a spare cell's output, has no net to extract and is counted apart (``scripts/annotation.tcl``). The checks use three threads (``CHECKS_THREADS``). The tools that run each step are listed in *Tools*.
+``make checks`` runs the first four and ``view_delays``, ``make signoff`` runs ``flat_timing``, ``view_flat``, ``fill_timing`` and the bench runs ``restart_end``, ``restart_end_early``, ``start_edge_pop``, ``full_end_edge``, ``short_trailers`` and ``spi_reset_frame`` (*radome-fsi testbench*), with the faulty cases of the first, of ``fill_timing`` and of ``start_edge_pop`` (``make start_edge_pop_bad``, the sweep controller of release 1.0, which must end at the watchdog) and of the last three bench runs, after the chip's sign-off run, and ``make checks_bad`` runs their faulty cases and that of the east launch phase (below). ``power_modes`` and its faulty case run on their own, or in ``make release``, since their simulations take about 30 minutes. A faulty case passes only when its check fails for the planted reason. The layout is named by ``CHECKS_STAGE`` (``8_place_detail`` until the flow is routed), or file by file by ``CHECKS_NETLIST``, ``CHECKS_DB`` and ``CHECKS_DEF``. The timing check reads each corner's extracted parasitics, ``CHECKS_STAGE`` followed by ``_slow.spef`` and ``_fast.spef`` when the stage has them, or the files named by ``CHECKS_SPEF_SLOW`` and ``CHECKS_SPEF_FAST`` (``CHECKS_SPEF`` names one file for both). It fails when a SPEF leaves a driver unannotated. A driver with no load, such as a spare cell's output, has no net to extract and is counted apart (``scripts/annotation.tcl``). The checks use three threads (``CHECKS_THREADS``). The tools that run each step are listed in *Tools*.
 
 Before these checks ``make signoff`` runs ``make signoff-proofs``, the proofs by induction that the mutant survivors change no output of their units (``make formal_proofs``, in ``proofs.mk``) with their faulty cases (``make formal_proofs_bad``) on ``rtl/``. ``FORMAL_RTL`` names the RTL folder that stands for ``rtl/`` in the units and mutants, so that an ECO's copy in ``build/eco_src/rtl`` can be proved with its own ``FORMAL_DIR`` and ``CONE_DIR``. A proof that ends other than proved, or a faulty case that ends proved, stops the sign-off.
 
