@@ -10,7 +10,7 @@ module radome_fsi_tb;
   localparam int     MAX_WORDS = 1 << 19;
   localparam int     MAX_CASES = 6;
   localparam int     MAX_SWEEPS = 12;
-  localparam int     MAX_RUN_SWEEPS = 80;
+  localparam int     MAX_RUN_SWEEPS = 256;
   localparam int     MAX_SETTINGS = 8;
   localparam logic [13:0] TRAILER_HEADER = 14'h2000;
   // the release 1.3 cases, generated into the patched copy, which runs from the repository root
@@ -358,10 +358,10 @@ module radome_fsi_tb;
   int     sweep_end_sample = -1;
   int     predicted_start [$];
   // The slot rule holds from the synchronized start edge. The prediction takes it from there only
-  // in the run start_edge_pop, whose idle pops fall off the slots. In the other runs idle pops land
-  // on slots, where both rules pop alike while two words wait, and the prediction keeps the idle
-  // rule up to the frame word: after an ADC-domain release it does not hold the FIFO's level to
-  // the word, and only the idle rule brings it back to two.
+  // where idle pops fall off the slots (start_edge_pop, short_trailers). In the other runs idle
+  // pops land on slots, where both rules pop alike while two words wait, and the prediction keeps
+  // the idle rule up to the frame word: after an ADC-domain release it does not hold the FIFO's
+  // level to the word, and only the idle rule brings it back to two.
   bit     slot_rule_at_start = 0;
   int     fifo_peak = 0;
   bit     overflow_expected = 0;
@@ -518,6 +518,8 @@ module radome_fsi_tb;
   bit     run_done [MAX_RUN_SWEEPS];
   bit     run_frozen [MAX_RUN_SWEEPS];
   bit     run_unchecked [MAX_RUN_SWEEPS];
+  // the trailer's SHORT bit decides whether the run ended short
+  bit     run_open [MAX_RUN_SWEEPS];
   int     run_words [MAX_RUN_SWEEPS];
   longint run_first_point_edge [MAX_RUN_SWEEPS];
   longint run_last_word_edge [MAX_RUN_SWEEPS];
@@ -677,6 +679,8 @@ module radome_fsi_tb;
     index = run_sweep[monitor_run];
     processed = sweep_processed[index];
     points = run_words[monitor_run] / 5;
+    if (run_open[monitor_run])
+      run_cut[monitor_run] = trailer_seen[1][1];
 
     if (run_cut[monitor_run]) begin
       foreach (expected[i])
@@ -808,6 +812,10 @@ module radome_fsi_tb;
   longint spi_last_rise_ps = 0;
   longint spi_frame_end_ps = 0;
   bit     spi_busy = 0;
+  // a read's dummy and data bits on spi_mosi (0 beyond the queue), and the time from spi_cs_n
+  // falling to the first rising edge (half a period when 0)
+  bit     spi_read_fill [$];
+  longint spi_lead_ps = 0;
 
   // One process drives every frame, so that the frame code is built once. A request gives the
   // frame; stop_after cuts it after that many rising edges, and cs_rise_ps places the chip select
@@ -853,7 +861,7 @@ module radome_fsi_tb;
         bits.push_back(request_address[i]);
       if (request_read) begin
         for (int i = 0; i < 8 + 32 * request_count; i++)
-          bits.push_back(0);
+          bits.push_back(i < spi_read_fill.size() ? spi_read_fill[i] : 1'b0);
       end
       else begin
         foreach (request_words[w])
@@ -879,7 +887,7 @@ module radome_fsi_tb;
       spi_cs_n = 0;
       for (int i = 0; i < total; i++) begin
         spi_mosi = bits[i];
-        #(spi_half_ps);
+        #(i == 0 && spi_lead_ps > 0 ? spi_lead_ps : spi_half_ps);
         if (request_read && i >= 24) begin
           word = {word[30:0], spi_miso};
           if ((i - 24) % 32 == 31)
@@ -2272,6 +2280,434 @@ module radome_fsi_tb;
     check_results(first_run);
   endtask
 
+  // a run that the bench adds for a sweep it did not start with start_sweep
+  task automatic add_run(input int index, input bit cut, input bit unchecked);
+    sweeps_started++;
+    run_sweep[run_total] = index;
+    run_number[run_total] = sweeps_started;
+    run_cut[run_total] = cut;
+    run_open[run_total] = 0;
+    run_lost[run_total] = 0;
+    run_done[run_total] = 0;
+    run_frozen[run_total] = freeze_effective;
+    run_unchecked[run_total] = unchecked;
+    run_words[run_total] = 0;
+    run_total++;
+  endtask
+
+  // a choice of text that no simulator pads to the longer literal
+  function automatic string choose(input bit condition, input string if_true, input string if_false);
+    return condition ? if_true : if_false;
+  endfunction
+
+  // cycles as given on the command line, separated by commas
+  function automatic void parse_cycles(input string text, ref real values [$]);
+    int start;
+    values.delete();
+    start = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == ",") begin
+        values.push_back(text.substr(start, i - 1).atoreal());
+        start = i + 1;
+      end
+    end
+  endfunction
+
+  // A sweep_start edge near the full end of a sweep at the fastest rate, placed in half core
+  // cycles after the ADC edge that samples the word completing point 1,023. Every edge must be
+  // taken (short trailer, SHORT_SWEEP, a new sweep) or refused (SWEEP_REFUSED, the sweep processed
+  // with its full trailer), and no edge may be taken after an earlier one was refused. The last
+  // word of point 1,023 is saturated 23 cycles after its completing pop, so the point cannot be
+  // written before the next cycle, and an edge that holds by the last frame word popped up to
+  // then must be taken. One sweep is played for each step, after a reset.
+  task automatic run_full_end_edge();
+    string  steps_text = "22,24,26,28,29,29.5,30,30.5,31,31.5,32,34,36";
+    real    steps [$];
+    int     index;
+    int     end_sample;
+    int     run;
+    int     next_run;
+    int     refused_step = -1;
+    longint sample_time;
+    longint rise;
+    longint start_edge;
+    longint restart_pop;
+    logic [31:0] value;
+    void'($value$plusargs("edge_cycles=%s", steps_text));
+    parse_cycles(steps_text, steps);
+    foreach (steps[step])
+      if (steps[step] < 1.0) begin
+        report_error({"cannot read +edge_cycles=", steps_text});
+        return;
+      end
+    watchdog_ns = 600_000 * steps.size();
+    load_case("smoke");
+    index = case_sweep_first[0];
+    end_sample = 8 * complete_frames[sweep_point_base[index] + POINTS - 1] + 7;
+
+    foreach (steps[step]) begin
+      begin_run();
+      configure_case(0);
+      play_case(0);
+      run = run_total;
+      start_sweep(index);
+      run_open[run] = 1;
+
+      // the rise, counted from the ADC edge that samples the last completing word
+      while (presented_sample != end_sample)
+        @(presented_sample);
+      @(posedge adc_clk);
+      sample_time = $time;
+      rise = sample_time + longint'($rtoi(2.0 * steps[step] + 0.5)) * core_half_ps;
+      #(rise - $time);
+      sweep_start = 1;
+      start_edge = first_edge_after($time) + 2;
+      #200_000;
+      sweep_start = 0;
+
+      wait_run(run);
+      restart_pop = -1;
+      for (int frame = end_sample / 8 + 1; frame <= end_sample / 8 + 3; frame++)
+        if (pop_edge[8 * frame] >= 0 && pop_edge[8 * frame] <= pop_edge[end_sample] + 23)
+          restart_pop = pop_edge[8 * frame];
+      if (pop_edge[end_sample] < 0 || restart_pop < 0)
+        report_error("bench: the prediction popped neither the last completing sample nor a frame word after it");
+      $display("edge %0.1f cycles after the last completing sample: synchronized %0d cycles after its pop, %s",
+               steps[step], start_edge - pop_edge[end_sample], choose(run_cut[run], "short trailer", "full trailer"));
+      if (run_words[run] != 5 * POINTS)
+        report_error($sformatf("edge at %0.1f cycles: %0d stream words before the trailer, expected %0d",
+                               steps[step], run_words[run], 5 * POINTS));
+
+      if (run_cut[run]) begin
+        // taken: the sweep ended short and the next one acquires
+        next_run = run_total;
+        add_run(index, 1, 1);
+        if (refused_step >= 0)
+          report_error($sformatf("edge at %0.1f cycles taken, after the edge at %0.1f cycles was refused",
+                                 steps[step], steps[refused_step]));
+        expect_reg(REG_EVENTS, EVENT_SHORT_SWEEP, '1);
+        expect_reg(REG_SWEEP_COUNT, 2, '1);
+        expect_state(STATE_ACQUISITION);
+        expect_reg(REG_SPAN, 0, '1);
+
+        // the new sweep ends short in the flyback, where no point is made
+        while (presented_sample >= 0 && presented_sample < end_sample + 800)
+          @(presented_sample);
+        reg_write(REG_CTRL, 0);
+        wait_run(next_run);
+        expect_reg(REG_EVENTS, EVENT_SHORT_SWEEP, '1);
+        expect_reg(REG_SWEEP_COUNT, 2, '1);
+        expect_state(STATE_IDLE);
+      end
+      else begin
+        // refused: the sweep was processed and no sweep follows
+        reg_read(REG_EVENTS, value);
+        if (!value[4])
+          report_error($sformatf("edge at %0.1f cycles neither taken nor refused: full trailer, EVENTS 0x%02x",
+                                 steps[step], value));
+        else if (start_edge <= restart_pop)
+          report_error($sformatf("edge at %0.1f cycles refused, although it held by the frame word popped %0d cycles after the last completing sample",
+                                 steps[step], restart_pop - pop_edge[end_sample]));
+        else if (refused_step < 0)
+          refused_step = step;
+        if ((value & ~EVENT_SWEEP_REFUSED) != EVENT_SWEEP_DONE)
+          report_error($sformatf("EVENTS 0x%02x after a refused edge at %0.1f cycles, expected 0x%02x",
+                                 value, steps[step], EVENT_SWEEP_DONE | EVENT_SWEEP_REFUSED));
+        check_results(run);
+        #5_000_000;
+        expect_state(STATE_IDLE);
+        expect_reg(REG_SWEEP_COUNT, 1, '1);
+      end
+    end
+  endtask
+
+  // One trial of short_trailers. Sweep 1 runs on the case short_sweep until frame cut, where the
+  // ADC stream jumps into the laser's flyback, so that the restarts make no point. The first
+  // restart's edge comes 1 ns after the first word of its frame reaches the pins, the others lead
+  // their frame by lead cycles more, spacing frames apart. The trial ends with ACQ_EN cleared 200
+  // cycles after the last edge (ending 0), or with ACQ_EN cleared (1) or ADC_RESET set (2)
+  // end_frames frames after the last restart. Every edge must be taken or refused, and one that
+  // comes bound cycles or more after the previous restart must be taken.
+  task automatic short_trailer_trial(input int spacing, input int lead, input int restarts, input bit off_phase,
+                                     input int ending, input int end_frames, input int bound);
+    int     index;
+    int     first_run;
+    int     cut;
+    int     flyback;
+    int     points;
+    int     position;
+    int     count;
+    int     refused;
+    int     first_refused;
+    int     must_after;
+    int     rises_before;
+    int     frames [$];
+    bit     must [$];
+    longint rises [$];
+    longint sync_edges [$];
+    longint last_rise;
+    logic [31:0] value;
+    string  outcome;
+
+    begin_run();
+    if (off_phase) begin
+      @(posedge adc_clk);
+      #1;
+      adc_base_ps += core_period_ps;
+    end
+    slot_rule_at_start = off_phase;
+    configure_case(0);
+    reg_write(REG_IRQ_EN, EVENT_SWEEP_REFUSED);
+    index = case_sweep_first[0];
+
+    // the cut leaves no point completing in the frame before it
+    cut = sweep_frame0[index] + 60;
+    for (int p = 0; p < sweep_points[index]; p++)
+      if (complete_frames[sweep_point_base[index] + p] == cut - 1)
+        cut++;
+    points = 0;
+    for (int p = 0; p < sweep_points[index]; p++)
+      if (complete_frames[sweep_point_base[index] + p] < cut)
+        points++;
+    // frame 1100 of short_sweep lies in the middle of the flyback, where the phase falls by about
+    // a fifth of a turn a frame
+    flyback = case_frame_base[0] + 1100;
+
+    play_case(0);
+    first_run = run_total;
+    start_sweep(index);
+    rises_before = irq_rises;
+
+    while (presented_sample != 8 * (cut - 24))
+      @(presented_sample);
+    position = adc_position + 8 * 24;
+    jump_position = position;
+    jump_target = 8 * flyback;
+    for (int k = 0; k < restarts; k++) begin
+      frames.push_back(flyback + k * spacing);
+      rises.push_back(presentation_time(position + 8 * k * spacing) + 1_000 - (k == 0 ? 0 : lead) * core_period_ps);
+      sync_edges.push_back(first_edge_after(rises[k]) + 2);
+      if (k > 0 && rises[k] - rises[k - 1] < 7 * core_period_ps)
+        report_error($sformatf("bench: sweep_start edges %0d ps apart", rises[k] - rises[k - 1]));
+      add_run(index, 1, 1);
+    end
+    run_cut[first_run] = 1;
+
+    fork
+      foreach (rises[k]) begin
+        #(rises[k] - $time);
+        sweep_start = 1;
+        #30_000;
+        sweep_start = 0;
+      end
+    join_none
+
+    if (ending == 0)
+      last_rise = rises[restarts - 1] + 200 * core_period_ps;
+    else
+      last_rise = presentation_time(position + 8 * (restarts - 1) * spacing) + (3 + 16 * end_frames) * core_period_ps;
+    timed_write(REG_CTRL, ending == 2 ? CTRL_ACQ_EN | CTRL_ADC_RESET : 0, last_rise);
+    if (ending == 2)
+      hold_adc_domain();
+    predict_sweep = 0;
+    #13_000_000;
+    expect_state(STATE_IDLE);
+
+    // which edges must be taken, from the predicted pops of the restarts' frame words
+    foreach (frames[k]) begin
+      if (pop_edge[8 * frames[k]] < 0)
+        report_error($sformatf("bench: the frame word of frame %0d was not popped in the prediction", frames[k]));
+      must.push_back(k == 0 || sync_edges[k] - pop_edge[8 * frames[k - 1]] >= bound);
+    end
+
+    reg_read(REG_SWEEP_COUNT, value);
+    count = int'(value[15:0]);
+    refused = restarts + 1 - count;
+    if (count < 1 || refused < 0)
+      report_error($sformatf("SWEEP_COUNT %0d after %0d sweep_start edges", count, restarts + 1));
+    if (monitor_run - first_run != count)
+      report_error($sformatf("%0d trailers for SWEEP_COUNT %0d", monitor_run - first_run, count));
+    if (run_words[first_run] != 5 * points)
+      report_error($sformatf("sweep 1: %0d stream words before its trailer, expected %0d", run_words[first_run], 5 * points));
+    for (int r = first_run + 1; r < run_total; r++)
+      if (run_words[r] != 0)
+        report_error($sformatf("sweep %0d, in the flyback: %0d stream words", run_number[r], run_words[r]));
+
+    // the first refusal raises irq, which tells its edge
+    first_refused = -1;
+    if (irq_rises - rises_before != (refused > 0 ? 1 : 0))
+      report_error($sformatf("irq rose %0d times with SWEEP_REFUSED enabled, for %0d refused edges",
+                             irq_rises - rises_before, refused));
+    if (refused > 0 && irq_rises > rises_before) begin
+      foreach (sync_edges[k])
+        if (sync_edges[k] <= irq_rise_edge)
+          first_refused = k;
+      must_after = 0;
+      foreach (must[k])
+        if (k > first_refused && must[k])
+          must_after++;
+      if (first_refused < 0)
+        report_error("irq rose for SWEEP_REFUSED before the first restart");
+      else if (must[first_refused])
+        report_error($sformatf("the restart edge for frame %0d, %0d cycles after the previous restart, was refused",
+                               frames[first_refused], first_refused == 0 ? 0 : sync_edges[first_refused] - pop_edge[8 * frames[first_refused - 1]]));
+      else if (count < first_refused + 1 + must_after)
+        report_error($sformatf("SWEEP_COUNT %0d, but the first %0d edges were taken and %0d later ones must be",
+                               count, first_refused + 1, must_after));
+    end
+
+    reg_read(REG_EVENTS, value);
+    if (value != (EVENT_SHORT_SWEEP | (refused > 0 ? EVENT_SWEEP_REFUSED : 0)))
+      report_error($sformatf("EVENTS 0x%02x with %0d of %0d edges refused", value, refused, restarts + 1));
+    expect_reg(REG_SPAN, 0, '1);
+
+    outcome = $sformatf("%0d cycles before its frame word", pop_edge[8 * frames[0]] - sync_edges[0]);
+    for (int k = 1; k < restarts; k++)
+      outcome = {outcome, choose(k == 1, ", then ", ", "), $sformatf("%0d", sync_edges[k] - pop_edge[8 * frames[k - 1]])};
+    if (restarts > 1)
+      outcome = {outcome, " after the previous one's"};
+    $display("spacing %0d, lead %0d, %s phase, %s: restart edges %s; %0d sweeps, %0d refused%s",
+             spacing, lead, choose(off_phase, "off-slot", "aligned"),
+             choose(ending == 0, "ACQ_EN cleared after 200 cycles",
+                    $sformatf("%s %0d frame%s after the last restart", choose(ending == 1, "ACQ_EN cleared", "ADC_RESET set"),
+                              end_frames, choose(end_frames == 1, "", "s"))),
+             outcome, count, refused, choose(first_refused >= 0, $sformatf(", the first at restart %0d", first_refused + 1), ""));
+
+    if (count >= 1 && run_total > first_run + count) begin
+      run_total = first_run + count;
+      sweeps_started = count;
+    end
+    slot_rule_at_start = 0;
+  endtask
+
+  task automatic run_short_trailers();
+    int bound = 96;
+    int spacing    [20] = '{1, 2, 3, 4, 5, 6, 1, 2, 3, 1, 2, 7, 7, 1, 2, 1, 3, 1, 2, 1};
+    int lead       [20] = '{0, 0, 0, 0, 0, 0, 4, 4, 4, 8, 8, 9, 0, 4, 0, 0, 8, 0, 0, 0};
+    int restarts   [20] = '{3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 1, 1, 1};
+    int ending     [20] = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 1, 2, 2, 1, 2, 2};
+    int end_frames [20] = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 2, 1, 2, 1, 2, 1};
+    void'($value$plusargs("short_end_bound=%d", bound));
+    watchdog_ns = 4_000_000;
+    load_case("short_sweep");
+    for (int phase = 0; phase < 2; phase++)
+      foreach (spacing[t])
+        short_trailer_trial(spacing[t], lead[t], restarts[t], phase == 1, ending[t], end_frames[t], bound);
+  endtask
+
+  // One SPI frame whose chip select falls fall_ps after rst_n rises, 1 ns before a core edge, with
+  // the first rising edge of spi_sclk 15 ns later: a read of ID with random dummy and data bits
+  // (kind 0), a two-word write to STATUS and EVENTS (1), which changes nothing, or a two-word write
+  // to IRQ_EN and GRID_STEP (2). The frame must be ignored or served whole, and served when it
+  // begins after the given core edge.
+  task automatic reset_frame(input int kind, input longint fall_ps, input int served_edges, output bit served);
+    string       names [3];
+    int          addresses [3];
+    logic [31:0] words [$];
+    logic [31:0] none [$];
+    logic [31:0] expected [9];
+    longint      first_edge;
+    longint      release_time;
+    longint      fall;
+    bit          required;
+    string       what;
+    names = '{"read of ID", "write to 0x0002", "write of IRQ_EN and GRID_STEP"};
+    addresses = '{REG_ID, REG_STATUS, REG_IRQ_EN};
+    expected = '{0, 0, 0, IRQ_EN_RESET, 32'h4000, 32'h00C8_0064, 32'h00C8_0258, 32'h01F4_0004, 32'h1000};
+
+    assert_reset();
+    repeat (4) @(posedge clk_core);
+    first_edge = CORE_START_PS + (now_edge() + 3) * core_period_ps;
+    release_time = first_edge - 999;
+    fall = release_time + fall_ps;
+    required = kind != 1 && fall > first_edge + (served_edges - 1) * core_period_ps;
+    what = $sformatf("%s beginning %0.3f cycles after rst_n rose", names[kind], real'(fall_ps) / real'(core_period_ps));
+    words.delete();
+    if (kind == 0) begin
+      spi_read_fill.delete();
+      repeat (40)
+        spi_read_fill.push_back(1'($urandom));
+    end
+    else if (kind == 1)
+      words = '{32'hC58C_5699, 32'hAC7D_5A3F};
+    else
+      words = '{32'hA5, 32'h3C5A};
+
+    fork
+      begin
+        #(release_time - 1 - $time);
+        release_reset();
+      end
+      begin
+        #(fall - core_half_ps - $time);
+        spi_phase_ps = (fall - CORE_START_PS) % core_period_ps;
+        spi_lead_ps = 15_000;
+        if (kind == 0)
+          spi_frame(1, REG_ID, none, 1, words, -1, spi_cs_rise_ps);
+        else
+          spi_frame(0, addresses[kind], words, 0, none, -1, spi_cs_rise_ps);
+        spi_lead_ps = 0;
+        spi_phase_ps = 1_001;
+        spi_read_fill.delete();
+      end
+    join
+
+    // served or ignored, from the read's data or the written register
+    served = 0;
+    if (kind == 0) begin
+      served = words[0] === CHIP_ID;
+      if (!served && words[0] !== 32'h0)
+        report_error($sformatf("%s: 0x%08x on spi_miso, neither ID nor 0", what, words[0]));
+    end
+    #200_000;
+    burst_read(REG_CTRL, REG_SCALE - REG_CTRL + 1, words);
+    if (kind == 2) begin
+      served = words[REG_IRQ_EN - REG_CTRL] === 32'hA5 && words[REG_GRID_STEP - REG_CTRL] === 32'h3C5A;
+      if (served) begin
+        expected[REG_IRQ_EN - REG_CTRL] = 32'hA5;
+        expected[REG_GRID_STEP - REG_CTRL] = 32'h3C5A;
+      end
+    end
+    if (required && !served)
+      report_error($sformatf("%s, after core edge %0d: ignored", what, served_edges));
+
+    foreach (expected[i])
+      check_equal($sformatf("%s: register 0x%02x", what, REG_CTRL + i), words[i], expected[i]);
+  endtask
+
+  // Frames whose chip select falls in eighths of a core cycle from the release of rst_n to three
+  // cycles past the core edge from which a frame is served (+spi_served_edges, counted from the
+  // first core edge after the release). The step is 1,086 ps, so that every SPI edge stays on an
+  // odd picosecond.
+  task automatic run_spi_reset_frame();
+    int served_edges = 5;
+    int steps;
+    bit served;
+    longint step_ps;
+    longint last_ignored;
+    longint first_served;
+    void'($value$plusargs("spi_served_edges=%d", served_edges));
+    steps = 8 * (served_edges + 3);
+    watchdog_ns = 3 * (steps + 1) * 40_000;
+    begin_run();
+    for (int kind = 0; kind < 3; kind++) begin
+      last_ignored = -1;
+      first_served = -1;
+      for (int step = 0; step <= steps; step++) begin
+        step_ps = 2 + step * (core_period_ps / 8 + 1);
+        reset_frame(kind, step_ps, served_edges, served);
+        if (served && first_served < 0)
+          first_served = step_ps;
+        if (!served)
+          last_ignored = step_ps;
+      end
+      if (kind != 1)
+        $display("%s: last ignored %0.3f cycles after rst_n rose, first served %0.3f cycles after",
+                 choose(kind == 0, "read of ID", "write of IRQ_EN and GRID_STEP"),
+                 real'(last_ignored) / real'(core_period_ps), real'(first_served) / real'(core_period_ps));
+    end
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": run_workload();
@@ -2285,6 +2721,9 @@ module radome_fsi_tb;
       "spi": run_spi();
       "restart_end": run_restart_end();
       "start_edge_pop": run_start_edge_pop();
+      "full_end_edge": run_full_end_edge();
+      "short_trailers": run_short_trailers();
+      "spi_reset_frame": run_spi_reset_frame();
       default: report_error({"unknown test ", test_name});
     endcase
   endtask
