@@ -34,7 +34,7 @@ Unknown outputs after reset
 * ``irq``, ``bist_done`` and ``bist_fail``
 * ``spi_miso``
 
-The check fails on any X or Z among them, or when the ``ID`` read does not return 0x46534920. It shows that every register behind these outputs is reset or is loaded from reset values, and that synthesis dropped no reset. It does not cover ``east_data``, the X that a sweep or a BIST run could bring out of the memories, or a start from other than all X.
+The check fails on any X or Z among them, or when the ``ID`` read does not return 0x46534930. It shows that every register behind these outputs is reset or is loaded from reset values, and that synthesis dropped no reset. It does not cover ``east_data``, the X that a sweep or a BIST run could bring out of the memories, or a start from other than all X.
 
 The faulty case ``tests/cases/xcheck_bad.tie`` ties the reset pin of the BIST done flag high in a copy of the netlist. ``bist_done`` then stays X from the first cycle, and the check reports 500 of 500 cycles unknown.
 
@@ -220,7 +220,7 @@ The faulty case replaces the BIST activity with ``tests/cases/power_modes_bad.sa
 Checks of the ECO stage
 -----------------------
 
-The functional ECO stage stays in the flow for the next change (*fsi_core layout*, *Functional ECO*), with two checks of its own that run once a change is built. ``eco_frozen_check`` holds the exceptions of the change's ``[frozen]`` table to the removed cells and added registers of the ECO just built, and ``eco_equiv`` proves the ECO's routed netlist equal to the patched RTL, with ``scan_en`` and ``test_mode`` at 0. Their faulty cases, ``eco_frozen_check_bad`` (one removed cell left out of the table) and ``eco_equiv_bad`` (the ECO's netlist against the released RTL), need a built ECO too. Release 2.0 holds no change, so none of them was run on it.
+The functional ECO stage stays in the flow for the next change (*fsi_core layout*, *Functional ECO*), with two checks of its own that run once a change is built. ``eco_frozen_check`` holds the exceptions of the change's ``[frozen]`` table to the removed cells and added registers of the ECO just built, and ``eco_equiv`` proves the ECO's routed netlist equal to the patched RTL, with ``scan_en`` and ``test_mode`` at 0. Their faulty cases, ``eco_frozen_check_bad`` (one removed cell left out of the table) and ``eco_equiv_bad`` (the ECO's netlist against the released RTL), need a built ECO too. Revision 3.0 holds no change, so none of them was run on it.
 
 Bench runs outside sign-off's twelve
 ------------------------------------

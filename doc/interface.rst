@@ -3,7 +3,7 @@ radome-fsi interface
 
 This is what the host, the ADC and a tester see at the pins of ``radome_fsi`` and at the ports of ``fsi_core``, which has the same signal ports with the same names. The internal data path is described in *radome-fsi specification*.
 
-It describes revision 2.0. Revision 1.2 lacked the ``SPAN_BAD`` event (``EVENTS`` bit 7 and ``IRQ_EN`` bit 7), which revision 1.3 added, and each revision reads its own ``ID``. Everything else is the same in all three.
+It describes revision 3.0. Revision 1.2 lacked the ``SPAN_BAD`` event (``EVENTS`` bit 7 and ``IRQ_EN`` bit 7), which revision 1.3 added, and each revision reads its own ``ID``. Revision 3.0 also mends three faults of revision 2.0 (*radome-fsi specification*, *Revisions*). Everything else is the same in all four.
 
 Ports
 -----
@@ -111,9 +111,9 @@ Registers
 ======= =============== ====== ============ ===================================================================
 address name            access reset        fields
 ======= =============== ====== ============ ===================================================================
-0x00    ``ID``          RO     0x46534920   bits 31:8 product code 0x465349, bits 7:4 base revision (2),
-                                            bits 3:0 metal revision (0); 0x46534931 in revision 1.2,
-                                            0x46534932 in 1.3
+0x00    ``ID``          RO     0x46534930   bits 31:8 product code 0x465349, bits 7:4 base revision (3),
+                                            bits 3:0 metal revision (0); 0x46534920 in revision 2.0,
+                                            0x46534931 in 1.2, 0x46534932 in 1.3
 0x01    ``CTRL``        RW     0            bit 0 ``ACQ_EN``, bit 1 ``FREEZE``, bit 2 ``ADC_RESET``;
                                             bit 8 ``BIST_START`` (write 1 to start a run, reads 0)
 0x02    ``STATUS``      RO     0            bits 1:0 state (0 idle, 1 acquisition, 2 processing, 3 BIST),

@@ -179,7 +179,7 @@ any cell to its nearest group                   500 um at most
 
 The stage places to 20 um less than these distances, for the legalizer's moves. The distances reached are given in the run record.
 
-The spare flops are ``sg13g2_sdfrbpq_1``, the design's own scan flop. In release 2.0 they take no clock and no reset: ``CLK``, ``D``, ``SCD`` and ``SCE`` are on a low tie and ``RESET_B`` on a high tie. A metal change that uses one cuts it from its ties and connects ``CLK`` and ``RESET_B`` to the nearest leaf nets of the clock and reset of the logic that it joins, with fewer than eight loads, and ``SCE`` to the nearest net of the ``scan_en`` tree. It then joins the chain of its nearest neighbour of the same clock edge, right after it: the neighbour's ``Q`` net gains the spare's ``SCD``, and the spare's ``Q`` takes over the neighbour's next ``SCD``. The chain grows by one flop, as the ECO stage's added registers do. The chains hold 736 and 737 flops, so all 20 spares on one chain would still leave them within 2.8% of each other.
+The spare flops are ``sg13g2_sdfrbpq_1``, the design's own scan flop. Unused, they take no clock and no reset: ``CLK``, ``D``, ``SCD`` and ``SCE`` are on a low tie and ``RESET_B`` on a high tie. A metal change that uses one cuts it from its ties and connects ``CLK`` and ``RESET_B`` to the nearest leaf nets of the clock and reset of the logic that it joins, with fewer than eight loads, and ``SCE`` to the nearest net of the ``scan_en`` tree. It then joins the chain of its nearest neighbour of the same clock edge, right after it: the neighbour's ``Q`` net gains the spare's ``SCD``, and the spare's ``Q`` takes over the neighbour's next ``SCD``. The chain grows by one flop, as the ECO stage's added registers do. The chains hold 736 and 737 flops, so all 20 spares on one chain would still leave them within 2.8% of each other.
 
 The spares count in the placed utilization, which must stay between 50% and 52% on the unchanged outline. The 1.3 function and the spares did not fit at first, and room was made where the area went:
 
@@ -196,7 +196,7 @@ The four bits of ``ID``'s metal revision field come from ``rtl/metal_revision.v`
 Functional ECO
 --------------
 
-The functional ECO stage makes a change on the routed database of the last release, whose stages and sources stay as they are. Revision 1.3 was made so on the routed revision 1.2 database. Release 2.0 holds no patch, and the stage is kept for the next change. ``make eco_sources`` copies ``rtl/``, ``tb/``, ``model/`` and ``tests/`` to ``build/eco_src`` and applies the patches in ``eco/``. The stages below then run in ``build/fsi_core_eco``, starting from ``build/fsi_core/final.odb``. A change that fits the spare cells uses them in place of new cells, so that only the metal layers change.
+The functional ECO stage makes a change on the routed database of the last release, whose stages and sources stay as they are. Revision 1.3 was made so on the routed revision 1.2 database. Revision 3.0 holds no patch, and the stage is kept for the next change. ``make eco_sources`` copies ``rtl/``, ``tb/``, ``model/`` and ``tests/`` to ``build/eco_src`` and applies the patches in ``eco/``. The stages below then run in ``build/fsi_core_eco``, starting from ``build/fsi_core/final.odb``. A change that fits the spare cells uses them in place of new cells, so that only the metal layers change.
 
 =================== ==================== ===============================================================
 make target         output               work

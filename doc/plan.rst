@@ -21,9 +21,9 @@ The partition is hardened once and placed in the middle of the pad ring. Its out
 Revisions
 ---------
 
-Revision 2.0 is the design as hardened and handed off. It carries the function of revision 1.3, spare cells placed in its layout and a metal revision field in ``ID``, so that its next small change can be made in the metal layers alone (*fsi_core layout*, *Spare cells*). Revision 1.2 was the first hand-off. Revision 1.3 added one event for the host as a functional ECO on the routed revision 1.2 partition: ``EVENTS.SPAN_BAD`` is set with ``SWEEP_DONE`` when a processed sweep's span is bad, ``IRQ_EN`` grows to eight bits and resets to 0xFF (*radome-fsi interface*, *Registers*).
+Revision 3.0 is the design as hardened and handed off. It carries the function of revision 1.3, spare cells placed in its layout and a metal revision field in ``ID``, so that its next small change can be made in the metal layers alone (*fsi_core layout*, *Spare cells*). Revision 2.0 brought the spare cells and the field. Revision 3.0 mends its sweep control, which lost a ``sweep_start`` edge at the full end of a sweep and the trailers of short sweeps that ended close together, and the SPI port's release from reset (*Sweep control*, *radome-fsi interface*, *SPI port*), and is laid out again on the same outline, pins, macro places and grid. Revision 1.2 was the first hand-off. Revision 1.3 added one event for the host as a functional ECO on the routed revision 1.2 partition: ``EVENTS.SPAN_BAD`` is set with ``SWEEP_DONE`` when a processed sweep's span is bad, ``IRQ_EN`` grows to eight bits and resets to 0xFF (*radome-fsi interface*, *Registers*).
 
-``ID`` holds the product code in bits 31:8 (0x465349, "FSI"), the base layout's revision in bits 7:4 and the metal revision in bits 3:0. Revision 2.0 reads 0x46534920. Each metal revision bit comes from a pair of tie cells that stand side by side in the layout, and the bit is wired to the low one. A metal revision rewires bits 3:0 and changes no other bit of ``ID``. A change that needs new base layers starts a new base revision, which sets bits 7:4 in the RTL. The IDs of revisions 1.2 (0x46534931) and 1.3 (0x46534932) predate the fields.
+``ID`` holds the product code in bits 31:8 (0x465349, "FSI"), the base layout's revision in bits 7:4 and the metal revision in bits 3:0. Revision 3.0 reads 0x46534930. Each metal revision bit comes from a pair of tie cells that stand side by side in the layout, and the bit is wired to the low one. A metal revision rewires bits 3:0 and changes no other bit of ``ID``. A change that needs new base layers starts a new base revision, which sets bits 7:4 in the RTL. Revision 2.0 read 0x46534920. The IDs of revisions 1.2 (0x46534931) and 1.3 (0x46534932) predate the fields.
 
 ============== =========== ============================================ ======================================= ===============================
 revision       ``ID``      sources                                      layout                                  sign-off configurations
@@ -31,10 +31,11 @@ revision       ``ID``      sources                                      layout  
 1.2            0x46534931  commit e766564                               the full flow                           ``fsi_core``, ``radome_fsi``
 1.3            0x46534932  commit 84251fa, with the patches in          the ECO stage on the routed 1.2         ``fsi_core_eco``,
                            ``eco/``                                     partition; the 1.2 chip around it       ``radome_fsi_eco``
-2.0            0x46534920  ``rtl/``, ``tb/``, ``model/``                the full flow, with spare cells         ``fsi_core``, ``radome_fsi``
+2.0            0x46534920  commit 38a3680                               the full flow, with spare cells         ``fsi_core``, ``radome_fsi``
+3.0            0x46534930  ``rtl/``, ``tb/``, ``model/``                the full flow, with spare cells         ``fsi_core``, ``radome_fsi``
 ============== =========== ============================================ ======================================= ===============================
 
-Revisions 1.2 and 1.3 are built again from a checkout of their commits with ``make release``. In revision 2.0 the ECO stage stays in the flow for the next change, started from the routed revision 2.0 partition. A change in the metal layers alone uses only the spare cells and the revision ties, so it keeps every port, pin, the outline, the placement of every cell and the clock tree. A spare flop that is put to use joins the scan chain of its neighbours, and the chains stay within 5% of each other.
+Revisions 1.2 and 1.3 are built again from a checkout of their commits with ``make release``. In revision 3.0 the ECO stage stays in the flow for the next change, started from the routed revision 3.0 partition. A change in the metal layers alone uses only the spare cells and the revision ties, so it keeps every port, pin, the outline, the placement of every cell and the clock tree. A spare flop that is put to use joins the scan chain of its neighbours, and the chains stay within 5% of each other.
 
 Clocks
 ------

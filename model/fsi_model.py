@@ -21,7 +21,7 @@ SLOT_CHANNEL0 = 4
 # ID: product code "FSI" in bits 31:8, the base layout's revision in bits 7:4, and the
 # metal revision in bits 3:0, which tie cells set and a metal-only change can alter.
 ID_PRODUCT = 0x465349
-ID_BASE_REVISION = 0x2
+ID_BASE_REVISION = 0x3
 ID_METAL_REVISION = 0x0
 
 

@@ -91,7 +91,7 @@ module reg_file (
 
     // ID: product code "FSI" in [31:8], base layout revision in [7:4], metal revision in [3:0]
     localparam [23:0] ID_PRODUCT = 24'h46_5349;
-    localparam [3:0] ID_BASE_REVISION = 4'h2;
+    localparam [3:0] ID_BASE_REVISION = 4'h3;
     localparam [1:0] STATE_BIST = 2'd3;
 
     // the metal revision comes from tie cells, which a metal-only change can rewire

@@ -34,7 +34,7 @@ module radome_fsi_tb;
   localparam int SPEC0_BASE = 'h1000;
   localparam int SPEC1_BASE = 'h1200;
   // ID of release 2.0: "FSI", base revision 2, metal revision 0; every case of the model states it too
-  localparam logic [31:0] CHIP_ID = 32'h4653_4920;
+  localparam logic [31:0] CHIP_ID = 32'h4653_4930;
 
   localparam logic [31:0] CTRL_ACQ_EN = 32'h001;
   localparam logic [31:0] CTRL_FREEZE = 32'h002;

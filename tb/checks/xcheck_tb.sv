@@ -7,7 +7,7 @@ module xcheck_tb;
     localparam real SPI_PERIOD = 50.0;
     localparam int RESET_CYCLES = 8;
     localparam int CHECK_CYCLES = 500;
-    localparam logic [31:0] ID_VALUE = 32'h4653_4920;
+    localparam logic [31:0] ID_VALUE = 32'h4653_4930;
 
     logic        clk_core = 1'b0;
     logic        rst_n = 1'b1;

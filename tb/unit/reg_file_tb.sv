@@ -228,7 +228,7 @@ module reg_file_tb;
         next_cycle();
 
         // reset values
-        expect_reg(15'h00, 32'h4653_4920, "ID");
+        expect_reg(15'h00, 32'h4653_4930, "ID");
         expect_reg(15'h01, 32'h0, "CTRL");
         expect_reg(15'h02, 32'h0, "STATUS");
         expect_reg(15'h03, 32'h0, "EVENTS");
@@ -285,7 +285,7 @@ module reg_file_tb;
         write_reg(15'h1001, 32'hffff_ffff);
         write_reg(15'h7fe4, 32'hffff_ffff);
         write_reg(15'h0fe1, 32'hffff_ffff);
-        expect_reg(15'h00, 32'h4653_4920, "ID after writes");
+        expect_reg(15'h00, 32'h4653_4930, "ID after writes");
         expect_reg(15'h02, 32'h0, "STATUS after writes");
         expect_reg(15'h01, 32'h2, "CTRL after stray writes");
         expect_reg(15'h04, 32'haa, "IRQ_EN after stray writes");
