@@ -21,7 +21,7 @@ target          input                         report                            
 
 Before these checks ``make signoff`` runs ``make signoff-proofs``, the proofs by induction that the mutant survivors change no output of their units (``make formal_proofs``, in ``proofs.mk``) with their faulty cases (``make formal_proofs_bad``) on ``rtl/``. ``FORMAL_RTL`` names the RTL folder that stands for ``rtl/`` in the units and mutants, so that an ECO's copy in ``build/eco_src/rtl`` can be proved with its own ``FORMAL_DIR`` and ``CONE_DIR``. A proof that ends other than proved, or a faulty case that ends proved, stops the sign-off.
 
-The survivor ``sync_2ff.v:13`` takes the asynchronous reset from the first stage of ``u_spi.u_write_sync``, the synchronizer of the SPI write strobe. Its edit gives ``sync_2ff`` the parameter ``STAGE1_RESET``, 1 by default, and the miter of ``sync_2ff_13`` sets it to 0 in that instance alone. The unit ``tests/cases/mutants/host_interface_unit.v`` holds the SPI slave and the register file behind the clock mux, reset synchronizer and reset muxes of ``fsi_core``, so that ``test_mode`` chooses between the synchronized resets and the ``rst_n`` pin. The miter's one assumption is ``rst_n`` low in the first step, which sets every other register without a clock edge. All pins are free after that, ``test_mode`` included, so a reset may begin and end between two clock edges in either mode. The proof compares ``spi_miso``, ``rd_data``, ``rd_ack`` and every output of the register file. The write strobe inside the unit does differ. After a reset in test mode that meets no edge of ``clk_core``, the mutant gives two more strobes, which carry the cleared holding registers and so write 0 to the read-only ``ID``. The invariants state this, and that the SPI side stays in reset or in its header until the second strobe. The faulty case ``sync_2ff_13_bad`` takes the first-stage reset from every synchronizer of the unit. The synchronizer of the read request then fetches ``ID`` after such a reset, and ``rd_data`` differs at step 6.
+The survivor ``sync_2ff.v:13`` takes the asynchronous reset from the first stage of ``u_spi.u_write_sync``, the synchronizer of the SPI write strobe. Its edit gives ``sync_2ff`` the parameter ``STAGE1_RESET``, 1 by default, and the miter of ``sync_2ff_13`` sets it to 0 in that instance alone. The unit ``tests/cases/mutants/host_interface_unit.v`` holds the SPI slave and the register file behind the clock mux, reset synchronizer and reset muxes of ``fsi_core``, so that ``test_mode`` chooses between the synchronized resets and the ``rst_n`` pin. The miter's one assumption is ``rst_n`` low in the first step, which sets every other register without a clock edge. All pins are free after that, ``test_mode`` included, so a reset may begin and end between two clock edges in either mode. The proof compares ``spi_miso``, ``rd_data``, ``rd_ack`` and every output of the register file. The write strobe inside the unit does differ. After a reset in test mode that meets no edge of ``clk_core``, the mutant gives two more strobes, which carry the cleared holding registers and so write 0 to the read-only ``ID``. The invariants state this, and that the SPI side stays in reset or in its header until the second strobe. The faulty case ``sync_2ff_13_bad`` takes the first-stage reset from every ``sync_2ff`` of the unit. The synchronizer of the read request then fetches ``ID`` after such a reset, and ``rd_data`` differs at step 6.
 
 Sign-off's own bench check does not read the bench's ``seconds`` in the design files. It adds up the runs' processor time as ``rtl_simulation_s`` and notes a total over 40 s without failing, and it stops a run only after 10 minutes of wall time, or 20 in coverage and gate-level simulation, so a loaded machine makes no run time out. The 12 runs took 25.1 s of processor time together in sign-off run ``cov_after``, and 40.6 s with the previous bench in ``cov_before``. *radome-fsi testbench*, *Run time*, gives the experiments and the times of each run under load.
 

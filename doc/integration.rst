@@ -333,6 +333,8 @@ scheme             from                                      to, modes          
                                                                                                       while the scan clock is low
 ``synchroniser``   ``spi_cs_n``                              ``u_spi_cs_sync.u_stage1``               reaches the core only through the
                                                                                                       two-flop synchronizer
+``reset``          ``spi_cs_n``                              ``u_spi_cs_sync.u_stage1``, ``func``     clears that first stage at once; the
+                                                             and ``bist``                             second stage absorbs its release
 ``synchroniser``   FIFO ``wr_gray``, ``rd_gray``             the other domain                         Gray-coded, one bit changing at a time
 ``synchroniser``   ``overflow_toggle``, ``hold_toggle``,     the other domain                         toggles held until the other side has
                    ``fetch_req``, ``fetch_ack``                                                       answered
@@ -350,10 +352,12 @@ scheme             from                                      to, modes          
 ``other``          core reset                                SPI ``hold_data``, ``hold_addr``,        the SPI domain is still held in reset by
                                                              ``hold_toggle``, ``func`` and ``bist``   ``spi_ready`` when the core reset is
                                                                                                       released, so they keep their reset value
-``other``          ``spi_ready``                             SPI reset, ``func`` and ``bist``         rises only after ``spi_cs_n`` was seen
-                                                                                                      high, while that reset is held and the
-                                                                                                      SPI clock idles, and falls only with the
-                                                                                                      core reset
+``other``          ``spi_ready``                             SPI reset, ``func`` and ``bist``         rises only at a core edge after one at
+                                                                                                      which ``spi_cs_n`` was still high, so
+                                                                                                      it releases that reset at most one core
+                                                                                                      cycle after ``spi_cs_n`` falls, while
+                                                                                                      the SPI clock idles, and falls only
+                                                                                                      with the core reset
 ================== ========================================= ======================================== =========================================
 
 Constraints

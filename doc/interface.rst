@@ -87,7 +87,7 @@ dummy       8         reads only; ``spi_miso`` is 0, ``spi_mosi`` is ignored
 data        32 each   one or more words at the address and the addresses after it
 =========== ========= ==============================================================
 
-A write word takes effect once its 32nd bit has been sampled, even when ``spi_cs_n`` rises right after that bit. A partial word is dropped. A read word is fetched while the dummy field (for the first word) or the previous word (for the next ones) is shifted, and its first bit appears on ``spi_miso`` after the falling edge that follows the 24th rising edge of the frame. ``spi_miso`` is 0 outside the data field. A frame that begins while the core is in reset is ignored until ``spi_cs_n`` rises. The port counts as out of reset once ``spi_cs_n`` has been seen high through its synchronizer after the core reset ends, about five core cycles after ``rst_n`` rises.
+A write word takes effect once its 32nd bit has been sampled, even when ``spi_cs_n`` rises right after that bit. A partial word is dropped. A read word is fetched while the dummy field (for the first word) or the previous word (for the next ones) is shifted, and its first bit appears on ``spi_miso`` after the falling edge that follows the 24th rising edge of the frame. ``spi_miso`` is 0 outside the data field. A frame that begins while the core is in reset is ignored until ``spi_cs_n`` rises. A frame is served once ``spi_cs_n`` has been high without a break over two rising edges of ``clk_core`` after the core reset ends, the second of them before ``spi_cs_n`` falls. The core reset ends at the second rising edge of ``clk_core`` after ``rst_n`` rises, so with ``spi_cs_n`` high through the release a frame whose ``spi_cs_n`` falls after the fourth rising edge is served whole, and one whose ``spi_cs_n`` falls before it is ignored until ``spi_cs_n`` rises. The port of a served frame leaves reset as ``spi_cs_n`` falls, or at the fifth edge when ``spi_cs_n`` fell before it, and so at most one core cycle after the fall, ahead of the first rising edge of ``spi_sclk``. A fall within the setup time of the fourth edge gives either outcome. The edges are counted from the first that meets the recovery time of ``rst_n``.
 
 Address map
 ~~~~~~~~~~~

@@ -73,7 +73,7 @@ instance              wrapper          kit cell                   function
 ``u_east_clk_buf``    ``clock_buffer`` ``sg13g2_buf_4``           drives port ``east_clk`` from ``east_div``
 ===================== ================ ========================== =============================================
 
-The divide-by-2 register ``east_div_reg`` toggles on every ``clk_core`` rising edge after reset. The retiming register ``east_q90_reg`` samples ``east_div`` on ``clk_core`` falling edges, so ``east_q90`` rises half a core cycle after ``east_div``. Clock gates use ``sg13g2_slgcp_1`` through the wrapper ``clock_gate`` (``GATE`` from the unit's enable, ``SCE`` from ``scan_en``). Synchronizers use the wrapper ``sync_2ff`` (two flops) and reset synchronizers the wrapper ``reset_sync``.
+The divide-by-2 register ``east_div_reg`` toggles on every ``clk_core`` rising edge after reset. The retiming register ``east_q90_reg`` samples ``east_div`` on ``clk_core`` falling edges, so ``east_q90`` rises half a core cycle after ``east_div``. Clock gates use ``sg13g2_slgcp_1`` through the wrapper ``clock_gate`` (``GATE`` from the unit's enable, ``SCE`` from ``scan_en``). Synchronizers use the wrapper ``sync_2ff`` (two flops) and reset synchronizers the wrapper ``reset_sync``. The chip select's synchronizer uses ``sync_clear``, two flops whose first stage ``spi_cs_n`` low also clears (see *radome-fsi interface*, *SPI port*).
 
 Timing at the east port
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -250,6 +250,11 @@ event                                            outcome
 ``ACQ_EN`` cleared or ``ADC_RESET`` set during   the sweep ends short as above, and no new sweep starts
 acquisition
 ``sweep_start`` during processing or BIST        refused, sticky ``SWEEP_REFUSED``
+``sweep_start`` in the cycle in which the sweep  refused, sticky ``SWEEP_REFUSED``; the sweep ends full in that
+ends full                                        cycle, so the edge meets processing
+``sweep_start`` while a start is pending, while  refused, sticky ``SWEEP_REFUSED``; the running sweep goes on and
+a short sweep's trailer is owed or leaving, or   no new sweep starts. A start still pending when ``ADC_RESET`` is
+with ``ADC_RESET`` set                           set is refused alike
 ``sweep_start`` with ``ACQ_EN`` clear            ignored
 BIST start during acquisition, processing, or    refused, sticky ``BIST_REFUSED``
 with ``ACQ_EN`` set
@@ -263,9 +268,11 @@ FIFO full at a write                             the word is dropped, sticky ``F
 FIFO empty at a slot during a sweep              the slot is skipped
 ================================================ ====================================================================
 
+An edge that is taken leaves its start pending until the frame word of the new sweep is popped. Because an edge is refused while a short sweep's trailer is owed or leaving, at most one short trailer is owed when a sweep begins. After a restart the refusal lasts exactly 59 core cycles from the pop of the new sweep's frame word: the pop's own cycle, in which the old sweep ends short, 32 cycles until the drain of 31 cycles has run out, the cycle of the request, one cycle to the next east slot, 23 cycles for the trailer's 12 slots and the cycle that reports the trailer sent. A ``sweep_start`` whose synchronized edge comes 59 or more cycles after that pop ends the new sweep short in turn.
+
 A sweep that ends short still sends every word whose completing sample was popped before the end, so its last point can be cut after any of its five words, while record writes and gas points stop at once. A ``sweep_start`` during processing or BIST sets ``SWEEP_REFUSED`` only when ``ACQ_EN`` is set, and is ignored otherwise. The gas windows are taken at the start of a sweep, and ``PEAK_WIN``, ``SCALE`` and the sweep number when processing starts. Span, distances, their validity and ``SPEC_SWEEP`` change together when processing ends.
 
-A freeze request is applied only while no sweep is processed, because a freeze in the middle of processing would hold channels of two sweeps, and during a split pass even bins of two sweeps. The trailer of a short sweep is sent once the stream pipeline has drained, before any word of the new sweep can reach the east port (the new sweep's first point needs at least three frames).
+A freeze request is applied only while no sweep is processed, because a freeze in the middle of processing would hold channels of two sweeps, and during a split pass even bins of two sweeps. The trailer of a short sweep is sent once the stream pipeline has drained, and before any word of a later sweep. With the new sweep's frame word popped at edge P, the slot register takes the owed trailer's words at edges P + 36 to P + 58, and the new sweep's first word at P + 70 at the earliest, since with four taps its first point needs three frames. A sweep that ends short by ``ACQ_EN`` or ``ADC_RESET`` before that trailer has left sends its own trailer after it, with its own number, and no sweep starts until both have left.
 
 A whole spectrum takes 1.64 ms to read at 20 MHz, longer than the 0.5 ms between sweeps at the fastest crossing rate, so the host freezes the buffers to read one sweep's spectrum.
 
