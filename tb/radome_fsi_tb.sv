@@ -2680,7 +2680,7 @@ module radome_fsi_tb;
   // first core edge after the release). The step is 1,086 ps, so that every SPI edge stays on an
   // odd picosecond.
   task automatic run_spi_reset_frame();
-    int served_edges = 5;
+    int served_edges = 4;
     int steps;
     bit served;
     longint step_ps;
