@@ -100,16 +100,21 @@ start_edge_pop_bad:
 	    if ! grep -q '^ERROR.*watchdog' $(START_BAD_DIR)/run.log; then echo "start_edge_pop_bad: failed, but not at the watchdog"; exit 1; fi; \
 	    echo "start_edge_pop_bad: fails at the watchdog, as planned"
 
-# The bench's runs full_end_edge, short_trailers and spi_reset_frame: a sweep_start edge stepped
-# across the full end of a sweep, short sweeps that end one to seven frames apart, and SPI frames
-# that begin while the port leaves reset.
-.PHONY: full_end_edge short_trailers spi_reset_frame
+# The bench's runs full_end_edge, short_trailers, restart_trailers and spi_reset_frame: a
+# sweep_start edge stepped across the full end of a sweep, short sweeps that end one to seven
+# frames apart, a restart on live data whose new sweep ends while the old trailer is owed, and SPI
+# frames that begin while the port leaves reset. restart_trailers runs in survivor_mutants, on the
+# RTL and with the mutant that it kills.
+.PHONY: full_end_edge short_trailers restart_trailers spi_reset_frame
 
 full_end_edge:
 	$(call restart_run,full_end_edge,+test=full_end_edge)
 
 short_trailers:
 	$(call restart_run,short_trailers,+test=short_trailers)
+
+restart_trailers:
+	$(call restart_run,restart_trailers,+test=restart_trailers)
 
 spi_reset_frame:
 	$(call restart_run,spi_reset_frame,+test=spi_reset_frame)

@@ -358,10 +358,10 @@ module radome_fsi_tb;
   int     sweep_end_sample = -1;
   int     predicted_start [$];
   // The slot rule holds from the synchronized start edge. The prediction takes it from there only
-  // where idle pops fall off the slots (start_edge_pop, short_trailers). In the other runs idle
-  // pops land on slots, where both rules pop alike while two words wait, and the prediction keeps
-  // the idle rule up to the frame word: after an ADC-domain release it does not hold the FIFO's
-  // level to the word, and only the idle rule brings it back to two.
+  // where idle pops fall off the slots (start_edge_pop, short_trailers, restart_trailers). In the
+  // other runs idle pops land on slots, where both rules pop alike while two words wait, and the
+  // prediction keeps the idle rule up to the frame word: after an ADC-domain release it does not
+  // hold the FIFO's level to the word, and only the idle rule brings it back to two.
   bit     slot_rule_at_start = 0;
   int     fifo_peak = 0;
   bit     overflow_expected = 0;
@@ -2595,6 +2595,178 @@ module radome_fsi_tb;
         short_trailer_trial(spacing[t], lead[t], restarts[t], phase == 1, ending[t], end_frames[t], bound);
   endtask
 
+  // points of a sweep whose words are all popped before a frame
+  function automatic int points_before(input int index, input int frame);
+    int points;
+    points = 0;
+    for (int p = 0; p < sweep_points[index]; p++)
+      if (complete_frames[sweep_point_base[index] + p] < frame)
+        points++;
+    return points;
+  endfunction
+
+  // One trial of restart_trailers. A sweep_start restarts sweep 1 of smoke on live data, at the
+  // frame after one in which a point completes, and the frame word of sweep 2 is popped at edge P.
+  // A write of CTRL whose last bit comes half a cycle after edge P + shift ends sweep 2 short, with
+  // ACQ_EN cleared (ending 1) or ADC_RESET set (ending 2). The trial gives P, the edges at which the
+  // slot register took both headers, and the stream words of sweep 2.
+  task automatic restart_trailer_trial(input int shift, input int ending, input bit off_phase,
+                                       output longint pop, output longint headers [2], output int new_words);
+    int     index;
+    int     first_run;
+    int     restart;
+    int     early;
+    longint last_rise;
+
+    begin_run();
+    if (off_phase) begin
+      @(posedge adc_clk);
+      #1;
+      adc_base_ps += core_period_ps;
+    end
+    slot_rule_at_start = off_phase;
+    configure_case(0);
+    index = case_sweep_first[0];
+    restart = sweep_frame0[index] + 60;
+    while (points_before(index, restart) == points_before(index, restart - 1))
+      restart++;
+    early = restart - 24;
+    pop_edge[8 * early] = -1;
+    pop_edge[8 * restart] = -1;
+
+    // sweep 1 and its restart
+    play_case(0);
+    first_run = run_total;
+    start_sweep(index);
+    run_cut[first_run] = 1;
+    add_run(index, 1, 1);
+    fork
+      begin
+        while (presented_sample != 8 * restart)
+          @(presented_sample);
+        #1_000;
+        sweep_start = 1;
+        #200_000;
+        sweep_start = 0;
+      end
+    join_none
+
+    // A sweep pops on every slot, so P follows from the pop of a frame 24 earlier, 16 cycles a
+    // frame, in time to place the write.
+    while (pop_edge[8 * early] < 0)
+      @(fifo_model_updates);
+    pop = pop_edge[8 * early] + 16 * (restart - early);
+    last_rise = CORE_START_PS + (pop + shift) * core_period_ps + core_half_ps + 1;
+    timed_write(REG_CTRL, ending == 2 ? CTRL_ACQ_EN | CTRL_ADC_RESET : 0, last_rise);
+    if (ending == 2)
+      hold_adc_domain();
+    predict_sweep = 0;
+    wait_run(first_run + 1);
+
+    // both trailers
+    if (pop_edge[8 * restart] != pop)
+      report_error($sformatf("bench: the frame word of frame %0d was popped at edge %0d, not at edge %0d as placed",
+                             restart, pop_edge[8 * restart], pop));
+    if (run_words[first_run] != 5 * points_before(index, restart))
+      report_error($sformatf("sweep 1: %0d stream words before its trailer, expected %0d",
+                             run_words[first_run], 5 * points_before(index, restart)));
+    foreach (headers[k])
+      headers[k] = run_trailer_edge[first_run + k] - 24;
+    new_words = run_words[first_run + 1];
+    if (headers[0] != pop + 36)
+      report_error($sformatf("the header of trailer 1 reached the slot register %0d cycles after the pop of the new frame word, not 36",
+                             headers[0] - pop));
+    expect_state(STATE_IDLE);
+    expect_reg(REG_SWEEP_COUNT, 2, '1);
+    expect_reg(REG_EVENTS, EVENT_SHORT_SWEEP, '1);
+    expect_reg(REG_SPAN, 0, '1);
+    slot_rule_at_start = 0;
+  endtask
+
+  // The end of sweep 2 steps from 26 to 36 cycles after P (+end_from, +end_to), over the last
+  // cycles in which trailer 1 is owed, up to its request at P + 33, and the first in which it
+  // leaves. The first point of sweep 2 completes at P + 38 at the earliest, so sweep 2 sends no
+  // stream word. Each ending runs at both ADC phases.
+  task automatic run_restart_trailers();
+    int     first_end = 26;
+    int     last_end = 36;
+    int     owed_until = 32;
+    int     write_cycles;
+    int     shift;
+    int     new_words;
+    int     earliest;
+    bit     held;
+    longint pop;
+    longint headers [2];
+    longint lone_cycles [2];
+    longint own_drain;
+    int     owed_drains [$];
+    string  what;
+    void'($value$plusargs("end_from=%d", first_end));
+    void'($value$plusargs("end_to=%d", last_end));
+    if (first_end < 1 || last_end < first_end || last_end >= 38) begin
+      report_error($sformatf("bench: ends from %0d to %0d cycles after the pop, not within 1 to 37", first_end, last_end));
+      return;
+    end
+    watchdog_ns = 4_000_000;
+    load_case("smoke");
+
+    // Lone short trailers, with sweep 2 ended after trailer 1 has left and the last bit after
+    // edges of either parity. A header comes at the first slot from 35 cycles after the end, which
+    // gives the cycles from the edge before the last bit to the end.
+    foreach (lone_cycles[parity]) begin
+      restart_trailer_trial(60 + parity, 1, 0, pop, headers, new_words);
+      lone_cycles[parity] = headers[1] - pop - 60 - parity;
+    end
+    write_cycles = int'(lone_cycles[0] < lone_cycles[1] ? lone_cycles[0] : lone_cycles[1]) - 35;
+    $display("lone short trailers %0d and %0d cycles after the edge before the last bit of the write: the sweep ends %0d cycles after that edge",
+             lone_cycles[0], lone_cycles[1], write_cycles);
+    if (lone_cycles[0] - lone_cycles[1] != 1 && lone_cycles[1] - lone_cycles[0] != 1)
+      report_error($sformatf("bench: lone short trailers %0d and %0d cycles after edges one apart", lone_cycles[0], lone_cycles[1]));
+    if (write_cycles < 0)
+      report_error($sformatf("bench: a lone short trailer %0d cycles after the last bit of the write", write_cycles + 35));
+
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int ending = 1; ending <= 2; ending++) begin
+        what = {choose(ending == 1, "ACQ_EN cleared", "ADC_RESET set"), ", ", choose(phase == 1, "off-slot", "aligned"), " phase"};
+        earliest = -1;
+        owed_drains.delete();
+        for (int end_cycles = first_end; end_cycles <= last_end; end_cycles++) begin
+          shift = end_cycles - write_cycles;
+          restart_trailer_trial(shift, ending, phase == 1, pop, headers, new_words);
+          own_drain = pop + shift + lone_cycles[shift % 2];
+          $display("%s, sweep 2 ended %0d cycles after the pop of its frame word, trailer 1 %s: headers %0d and %0d cycles after that pop, own drain to %0d",
+                   what, end_cycles, choose(end_cycles <= owed_until, "owed", "leaving"),
+                   headers[0] - pop, headers[1] - pop, own_drain - pop);
+
+          // Trailer 2 waits for its own drain, and for that alone once trailer 1 is requested.
+          if (new_words != 0)
+            report_error($sformatf("%s, sweep 2 ended %0d cycles after the pop of its frame word: %0d stream words of sweep 2",
+                                   what, end_cycles, new_words));
+          if (headers[1] < own_drain)
+            report_error($sformatf("%s, sweep 2 ended %0d cycles after the pop of its frame word: its trailer reached the slot register %0d cycles after that pop, before its own drain, which a lone short trailer ends at %0d",
+                                   what, end_cycles, headers[1] - pop, own_drain - pop));
+          else if (end_cycles > owed_until && headers[1] != own_drain)
+            report_error($sformatf("%s, sweep 2 ended %0d cycles after the pop of its frame word: its trailer reached the slot register %0d cycles after that pop, not at its own drain, %0d",
+                                   what, end_cycles, headers[1] - pop, own_drain - pop));
+          if (end_cycles <= owed_until)
+            owed_drains.push_back(int'(own_drain - pop));
+          if (earliest < 0 || headers[1] - pop < earliest)
+            earliest = int'(headers[1] - pop);
+        end
+
+        // an end while trailer 1 is owed must drain past the earliest trailer 2
+        held = 0;
+        foreach (owed_drains[k])
+          if (owed_drains[k] > earliest)
+            held = 1;
+        if (!held)
+          report_error($sformatf("bench: %s: no end while trailer 1 was owed drains past the earliest trailer 2, %0d cycles after the pop",
+                                 what, earliest));
+      end
+    end
+  endtask
+
   // One SPI frame whose chip select falls fall_ps after rst_n rises, 1 ns before a core edge, with
   // the first rising edge of spi_sclk 15 ns later: a read of ID with random dummy and data bits
   // (kind 0), a two-word write to STATUS and EVENTS (1), which changes nothing, or a two-word write
@@ -2723,6 +2895,7 @@ module radome_fsi_tb;
       "start_edge_pop": run_start_edge_pop();
       "full_end_edge": run_full_end_edge();
       "short_trailers": run_short_trailers();
+      "restart_trailers": run_restart_trailers();
       "spi_reset_frame": run_spi_reset_frame();
       default: report_error({"unknown test ", test_name});
     endcase
