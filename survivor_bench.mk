@@ -1,7 +1,7 @@
 # Survivors of sign-off's mutant draws outside reg_file.v, as sed edits of the RTL.
 # A mutant's run must fail with the first error named below, and pass on the unmutated RTL.
 SURVIVOR_DIR ?= build/survivor_bench
-SURVIVORS := mbist_ctrl_213 reset_mux_8 adc_capture_71 gas_lines_55 reset_mux_8_spi_cs sync_clear_20
+SURVIVORS := mbist_ctrl_213 reset_mux_8 adc_capture_71 gas_lines_55 reset_mux_8_spi_cs sync_clear_20 sweep_ctrl_162
 SURVIVOR_MODELS = $(addprefix tb/models/,RM_IHPSG13_1P_512x32_c2_bm_bist.sv RM_IHPSG13_2P_512x32_c2_bm_bist.sv \
     sg13g2_io.sv bondpad_70x70.v)
 
@@ -18,6 +18,8 @@ SURVIVOR_RUN_reset_mux_8_spi_cs := +test=spi_reset_frame
 SURVIVOR_ERROR_reset_mux_8_spi_cs := read of ID beginning 1.251 cycles after rst_n rose: register 0x02 is 0x00000003
 SURVIVOR_RUN_sync_clear_20 := +test=spi_reset_frame
 SURVIVOR_ERROR_sync_clear_20 := read of ID beginning 0.125 cycles after rst_n rose: register 0x01 is 0x00000006
+SURVIVOR_RUN_sweep_ctrl_162 := +test=restart_trailers
+SURVIVOR_ERROR_sweep_ctrl_162 := ACQ_EN cleared, aligned phase, sweep 2 ended 28 cycles after the pop of its frame word: its trailer reached the slot register 62 cycles after that pop, before its own drain
 
 SURVIVOR_TARGETS := $(addprefix survivor_,$(SURVIVORS))
 SURVIVOR_CLEAN_TARGETS := $(addprefix survivor_clean_,$(SURVIVORS))
