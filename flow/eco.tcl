@@ -31,6 +31,35 @@ puts "eco: $added cells added, $moved hold cells taken out of the pin channels"
 
 detailed_route -output_drc [file join $report_dir 13_eco_drc.rpt] \
     -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
+
+# Sign-off's antenna check reads a routed Metal3 run to a macro pin up to 8% above
+# this router's own check (203.6 against 187.8 on one SRAM address net), so the
+# routed nets keep the global route's margin too. The repair bridges routed wires
+# in place, and the router runs again only where it added a diode.
+set antenna_diodes [repair_antennas $antenna_diode -ratio_margin $antenna_ratio_margin]
+puts "eco: antenna diodes on the routed nets: $antenna_diodes"
+set route_again [expr {$antenna_diodes ne "" && $antenna_diodes ne "0"}]
+
+# The sign-off extraction leaves the driver of _05159_ apart from its loads on
+# the net's first route, a Metal3 link from the driver's via stack to a Metal2
+# trunk, though the router's wiring check, the routing check and LVS find the
+# net whole. Routed again here, it takes Metal2 alone.
+set eco_reroute_nets {_05159_}
+set block [ord::get_db_block]
+foreach name $eco_reroute_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        puts "eco: net $name is not in this layout"
+        continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    puts "eco: net $name routed again"
+    set route_again 1
+}
+if {$route_again} {
+    detailed_route -output_drc [file join $report_dir 13_eco_drc.rpt] \
+        -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
+}
 check_antennas -report_file [file join $report_dir 13_antenna.rpt]
 save_stage 13_eco
 
