@@ -6,7 +6,7 @@ The partition ``fsi_core`` is placed and routed from the synthesized netlist by 
 .. image:: fsi_core_layout.png
    :width: 60%
 
-The picture is drawn from ``build/fsi_core/final.def`` by ``make picture`` (release 2.0, commit 38a3680, run fsi_core_18). The spare groups are too small to show at this scale.
+The picture is drawn from ``build/fsi_core/final.def`` by ``make picture`` (revision 3.0, commit c940596, run fsi_core_19). The spare groups are too small to show at this scale.
 
 Stages
 ------
@@ -94,7 +94,7 @@ Metal5   15 %
 
 The partition's abstract carries no antenna figures, so a chip wire to an input pin would meet the gates inside without protection. An ``sg13g2_antennanp`` therefore sits beside each of the 22 input pins. Antennas on the partition's own nets are repaired after global routing with a ratio margin of 10%, and the detailed router repairs what remains.
 
-The ``eco`` stage extracts the routed layout, repairs setup and hold on those parasitics under the same rules, and routes the changed nets again. Its setup repair aims at 0.45 ns of slack, because the chip's metal fill over the partition adds about 15% of wire capacitance that these parasitics leave out, and it cost the worst paths up to 0.25 ns (``make fill_timing``, run radome_fsi_17).
+The ``eco`` stage extracts the routed layout, repairs setup and hold on those parasitics under the same rules, and routes the changed nets again. Its setup repair aims at 0.45 ns of slack, because the chip's metal fill over the partition adds about 15% of wire capacitance that these parasitics leave out, and it cost the worst paths up to 0.25 ns (``make fill_timing``, run radome_fsi_17). The stage then repairs antennas on the routed nets with the same 10% margin, since sign-off's antenna check reads a routed Metal3 run to a macro pin up to 8% above the router's own (203.6 against 187.8 on one SRAM address net in run fsi_core_19). The repair bridges wires in place, and the router runs again only where it adds a diode. The stage also routes the net ``_05159_`` again. On its first route a Metal3 link joins the driver's via stack to a Metal2 trunk, and the sign-off extraction leaves the driver apart from the five loads, although the router's wiring check, sign-off's routing check and LVS find the net whole. Routed again, the net takes Metal2 alone.
 
 Power grid
 ----------
@@ -139,7 +139,7 @@ file (``build/fsi_core``)           contents
 Spare cells
 -----------
 
-Release 2.0 carries spare cells, so that its next small change can be made in the metal layers alone. A metal change can only use what the spares offer, so the mix is sized from the smallest patch of the last change and from the changes that the register file, the event logic, the sweep control and the east port are most likely to take.
+The partition carries spare cells, so that its next small change can be made in the metal layers alone. A metal change can only use what the spares offer, so the mix is sized from the smallest patch of the last change and from the changes that the register file, the event logic, the sweep control and the east port are most likely to take.
 
 The patch of release 1.3, counted by hand on its function, needs two scan flops (``EVENTS`` bit 7 and ``IRQ_EN`` bit 7) and ten gates: four NAND gates for the set, clear and hold of the event bit, a multiplexer to load the enable bit, a NAND gate, an inverter and a second NAND gate to add the new term to ``irq``, and an AND-OR-invert gate with a NAND gate to read both bits back. The new ``ID`` is a change of the metal revision field, which the revision ties make without a gate. Likely later changes are of the same kinds: a control bit or an event, which takes a flop, a load multiplexer, a read-back term and a few NAND and NOR gates, or a changed condition in the sweep control or the east port, which takes a few gates and at most one flop.
 
@@ -177,9 +177,9 @@ register of a named unit to its nearest group   250 um at most
 any cell to its nearest group                   500 um at most
 =============================================== =================
 
-The stage places to 20 um less than these distances, for the legalizer's moves. The distances reached are given in the run record.
+The stage places to 20 um less than these distances, for the legalizer's moves. The distances reached are given in the run record. The stage sees only the cells placed so far, so the input buffers, hold cells and antenna diodes that later stages put beside the input pins can fall outside the cover distance: in revision 3.0 three pins of the west edge have such cells up to 811 um from a group, and the ``chains`` check fails on them (run fsi_core_19).
 
-The spare flops are ``sg13g2_sdfrbpq_1``, the design's own scan flop. Unused, they take no clock and no reset: ``CLK``, ``D``, ``SCD`` and ``SCE`` are on a low tie and ``RESET_B`` on a high tie. A metal change that uses one cuts it from its ties and connects ``CLK`` and ``RESET_B`` to the nearest leaf nets of the clock and reset of the logic that it joins, with fewer than eight loads, and ``SCE`` to the nearest net of the ``scan_en`` tree. It then joins the chain of its nearest neighbour of the same clock edge, right after it: the neighbour's ``Q`` net gains the spare's ``SCD``, and the spare's ``Q`` takes over the neighbour's next ``SCD``. The chain grows by one flop, as the ECO stage's added registers do. The chains hold 736 and 737 flops, so all 20 spares on one chain would still leave them within 2.8% of each other.
+The spare flops are ``sg13g2_sdfrbpq_1``, the design's own scan flop. Unused, they take no clock and no reset: ``CLK``, ``D``, ``SCD`` and ``SCE`` are on a low tie and ``RESET_B`` on a high tie. A metal change that uses one cuts it from its ties and connects ``CLK`` and ``RESET_B`` to the nearest leaf nets of the clock and reset of the logic that it joins, with fewer than eight loads, and ``SCE`` to the nearest net of the ``scan_en`` tree. It then joins the chain of its nearest neighbour of the same clock edge, right after it: the neighbour's ``Q`` net gains the spare's ``SCD``, and the spare's ``Q`` takes over the neighbour's next ``SCD``. The chain grows by one flop, as the ECO stage's added registers do. The chains hold 740 and 741 flops, so all 20 spares on one chain would still leave them within 2.8% of each other.
 
 The spares count in the placed utilization, which must stay between 50% and 52% on the unchanged outline. The 1.3 function and the spares did not fit at first, and room was made where the area went:
 
