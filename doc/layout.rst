@@ -94,7 +94,7 @@ Metal5   15 %
 
 The partition's abstract carries no antenna figures, so a chip wire to an input pin would meet the gates inside without protection. An ``sg13g2_antennanp`` therefore sits beside each of the 22 input pins. Antennas on the partition's own nets are repaired after global routing with a ratio margin of 10%, and the detailed router repairs what remains.
 
-The ``eco`` stage extracts the routed layout, repairs setup and hold on those parasitics under the same rules, and routes the changed nets again. Its setup repair aims at 0.45 ns of slack, because the chip's metal fill over the partition adds about 15% of wire capacitance that these parasitics leave out, and it cost the worst paths up to 0.25 ns (``make fill_timing``, run radome_fsi_17). The stage then repairs antennas on the routed nets with the same 10% margin, since sign-off's antenna check reads a routed Metal3 run to a macro pin up to 8% above the router's own (203.6 against 187.8 on one SRAM address net in run fsi_core_19). The repair bridges wires in place, and the router runs again only where it adds a diode. The stage also routes the net ``_05159_`` again. On its first route a Metal3 link joins the driver's via stack to a Metal2 trunk, and the sign-off extraction leaves the driver apart from the five loads, although the router's wiring check, sign-off's routing check and LVS find the net whole. Routed again, the net takes Metal2 alone.
+The ``eco`` stage extracts the routed layout, repairs setup and hold on those parasitics under the same rules, and routes the changed nets again. Its setup repair aims at 0.45 ns of slack, because the chip's metal fill over the partition adds about 15% of wire capacitance that these parasitics leave out, and it cost the worst paths up to 0.25 ns (``make fill_timing``, run radome_fsi_17). The stage then repairs antennas on the routed nets with the same 10% margin, since sign-off's antenna check reads a routed Metal3 run to a macro pin up to 8% above the router's own (203.6 against 187.8 on one SRAM address net in a first build of revision 3.0). The repair bridges wires in place, and the router runs again only where it adds a diode. The stage also routes the net ``_05159_`` again, on Metal2 alone. Where a Metal3 link joins its driver's via stack to its Metal2 trunk, the sign-off extraction leaves the driver apart from the five loads, although the router's wiring check, sign-off's routing check and LVS find the net whole, and the router draws that link again when it routes the net anew on every layer.
 
 Power grid
 ----------
@@ -162,24 +162,24 @@ group              14    170.6
 
 The gates' 20 inputs and the flop's four low inputs share three low ties, eight pins at most a tie, the kit's fanout limit. The flop's ``RESET_B`` has a high tie of its own. An ``o21ai_1`` whose ``A2`` stays on its tie serves as a NAND gate, so the ten gates of the 1.3 patch fit in the gates of two groups, and its two flops take the flops of two groups.
 
-Groups are placed in the ``spares`` stage, after global placement and scan stitching and ahead of repair (``flow/spares.tcl``). The register file and its event logic (``u_regs``), the sweep control (``u_stream.u_control``) and the east port (``u_east``) get a group at the centre of their registers, then one at the register farthest from any group, until every register lies within 230 um. The remaining groups go, one by one, to the cell that lies farthest from any group. A group's two rows stand at the free place nearest to its target, found on Manhattan rings of sites and rows, outside the macros and their halos, the pin channels between facing macros, and a strip 20 um either side of the ``clk_core`` pin from the core's south edge to its middle, where the clock tree enters. Every spare cell and tie is fixed in place (``FIRM``). The gates, the ties and the tie nets are under ``dont_touch``, so repair and sizing leave them alone. The flops are not, since the tree builder stops on a flop under ``dont_touch``. Their clock pins are tied low, so the tree builder has no sink there, and with tied inputs and a free output they lie on no timing path that repair reads.
+Groups are placed in the ``spares`` stage, after global placement and scan stitching and ahead of repair (``flow/spares.tcl``). The register file and its event logic (``u_regs``), the sweep control (``u_stream.u_control``) and the east port (``u_east``) get a group at the centre of their registers, then one at the register farthest from any group, until every register lies within 230 um. The remaining groups go, one by one, to the place that lies farthest from any group, among the placed cells and the points of every row outside the keep-outs below, 40 um apart, since the clock tree, the repair after it and global routing add cells where none stand yet: beside the input pins and along the macros' clock chains. A group's two rows stand at the free place nearest to its target, found on Manhattan rings of sites and rows, outside the macros and their halos, the pin channels between facing macros, and a strip 20 um either side of the ``clk_core`` pin from the core's south edge to its middle, where the clock tree enters. Every spare cell and tie is fixed in place (``FIRM``). The gates, the ties and the tie nets are under ``dont_touch``, so repair and sizing leave them alone. The flops are not, since the tree builder stops on a flop under ``dont_touch``. Their clock pins are tied low, so the tree builder has no sink there, and with tied inputs and a free output they lie on no timing path that repair reads.
 
 The plan, which the floorplan check holds the placed partition to (*radome-fsi project checks*, *Floorplan and chains*):
 
 =============================================== =================
 figure                                          plan
 =============================================== =================
-groups                                          20
-spare cells, without ties                       200 (20 flops)
-tie cells of the spares                         80
-area with the ties                              3,411 um2 (0.12%)
+groups                                          24
+spare cells, without ties                       240 (24 flops)
+tie cells of the spares                         96
+area with the ties                              4,093 um2 (0.15%)
 register of a named unit to its nearest group   250 um at most
 any cell to its nearest group                   500 um at most
 =============================================== =================
 
-The stage places to 20 um less than these distances, for the legalizer's moves. The distances reached are given in the run record. The stage sees only the cells placed so far, so the input buffers, hold cells and antenna diodes that later stages put beside the input pins can fall outside the cover distance: in revision 3.0 three pins of the west edge have such cells up to 811 um from a group, and the ``chains`` check fails on them (run fsi_core_19).
+The stage places to 20 um less than these distances, for the legalizer's moves. Once the units' groups are placed, twenty groups cover the free rows only to 496 um, so the plan has 24. The distances reached are given in the run record.
 
-The spare flops are ``sg13g2_sdfrbpq_1``, the design's own scan flop. Unused, they take no clock and no reset: ``CLK``, ``D``, ``SCD`` and ``SCE`` are on a low tie and ``RESET_B`` on a high tie. A metal change that uses one cuts it from its ties and connects ``CLK`` and ``RESET_B`` to the nearest leaf nets of the clock and reset of the logic that it joins, with fewer than eight loads, and ``SCE`` to the nearest net of the ``scan_en`` tree. It then joins the chain of its nearest neighbour of the same clock edge, right after it: the neighbour's ``Q`` net gains the spare's ``SCD``, and the spare's ``Q`` takes over the neighbour's next ``SCD``. The chain grows by one flop, as the ECO stage's added registers do. The chains hold 740 and 741 flops, so all 20 spares on one chain would still leave them within 2.8% of each other.
+The spare flops are ``sg13g2_sdfrbpq_1``, the design's own scan flop. Unused, they take no clock and no reset: ``CLK``, ``D``, ``SCD`` and ``SCE`` are on a low tie and ``RESET_B`` on a high tie. A metal change that uses one cuts it from its ties and connects ``CLK`` and ``RESET_B`` to the nearest leaf nets of the clock and reset of the logic that it joins, with fewer than eight loads, and ``SCE`` to the nearest net of the ``scan_en`` tree. It then joins the chain of its nearest neighbour of the same clock edge, right after it: the neighbour's ``Q`` net gains the spare's ``SCD``, and the spare's ``Q`` takes over the neighbour's next ``SCD``. The chain grows by one flop, as the ECO stage's added registers do. The chains hold 740 and 741 flops, so all 24 spares on one chain would still leave them within 3.4% of each other.
 
 The spares count in the placed utilization, which must stay between 50% and 52% on the unchanged outline. The 1.3 function and the spares did not fit at first, and room was made where the area went:
 

@@ -40,10 +40,11 @@ set antenna_diodes [repair_antennas $antenna_diode -ratio_margin $antenna_ratio_
 puts "eco: antenna diodes on the routed nets: $antenna_diodes"
 set route_again [expr {$antenna_diodes ne "" && $antenna_diodes ne "0"}]
 
-# The sign-off extraction leaves the driver of _05159_ apart from its loads on
-# the net's first route, a Metal3 link from the driver's via stack to a Metal2
-# trunk, though the router's wiring check, the routing check and LVS find the
-# net whole. Routed again here, it takes Metal2 alone.
+# The sign-off extraction leaves the driver of _05159_ apart from its loads
+# where a Metal3 link joins the driver's via stack to the net's Metal2 trunk,
+# though the router's wiring check, the routing check and LVS find the net
+# whole. The router draws that link again when asked to route the net anew, so
+# the net is routed again on Metal2 alone.
 set eco_reroute_nets {_05159_}
 set block [ord::get_db_block]
 foreach name $eco_reroute_nets {
@@ -53,7 +54,8 @@ foreach name $eco_reroute_nets {
         continue
     }
     odb::dbWire_destroy [$net getWire]
-    puts "eco: net $name routed again"
+    set_net_routing -layers $min_routing_layer [get_nets $name]
+    puts "eco: net $name routed again on $min_routing_layer"
     set route_again 1
 }
 if {$route_again} {

@@ -160,7 +160,9 @@ set spare_mix {
     sg13g2_inv_1     2
 }
 set spare_prefix spare
-set spare_group_count 20
+# Twenty groups covered the free rows only to 496 um, over the stage's aim of
+# 480, once the units' groups were placed, and twenty-four cover them to 436.
+set spare_group_count 24
 # bits of the metal revision field in ID, each a pair of tie cells
 set revision_bits 4
 # units that are most likely to change, by register name, served first

@@ -372,6 +372,26 @@ foreach inst [$block getInsts] {
         lappend points [cell_centre $inst]
     }
 }
+# The clock tree, the repair after it and global routing add cells where none
+# stand yet, beside the input pins and along the macros' clock chains, so the
+# groups cover every row outside the keep-outs.
+set step [dbu 40.0]
+foreach site_row [$block getRows] {
+    set box [$site_row getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    for {set x [expr {[$box xMin] + $step / 2}]} {$x < [$box xMax]} {incr x $step} {
+        set free 1
+        foreach keepout $keepouts {
+            if {[overlaps [list $x $y [expr {$x + 1}] [expr {$y + 1}]] $keepout]} {
+                set free 0
+                break
+            }
+        }
+        if {$free} {
+            lappend points [list $x $y]
+        }
+    }
+}
 set index 0
 while {$group_count < $spare_group_count} {
     lassign [farthest $points $centres] target far
