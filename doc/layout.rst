@@ -6,7 +6,7 @@ The partition ``fsi_core`` is placed and routed from the synthesized netlist by 
 .. image:: fsi_core_layout.png
    :width: 60%
 
-The picture is drawn from ``build/fsi_core/final.def`` by ``make picture`` (revision 3.0, commit c940596, run fsi_core_19). The spare groups are too small to show at this scale.
+The picture is drawn from ``build/fsi_core/final.def`` by ``make picture`` (revision 3.0, commit 1519f0c, run fsi_core_19). The spare groups are too small to show at this scale.
 
 Stages
 ------

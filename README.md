@@ -4,11 +4,11 @@ radome-fsi is the signal processor of a swept-laser absolute-distance sensor, bu
 
 ![radome_fsi layout](doc/radome_fsi_layout.png)
 
-The sealed chip of revision 3.0, drawn before fill: the routed partition at the 52% outline with its eight SRAMs, the core ring and straps, and the 58 pads with their bond pads (run radome_fsi_27, code of commit c940596).
+The sealed chip of revision 3.0, drawn before fill: the routed partition at the 52% outline with its eight SRAMs, the core ring and straps, and the 58 pads with their bond pads (run radome_fsi_27, code of commit 1519f0c).
 
 ## Revision 3.0
 
-Version 3.0 is a new base revision. It mends three faults of release 2.0 in the RTL and one in the flow, and is laid out again from the RTL on the outline, pins, macro places, power grid and spare plan of release 2.0. `ID` reads 0x46534930: product code in bits 31:8, base revision 3 in bits 7:4, and a metal revision in bits 3:0 that four pairs of tie cells set and that a metal-only change can rewire (*radome-fsi specification*, *Revisions*). The code of version 3.0 is commit c940596. Run radome_fsi_27 (*radome_fsi 27: revision 3.0* in `runs/`, fsi_core_19 for the partition) records `make signoff` of that commit from a clean checkout: SIGNOFF PASS for `fsi_core` (29 checks) and `radome_fsi` (30 checks), the mutant proofs and the stage-input check with their faulty cases, and then a stop in the project's `chains` check, whose spare-reach rule fails on the final layout (below). The rest of `make signoff` ran by hand on the same build and passed.
+Version 3.0 is a new base revision. It mends three faults of release 2.0 in the RTL and one in the flow, and is laid out again from the RTL on the outline, pins, macro places and power grid of release 2.0. `ID` reads 0x46534930: product code in bits 31:8, base revision 3 in bits 7:4, and a metal revision in bits 3:0 that four pairs of tie cells set and that a metal-only change can rewire (*radome-fsi specification*, *Revisions*). The code of version 3.0 is commit 1519f0c. Run radome_fsi_27 (*radome_fsi 27: revision 3.0* in `runs/`, fsi_core_19 for the partition) records `make signoff` of that commit from a clean checkout: SIGNOFF PASS for `fsi_core` (29 checks) and `radome_fsi` (30 checks), and every project check, proof and faulty case.
 
 The repairs, each with a run or check that fails on release 2.0 and passes now, and a faulty case:
 
@@ -17,14 +17,13 @@ The repairs, each with a run or check that fails on release 2.0 and passes now, 
 - An SPI frame whose `spi_cs_n` fell just before the port left reset was taken one bit late, and could write `CTRL`, `IRQ_EN` or `GRID_STEP`. `spi_cs_n` low now clears the first stage of its synchronizer, so a frame whose `spi_cs_n` falls after the fourth rising edge of `clk_core` after `rst_n` rises is served whole, and an earlier one is ignored until `spi_cs_n` rises (*radome-fsi interface*, *SPI port*; `make spi_reset_frame`).
 - Synthesis and the stages to detailed placement did not list the constraints and hooks that their scripts source, so a changed input delay did not rebuild them. Every stage now lists all that its scripts and constraints source, found by `scripts/stage_inputs.py`, and `make stage_inputs_check` holds the 61 stages of both levels and the ECO to it.
 
-The delay cell ahead of the `east_clk` port buffer is taken out, since the shift-mode hold requirement that it served no longer exists. The ECO stage now also repairs antennas on the routed nets with the margin of global routing, and routes one net again whose first route the sign-off extraction could not follow (*fsi_core layout*, *Routing*). The locked limits plan the specification's 32,000 cells, so sign-off's size check holds synthesis to 48,000, and `signoff/pending` is gone. No ECO or metal change was made on release 2.0 for these repairs.
+The spare groups now cover every row of the standard-cell area, not only the cells of global placement, since later stages add cells at the input pins and along the macros' clock chains, and there are 24 groups in place of 20 (*fsi_core layout*, *Spare cells*). The delay cell ahead of the `east_clk` port buffer is taken out, since the shift-mode hold requirement that it served no longer exists. The ECO stage now also repairs antennas on the routed nets with the margin of global routing, and routes one net again whose first route the sign-off extraction could not follow (*fsi_core layout*, *Routing*). The locked limits plan the specification's 32,000 cells, so sign-off's size check holds synthesis to 48,000, and `signoff/pending` is gone. No ECO or metal change was made on release 2.0 for these repairs.
 
 ## What is open
 
-- The `chains` check fails on the final layout: the spare groups reach every placed cell within 426 um, but the cells that the repair after the tree and global routing add beside three input pins of the west edge after the `spares` stage (input buffers, a hold cell and antenna diodes) lie up to 811 um from the nearest group (`sweep_start`'s input buffer), against the plan's 500 um. Every other cell of the final layout lies within 430 um. `make signoff` and `make results` (its `scan_results` step) stop there. Two trials that cover the input pins or every free row in the `spares` stage did not meet the rule either (run radome_fsi_27), and the stage is as in release 2.0.
 - Sign-off's mutant draw on the new RTL scores 86.7%, just over its 85% bar (26 of 30), and 85% in control logic. Its three new survivors are killed by the runs above in `make survivor_mutants`, which sign-off's draw does not run.
-- The release of a served SPI frame comes at most 11.67 ns after `spi_cs_n` falls on this layout at the slow corner, 3.3 ns ahead of the first `spi_sclk` edge that the port budget allows. Only the measured delays hold this margin; no constraint bounds it below the crossing's one core period.
-- The ECO stage routes `_05159_` again by name. Another thread count or synthesis gives other nets, and the stage then only says that the net is absent.
+- The release of a served SPI frame comes at most 12.17 ns after `spi_cs_n` falls on this layout at the slow corner, 2.8 ns ahead of the first `spi_sclk` edge that the port budget allows. Only the measured delays hold this margin; no constraint bounds it below the crossing's one core period.
+- The ECO stage routes `_05159_` again, on Metal2 alone, by name. Another synthesis gives other nets, and the stage then only says that the net is absent.
 - The release bars, `make power_modes` and `make handoff` were not run on revision 3.0, so the drop of every mode and the hand-off views in *radome-fsi chip integration* are those of release 2.0.
 - The proof of `gas_lines.v:77` holds one copy of the front of its unit and rests on an argument outside the tool that one copy serves for both (run radome_fsi_22). `fft_engine.v:288` is proved at the macro pins and rests on the macro ignoring its address while `MEN` is low, which only the macro models show. Besides the three survivors above, sign-off's draw on revision 3.0 leaves `fft_engine.v:288`, `spi_slave.v:143` and `gas_lines.v:140` alive, whose proofs by induction run in `make signoff`, and `record_writer.v:63`, which the equivalence checker proves (`tools/README.rst`). The miters' lists of registers held equal in both copies are kept by hand, and `make ci` runs no proofs.
 - The kit's extra DRC rules are left out of a release run of the partition, which is above 10,000 cells; the whole runs at both levels ran them. Sign-off checks density at the chip. The kit's own run of the full rule deck on the final GDS was not made. What an integrator must know that was not analyzed is listed in *radome-fsi chip integration*, *Not analyzed*.
@@ -44,31 +43,31 @@ Version 1.0 (commit 2280cf0, runs fsi_core_13 and radome_fsi_19) was the first s
 
 ## Targets and results
 
-Every figure comes from the build of revision 3.0 in run radome_fsi_27 (fsi_core_19 for the partition, code of commit c940596) unless a row names another run.
+Every figure comes from the build of revision 3.0 in run radome_fsi_27 (fsi_core_19 for the partition, code of commit 1519f0c) unless a row names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slow corner | 115.2 MHz (8.68 ns) | partition: worst setup +0.475 ns in func and bist, +4.468 ns in shift | fsi_core_19 |
-| hold, every corner | met in every mode | partition: worst hold +0.129 ns (fast corner) | fsi_core_19 |
-| chip timing through the partition's views, every mode, three corners | met | worst setup +0.799 ns (`east_data[12]`), hold +0.522 ns | radome_fsi_27 |
-| chip timing flat through the partition's netlist | met | worst setup +0.490 ns, hold +0.129 ns | radome_fsi_27 |
-| partition timing with the chip's metal fill over it, every mode | met | worst setup +0.235 ns, hold +0.123 ns | radome_fsi_27 |
-| functional SRAM path setup slack | at least 0.43 ns | 1.637 ns (worst read, `u_spec1`) | radome_fsi_27 |
-| size | about 32,000 cells | 31,000 cells after synthesis (30,072 logic cells, at most 48,000); beside them 200 spare cells and their 80 ties | fsi_core_19 |
+| core clock, slow corner | 115.2 MHz (8.68 ns) | partition: worst setup +0.476 ns in func and bist, +4.305 ns in shift | fsi_core_19 |
+| hold, every corner | met in every mode | partition: worst hold +0.120 ns (fast corner) | fsi_core_19 |
+| chip timing through the partition's views, every mode, three corners | met | worst setup +1.575 ns (`east_data[2]`), hold +0.480 ns | radome_fsi_27 |
+| chip timing flat through the partition's netlist | met | worst setup +0.477 ns, hold +0.127 ns | radome_fsi_27 |
+| partition timing with the chip's metal fill over it, every mode | met | worst setup +0.276 ns, hold +0.125 ns | radome_fsi_27 |
+| functional SRAM path setup slack | at least 0.43 ns | 1.675 ns (worst read, `u_wb0`) | radome_fsi_27 |
+| size | about 32,000 cells | 31,000 cells after synthesis (30,072 logic cells, at most 48,000); beside them 240 spare cells and their 96 ties | fsi_core_19 |
 | throughput | one sample per stream every 16 cycles | 16 cycles a frame | fsi_core_19 |
 | sweep end to fourth distance | at most 24,000 cycles | 12,766 cycles | fsi_core_19 |
 | resampled word latency | at most 40 cycles, identical for every word | 32 cycles for every word, in the RTL and on the routed chip netlist | radome_fsi_27 |
 | phase accumulation and grid index | one cycle | matches the one-cycle reference on the routed netlist over 1,024 crossings | radome_fsi_27 |
 | BIST run | at most 20,000 cycles | 10,253 cycles; a stuck cell in each macro and port found in that macro alone, in the RTL and on the routed netlist | radome_fsi_27 |
-| scan chains | 8, within 5% | 740 to 741 flops, 5,922 in all (spread 0.1%); shift and capture through every chain on the routed netlist; the 20 spare flops on no chain | radome_fsi_27 |
-| static IR drop, every mode | 1.5% per rail at each level | workload: partition 0.069%, chip 0.120%; every mode only for release 2.0 (worst 0.2306% VSS, bist, run radome_fsi_26) | radome_fsi_27 |
-| power, workload | | partition 27.0 mW; chip 44.2 mW | radome_fsi_27 |
-| core utilization and outline | 52%, 1.3 tall to 1 wide | 1450.56 x 1886.22 um (ratio 1.300), 51.79% placed with the spares, 52.9% routed | fsi_core_19 |
-| spare cells | a metal-only change can take the next change | 20 groups of one scan flop and nine gates, 3,411 um2 with their ties; each register of the register file, sweep control and east port within 228 um of a group; every placed cell within 426 um, but two cells at the `sweep_start` pin of the final layout 811 um from a group (plan 500 um, open) | fsi_core_19 |
+| scan chains | 8, within 5% | 740 to 741 flops, 5,922 in all (spread 0.1%); shift and capture through every chain on the routed netlist; the 24 spare flops on no chain | radome_fsi_27 |
+| static IR drop, every mode | 1.5% per rail at each level | workload: partition 0.149%, chip 0.120%; every mode only for release 2.0 (worst 0.2306% VSS, bist, run radome_fsi_26) | radome_fsi_27 |
+| power, workload | | partition 27.7 mW; chip 44.2 mW | radome_fsi_27 |
+| core utilization and outline | 52%, 1.3 tall to 1 wide | 1450.56 x 1886.22 um (ratio 1.300), 51.94% placed with the spares, 53.1% routed | fsi_core_19 |
+| spare cells | a metal-only change can take the next change | 24 groups of one scan flop and nine gates, 4,093 um2 with their ties; each register of the register file, sweep control and east port within 214 um of a group, every cell of the final layout within 425 um | fsi_core_19 |
 | metal revision field | any value settable in metal | 4 bits of `ID` from tie pairs, low tie holding one pin and high tie beside it; checked on the placed and the final layout | fsi_core_19 |
 | die | at most 6,249,100 um2 | 2290.56 x 2728.18 um, 6,249,060 um2 | radome_fsi_27 |
 | DRC, LVS, antennas | clean, no waiver | clean at both levels, DRC with the kit's extra rules and the kit's density rules at the chip (0 markers) | radome_fsi_27 |
-| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels in the whole runs (29 and 30 checks); every project check but the spare reach of `chains`; the release bars not run | fsi_core_19, radome_fsi_27 |
+| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels in the whole runs (29 and 30 checks), every project check and faulty case, `make results`; the release bars not run | fsi_core_19, radome_fsi_27 |
 
 ## Building and testing
 
@@ -76,7 +75,7 @@ The test command is
 
     make ci
 
-which runs the check that every stage lists all that it reads, with its faulty case, the sign-off command's lock, design, bench, coverage and mutation checks, the bench runs outside sign-off's twelve with their faulty cases (the runs of design reviews R18 and R19, `full_end_edge`, `short_trailers` and `spi_reset_frame`, the faulty `SPAN_BAD` event, and the survivors of sign-off's mutant draws in `make survivor_mutants`), the partition's flow through detailed placement with the spare cells, the equivalence check of that netlist against the RTL, the early constraint checks of both levels and the floorplan, scan and spare check with its faulty case. `.ci/run` installs what it needs and calls it (1,606 s on 3 threads beside a sign-off build, commit c940596, run radome_fsi_27).
+which runs the check that every stage lists all that it reads, with its faulty case, the sign-off command's lock, design, bench, coverage and mutation checks, the bench runs outside sign-off's twelve with their faulty cases (the runs of design reviews R18 and R19, `full_end_edge`, `short_trailers` and `spi_reset_frame`, the faulty `SPAN_BAD` event, and the survivors of sign-off's mutant draws in `make survivor_mutants`), the partition's flow through detailed placement with the spare cells, the equivalence check of that netlist against the RTL, the early constraint checks of both levels and the floorplan, scan and spare check with its faulty case. `.ci/run` installs what it needs and calls it (1,617 s on its default 4 threads beside a sign-off build, commit 1519f0c, run radome_fsi_27).
 
 `make release` is the whole release, about three and a half hours on 10 threads (`SIGNOFF_THREADS`). It runs `make signoff`, which builds both levels from the RTL to GDS and signs them off (the partition's flow and views, its whole sign-off run, the chip assembly, the chip's whole run, each with `--record` so that `runs/signoff.csv` holds the build's figures, then the project's own checks on the routed design with their faulty cases and the mutant proofs), and then each level's run under the release bars beside `make results`, `make power_modes` and `make handoff` with their faulty cases.
 
