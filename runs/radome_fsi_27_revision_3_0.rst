@@ -8,7 +8,25 @@ Revision 3.0 repairs three RTL faults of release 2.0 in the sweep control and th
     SIGNOFF PASS fsi_core: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS radome_fsi: 30 passed; not applicable: frozen, rebuilt, faults, record
 
-It built both levels with ``--record``, signed them off, and ran the mutant proofs, the stage-input check, the project's checks on the routed design, the bench runs outside sign-off's twelve, the survivors and every faulty case. Every check and faulty case passed as planned, the ``chains`` check's spare rules among them. ``make results`` and ``make results_bad`` then ran on the same build: BIST faults, scan shift and capture, test-mode clocks and resets, the phase and grid reference and the latencies pass on the routed netlists, and each faulty case failed as planned.
+It built both levels with ``--record``, signed them off, and ran the mutant proofs, the stage-input check, the project's checks on the routed design, the bench runs outside sign-off's twelve, the survivors and every faulty case. ``make -j 2 release-runs release-results SIGNOFF_THREADS=8`` then ran on the same build::
+
+    SIGNOFF PASS fsi_core: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS radome_fsi: 31 passed; not applicable: frozen, rebuilt, faults
+    power_modes: PASS, 6 of 6 sessions reported
+    handoff_bad: every faulty hand-off failed as it should
+
+============ ======= ========= ======== =========== ===========
+level        mode    power mW  pads mW  VDD drop %  VSS drop %
+============ ======= ========= ======== =========== ===========
+fsi_core     func    27.80              0.1101      0.1519
+fsi_core     bist    53.04              0.1115      0.1546
+fsi_core     shift   25.42              0.0265      0.0333
+radome_fsi   func    44.47     16.68    0.0680      0.1215
+radome_fsi   bist    62.20     9.16     0.1297      0.2319
+radome_fsi   shift   39.98     14.55    0.0622      0.1112
+============ ======= ========= ======== =========== ===========
+
+In the whole runs every check and faulty case passed as planned, the ``chains`` check's spare rules among them. ``make results`` and ``make results_bad`` then ran on the same build: BIST faults, scan shift and capture, test-mode clocks and resets, the phase and grid reference and the latencies pass on the routed netlists, and each faulty case failed as planned.
 
 The spare reach
 ---------------
@@ -91,6 +109,6 @@ CI
 Not run
 -------
 
-- ``make release-runs``, ``make power_modes`` and ``make handoff`` were not run on revision 3.0, so the release bars, the drop of every mode and the hand-off views of *radome-fsi chip integration*, *Hand-off*, are those of release 2.0.
+- The figures of *radome-fsi chip integration* that name an earlier commit, such as the east clock's latency in the views and the pin budgets, were not measured again.
 - No ECO or metal change was made on release 2.0; the design was laid out again. The ECO stage's own checks need a built change.
 - The full rule deck of the kit was not run on the final GDS; sign-off's DRC ran the kit's deck with its extra rules in the whole runs and the density rules at the chip.

@@ -43,4 +43,4 @@ radome_fsi_25,2026-12-23,42da2ad,release 1.3 make signoff,2.046,0.000,0.484,0,0,
 fsi_core_18,2026-12-23,38a3680,release 2.0,0.787,0.000,0.136,0,0,2736075,release 2.0 base with the 1.3 function in the RTL; 20 spare groups (200 cells and 80 ties; 3411 um2); 408 shared ties in place of 901; area recovery after repair with the reset trees held; placed 51.96% (52.02% without); ID 0x46534920 with a metal revision field from 4 tie pairs; SIGNOFF PASS in the whole run (29) and the release run (30)
 radome_fsi_26,2026-12-23,38a3680,release 2.0,1.504,0.000,0.403,0,0,6249060,make release from a clean checkout stopped at sram_paths on the spares' free outputs; checks fixed in da36aac 82d7048 9f959b6 and the rest run by hand; SIGNOFF PASS whole (30) and release (31); flat 0.439/0.133; fill-aware 0.303/0.131; worst drop 0.2306% VSS bist; sync_2ff.v:13 proved; bench 21.7 s in place of 40.6 s; CI 2053 s on 6fd0df2
 fsi_core_19,2026-12-24,1519f0c,revision 3.0,0.476,0.000,0.120,0,0,2736075,revision 3.0: sweep_start refusals at the full end and while a short trailer is owed; two owed short trailers; SPI chip select synchronizer cleared by spi_cs_n; stage inputs complete; no east_clk delay cell; ECO antenna repair on routed nets and _05159_ on Metal2; 24 spare groups covering every free row (final reach 425 um); 31000 cells after synthesis; placed 51.94%; SIGNOFF PASS whole run (29)
-radome_fsi_27,2026-12-24,1519f0c,revision 3.0,1.575,0.000,0.480,0,0,6249060,make signoff from a clean checkout ended with exit status 0 in 3565 s: SIGNOFF PASS at both levels (29 and 30) with every project check proof and faulty case; flat 0.477/0.127; fill-aware 0.276/0.125; make results pass; c940596 had stopped at the chains spare reach (811 um); CI 1617 s on 1519f0c
+radome_fsi_27,2026-12-24,1519f0c,revision 3.0,1.575,0.000,0.480,0,0,6249060,make signoff from a clean checkout ended with exit status 0 in 3565 s: SIGNOFF PASS at both levels (29 and 30) with every project check proof and faulty case; flat 0.477/0.127; fill-aware 0.276/0.125; release runs SIGNOFF PASS (30 and 31); results power_modes (worst drop 0.2319% VSS bist) and handoff pass; c940596 had stopped at the chains spare reach (811 um); CI 1617 s on 1519f0c

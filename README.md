@@ -8,7 +8,7 @@ The sealed chip of revision 3.0, drawn before fill: the routed partition at the 
 
 ## Revision 3.0
 
-Version 3.0 is a new base revision. It mends three faults of release 2.0 in the RTL and one in the flow, and is laid out again from the RTL on the outline, pins, macro places and power grid of release 2.0. `ID` reads 0x46534930: product code in bits 31:8, base revision 3 in bits 7:4, and a metal revision in bits 3:0 that four pairs of tie cells set and that a metal-only change can rewire (*radome-fsi specification*, *Revisions*). The code of version 3.0 is commit 1519f0c. Run radome_fsi_27 (*radome_fsi 27: revision 3.0* in `runs/`, fsi_core_19 for the partition) records `make signoff` of that commit from a clean checkout: SIGNOFF PASS for `fsi_core` (29 checks) and `radome_fsi` (30 checks), and every project check, proof and faulty case.
+Version 3.0 is a new base revision. It mends three faults of release 2.0 in the RTL and one in the flow, and is laid out again from the RTL on the outline, pins, macro places and power grid of release 2.0. `ID` reads 0x46534930: product code in bits 31:8, base revision 3 in bits 7:4, and a metal revision in bits 3:0 that four pairs of tie cells set and that a metal-only change can rewire (*radome-fsi specification*, *Revisions*). The code of version 3.0 is commit 1519f0c. Run radome_fsi_27 (*radome_fsi 27: revision 3.0* in `runs/`, fsi_core_19 for the partition) records `make signoff` of that commit from a clean checkout: SIGNOFF PASS for `fsi_core` (29 checks) and `radome_fsi` (30 checks), and every project check, proof and faulty case. `make release-runs` and `make release-results` then ran on the same build: SIGNOFF PASS under the release bars (30 and 31 checks), and `make results`, `make power_modes` and `make handoff` with their faulty cases.
 
 The repairs, each with a run or check that fails on release 2.0 and passes now, and a faulty case:
 
@@ -24,7 +24,7 @@ The spare groups now cover every row of the standard-cell area, not only the cel
 - Sign-off's mutant draw on the new RTL scores 86.7%, just over its 85% bar (26 of 30), and 85% in control logic. Its three new survivors are killed by the runs above in `make survivor_mutants`, which sign-off's draw does not run.
 - The release of a served SPI frame comes at most 12.17 ns after `spi_cs_n` falls on this layout at the slow corner, 2.8 ns ahead of the first `spi_sclk` edge that the port budget allows. Only the measured delays hold this margin; no constraint bounds it below the crossing's one core period.
 - The ECO stage routes `_05159_` again, on Metal2 alone, by name. Another synthesis gives other nets, and the stage then only says that the net is absent.
-- The release bars, `make power_modes` and `make handoff` were not run on revision 3.0, so the drop of every mode and the hand-off views in *radome-fsi chip integration* are those of release 2.0.
+- The figures of *radome-fsi chip integration* that name an earlier commit (the east clock's latency in the views, the pin budgets) were not measured again on revision 3.0.
 - The proof of `gas_lines.v:77` holds one copy of the front of its unit and rests on an argument outside the tool that one copy serves for both (run radome_fsi_22). `fft_engine.v:288` is proved at the macro pins and rests on the macro ignoring its address while `MEN` is low, which only the macro models show. Besides the three survivors above, sign-off's draw on revision 3.0 leaves `fft_engine.v:288`, `spi_slave.v:143` and `gas_lines.v:140` alive, whose proofs by induction run in `make signoff`, and `record_writer.v:63`, which the equivalence checker proves (`tools/README.rst`). The miters' lists of registers held equal in both copies are kept by hand, and `make ci` runs no proofs.
 - The kit's extra DRC rules are left out of a release run of the partition, which is above 10,000 cells; the whole runs at both levels ran them. Sign-off checks density at the chip. The kit's own run of the full rule deck on the final GDS was not made. What an integrator must know that was not analyzed is listed in *radome-fsi chip integration*, *Not analyzed*.
 - The ECO stage stays in the flow for the next change, and its checks `eco_frozen_check` and `eco_equiv` need a built change.
@@ -60,14 +60,14 @@ Every figure comes from the build of revision 3.0 in run radome_fsi_27 (fsi_core
 | phase accumulation and grid index | one cycle | matches the one-cycle reference on the routed netlist over 1,024 crossings | radome_fsi_27 |
 | BIST run | at most 20,000 cycles | 10,253 cycles; a stuck cell in each macro and port found in that macro alone, in the RTL and on the routed netlist | radome_fsi_27 |
 | scan chains | 8, within 5% | 740 to 741 flops, 5,922 in all (spread 0.1%); shift and capture through every chain on the routed netlist; the 24 spare flops on no chain | radome_fsi_27 |
-| static IR drop, every mode | 1.5% per rail at each level | workload: partition 0.149%, chip 0.120%; every mode only for release 2.0 (worst 0.2306% VSS, bist, run radome_fsi_26) | radome_fsi_27 |
+| static IR drop, every mode | 1.5% per rail at each level | partition 0.1546% (VSS, bist); chip 0.2319% (VSS, bist) | radome_fsi_27 |
 | power, workload | | partition 27.7 mW; chip 44.2 mW | radome_fsi_27 |
 | core utilization and outline | 52%, 1.3 tall to 1 wide | 1450.56 x 1886.22 um (ratio 1.300), 51.94% placed with the spares, 53.1% routed | fsi_core_19 |
 | spare cells | a metal-only change can take the next change | 24 groups of one scan flop and nine gates, 4,093 um2 with their ties; each register of the register file, sweep control and east port within 214 um of a group, every cell of the final layout within 425 um | fsi_core_19 |
 | metal revision field | any value settable in metal | 4 bits of `ID` from tie pairs, low tie holding one pin and high tie beside it; checked on the placed and the final layout | fsi_core_19 |
 | die | at most 6,249,100 um2 | 2290.56 x 2728.18 um, 6,249,060 um2 | radome_fsi_27 |
 | DRC, LVS, antennas | clean, no waiver | clean at both levels, DRC with the kit's extra rules and the kit's density rules at the chip (0 markers) | radome_fsi_27 |
-| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels in the whole runs (29 and 30 checks), every project check and faulty case, `make results`; the release bars not run | fsi_core_19, radome_fsi_27 |
+| sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels in the whole runs (29 and 30 checks), under the release bars (30 and 31 checks); every project check and faulty case, `make results`, `make power_modes` and `make handoff` | fsi_core_19, radome_fsi_27 |
 
 ## Building and testing
 
